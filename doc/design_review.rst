@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it and recomputing its
+budgets. Every finding below was shown with a failing case. Its fix is part of the specification
+and the interface document, and the last column names the testbench run or the layout check that
+covers it. A check marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Word A, one idle cycle, word B. A delay line that stores every cycle holds the idle entry
+       between A and B, so the delayed windows of lanes 0 and 1 of B take that entry instead of
+       lanes 6 and 7 of A, and the gradients leave the model.
+     - high
+     - The feeder's word register loads only on a read and is written to the delay line every
+       cycle, reset included. The windows on both sides are wired from a word register and its
+       predecessor.
+     - ``gaps_s1``, ``gaps_s63``
+   * - R2
+     - Windows built per tile in the centre put about 1,214 nets over tile 3 against 1,530 raw M6
+       tracks (about 1,150 after the router's reserve), before the M6 pads of the power stacks.
+     - high
+     - The windows are wired from the feeder's and the delay line's registers with no copy per
+       tile, which gives about 950 nets, and the M8 straps over the tiles are narrow.
+     - first global route of the top with tile abstracts, M6 use over each tile (planned)
+   * - R3
+     - The core reset acts on a core edge between two AXI edges after ``awready`` has been
+       committed, so a tap write completes with OKAY while the core is in reset and is lost.
+     - high
+     - The slave takes ``core_busy`` from the synchronizer's second flop, ahead of the core reset
+       and until the core has left it, and raises no ready while it is high. An access already
+       committed lands no later than the first reset edge.
+     - ``core_reset``
+   * - R4
+     - Tile flops sit about 200 ps below the tile clock pin and channel flops about 50 ps below
+       the same channel buffer, a spread of 150 ps against 100 ps.
+     - high
+     - Every flop of the top, in the channels and in the centre, hangs off the trunk through delay
+       matched to a tile's insertion delay.
+     - skew script over all registers of the hierarchy from flat timing at SS and FF (planned)
+   * - R5
+     - The six macros give the centre about 2 W/mm². Fed at points 50 um apart like the tiles, its
+       drop scales to about 4.6% against the top's 2%.
+     - high
+     - Each rail is fed at points 25 um apart over the centre and 50 um over the tiles. The points
+       are sign-off's power sources and an integration requirement.
+     - the top's ir check with the bump sites as sources (planned)
+   * - R6
+     - At SS a stage leaves about 730 ps, and the shaped-mode error after the squares needs about
+       1,200 ps.
+     - medium
+     - The error unit has three stages, the loop is 14 cycles of 15 and the delay line's offset is
+       one longer.
+     - ``workload`` (loop figure), tile setup timing at SS (planned)
+   * - R7
+     - A repeater stage added on the broadcast to some tiles only makes two lanes filter one word
+       with different taps when a tap changes.
+     - medium
+     - A stage that is added goes on every path of its stage, and one set of stage counts drives
+       the RTL, the model, the delay offset and ``out_valid``.
+     - ``shaped`` (step 0), ``workload`` (loop figure)
+   * - R8
+     - A divide-by-two outside the block delays ``axi_clk`` by about 89 ps at SS and 43 ps at FF,
+       so a ``clk`` to ``axi_clk`` path with 10 ps of hold slack under aligned edges fails at FF.
+     - medium
+     - ``axi_clk`` must rise within 50 ps of ``clk`` at the pins. The window is modelled in the
+       constraints of both modes and stated in the integration notes.
+     - sign-off timing at SS and FF with the window (planned)
+   * - R9
+     - An underflow pulse on a core edge that coincides with an AXI edge is missed by both AXI
+       edges, and a one-AXI-cycle strobe acts on two core edges, applying a tap write twice.
+     - medium
+     - Flags are held in the core domain and read as levels. Each command acts in exactly one core
+       cycle. A set wins over a clear and a tap write over the update.
+     - ``settings``
+   * - R10
+     - Settings registers behind a clock gate enabled by the write decode see no clock during
+       ``axi_rst_n``, so their synchronous reset never acts and the mode stays wrong from a random
+       start.
+     - medium
+     - Every gated register with a reset has its domain's reset in the gate's enable.
+     - ``reset_min``
+   * - R11
+     - A tile of about 8 mW with its M5 straps fed every 50 um drops about 10 mV (1.4%) at
+       mid-span, which neither the tile's run nor the top's run measures.
+     - medium
+     - The M8 straps over the tiles are about 25 um apart, and the tile's run is fed only at the
+       M5 points where the top's stacks land.
+     - tile ir check fed at the stack landing points, the top's ir check with the bump sites as
+       sources (planned)
+   * - R12
+     - With S = 64 the first read of entry 0 meets the write of word 64 to entry 0, and above 64
+       reading never starts.
+     - low
+     - S is 1 to 63. Any other value written leaves S unchanged and returns SLVERR.
+     - ``gaps_s1``, ``gaps_s63``, ``regs``
+   * - R13
+     - With commands sent as toggles, a reset of one clock domain alone returns its toggle to 0
+       while the other domain keeps its copy, which acts as a tap write that was never requested.
+     - high
+     - A command is a level for one AXI cycle, acted on in the core cycle marked by the core's
+       phase bit. An AXI reset clears the levels and stops the phase ticks.
+     - ``axi_reset``, ``core_reset``

@@ -1,0 +1,115 @@
+Integration notes
+=================
+
+The polarization tracker is a hard block of about 730 x 104 um in ASAP7, one per subcarrier of the
+DSP. It is placed between the chromatic-dispersion compensator on its south edge and carrier-phase
+recovery on its north edge, and its register interface, clocks, resets and scan enter on the west
+edge. The block is meant to drop into that place with no change to the DSP top beyond the
+requirements below. The interface document (``interface.rst``) gives its behaviour at the ports.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``s_axi_*``, ``scan_en``, ``scan_in[19:0]``,
+       ``scan_out[19:0]``
+   * - south
+     - M5
+     - ``in_valid`` and ``in_data[191:0]``, under the centre of the block
+   * - north
+     - M5
+     - ``out_valid`` over the centre, ``out_data[32*l +: 32]`` over lane tile l
+
+The pin order file gives the position of every pin. The block uses every layer up to M9 (signals on
+M1 to M7, power on M8 and M9), so the DSP top routes no signal across it.
+
+Clocks
+------
+
+Both clocks are made outside the block. ``clk`` runs at 1.125 GHz. ``axi_clk`` must be ``clk``
+divided by two, with its rising edges on every other rising edge of ``clk``. The paths between the
+two clocks inside the block are timed, with no synchronizer, and their phase is a requirement on the
+DSP top. The rising edge of ``axi_clk`` at its pin must lie within 50 ps before or after the
+coincident rising edge of ``clk`` at its pin, at every corner. The block is timed at both ends of
+that window and not beyond it. In scan shift both clock pins run at 10 ns with ``scan_en`` high, and
+``scan_en`` must be low in functional mode.
+
+The port budgets are the specification's. ``in_*`` arrive up to 400 ps after the ``clk`` edge,
+``out_*`` must be valid 355 ps before the next ``clk`` edge, and ``s_axi_*`` have 890 ps outside the
+block in each direction against ``axi_clk``. The ports are characterized with a BUFx4 driver and a
+4 fF load.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are active low and may be
+asserted and released asynchronously, in any order and independently of each other.
+
+* ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``axi_rst_n`` for at least 4 ``axi_clk``
+  cycles.
+* Both clocks must run during either reset, because the block applies its resets synchronously.
+* The AXI master that drives ``s_axi_*`` must be reset by ``axi_rst_n`` as well.
+* While the core domain is in reset the slave holds every access waiting, and symbol words on
+  ``in_data`` are discarded.
+
+Power
+-----
+
+The block has one supply domain, ``VDD`` and ``VSS``. Each rail must be fed on M9 at the block's bump
+sites, which are points 25 um apart over the centre of the block (the 58 um between lane tiles 3
+and 4) and 50 um apart over the tiles. These sites are the power sources of the block's IR sign-off,
+and its static drop limit of 3% per rail is counted from them. The drop in the DSP top up to the
+sites comes on top of it. A feed that leaves out sites or moves
+them is not covered by that sign-off. The centre is the densest region, at about 2.65 W/mm² with
+each of its six register-file macros counted at 2 mW.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - view
+     - content
+     - state
+   * - GDS
+     - the block's layout with both levels merged
+     - not yet built
+   * - LEF
+     - abstract with pins and obstructions
+     - not yet built
+   * - Liberty, SS and FF
+     - timing models of the ports in functional and shift modes
+     - not yet built
+   * - netlist
+     - Verilog netlist of ``pol_tracker`` with the ``lane_tile`` instances
+     - not yet built
+   * - SPEF
+     - parasitics of the top level and of the tile
+     - not yet built
+   * - SDC
+     - the block's port constraints, clocks and the ``axi_clk`` window
+     - not yet built
+   * - pin order
+     - every pin with its edge, layer and position
+     - not yet built
+   * - limits file
+     - the specification's targets (``signoff/pol_tracker.limits.toml``)
+     - in the repository
+
+Not yet available
+-----------------
+
+None of the hand-off views has been built yet, and the list of bump-site coordinates will come with
+the top's power grid. No size, timing, power or IR figure has been measured. The power and IR
+figures will rest on the abstract register-file models and the 2 mW per macro assumption and are
+therefore estimates. The block is not signed off.

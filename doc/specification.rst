@@ -1,0 +1,619 @@
+Polarization tracker specification
+==================================
+
+Design
+------
+
+The polarization tracker is a dual-polarization 2x2 adaptive equalizer for one digital subcarrier
+of a 600G coherent DSP. It sits between the chromatic-dispersion compensator and carrier-phase
+recovery. Every clock it takes eight symbols of each polarization, filters them with four complex
+FIR filters (xx, xy, yx and yy) and hands eight equalized symbols of each polarization on. The taps
+are adapted by the multi-modulus algorithm, either against per-rail radii for uniform 64-QAM or
+against nine ring radii for shaped 64-QAM. The DSP carries eight of these blocks, one per
+subcarrier at 9 GBd.
+
+The block is built in ASAP7 for a core clock of 1.125 GHz, which is 9 GBd at eight symbols per
+clock. It is hardened as two levels. The top, ``pol_tracker``, holds the feeder, the delay line,
+the gradient reduction with the tap accumulators, the register file and six register-file macros.
+The hardened partition ``lane_tile`` is placed eight times (``u_tile_0`` to ``u_tile_7``, lane l in
+``u_tile_l``) and holds one lane's filter, error unit and gradient unit.
+
+The parameter ``TAPS`` sets the taps per filter. It is 3, and 2 is also legal. Throughput does not
+depend on it. Figures in this document are for ``TAPS`` = 3 unless a general form is given. The
+NumPy reference model in ``model/`` follows this document bit for bit, and the RTL must match it on
+every output bit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - unit
+     - level
+     - contents
+   * - ``input_feeder``
+     - top
+     - input register, elastic buffer (64 x 192 in three fakeregfile_64x64), start-level control,
+       word and previous-lanes registers from which the symbol windows are wired
+   * - ``delay_line``
+     - top
+     - 64 x 192 circular buffer in three fakeregfile_64x64, read 4 entries behind the write, and
+       its output and previous-lanes registers
+   * - ``gradient_reduce``
+     - top
+     - pair sums and quad sums (in the channels), eight-way sum, 24 tap accumulators, tap rounding
+       and the broadcast register
+   * - ``axi_regfile``
+     - top
+     - AXI4-Lite slave, settings and their core copies, command path, status and tap read-back
+   * - ``tap_filter``
+     - tile
+     - tap-input register, 2x2 complex filter with ``TAPS`` taps per filter, output rounding and
+       the output register
+   * - ``error_unit``
+     - tile
+     - modulus error in three stages, per-rail or multi-radius
+   * - ``gradient_unit``
+     - tile
+     - 4 x ``TAPS`` complex products of error and conjugate input, 12-bit components
+   * - ``clock_gate``, ``sync_2ff``, ``regfile_64x192``
+     - both
+     - wrappers for the kit's ICG, the two-flop synchronizer and the three macros of one buffer
+
+Data formats and rounding
+-------------------------
+
+All values are two's complement. The tap, the output, the error and the gradient are narrowed as
+in *Round 14 — Combined answers (Gemini · GPT · Claude)*, Part A, answer A10 (round-half-to-even
+rounding), and the tap accumulators are sized as in answer A9 of that document (accumulator guard
+bits). A result is rounded half to even first and saturated after, and the function is written
+``rs(v, F, W)`` for dropping F fractional bits and saturating to W bits::
+
+   q = floor(v / 2**F)
+   r = v - q * 2**F
+   if r > 2**(F-1) or (r == 2**(F-1) and q is odd): q = q + 1
+   rs = min(max(q, -2**(W-1)), 2**(W-1) - 1)
+
+An arithmetic shift right (rounding towards minus infinity) is written ``v >>> s``. The step
+shift of the accumulator update is such a shift and is not rounded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - quantity
+     - bits
+     - definition
+   * - input component (X.I, X.Q, Y.I, Y.Q)
+     - 6
+     - integer
+   * - tap accumulator ``acc``
+     - 18
+     - 8-bit tap with 10 guard bits below it
+   * - broadcast tap ``tap8``
+     - 8
+     - ``rs(acc, 10, 8)``, unity gain is 64
+   * - filter sum s
+     - 18
+     - exact sum of the complex products of one output polarization
+   * - output component
+     - 8
+     - ``rs(s, 4, 8)``
+   * - error component e
+     - 8
+     - ``rs(y * d, 12, 8)``
+   * - gradient component
+     - 12
+     - ``rs(g, 3, 12)``
+   * - pair, quad and eight-way sums
+     - 13, 14, 15
+     - exact
+
+At unity gain an input level x leaves the filter as 4x. The 64-QAM levels 1, 3, 5 and 7 sit at
+16, 48, 80 and 112 at the output, and the error unit adapts the gain until they do.
+
+The accumulator spans exactly the range of the 8-bit tap (-131072/1024 = -128 and 131071/1024 rounds
+to 128, which saturates to 127). Saturating the accumulator at 18 bits therefore never lets a tap
+wrap. The 10 guard bits let updates smaller than one tap step accumulate. The largest eight-way sum
+is 8 x 1024 = 8192, so at the default step shift of 8 no update exceeds 32, a thirty-second of a tap
+step.
+
+Tap index i = (f * ``TAPS`` + k) * 2 + part numbers the 4 x ``TAPS`` x 2 = 24 accumulators, with
+f = 0 to 3 for xx, xy, yx and yy, k the tap and part 0 for the real and 1 for the imaginary part.
+After reset the real part of the centre tap (kc = ``TAPS``/2 rounded down, which is 1 for both
+legal values) of xx and yy holds 65536, which is unity, and every other accumulator holds 0.
+
+Symbol windows
+--------------
+
+Lane l of a word holds ``in_data[24*l +: 24]`` packed {Y.Q, Y.I, X.Q, X.I}, X.I in the low bits,
+and lane 0 is the oldest symbol. For lane l of word w the window is x[k] = symbol 8w + l - k for
+k = 0 to ``TAPS``-1, across word boundaries. Lane 0 therefore uses lanes 7 and 6 of the previous
+valid word, and lane 1 uses lane 0 of its own word and lane 7 of the previous valid word. The
+previous valid word of the first word after reset is all zeros.
+
+Input feeder
+------------
+
+The input register loads ``in_valid`` and ``in_data`` every cycle (``in_valid_q`` resets to 0).
+Every valid word is written into the elastic buffer. Reading starts when the fill reaches the start
+level S and then runs every cycle while the buffer holds a word. The S words are a cushion against
+the compensator's gaps. Once the cushion is spent, the gap reaches the pipeline as an invalid word,
+underflow is flagged and reading waits until the fill is back at S. Per core cycle c, with S and
+hold taken from the core copies of the settings::
+
+   go(c)              = started(c) | (fill(c) >= S)
+   rd_en(c)           = go(c) & ~hold(c) & (fill(c) != 0)
+   underflow_event(c) = started(c) & ~hold(c) & (fill(c) == 0)
+   started(c+1)       = go(c) & ~underflow_event(c)
+   wr(c)              = in_valid_q(c) & (fill(c) != 64)
+   overflow_event(c)  = in_valid_q(c) & (fill(c) == 64)
+   fill(c+1)          = fill(c) + wr(c) - rd_en(c)
+   rd_valid(c+1)      = rd_en(c)
+   word_valid(c+1)    = rd_valid(c)
+
+A word that arrives when the fill is 64 is dropped and sets the overflow event. The write goes to
+entry ``wptr`` at edge c+1 and ``wptr`` then advances. The read takes entry ``rptr``, the macro's
+registered output holds it in cycle c+1, and ``rptr`` then advances. ``fill`` (7 bits),
+``wptr``, ``rptr`` (6 bits each), ``started``, ``rd_valid`` and ``word_valid`` reset to 0.
+
+The word register ``word_q`` (192 bits) and the previous-lanes register ``prev_q`` (lanes 6 and
+7, 48 bits) reset to 0 and load only when ``rd_valid`` is set: ``word_q`` takes the buffer output
+and ``prev_q`` takes lanes 6 and 7 of the old ``word_q``. In an idle cycle they therefore hold the
+last valid word and its predecessor. They sit behind one clock gate whose enable is
+``rd_valid`` or the core reset. Every lane's window is wired from these two registers, with no copy
+per tile, and ``word_q`` with ``word_valid`` is stage 1 of the symbol path.
+
+The buffer never reads an entry in the cycle it is written. The pointers differ by the fill modulo
+64 and meet only at a fill of 0 (no read) or 64 (no write). This is why S is limited to 1 to
+63. A word written at edge c+1 is counted from cycle c+1 and read at edge c+2 at the earliest.
+
+Delay line
+----------
+
+The delay line returns each word to its lane's gradient unit at the stage of that word's error.
+Its pointer ``dptr`` (6 bits) advances every cycle that the core is out of reset and is held at 0
+in reset. The buffer is written every cycle, reset included, at ``dptr`` with ``word_q`` and read
+every cycle at ``dptr - 4`` (modulo 64), four entries behind the write. The output register
+``dq`` loads the macro output every cycle and ``dprev`` loads lanes 6 and 7 of ``dq``, neither with
+a reset. This gives ``dq(c) = word_q(c-6)``, the word at stage 7.
+
+Because ``word_q`` holds its value in idle cycles and the delay line stores it every cycle, the
+entry before a valid word always holds the previous valid word, so ``dq`` and ``dprev`` form the
+delayed windows exactly as ``word_q`` and ``prev_q`` form the feeder windows. After a reset the
+first valid word is at least the fourth entry written, and the entry before it holds the reset value
+of ``word_q`` (zeros), as ``prev_q`` does.
+
+Pipeline and tap-update loop
+----------------------------
+
+After the feeder the pipeline advances every cycle and every word carries a valid bit. A gradient
+of an invalid word is zero, and the accumulators update every cycle. The tap-update loop runs from
+the accumulators through the broadcast, filter, error, gradient and reduction back to the
+accumulators in 14 cycles, one fewer than the limit of 15. The stage numbers below
+drive the RTL, the model, the delay line's offset and the ``out_valid`` pipeline alike. A stage
+that is ever added goes on every path of its stage (all eight broadcasts, or all four pair-to-quad
+runs) and never on some lanes only. If a cycle must be won back, the eight-way sum is merged into
+the accumulator's add as a three-input saturating add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - stage
+     - register
+     - place
+   * - 0
+     - tap accumulators ``acc`` (24 x 18 bits)
+     - centre
+   * - 1
+     - broadcast register ``tap8`` (192 bits), feeder ``word_q``, ``prev_q``, ``word_valid``
+     - centre
+   * - 2
+     - tap-input register ``tin`` (192), symbol window ``sym_q`` (72) and ``sym_valid_q``
+     - tiles
+   * - 3
+     - filter products
+     - tiles
+   * - 4
+     - filter sums (X and Y, complex, 18 bits)
+     - tiles
+   * - 5
+     - output register ``out_q`` (32 bits, the ``out_data`` port)
+     - tiles
+   * - 6
+     - error stage 1, squares
+     - tiles
+   * - 7
+     - error stage 2, ring select and radius subtraction
+     - tiles
+   * - 8
+     - error stage 3, error e with one copy per gradient group, delayed window ``dly_q`` (72)
+     - tiles
+   * - 9
+     - gradient products
+     - tiles
+   * - 10
+     - gradient output ``grad_out`` (288 bits)
+     - tiles
+   * - 11
+     - pair sums (tiles 0+1, 2+3, 4+5, 6+7)
+     - ch01, ch23, ch45, ch67
+   * - 12
+     - quad sums (tiles 0 to 3, 4 to 7)
+     - ch23, ch45
+   * - 13
+     - eight-way sum
+     - centre
+   * - 14 = 0
+     - accumulator update
+     - centre
+
+In the tiles ``sym_valid_q`` is carried from stage 2 to stage 9. The top keeps its own copy from
+``word_valid`` to ``out_valid`` at stage 5. The error register is copied for each group of gradient
+multipliers to avoid an error bit driving more than one group.
+
+The arithmetic of each stage, for a word at stage s in the cycle named, is::
+
+   stage 1   tap8_i(n+1) = rs(acc_i(n), 10, 8), every cycle
+   stage 2   tin = tap8 (every cycle), sym_q = window of the lane, sym_valid_q = word_valid
+   stage 3   p.re = h.re*x.re - h.im*x.im
+             p.im = h.re*x.im + h.im*x.re
+             (h from tin, x = sym_q[k] of pol X for xx and yx, of pol Y for xy and yy)
+   stage 4   sX = sum over k of p(xx,k) + p(xy,k)
+             sY = sum over k of p(yx,k) + p(yy,k)
+   stage 5   out = rs(s, 4, 8) per component, loaded only for a valid word, reset 0
+   stage 6   sq_re = y.re**2, sq_im = y.im**2 for each output pol (y = out_q)
+   stage 7   mode 0   d_re = sq_re - R0, d_im = sq_im - R0
+             mode 1   m = sq_re + sq_im, j = number of T[] with m >= T, d_re = d_im = m - RR[j]
+   stage 8   e.re = rs(y.re * d_re, 12, 8), e.im = rs(y.im * d_im, 12, 8)
+             dly_q = delayed window from dq and dprev
+   stage 9   g.re = e.re*x.re + e.im*x.im
+             g.im = e.im*x.re - e.re*x.im
+             (e of output pol p, x = dly_q[k] of input pol q, filter pq)
+   stage 10  grad(f,k) = rs(g, 3, 12) for a valid word, else 0
+   stage 11  pair[j][i] = grad of tile 2j + grad of tile 2j+1
+   stage 12  quad[h][i] = pair[2h][i] + pair[2h+1][i]
+   stage 13  sum8[i]    = quad[0][i] + quad[1][i]
+   stage 14  acc_i(n+1) = wdata[17:0]                              tap write acting in cycle n
+                        = sat18(acc_i(n) - (sum8_i(n) >>> step(n)))  else if adapt(n)
+                        = acc_i(n)                                  otherwise
+
+``sat18`` clamps to -131072 to 131071. The filter pairs are xx = (X, X), xy = (X, Y), yx = (Y, X)
+and yy = (Y, Y) as (output pol, input pol). The mode at stage 7 is the tile's copy of the setting
+in that cycle, and adapt and step at stage 14 are the core copies. A core reset in cycle n wins
+over a tap write and over the update, and ``acc`` holds its reset value in cycle n+1. The
+accumulators sit behind one clock gate whose enable is adapt, a tap write acting or the core reset.
+A change of ``acc`` in cycle n first changes ``acc`` again in cycle n+14.
+
+Error modes
+-----------
+
+Mode 0 is the per-rail modulus error for uniform 64-QAM. For rail levels a in {1, 3, 5, 7} the
+radius that zeroes the mean error is E[a^4] / E[a^2] = 777 / 21 = 37 in level units. At the output
+scale of 16 per level unit the squares grow by 256, which gives R0 = 37 x 256 = 9472.
+
+Mode 1 is the multi-radius error for shaped 64-QAM. The nine rings of the constellation have
+a^2 + b^2 in {2, 10, 18, 26, 34, 50, 58, 74, 98}. At the output scale the radii and thresholds
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - table
+     - values
+   * - RR[0..8]
+     - 512, 2560, 4608, 6656, 8704, 12800, 14848, 18944, 25088
+   * - T[0..7]
+     - 1536, 3584, 5632, 7680, 10752, 13824, 16896, 22016
+
+Each threshold is the midpoint of two neighbouring radii. The ring is chosen by comparing m with
+all eight thresholds at once and counting the thresholds passed, with no table. The
+shaped-mode path (compares, ring select, 17-bit subtraction and an 8 x 17 product after the
+squares) takes about 1,200 ps at SS against the 730 ps that one stage leaves, so the error unit
+has three stages.
+
+Clocks, cycles and resets
+-------------------------
+
+``clk`` runs at 1.125 GHz (0.8889 ns). ``axi_clk`` is ``clk`` divided by two outside the block,
+and its rising edges coincide with every other rising edge of ``clk``. No clock is asynchronous.
+The two clocks are related in timing, and paths between them are timed paths with no synchronizer.
+
+Core edges are numbered n = 0, 1, 2 and so on, and core cycle n is the interval after edge n. A
+register holds X in cycle n when it was loaded with X at edge n. AXI edge m coincides with core
+edge 2m.
+
+``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each is synchronized by two
+plain flops in its own domain and then used synchronously. No register has an asynchronous reset,
+because the kit's scan flops have none. The core chain is::
+
+   s1 <= rst_n, s2 <= s1              core_early_n = s2
+   l1 <= s2, l2 <= l1                 core_rst_n = l2, reset of the top's core registers
+   tile_rst_n[t] <= core_rst_n        one flop per tile at the top, the tile's rst_n
+
+With ``rst_n`` first sampled low at edge e, the top's core registers take their reset values at
+edge e+4 and the tiles' at edge e+5. Release follows the same chain. The AXI chain is
+``a1 <= axi_rst_n``, ``a2 <= a1``, and ``a2`` resets the AXI domain at the next AXI edge. Because
+the reset pins are asynchronous, the path from each pin to the first flop of its synchronizer has a
+maximum delay and no hold check.
+
+Datapath registers have no reset. Control registers (valid bits, pointers, fill, flags, settings,
+accumulators, the output register and ``out_valid``) have one. ``tap8``, ``tin``, the core copies of
+the settings and the tiles' mode register load every cycle and have none. A register that has a
+reset and sits behind a clock gate has its domain's reset in the gate's enable, because otherwise
+the reset would not act while the gate is closed.
+
+The AXI slave sees ``core_busy``, the OR of ``~core_early_n`` and ``~core_rst_n``, and raises no
+ready while it is high. No access therefore starts on core state while the core is in reset. The
+crossing of settings, commands and status between the clocks, the outcome of every collision, what
+each reset does alone and each reset's minimum length are given in the interface document
+(``interface.rst``).
+
+Clock gating and scan
+---------------------
+
+Clock gates are the kit's ICGx1_ASAP7_75t_R behind ``clock_gate`` (ports ``clk``, ``enable``,
+``test_enable``, ``gated_clk``), with ``test_enable`` on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - gated registers
+     - enable
+   * - feeder ``word_q`` and ``prev_q``
+     - ``rd_valid`` or core reset
+   * - tap accumulators
+     - adapt, tap write acting or core reset
+   * - AXI settings registers
+     - write decode or AXI reset
+   * - tile output register ``out_q``
+     - valid at stage 4 or tile reset
+
+Both levels have full scan. Each tile has four chains, stitched in layout. Top chain c (0 to 15)
+belongs to pair p = c/4 and uses chain j = c mod 4 of each tile of the pair. It starts in the flops
+of the pair's channel, enters ``u_tile_{2p}.scan_in[j]``, continues from
+``u_tile_{2p}.scan_out[j]`` into ``u_tile_{2p+1}.scan_in[j]`` and leaves at
+``u_tile_{2p+1}.scan_out[j]`` to ``scan_out[c]``. Chains 16 to 19 hold the centre, with the AXI
+domain on a chain of its own. Lock-up latches join segments on different clock trees. In the RTL
+the scan ports exist, the tiles' ``scan_out`` and the top's ``scan_out[19:16]`` are tied low, and
+the chains are built in layout. In shift mode both clock ports run at 10 ns (100 MHz) with
+``scan_en`` high.
+
+Timing budgets
+--------------
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with 27 ps setup
+and 8 ps hold uncertainty. TT is used for power and IR drop.
+
+One core period is 889 ps. Less 27 ps of uncertainty and about 130 ps for the clock-to-output and
+setup of the kit's flop at SS, a stage leaves about 730 ps for logic and wire. The three stages of
+the error unit follow from this figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - path
+     - outside
+     - left inside the block
+   * - ``in_*`` to input register
+     - 400 ps
+     - 889 - 400 - 27 = 462 ps, setup included
+   * - ``out_*`` from the tiles' output registers
+     - 355 ps
+     - 889 - 355 - 27 = 507 ps from the register's clock
+   * - ``s_axi_*`` in and out, on ``axi_clk``
+     - 890 ps
+     - 1778 - 890 - 27 = 861 ps each way
+   * - ``clk`` to ``axi_clk`` and back
+     - none
+     - 889 - 27 - 50 = 812 ps setup, hold against 50 + 8 ps
+
+The crossing paths have one core period because each is captured at the first edge of the other
+clock after launch. The 50 ps is the phase window of ``axi_clk`` at the pins, modelled in the
+constraints of both modes.
+
+Floorplan
+---------
+
+The outline is a strip of about 730 x 104 um (7:1) between the compensator on the south and
+carrier-phase recovery on the north. The tiles stand in one row in lane order from west to east,
+with the centre between tiles 3 and 4::
+
+   W | T0 > ch01 < T1 | ch12 | T2 > ch23 < T3 | centre | T4 > ch45 < T5 | ch56 | T6 > ch67 < T7 | E
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - region
+     - width (um)
+     - west edge x (um)
+   * - west margin
+     - 4
+     - 0
+   * - tiles 0 to 3
+     - 75 each
+     - 4, 91, 174, 261
+   * - ch01, ch23
+     - 12 each
+     - 79, 249
+   * - ch12
+     - 8
+     - 166
+   * - centre
+     - 58
+     - 336
+   * - tiles 4 to 7
+     - 75 each
+     - 394, 481, 564, 651
+   * - ch45, ch67
+     - 12 each
+     - 469, 639
+   * - ch56
+     - 8
+     - 556
+   * - east margin
+     - 2
+     - 726
+
+The width is 4 + 8 x 75 + 4 x 12 + 2 x 8 + 58 + 2 = 728 um, and the height is a 98 um tile with
+margins of ten rows (2.7 um) on the north and south for the pin connections. The west margin lets
+the west pins climb from M4 to the crossing layers before tile 0. The outline is resized from the
+first synthesis.
+
+A tile is about 75 x 98 um at 58% utilization, which gives 7,350 x 0.58 = 4,260 um² of cells, or
+about 0.16 um² (11 placement sites) for each of its 27,000 cells. Its signal pins other than
+``out_data`` are on one side edge on M4, with the clock pin at mid-height. These are 637 pins on
+about 2,000 M4 tracks of that edge. ``out_data`` is on the tile's north edge on M5, under the
+block's output pins. Even tiles are placed R0 and odd tiles MY, so each pair faces one channel
+(``>`` and ``<`` above). In each tile a script places the tap-input, filter and gradient registers
+in bit-ordered slices before global placement and fixes them, and the rest is placed around them.
+After routing every scripted register must lie within 1 um of its site.
+
+Channels are at most 12 um wide. ch01, ch23, ch45 and ch67 (12 um) hold the pair sums (ch23 and ch45
+the quad sums too), fenced to their channel, and the drops of the tap and symbol nets. ch12 and ch56
+(8 um) hold clock buffers and repeaters only. Well-tap cells in the channels are placed by script,
+because the channel rows are too short for the stock tap insertion.
+
+The centre holds the feeder, the delay line, the accumulators, the register file and the eight-way
+sum. The three elastic-buffer macros stack on its west side (MY) and the three delay-line macros on
+its east side (R0), so each stack has its M4 pins facing the logic between the stacks. A macro is
+8.36 x 28 um. A stack takes 84 um of the 104 um height. With the stacks about 1 um in from the
+centre's edges, about 39 um of the 58 um is left for logic, and the hold buffers of the macro pins
+are placed there next to the pins.
+
+The reduction is split across the channels because M6 is the only horizontal layer that the top
+may use over a tile. A 98 um tile has 98 / 0.064 = 1,531 M6 tracks, about 1,150 after the router's
+usual 25% reserve. With the pair and quad sums in the channels the widest crossing, over tile 3,
+carries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - nets over tile 3
+     - count
+   * - quad sum of tiles 0 to 3 (24 x 14)
+     - 336
+   * - broadcast taps
+     - 192
+   * - windows of lanes 0 to 3 and lanes 6, 7 of the previous word, feeder and delay line
+     - 288
+   * - AXI, reset and setting wires
+     - about 110
+   * - scan chains 8 to 19, in and out
+     - 24
+   * - total
+     - about 950
+
+That is 62% of the raw tracks. Over tiles 1 and 2 it is about 850, with the 312 bits of one pair sum
+in place of the quad sum, 192 window bits and 32 scan wires. The M8 power straps over the tiles are
+kept about 0.5 um wide. Each costs about 10 M6 tracks where its stacks land, and the eight straps
+over a tile (four per rail) cost about 80. That leaves about 1,450 tracks, or 1,090 after the
+reserve, for the 950 nets.
+
+The pins are placed by edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - edge
+     - where
+     - ports
+   * - west
+     - M4
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``s_axi_*``, ``scan_en``, ``scan_in``,
+       ``scan_out`` (143 pins on about 2,000 tracks)
+   * - south
+     - M5, under the centre
+     - ``in_valid``, ``in_data[191:0]`` (193 pins over the 34 um between the macro stacks), next to
+       the feeder's input registers
+   * - north
+     - M5
+     - ``out_valid`` over the centre, ``out_data[32*l +: 32]`` over tile l
+
+Layers
+------
+
+Tiles route on M1 to M5 and carry their supply straps on M5. The top routes signals on M1 to M7
+and crosses the tiles on M6 (horizontal) and M7 (vertical). M8 and M9 carry the top's power mesh.
+
+Clock tree
+----------
+
+``clk`` runs from the west pin to a root buffer in the centre, then to buffers in ch12 and ch56,
+then to ch01, ch23, ch45 and ch67, which drive the tile clock pins. Each tile builds its own tree
+with an insertion delay of about 200 ps from pin to flop. Every flop of the top, in the channels and
+in the centre alike, hangs off the trunk through delay matched to that insertion delay. The top's
+own registers, from whose mean arrival the port budgets are counted, then arrive with the tiles'
+registers, and every register of the hierarchy lies within 100 ps of the others. ``axi_clk`` runs
+beside ``clk`` to the centre and is balanced to the centre's ``clk`` leaves. The spread is measured
+over all registers of the hierarchy from flat timing at SS and FF.
+
+Power grid and IR drop
+----------------------
+
+There is one supply domain (VDD, VSS). The tiles' M5 straps and the channels' M5 straps are joined
+to the top's M8 straps through via stacks, and M8 to M9. M8 straps run about 25 um apart for each
+rail over the tiles. M5 straps run over the macros and drop to their M4 supply pins. Each rail is
+fed from M9 at points 25 um apart over the centre and 50 um apart over the tiles. These feed points
+are the top's power sources at sign-off, and the tile's own run takes as its sources the M5 points
+where the top's stacks land. The strap length between stacks is then counted at the tile level.
+
+The static drop limit of 3% per rail is split as 1% inside a tile and 2% at the top, because the
+drops of the two levels add. At TT (0.70 V) that is 7 mV and 14 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - estimate
+   * - centre density
+     - 6 macros x 2 mW on 58 x 104 um = 12 mW / 0.0060 mm² = 2.0 W/mm², about 2.65 W/mm² with
+       4 mW of logic
+   * - tile density
+     - about 8 mW on 75 x 98 um = 1.1 W/mm²
+   * - mesh drop with point feeds
+     - grows with density x feed pitch², so the centre at 25 um gives 2.65 x 625 = 1,660 against
+       1.1 x 2,500 = 2,750 for a tile at 50 um, about 0.6 of the tiles' top-level drop
+   * - tile M5 strap between stacks
+     - 8 mW / 0.70 V = 11.4 mA on 14 VDD straps is 8.3 uA/um, and at about 3.9 ohm/um a span
+       of 25 um drops 8.3e-6 x 3.9 x 25² / 8 = 2.5 mV (0.36%), against 10 mV (1.45%) at 50 um
+
+The macro power of 2 mW each is the specification's assumption for the abstract register files, so
+every figure above is an estimate until the activity power of the workload replaces it.
+
+Size estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 44 20
+
+   * - level
+     - estimate (cells)
+     - contents
+     - measured
+   * - ``lane_tile``
+     - 27,000 each
+     - about 96 small multipliers, error squares and products, about 2,000 flops
+     - not yet measured
+   * - ``pol_tracker`` own
+     - 18,000
+     - reduction adders, 432 accumulator flops, feeder, delay-line control, register file
+     - not yet measured
+   * - total
+     - 234,000
+     - eight tiles and the top, plus six fakeregfile_64x64
+     - not yet measured
+
+``TAPS`` is set after the first synthesis to come nearest 27,000 cells per tile. It moves the tile
+size most and leaves the throughput unchanged.

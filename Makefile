@@ -1,0 +1,133 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+THREADS ?= 8
+TAPS ?= 3
+PYTHON ?= python3
+
+include tools/tools.mk
+
+export PLATFORM_DIR
+export FLOW_DIR := $(CURDIR)/flow
+
+MACRO := fakeregfile_64x64
+MACRO_LEF := $(PLATFORM_DIR)/lef/$(MACRO).lef
+MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/$(MACRO).lib
+
+TILE_RTL := rtl/round_sat.sv rtl/clock_gate.sv rtl/tap_filter.sv rtl/error_unit.sv rtl/gradient_unit.sv rtl/lane_tile.sv
+TOP_RTL := $(TILE_RTL) rtl/sync_2ff.sv rtl/reset_control.sv rtl/regfile_64x192.sv rtl/input_feeder.sv \
+  rtl/delay_line.sv rtl/reduce_pair.sv rtl/reduce_quad.sv rtl/reduce_eight.sv rtl/tap_accumulators.sv \
+  rtl/gradient_reduce.sv rtl/axi_regfile.sv rtl/pol_tracker.sv
+
+TILE_WIDTH ?= 75.0
+TILE_HEIGHT ?= 98.28
+
+.PHONY: all tile top synth place bench early ci clean
+all: place
+
+# content stamps: a stage reruns when the content of its inputs changes, not their dates
+STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)") | sha256sum > $@.new && (cmp -s $@.new $@ && rm $@.new || mv $@.new $@)
+STAMP_VARS = TAPS=$(TAPS) TILE=$(TILE_WIDTH)x$(TILE_HEIGHT)
+
+# lane tile
+TILE := $(BUILD)/lane_tile
+$(TILE)/rtl.stamp: $(TILE_RTL) constraints/lane_tile_func.sdc tools/synth.tcl FORCE
+	@$(STAMP)
+$(TILE)/synth/synth.v: $(TILE)/rtl.stamp
+	$(call synthesize,lane_tile,$(TILE)/synth,$(TILE_RTL),constraints/lane_tile_func.sdc,,,)
+
+$(TILE)/floorplan.stamp: $(TILE)/synth/synth.v flow/setup.tcl flow/lane_tile_floorplan.tcl flow/lane_tile_pins.tcl flow/scan_swap.tcl FORCE
+	@$(STAMP)
+$(TILE)/2_floorplan.def: $(TILE)/floorplan.stamp
+	LEVEL=lane_tile NETLIST=$(TILE)/synth/synth.v FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	TILE_WIDTH=$(TILE_WIDTH) TILE_HEIGHT=$(TILE_HEIGHT) OUT_DB=$(TILE)/2_floorplan.odb OUT_DEF=$@ \
+	$(call layout,flow/lane_tile_floorplan.tcl,$(TILE)/2_floorplan.log)
+
+$(TILE)/scan.stamp: $(TILE)/2_floorplan.def flow/scan.tcl flow/scan_swap.tcl FORCE
+	@$(STAMP)
+$(TILE)/3_scan.def: $(TILE)/scan.stamp
+	LEVEL=lane_tile IN_DB=$(TILE)/2_floorplan.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	OUT_DB=$(TILE)/3_scan.odb OUT_DEF=$@ \
+	$(call layout,flow/scan.tcl,$(TILE)/3_scan.log)
+
+$(TILE)/place.stamp: $(TILE)/3_scan.def flow/place.tcl flow/lane_tile_scan_stitch.tcl flow/scan_procs.tcl FORCE
+	@$(STAMP)
+$(TILE)/5_place.def: $(TILE)/place.stamp
+	LEVEL=lane_tile IN_DEF=$(TILE)/3_scan.def FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	SIGNAL_LAYERS=M2-M5 PLACE_DENSITY=0.62 SCAN_STITCH=lane_tile_scan_stitch.tcl OUT_DB=$(TILE)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TILE)/5_place.v \
+	$(call layout,flow/place.tcl,$(TILE)/5_place.log)
+
+# tile views for the top: the LEF abstract and one timing model a corner
+$(TILE)/views.stamp: $(TILE)/5_place.def flow/abstract.tcl constraints/lane_tile_func.sdc FORCE
+	@$(STAMP)
+$(TILE)/lane_tile.lef $(TILE)/lane_tile_SS.lib: $(TILE)/views.stamp
+	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	CORNER=SS PARASITICS=placement OUT_LIB=$(TILE)/lane_tile_SS.lib OUT_LEF=$(TILE)/lane_tile.lef \
+	$(call layout,flow/abstract.tcl,$(TILE)/views_SS.log)
+$(TILE)/lane_tile_FF.lib: $(TILE)/views.stamp
+	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	CORNER=FF PARASITICS=placement OUT_LIB=$@ \
+	$(call layout,flow/abstract.tcl,$(TILE)/views_FF.log)
+
+$(TILE)/lane_tile_TT.lib: $(TILE)/views.stamp
+	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	CORNER=TT PARASITICS=placement OUT_LIB=$@ \
+	$(call layout,flow/abstract.tcl,$(TILE)/views_TT.log)
+
+tile: $(TILE)/5_place.def
+
+# the placed tile netlist against the rtl
+$(TILE)/equivalence.ok: $(TILE)/5_place.def tools/equivalence.sh
+	$(call equivalence,lane_tile,$(TILE)/5_place.v,$(TILE)/synth/stages,$(TILE_RTL))
+	touch $@
+tile-equivalence: $(TILE)/equivalence.ok
+tile-views: $(TILE)/lane_tile.lef $(TILE)/lane_tile_SS.lib $(TILE)/lane_tile_FF.lib $(TILE)/lane_tile_TT.lib
+synth: $(TILE)/synth/synth.v
+
+# top level, with the tile as a hardened block
+TOP := $(BUILD)/pol_tracker
+TOP_MACRO_LIBS := $(MACRO_LIB) $(TILE)/lane_tile_SS.lib
+TOP_MACRO_LEFS := $(MACRO_LEF) $(TILE)/lane_tile.lef
+$(TOP)/rtl.stamp: $(TOP_RTL) constraints/pol_tracker_func.sdc tools/synth.tcl $(TILE)/lane_tile_SS.lib FORCE
+	@$(STAMP)
+$(TOP)/synth/synth.v: $(TOP)/rtl.stamp
+	$(call synthesize,pol_tracker,$(TOP)/synth,$(TOP_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
+
+$(TOP)/floorplan.stamp: $(TOP)/synth/synth.v flow/setup.tcl flow/pol_tracker_floorplan.tcl flow/pol_tracker_pins.tcl \
+  flow/pol_tracker_fences.tcl flow/pol_tracker_pdn.tcl flow/channel_taps.tcl FORCE
+	@$(STAMP)
+$(TOP)/2_floorplan.def: $(TOP)/floorplan.stamp
+	LEVEL=pol_tracker NETLIST=$(TOP)/synth/synth.v FLOW_SDC=constraints/pol_tracker_func.sdc \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_DB=$(TOP)/2_floorplan.odb OUT_DEF=$@ \
+	$(call layout,flow/pol_tracker_floorplan.tcl,$(TOP)/2_floorplan.log)
+
+$(TOP)/scan.stamp: $(TOP)/2_floorplan.def flow/scan.tcl flow/scan_swap.tcl FORCE
+	@$(STAMP)
+$(TOP)/3_scan.def: $(TOP)/scan.stamp
+	LEVEL=pol_tracker IN_DB=$(TOP)/2_floorplan.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_DB=$(TOP)/3_scan.odb OUT_DEF=$@ \
+	$(call layout,flow/scan.tcl,$(TOP)/3_scan.log)
+
+$(TOP)/place.stamp: $(TOP)/3_scan.def flow/place.tcl flow/pol_tracker_scan_stitch.tcl flow/scan_procs.tcl FORCE
+	@$(STAMP)
+$(TOP)/5_place.def: $(TOP)/place.stamp
+	LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=constraints/pol_tracker_func.sdc \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=M2-M7 PLACE_DENSITY=0.55 \
+	SCAN_STITCH=pol_tracker_scan_stitch.tcl OUT_DB=$(TOP)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TOP)/5_place.v \
+	$(call layout,flow/place.tcl,$(TOP)/5_place.log)
+
+$(TOP)/groute.stamp: $(TOP)/5_place.def flow/groute.tcl FORCE
+	@$(STAMP)
+$(TOP)/6_groute.odb: $(TOP)/groute.stamp
+	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=M2-M7 \
+	OUT_CONGESTION=$(TOP)/6_congestion.rpt OUT_DB=$@ \
+	$(call layout,flow/groute.tcl,$(TOP)/6_groute.log)
+
+top-synth: $(TOP)/synth/synth.v
+top: $(TOP)/5_place.def
+top-groute: $(TOP)/6_groute.odb
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)/lane_tile $(BUILD)/pol_tracker

@@ -1,0 +1,30 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_def $::env(IN_DEF)
+read_constraints
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+# every port that switches gets its own buffer
+buffer_ports -inputs -outputs
+
+# global placement, then the chains by location
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source $::env(FLOW_DIR)/$::env(SCAN_STITCH)
+
+# repair on placement wires, ideal clocks
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -digits 1 -fields {slew cap fanout}
+report_design_area
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(OUT_NETLIST)

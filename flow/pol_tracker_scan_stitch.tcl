@@ -1,0 +1,71 @@
+# top chains by location: chain 4p+j threads the flops of pair channel p (band j of its height) and then
+# chain j of both tiles of the pair, which the netlist already joins; chains 16 to 18 thread the centre's
+# core flops in bands and chain 19 the AXI domain
+source $::env(FLOW_DIR)/scan_procs.tcl
+set block [ord::get_db_block]
+set column [ord::microns_to_dbu 5.0]
+
+# channels and centre from the placed tiles
+proc tile_edge {block lane side} {
+  set box [[$block findInst u_tile_$lane] getBBox]
+  return [ord::dbu_to_microns [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]]
+}
+set spans {}
+foreach {name west east} {ch01 {0 east} {1 west} ch23 {2 east} {3 west} centre {3 east} {4 west} ch45 {4 east} {5 west} ch67 {6 east} {7 west}} {
+  dict set spans $name [list [tile_edge $block {*}$west] [tile_edge $block {*}$east]]
+}
+
+# clock nets of the AXI domain: the port's net and every gated clock made from it
+set axi_nets [list [[$block findBTerm axi_clk] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] in $axi_nets} {
+    lappend axi_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+
+set pair_spans [list [dict get $spans ch01] [dict get $spans ch23] [dict get $spans ch45] [dict get $spans ch67]]
+set pair_flops {{} {} {} {}}
+set centre_flops {}
+set axi_flops {}
+foreach inst [open_scan_flops $block] {
+  if {[[$inst findITerm CLK] getNet] in $axi_nets} {
+    lappend axi_flops $inst
+    continue
+  }
+  set x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+  lassign [dict get $spans centre] centre_west centre_east
+  if {$x >= $centre_west && $x <= $centre_east} {
+    lappend centre_flops $inst
+    continue
+  }
+  set nearest 0
+  set best 1e9
+  foreach span $pair_spans pair {0 1 2 3} {
+    set distance [expr {abs($x - ([lindex $span 0] + [lindex $span 1]) / 2)}]
+    if {$distance < $best} { set best $distance; set nearest $pair }
+  }
+  lset pair_flops $nearest [concat [lindex $pair_flops $nearest] [list $inst]]
+}
+
+# pair chains end in the tiles: the tile's chain input moves from the port to the last channel flop
+for {set pair 0} {$pair < 4} {incr pair} {
+  set tile [$block findInst u_tile_[expr {2 * $pair}]]
+  foreach band [bands [lindex $pair_flops $pair] 4] chain_in_tile {0 1 2 3} {
+    set chain [expr {4 * $pair + $chain_in_tile}]
+    set tile_input [$tile findITerm "scan_in\[$chain_in_tile\]"]
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    $tile_input disconnect
+    set last [thread $block $port_net [serpentine $band $column] $chain]
+    $tile_input connect $last
+    puts "scan: chain $chain has [llength $band] top flops"
+  }
+}
+
+# centre chains end at their own scan outputs, which the rtl ties low
+set centre_chains [concat [bands $centre_flops 3] [list $axi_flops]]
+foreach flops $centre_chains chain {16 17 18 19} {
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set last [thread $block $port_net [serpentine $flops $column] $chain]
+  drive_output $block "scan_out\[$chain\]" $last
+  puts "scan: chain $chain has [llength $flops] flops"
+}

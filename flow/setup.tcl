@@ -1,0 +1,31 @@
+# libraries, netlist and constraints for one level; sourced by every layout stage
+set platform $::env(PLATFORM_DIR)
+set level $::env(LEVEL)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+foreach vt {LVT RVT SLVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# fractional drives break pin access, DFFHQx4 has no scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}

@@ -33,7 +33,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set rtl_options [list -top $top -parameter TAPS=$::env(SYNTH_TAPS) -ignore_assertions]
+set rtl_options [list -top $top -ignore_assertions]
+if {$::env(SYNTH_TAPS) ne ""} {
+  lappend rtl_options -parameter TAPS=$::env(SYNTH_TAPS)
+}
 foreach box $::env(SYNTH_BLACKBOXES) {
   lappend rtl_options -blackbox $box
 }

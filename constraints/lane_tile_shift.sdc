@@ -18,6 +18,10 @@ set_timing_derate -late 1.05 -net_delay
 # scan shift holds the scan enable high
 set_case_analysis 1 [get_ports scan_en]
 
+# slew
+# a limit well under the libraries' own keeps the long wires along the strip buffered
+set_max_transition 160 [current_design]
+
 # drivers and loads
 if {![info exists ::view_without_drivers] || !$::view_without_drivers} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -32,6 +32,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # functional mode holds the scan enable low
 set_case_analysis 0 [get_ports scan_en]
 
+# slew
+# a limit well under the libraries' own keeps the long wires along the strip buffered
+set_max_transition 160 [current_design]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -44,11 +48,11 @@ set_output_delay {*}$core_outside -max 355 [get_ports {out_valid out_data*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {out_valid out_data*}]
 
 # scan ports
-# in functional mode the scan ports only need a bound, so they get the whole period; the chains
-# return to the west edge from the far tiles
-set_input_delay {*}$core_outside -max 0 [get_ports {scan_en scan_in*}]
+# in functional mode the scan ports are only bounded, and the chains return to the west edge from
+# the far tiles, so they keep nearly the whole period
+set_input_delay {*}$core_outside -max 50 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 50 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # axi4-lite slave

@@ -31,6 +31,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # scan shift holds the scan enable high
 set_case_analysis 1 [get_ports scan_en]
 
+# slew
+# a limit well under the libraries' own keeps the long wires along the strip buffered
+set_max_transition 160 [current_design]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

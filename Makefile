@@ -18,8 +18,8 @@ TOP_RTL := $(TILE_RTL) rtl/sync_2ff.sv rtl/reset_control.sv rtl/regfile_64x192.s
   rtl/delay_line.sv rtl/reduce_pair.sv rtl/reduce_quad.sv rtl/reduce_eight.sv rtl/tap_accumulators.sv \
   rtl/gradient_reduce.sv rtl/axi_regfile.sv rtl/pol_tracker.sv
 
-TILE_WIDTH ?= 75.0
-TILE_HEIGHT ?= 98.28
+TILE_WIDTH ?= 57.24
+TILE_HEIGHT ?= 84.24
 
 .PHONY: all tile top synth place bench early ci clean
 all: place
@@ -49,11 +49,18 @@ $(TILE)/3_scan.def: $(TILE)/scan.stamp
 	OUT_DB=$(TILE)/3_scan.odb OUT_DEF=$@ \
 	$(call layout,flow/scan.tcl,$(TILE)/3_scan.log)
 
-$(TILE)/place.stamp: $(TILE)/3_scan.def flow/place.tcl flow/lane_tile_scan_stitch.tcl flow/scan_procs.tcl FORCE
+# datapath registers in bit-ordered slices, fixed before global placement
+$(TILE)/slices.stamp: $(TILE)/3_scan.def flow/register_slices.py FORCE
+	@$(STAMP)
+$(TILE)/4_slices.def: $(TILE)/slices.stamp
+	IN_DEF=$(TILE)/3_scan.def OUT_DEF=$@ SITES=$(TILE)/slice_sites.csv \
+	openroad -python -no_splash -exit flow/register_slices.py > $(TILE)/4_slices.log 2>&1 || (tail -20 $(TILE)/4_slices.log; exit 1)
+
+$(TILE)/place.stamp: $(TILE)/4_slices.def flow/place.tcl flow/checks.tcl flow/lane_tile_scan_stitch.tcl flow/scan_procs.tcl FORCE
 	@$(STAMP)
 $(TILE)/5_place.def: $(TILE)/place.stamp
-	LEVEL=lane_tile IN_DEF=$(TILE)/3_scan.def FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
-	SIGNAL_LAYERS=M2-M5 PLACE_DENSITY=0.62 SCAN_STITCH=lane_tile_scan_stitch.tcl OUT_DB=$(TILE)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TILE)/5_place.v \
+	LEVEL=lane_tile IN_DEF=$(TILE)/4_slices.def FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	SIGNAL_LAYERS=M2-M5 PLACE_DENSITY=0.62 PRE_PLACE= SCAN_STITCH=lane_tile_scan_stitch.tcl OUT_DB=$(TILE)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TILE)/5_place.v \
 	$(call layout,flow/place.tcl,$(TILE)/5_place.log)
 
 # tile views for the top: the LEF abstract and one timing model a corner
@@ -74,6 +81,7 @@ $(TILE)/lane_tile_TT.lib: $(TILE)/views.stamp
 	$(call layout,flow/abstract.tcl,$(TILE)/views_TT.log)
 
 tile: $(TILE)/5_place.def
+	$(PYTHON) scripts/check_slices.py $(TILE)/5_place.def $(TILE)/slice_sites.csv
 
 # the placed tile netlist against the rtl
 $(TILE)/equivalence.ok: $(TILE)/5_place.def tools/equivalence.sh
@@ -93,7 +101,7 @@ $(TOP)/synth/synth.v: $(TOP)/rtl.stamp
 	$(call synthesize,pol_tracker,$(TOP)/synth,$(TOP_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/synth.v flow/setup.tcl flow/pol_tracker_floorplan.tcl flow/pol_tracker_pins.tcl \
-  flow/pol_tracker_fences.tcl flow/pol_tracker_pdn.tcl flow/channel_taps.tcl FORCE
+  flow/pol_tracker_pdn.tcl flow/channel_taps.tcl FORCE
 	@$(STAMP)
 $(TOP)/2_floorplan.def: $(TOP)/floorplan.stamp
 	LEVEL=pol_tracker NETLIST=$(TOP)/synth/synth.v FLOW_SDC=constraints/pol_tracker_func.sdc \
@@ -107,12 +115,13 @@ $(TOP)/3_scan.def: $(TOP)/scan.stamp
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_DB=$(TOP)/3_scan.odb OUT_DEF=$@ \
 	$(call layout,flow/scan.tcl,$(TOP)/3_scan.log)
 
-$(TOP)/place.stamp: $(TOP)/3_scan.def flow/place.tcl flow/pol_tracker_scan_stitch.tcl flow/scan_procs.tcl FORCE
+$(TOP)/place.stamp: $(TOP)/3_scan.def flow/place.tcl flow/checks.tcl flow/pol_tracker_scan_stitch.tcl flow/scan_procs.tcl \
+  flow/pol_tracker_fences.tcl flow/pol_tracker_spans.tcl FORCE
 	@$(STAMP)
 $(TOP)/5_place.def: $(TOP)/place.stamp
 	LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=constraints/pol_tracker_func.sdc \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=M2-M7 PLACE_DENSITY=0.55 \
-	SCAN_STITCH=pol_tracker_scan_stitch.tcl OUT_DB=$(TOP)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TOP)/5_place.v \
+	PRE_PLACE=pol_tracker_fences.tcl SCAN_STITCH=pol_tracker_scan_stitch.tcl OUT_DB=$(TOP)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TOP)/5_place.v \
 	$(call layout,flow/place.tcl,$(TOP)/5_place.log)
 
 $(TOP)/groute.stamp: $(TOP)/5_place.def flow/groute.tcl FORCE
@@ -126,6 +135,19 @@ $(TOP)/6_groute.odb: $(TOP)/groute.stamp
 top-synth: $(TOP)/synth/synth.v
 top: $(TOP)/5_place.def
 top-groute: $(TOP)/6_groute.odb
+
+# cell counts by unit, each unit synthesized alone at the level's clock
+TILE_UNITS := tap_filter error_unit gradient_unit
+TOP_UNITS := input_feeder delay_line gradient_reduce axi_regfile reset_control
+UNITS_WITHOUT_TAPS := error_unit reset_control
+$(BUILD)/units/%/synth.v: TAPS = $(if $(filter $(notdir $*),$(UNITS_WITHOUT_TAPS)),,3)
+$(BUILD)/units/lane_tile/%/synth.v: $(TILE_RTL)
+	$(call synthesize,$*,$(BUILD)/units/lane_tile/$*,$(TILE_RTL),constraints/lane_tile_func.sdc,,,)
+$(BUILD)/units/pol_tracker/%/synth.v: $(TOP_RTL) $(TILE)/lane_tile_SS.lib
+	$(call synthesize,$*,$(BUILD)/units/pol_tracker/$*,$(TOP_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
+unit-counts: $(foreach unit,$(TILE_UNITS),$(BUILD)/units/lane_tile/$(unit)/synth.v) \
+  $(foreach unit,$(TOP_UNITS),$(BUILD)/units/pol_tracker/$(unit)/synth.v)
+	$(PYTHON) scripts/unit_counts.py $(BUILD)/units $(TILE_UNITS) -- $(TOP_UNITS)
 
 FORCE:
 

@@ -1,7 +1,14 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/checks.tcl
 read_def $::env(IN_DEF)
-read_constraints
+with_output_to_variable sdc_log { read_constraints }
+puts $sdc_log
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+# level-specific placement constraints
+if {$::env(PRE_PLACE) ne ""} {
+  source $::env(FLOW_DIR)/$::env(PRE_PLACE)
+}
 
 # every port that switches gets its own buffer
 buffer_ports -inputs -outputs
@@ -10,12 +17,17 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/$::env(SCAN_STITCH)
 
-# repair on placement wires, ideal clocks
+# repair on placement wires, ideal clocks; long late wires may take wider routes
+set_opt_config -wide_late_nets 1
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# timing repair on legal positions, then small moves only
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
-check_placement -verbose
+stage_gates $sdc_log
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -14,7 +14,7 @@ set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 # the pair channels hold the reduction and the drops to the tiles, ch12 and ch56 only buffers
 set row 0.27
 set site 0.054
-set pair_channel 12.042
+set pair_channel 11.988
 set plain_channel 8.046
 set centre 58.02
 set west_margin 4.05
@@ -71,9 +71,6 @@ source $::env(FLOW_DIR)/channel_taps.tcl
 
 # pins
 source $::env(FLOW_DIR)/pol_tracker_pins.tcl
-
-# reduction fences: pair j beside tiles 2j and 2j+1, the quads in ch23 and ch45, all in channel rows
-source $::env(FLOW_DIR)/pol_tracker_fences.tcl
 
 # power grid
 source $::env(FLOW_DIR)/pol_tracker_pdn.tcl

@@ -12,6 +12,7 @@ foreach inst [$block getInsts] {
   }
   set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_$flavour"]
   set name [$inst getName]
+  set group [$inst getGroup]
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -25,6 +26,9 @@ foreach inst [$block getInsts] {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   incr swapped
 }
 puts "scan: $swapped flops swapped"

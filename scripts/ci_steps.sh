@@ -1,0 +1,52 @@
+#!/bin/bash
+# the continuous-integration steps: each runs to the end, the summary counts them, and any failure
+# fails the whole run
+cd "$(dirname "$0")/.." || exit 2
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - started)) s)"
+    tail -25 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# function: model, project checks, bench, coverage and mutants
+step model_and_checks python3 -m pytest -q model tests
+step function_pol_tracker signoff run signoff/pol_tracker.toml --only lock,design,bench,coverage,mutants \
+  -j 8 --out build/signoff/ci_function_pol_tracker
+step function_lane_tile signoff run signoff/lane_tile.toml --only lock,design,bench -j 8 \
+  --out build/signoff/ci_function_lane_tile
+
+# lane tile through global placement, its equivalence with the rtl and its constraints
+step tile_placement make tile
+step tile_equivalence make tile-equivalence
+step tile_early signoff run signoff/lane_tile.toml --early build/lane_tile/5_place.def -j 8 \
+  --out build/signoff/ci_early_lane_tile
+step tile_floorplan python3 scripts/check_floorplan.py --level lane_tile build/lane_tile/5_place.def
+step tile_vt_share python3 scripts/vt_share.py build/lane_tile/5_place.def
+
+# top through global placement on the tile's views, and its constraints
+step top_placement make top
+step top_early signoff run signoff/pol_tracker.toml --early build/pol_tracker/5_place.def -j 8 \
+  --out build/signoff/ci_early_pol_tracker
+step top_floorplan python3 scripts/check_floorplan.py --level pol_tracker build/pol_tracker/5_place.def \
+  --lef build/lane_tile/lane_tile.lef "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+step top_vt_share python3 scripts/vt_share.py build/pol_tracker/5_place.def
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -20,3 +20,8 @@ endef
 define equivalence
 	tools/equivalence.sh $(1) $(2) "$(3)" "$(4)"
 endef
+
+# the testbench in four-state simulation and from random start states
+define bench_four_state
+	tools/bench_four_state.sh $(1)
+endef

@@ -21,7 +21,7 @@ TOP_RTL := $(TILE_RTL) rtl/sync_2ff.sv rtl/reset_control.sv rtl/regfile_64x192.s
 TILE_WIDTH ?= 57.24
 TILE_HEIGHT ?= 84.24
 
-.PHONY: all tile top synth place ci clean unit-counts tile-views tile-equivalence top-synth top-groute
+.PHONY: all tile top synth place ci clean bench-four-state unit-counts tile-views tile-equivalence top-synth top-groute
 all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
@@ -148,6 +148,9 @@ $(BUILD)/units/pol_tracker/%/synth.v: $(TOP_RTL) $(TILE)/lane_tile_SS.lib
 unit-counts: $(foreach unit,$(TILE_UNITS),$(BUILD)/units/lane_tile/$(unit)/synth.v) \
   $(foreach unit,$(TOP_UNITS),$(BUILD)/units/pol_tracker/$(unit)/synth.v)
 	$(PYTHON) scripts/unit_counts.py $(BUILD)/units $(TILE_UNITS) -- $(TOP_UNITS)
+
+bench-four-state:
+	$(call bench_four_state,$(BUILD)/four_state)
 
 # the continuous-integration steps; each prints PASS or FAIL and the last line counts them
 ci:

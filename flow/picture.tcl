@@ -9,8 +9,9 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(IN_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible $::env(SHOW_POWER)
-gui::set_display_controls "Nets/Ground" visible $::env(SHOW_POWER)
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution $::env(RESOLUTION) $::env(OUT_PNG)
+# the supply straps hide the placement, so they are left out unless asked for
+set options {}
+if {!$::env(SHOW_POWER)} {
+  lappend options -display_option [list Nets/Power false] -display_option [list Nets/Ground false]
+}
+save_image -resolution $::env(RESOLUTION) {*}$options $::env(OUT_PNG)

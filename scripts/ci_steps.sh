@@ -26,6 +26,7 @@ step() {
 step model_and_checks python3 -m pytest -q model tests
 step function_pol_tracker signoff run signoff/pol_tracker.toml --only lock,design,bench,coverage,mutants \
   -j 8 --out build/signoff/ci_function_pol_tracker
+step bench_four_state make bench-four-state
 step function_lane_tile signoff run signoff/lane_tile.toml --only lock,design,bench -j 8 \
   --out build/signoff/ci_function_lane_tile
 

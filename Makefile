@@ -18,6 +18,8 @@ TOP_RTL := $(TILE_RTL) rtl/sync_2ff.sv rtl/reset_control.sv rtl/regfile_64x192.s
   rtl/delay_line.sv rtl/reduce_pair.sv rtl/reduce_quad.sv rtl/reduce_eight.sv rtl/tap_accumulators.sv \
   rtl/gradient_reduce.sv rtl/axi_regfile.sv rtl/pol_tracker.sv
 
+TILE_SIGNAL_LAYERS := M2-M5
+TOP_SIGNAL_LAYERS := M2-M7
 TILE_WIDTH ?= 57.24
 TILE_HEIGHT ?= 84.24
 
@@ -26,7 +28,7 @@ all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
 STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)") | sha256sum > $@.new && (cmp -s $@.new $@ && rm $@.new || mv $@.new $@)
-STAMP_VARS = TAPS=$(TAPS) TILE=$(TILE_WIDTH)x$(TILE_HEIGHT)
+STAMP_VARS = TAPS=$(TAPS) TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS)
 
 # lane tile
 TILE := $(BUILD)/lane_tile
@@ -60,7 +62,7 @@ $(TILE)/place.stamp: $(TILE)/4_slices.def flow/place.tcl flow/checks.tcl flow/la
 	@$(STAMP)
 $(TILE)/5_place.def: $(TILE)/place.stamp
 	LEVEL=lane_tile IN_DEF=$(TILE)/4_slices.def FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
-	SIGNAL_LAYERS=M2-M5 PLACE_DENSITY=0.62 PRE_PLACE= SCAN_STITCH=lane_tile_scan_stitch.tcl OUT_DB=$(TILE)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TILE)/5_place.v \
+	SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PLACE_DENSITY=0.62 PRE_PLACE= SCAN_STITCH=lane_tile_scan_stitch.tcl OUT_DB=$(TILE)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TILE)/5_place.v \
 	$(call layout,flow/place.tcl,$(TILE)/5_place.log)
 
 # tile views for the top: the LEF abstract and one timing model a corner
@@ -120,7 +122,7 @@ $(TOP)/place.stamp: $(TOP)/3_scan.def flow/place.tcl flow/checks.tcl flow/pol_tr
 	@$(STAMP)
 $(TOP)/5_place.def: $(TOP)/place.stamp
 	LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=constraints/pol_tracker_func.sdc \
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=M2-M7 PLACE_DENSITY=0.55 \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=0.55 \
 	PRE_PLACE=pol_tracker_fences.tcl SCAN_STITCH=pol_tracker_scan_stitch.tcl OUT_DB=$(TOP)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TOP)/5_place.v \
 	$(call layout,flow/place.tcl,$(TOP)/5_place.log)
 
@@ -128,7 +130,7 @@ $(TOP)/groute.stamp: $(TOP)/5_place.def flow/groute.tcl FORCE
 	@$(STAMP)
 $(TOP)/6_groute.odb: $(TOP)/groute.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=M2-M7 \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
 	OUT_CONGESTION=$(TOP)/6_congestion.rpt OUT_DB=$@ \
 	$(call layout,flow/groute.tcl,$(TOP)/6_groute.log)
 
@@ -155,6 +157,9 @@ bench-four-state:
 # the continuous-integration steps; each prints PASS or FAIL and the last line counts them
 ci:
 	scripts/ci_steps.sh
+
+print-%:
+	@echo $($*)
 
 FORCE:
 

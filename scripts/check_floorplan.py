@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from collections import Counter
 
 # the specification's targets
@@ -965,11 +966,32 @@ def check_top(report, design):
     coverage_check(report, design, on_chain)
 
 
+def check_signal_layers(report, setting, limits_path):
+    if not setting or not limits_path:
+        raise ReadError("--signal-layers and --limits go together")
+    match = re.fullmatch(r"M(\d)-M(\d)", setting)
+    if not match:
+        raise ReadError(f"signal layers {setting!r} are not of the form M2-M5")
+    try:
+        with open(limits_path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise ReadError(f"{limits_path}: {error}")
+    top_layer = limits.get("routing", {}).get("top_layer")
+    if not top_layer or not re.fullmatch(r"M\d", top_layer):
+        raise ReadError(f"{limits_path} gives no [routing] top_layer")
+    low, high = int(match.group(1)), int(match.group(2))
+    report.check("signal_layers", 1 <= low <= high and f"M{high}" == top_layer,
+                 f"signals routed on {setting}", f"a top layer of {top_layer}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=("lane_tile", "pol_tracker"))
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", nargs="*", default=[], help="tile and macro LEFs")
+    parser.add_argument("--signal-layers", help="the flow's signal routing layers, as M2-M5")
+    parser.add_argument("--limits", help="the level's limits file, whose [routing] top_layer binds")
     args = parser.parse_args()
 
     report = Report()
@@ -988,6 +1010,8 @@ def main():
             check_tile(report, design)
         else:
             check_top(report, design)
+        if args.signal_layers or args.limits:
+            check_signal_layers(report, args.signal_layers, args.limits)
     except ReadError as error:
         report.fail("read", str(error), "a readable DEF and LEFs")
     failed = report.results.count(False)

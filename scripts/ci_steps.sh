@@ -35,7 +35,8 @@ step tile_placement make tile
 step tile_equivalence make tile-equivalence
 step tile_early signoff run signoff/lane_tile.toml --early build/lane_tile/5_place.def -j 8 \
   --out build/signoff/ci_early_lane_tile
-step tile_floorplan python3 scripts/check_floorplan.py --level lane_tile build/lane_tile/5_place.def
+step tile_floorplan python3 scripts/check_floorplan.py --level lane_tile build/lane_tile/5_place.def \
+  --signal-layers "$(make -s print-TILE_SIGNAL_LAYERS)" --limits signoff/lane_tile.limits.toml
 step tile_vt_share python3 scripts/vt_share.py build/lane_tile/5_place.def
 
 # top through global placement on the tile's views, and its constraints
@@ -43,7 +44,8 @@ step top_placement make top
 step top_early signoff run signoff/pol_tracker.toml --early build/pol_tracker/5_place.def -j 8 \
   --out build/signoff/ci_early_pol_tracker
 step top_floorplan python3 scripts/check_floorplan.py --level pol_tracker build/pol_tracker/5_place.def \
-  --lef build/lane_tile/lane_tile.lef "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+  --lef build/lane_tile/lane_tile.lef "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef" \
+  --signal-layers "$(make -s print-TOP_SIGNAL_LAYERS)" --limits signoff/pol_tracker.limits.toml
 step top_vt_share python3 scripts/vt_share.py build/pol_tracker/5_place.def
 
 if [ "$failed" -ne 0 ]; then

@@ -255,3 +255,28 @@ def test_kit_lef_missing(tmp_path):
 
 def test_wrong_level():
     expect_read_failure(run("pol_tracker", TILE_DEF, TOP_LEFS), "holds design lane_tile, not pol_tracker")
+
+
+# routing layers of the flow against the limits
+
+def run_layers(layers, limits):
+    env = dict(os.environ, FLOW_HOME=str(KIT))
+    command = [sys.executable, str(SCRIPT), "--level", "lane_tile", str(TILE_DEF),
+               "--signal-layers", layers, "--limits", str(limits)]
+    result = subprocess.run(command, capture_output=True, text=True, env=env, timeout=60)
+    return result.returncode, result.stdout.splitlines()
+
+
+@pytest.mark.parametrize("layers,verdict", [("M2-M5", "PASS"), ("M2-M6", "FAIL"), ("M2-M4", "FAIL")])
+def test_signal_layers(layers, verdict):
+    code, lines = run_layers(layers, ROOT / "signoff" / "lane_tile.limits.toml")
+    assert verdicts(lines)["signal_layers"] == verdict
+    assert code == (0 if verdict == "PASS" else 1)
+
+
+def test_signal_layers_without_limits(tmp_path):
+    limits = tmp_path / "empty.toml"
+    limits.write_text("kind = \"block\"\n")
+    code, lines = run_layers("M2-M5", limits)
+    assert code == 1
+    assert verdicts(lines)["read"] == "FAIL"

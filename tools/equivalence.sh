@@ -5,7 +5,6 @@ level=$1
 netlist=$2
 stages=$3
 read -r -a sources <<< "$4"
-taps=${TAPS:-3}
 
 # eqcheck refuses paths through links and inputs in its own folder
 work=$(realpath -m "$(dirname "$netlist")")/equivalence
@@ -22,7 +21,7 @@ done
 lib_flags=()
 for lib in "${libs[@]}"; do lib_flags+=(--lib "$lib"); done
 
-gatesyn ref --top "$level" -G TAPS="$taps" "${lib_flags[@]}" --remove-port scan_out \
+gatesyn ref --top "$level" "${lib_flags[@]}" --remove-port scan_out \
   --findings "$work/findings.txt" -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1
 
 # the scan outputs become plain wires of the netlist copy

@@ -34,9 +34,6 @@ set_keep_registers
 set_design_rules -same_polarity
 
 set rtl_options [list -top $top -ignore_assertions]
-if {$::env(SYNTH_TAPS) ne ""} {
-  lappend rtl_options -parameter TAPS=$::env(SYNTH_TAPS)
-}
 foreach box $::env(SYNTH_BLACKBOXES) {
   lappend rtl_options -blackbox $box
 }

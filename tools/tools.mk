@@ -7,7 +7,7 @@ LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 define synthesize
 	mkdir -p $(2)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_BLACKBOXES="$(5)" \
-	SYNTH_EXTRA_LIBS="$(6)" SYNTH_EXTRA_LEFS="$(7)" SYNTH_TAPS=$(TAPS) SYNTH_THREADS=$(THREADS) \
+	SYNTH_EXTRA_LIBS="$(6)" SYNTH_EXTRA_LEFS="$(7)" SYNTH_THREADS=$(THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
 endef
 

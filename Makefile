@@ -1,7 +1,6 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
 THREADS ?= 8
-TAPS ?= 3
 PYTHON ?= python3
 
 include tools/tools.mk
@@ -13,7 +12,7 @@ MACRO := fakeregfile_64x64
 MACRO_LEF := $(PLATFORM_DIR)/lef/$(MACRO).lef
 MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/$(MACRO).lib
 
-TILE_RTL := rtl/round_sat.sv rtl/clock_gate.sv rtl/tap_filter.sv rtl/error_unit.sv rtl/gradient_unit.sv rtl/lane_tile.sv
+TILE_RTL := rtl/pol_tracker_config.sv rtl/round_sat.sv rtl/clock_gate.sv rtl/tap_filter.sv rtl/error_unit.sv rtl/gradient_unit.sv rtl/lane_tile.sv
 TOP_RTL := $(TILE_RTL) rtl/sync_2ff.sv rtl/reset_control.sv rtl/regfile_64x192.sv rtl/input_feeder.sv \
   rtl/delay_line.sv rtl/reduce_pair.sv rtl/reduce_quad.sv rtl/reduce_eight.sv rtl/tap_accumulators.sv \
   rtl/gradient_reduce.sv rtl/axi_regfile.sv rtl/pol_tracker.sv
@@ -28,7 +27,7 @@ all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
 STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)") | sha256sum > $@.new && (cmp -s $@.new $@ && rm $@.new || mv $@.new $@)
-STAMP_VARS = TAPS=$(TAPS) TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS)
+STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS)
 
 # lane tile
 TILE := $(BUILD)/lane_tile
@@ -141,8 +140,6 @@ top-groute: $(TOP)/6_groute.odb
 # cell counts by unit, each unit synthesized alone at the level's clock
 TILE_UNITS := tap_filter error_unit gradient_unit
 TOP_UNITS := input_feeder delay_line gradient_reduce axi_regfile reset_control
-UNITS_WITHOUT_TAPS := error_unit reset_control
-$(BUILD)/units/%/synth.v: TAPS = $(if $(filter $(notdir $*),$(UNITS_WITHOUT_TAPS)),,3)
 $(BUILD)/units/lane_tile/%/synth.v: $(TILE_RTL)
 	$(call synthesize,$*,$(BUILD)/units/lane_tile/$*,$(TILE_RTL),constraints/lane_tile_func.sdc,,,)
 $(BUILD)/units/pol_tracker/%/synth.v: $(TOP_RTL) $(TILE)/lane_tile_SS.lib

@@ -1,6 +1,7 @@
 {
   "top": "lane_tile",
   "files": [
+    "rtl/pol_tracker_config.sv",
     "rtl/round_sat.sv",
     "rtl/clock_gate.sv",
     "rtl/tap_filter.sv",

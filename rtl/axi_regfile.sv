@@ -1,5 +1,5 @@
 module axi_regfile #(
-  parameter int TAPS = 3
+  parameter int TAPS = pol_tracker_config::TAPS
 ) (
   input  logic                 clk,
   input  logic                 core_rst_n,

@@ -1,5 +1,5 @@
 module delay_line #(
-  parameter int TAPS = 3
+  parameter int TAPS = pol_tracker_config::TAPS
 ) (
   input  logic         clk,
   input  logic         rst_n,

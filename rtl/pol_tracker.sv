@@ -1,5 +1,5 @@
 module pol_tracker #(
-  parameter int TAPS = 3
+  parameter int TAPS = pol_tracker_config::TAPS
 ) (
   input  logic         clk,
   input  logic         axi_clk,
@@ -185,7 +185,7 @@ module pol_tracker #(
   assign scan_out[19:16] = 4'b0000;
 
   // tiles, lane l in u_tile_l
-  lane_tile #(.TAPS(TAPS)) u_tile_0 (
+  lane_tile u_tile_0 (
     .clk       (clk),
     .rst_n     (tile_rst_n[0]),
     .scan_en   (scan_en),
@@ -200,7 +200,7 @@ module pol_tracker #(
     .out_data  (out_data[31:0])
   );
 
-  lane_tile #(.TAPS(TAPS)) u_tile_1 (
+  lane_tile u_tile_1 (
     .clk       (clk),
     .rst_n     (tile_rst_n[1]),
     .scan_en   (scan_en),
@@ -215,7 +215,7 @@ module pol_tracker #(
     .out_data  (out_data[63:32])
   );
 
-  lane_tile #(.TAPS(TAPS)) u_tile_2 (
+  lane_tile u_tile_2 (
     .clk       (clk),
     .rst_n     (tile_rst_n[2]),
     .scan_en   (scan_en),
@@ -230,7 +230,7 @@ module pol_tracker #(
     .out_data  (out_data[95:64])
   );
 
-  lane_tile #(.TAPS(TAPS)) u_tile_3 (
+  lane_tile u_tile_3 (
     .clk       (clk),
     .rst_n     (tile_rst_n[3]),
     .scan_en   (scan_en),
@@ -245,7 +245,7 @@ module pol_tracker #(
     .out_data  (out_data[127:96])
   );
 
-  lane_tile #(.TAPS(TAPS)) u_tile_4 (
+  lane_tile u_tile_4 (
     .clk       (clk),
     .rst_n     (tile_rst_n[4]),
     .scan_en   (scan_en),
@@ -260,7 +260,7 @@ module pol_tracker #(
     .out_data  (out_data[159:128])
   );
 
-  lane_tile #(.TAPS(TAPS)) u_tile_5 (
+  lane_tile u_tile_5 (
     .clk       (clk),
     .rst_n     (tile_rst_n[5]),
     .scan_en   (scan_en),
@@ -275,7 +275,7 @@ module pol_tracker #(
     .out_data  (out_data[191:160])
   );
 
-  lane_tile #(.TAPS(TAPS)) u_tile_6 (
+  lane_tile u_tile_6 (
     .clk       (clk),
     .rst_n     (tile_rst_n[6]),
     .scan_en   (scan_en),
@@ -290,7 +290,7 @@ module pol_tracker #(
     .out_data  (out_data[223:192])
   );
 
-  lane_tile #(.TAPS(TAPS)) u_tile_7 (
+  lane_tile u_tile_7 (
     .clk       (clk),
     .rst_n     (tile_rst_n[7]),
     .scan_en   (scan_en),

@@ -1,5 +1,5 @@
 module reduce_pair #(
-  parameter int TAPS = 3
+  parameter int TAPS = pol_tracker_config::TAPS
 ) (
   input  logic                  clk,
   input  logic [TAPS*8*12-1:0]  first,

@@ -1,5 +1,5 @@
 module reduce_quad #(
-  parameter int TAPS = 3
+  parameter int TAPS = pol_tracker_config::TAPS
 ) (
   input  logic                  clk,
   input  logic [TAPS*8*13-1:0]  first,

@@ -1,4 +1,5 @@
 tb/fakeregfile_64x64.sv
+rtl/pol_tracker_config.sv
 rtl/clock_gate.sv
 rtl/sync_2ff.sv
 rtl/round_sat.sv

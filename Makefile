@@ -134,7 +134,7 @@ $(TOP)/6_groute.odb: $(TOP)/groute.stamp
 	$(call layout,flow/groute.tcl,$(TOP)/6_groute.log)
 
 top-synth: $(TOP)/synth/synth.v
-top: $(TOP)/5_place.def
+top: tile-views $(TOP)/5_place.def
 top-groute: $(TOP)/6_groute.odb
 
 # cell counts by unit, each unit synthesized alone at the level's clock

@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its
-budgets. Every finding below was shown with a failing case. Its fix is part of the specification
-and the interface document, and the last column names the testbench run or the layout check that
-covers it. A check marked planned does not exist yet.
+budgets, and R14 was found while the design was built. Every finding below was shown with a failing
+case. Its fix is part of the specification and the interface document, and the last column names
+the testbench run, the assertion or the layout result that covers it. A check marked planned has
+not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -23,21 +24,24 @@ covers it. A check marked planned does not exist yet.
      - The feeder's word register loads only on a read and is written to the delay line every
        cycle, reset included. The windows on both sides are wired from a word register and its
        predecessor.
-     - ``gaps_s1``, ``gaps_s63``
+     - ``gaps_s1``, ``gaps_s63``, and the assertion in ``pol_tracker`` that every valid delayed
+       window equals the feeder window six cycles earlier
    * - R2
      - Windows built per tile in the centre put about 1,214 nets over tile 3 against 1,530 raw M6
        tracks (about 1,150 after the router's reserve), before the M6 pads of the power stacks.
      - high
      - The windows are wired from the feeder's and the delay line's registers with no copy per
        tile, which gives about 950 nets, and the M8 straps over the tiles are narrow.
-     - first global route of the top with tile abstracts, M6 use over each tile (planned)
+     - first global route of the top with tile abstracts: 561 to 873 M6 nets over each inner tile
+       against 1,316 tracks, no layer over its raw capacity, local overflow over tiles 2 and 5
+       still to be cleared by detailed routing
    * - R3
      - The core reset acts on a core edge between two AXI edges after ``awready`` has been
        committed, so a tap write completes with OKAY while the core is in reset and is lost.
      - high
      - The slave takes ``core_busy`` from the synchronizer's second flop, ahead of the core reset
        and until the core has left it, and raises no ready while it is high. An access already
-       committed lands no later than the first reset edge.
+       committed acts before the first reset edge (see R14).
      - ``core_reset``
    * - R4
      - Tile flops sit about 200 ps below the tile clock pin and channel flops about 50 ps below
@@ -59,7 +63,7 @@ covers it. A check marked planned does not exist yet.
      - medium
      - The error unit has three stages, the loop is 14 cycles of 15 and the delay line's offset is
        one longer.
-     - ``workload`` (loop figure), tile setup timing at SS (planned)
+     - ``workload`` (loop figure), tile placed at SS with +31.2 ps of setup slack
    * - R7
      - A repeater stage added on the broadcast to some tiles only makes two lanes filter one word
        with different taps when a tap changes.
@@ -87,7 +91,7 @@ covers it. A check marked planned does not exist yet.
        start.
      - medium
      - Every gated register with a reset has its domain's reset in the gate's enable.
-     - ``reset_min``
+     - ``reset_min``, which reads back every register after reset with no traffic
    * - R11
      - A tile of about 8 mW with its M5 straps fed every 50 um drops about 10 mV (1.4%) at
        mid-span, which neither the tile's run nor the top's run measures.
@@ -109,3 +113,10 @@ covers it. A check marked planned does not exist yet.
      - A command is a level for one AXI cycle, acted on in the core cycle marked by the core's
        phase bit. An AXI reset clears the levels and stops the phase ticks.
      - ``axi_reset``, ``core_reset``
+   * - R14
+     - With two lag stages after the synchronizer, a tap write acknowledged just before the slave
+       saw the reset acted on the same edge as the reset and was lost.
+     - high
+     - The core reset lags the synchronizer by three core flops, so every acknowledged write acts
+       before the reset values.
+     - ``core_reset``, ``reset_min``, ``model/test_model.py``

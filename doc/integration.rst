@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The polarization tracker is a hard block of about 730 x 104 um in ASAP7, one per subcarrier of the
+The polarization tracker is a hard block of 586.09 x 89.64 um in ASAP7, one per subcarrier of the
 DSP. It is placed between the chromatic-dispersion compensator on its south edge and carrier-phase
 recovery on its north edge, and its register interface, clocks, resets and scan enter on the west
 edge. The block is meant to drop into that place with no change to the DSP top beyond the
@@ -68,7 +68,7 @@ sites, which are points 25 um apart over the centre of the block (the 58 um betw
 and 4) and 50 um apart over the tiles. These sites are the power sources of the block's IR sign-off,
 and its static drop limit of 3% per rail is counted from them. The drop in the DSP top up to the
 sites comes on top of it. A feed that leaves out sites or moves
-them is not covered by that sign-off. The centre is the densest region, at about 2.65 W/mm² with
+them is not covered by that sign-off. The centre is the densest region, at about 3.1 W/mm² with
 each of its six register-file macros counted at 2 mW.
 
 Hand-off views
@@ -110,6 +110,7 @@ Not yet available
 -----------------
 
 None of the hand-off views has been built yet, and the list of bump-site coordinates will come with
-the top's power grid. No size, timing, power or IR figure has been measured. The power and IR
-figures will rest on the abstract register-file models and the 2 mW per macro assumption and are
-therefore estimates. The block is not signed off.
+the top's power grid. The cell counts of the first synthesis and the timing after placement are
+given in the specification, but no routed timing, power or IR figure has been measured. The power
+and IR figures will rest on the abstract register-file models and the 2 mW per macro assumption and
+are therefore estimates. The block is not signed off.

@@ -301,8 +301,8 @@ domain and read as levels, and each AXI command acts in exactly one core cycle.
      - ``rdata`` loads at AXI edge H+1 the value that the core register holds in core cycle h+1.
    * - ``core_busy``
      - core to AXI
-     - The OR of ``~core_early_n`` and ``~core_rst_n``, two core flops, goes straight into the
-       slave's ready logic at each AXI edge.
+     - The OR of ``~core_early_n`` and ``~core_rst_n``, the outputs of two core flops, goes
+       straight into the slave's ready logic at each AXI edge.
 
 The core finds the cycle that starts at an AXI edge from a phase bit. ``axi_tick`` is an AXI-domain
 flop (reset 0) that toggles at every AXI edge while the AXI domain is out of reset, the core loads
@@ -361,18 +361,18 @@ sampled low, r the one at which it is first sampled high, and a and a' the same 
 
 A core reset returns the core to its reset state while the AXI settings keep their values:
 
-* The top's core registers take their reset values at edge e+4 and the tiles' at edge e+5. The
+* The top's core registers take their reset values at edge e+5 and the tiles' at edge e+6. The
   accumulators return to their reset taps, the status flags to 0, the feeder to an empty and
   unstarted buffer, every valid bit and ``out_valid`` to 0 and ``out_data`` to 0.
 * Input words are discarded without an overflow flag while the core is in reset. The first word
-  taken is the one sampled at edge r+4, when the top runs again. The tiles run from edge r+5.
-* ``core_busy`` is high from core cycle e+1 to core cycle r+2. The slave raises no ready meanwhile,
-  so a waiting access gets its ready at the first AXI edge at or after core edge r+4.
+  taken is the one sampled at edge r+5, when the top runs again. The tiles run from edge r+6.
+* ``core_busy`` is the OR of the early and the late core reset, so it is high from core cycle e+1
+  to core cycle r+3 and low from r+4. The slave raises no ready meanwhile, so a waiting access gets
+  its ready at the first AXI edge at or after core edge r+5.
 * An access whose ready was raised before ``core_busy`` was seen completes with OKAY. The last such
-  handshake is at core edge e+2 when e is even and e+3 when e is odd. A write takes effect in the
-  cycle after the handshake, which comes before the reset values when e is even and is overridden
-  by them when e is odd. A read returns the value held in that cycle. Either way the core holds
-  its reset values from edge e+4.
+  handshake h is at core edge e+2 when e is even and e+3 when e is odd. A write acts at the next
+  core edge (e+3 or e+4), before the reset values at e+5. A read returns the value held in cycle
+  h+1, also before the reset. No acknowledged access is lost.
 
 An AXI reset returns the AXI domain to its reset state while the core keeps running:
 
@@ -399,10 +399,10 @@ Each reset must stay low at the pin for a minimum time:
    * - ``rst_n``
      - 8 ``clk`` cycles
      - The reduction pipeline has no reset and must be flushed with zero gradients before the
-       accumulators update again. The tiles' valid bits are 0 from cycle e+5, ``grad_out``
-       is 0 from cycle e+6, the pair sums from e+7, the quad sums from e+8 and the eight-way sum
-       from e+9. The first update after release, at edge r+4, uses the eight-way sum of cycle
-       r+3, so r must be at least e+6. That is 6 sampled edges, and the synchronizer can lose one
+       accumulators update again. The tiles' valid bits are 0 from cycle e+6, ``grad_out``
+       is 0 from cycle e+7, the pair sums from e+8, the quad sums from e+9 and the eight-way sum
+       from e+10. The first update after release, at edge r+5, uses the eight-way sum of cycle
+       r+4, so r must be at least e+6. That is 6 sampled edges, and the synchronizer can lose one
        edge at each end of an asynchronous pulse.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
@@ -449,7 +449,10 @@ Latencies
    * - valid signals raised just after AXI edge E0, slave idle and allowed
      - handshake at AXI edge E0+2, response from E0+3
    * - ``rst_n`` first sampled low at core edge e
-     - top in reset from edge e+4, tiles from e+5
+     - top's registers at their reset values from edge e+5, tiles' from e+6
+   * - ``rst_n`` first sampled high at core edge r
+     - top runs from edge r+5, tiles from r+6, a waiting access gets its ready at the first AXI
+       edge at or after r+5
    * - ``axi_rst_n`` first sampled low at AXI edge a
      - AXI domain in reset from AXI edge a+2
 

@@ -332,11 +332,13 @@ plain flops in its own domain and then used synchronously. No register has an as
 because the kit's scan flops have none. The core chain is::
 
    s1 <= rst_n, s2 <= s1              core_early_n = s2
-   l1 <= s2, l2 <= l1                 core_rst_n = l2, reset of the top's core registers
+   l1 <= s2, l2 <= l1, l3 <= l2       core_rst_n = l3, reset of the top's core registers
    tile_rst_n[t] <= core_rst_n        one flop per tile at the top, the tile's rst_n
 
 With ``rst_n`` first sampled low at edge e, the top's core registers take their reset values at
-edge e+4 and the tiles' at edge e+5. Release follows the same chain. The AXI chain is
+edge e+5 and the tiles' at edge e+6. Release follows the same chain. The core reset lags the
+synchronizer by three flops so that an access acknowledged just before the AXI slave sees the reset
+still acts before it (interface document, Resets). The AXI chain is
 ``a1 <= axi_rst_n``, ``a2 <= a1``, and ``a2`` resets the AXI domain at the next AXI edge. Because
 the reset pins are asynchronous, the path from each pin to the first flop of its synchronizer has a
 maximum delay and no hold check.
@@ -421,9 +423,9 @@ constraints of both modes.
 Floorplan
 ---------
 
-The outline is a strip of about 730 x 104 um (7:1) between the compensator on the south and
-carrier-phase recovery on the north. The tiles stand in one row in lane order from west to east,
-with the centre between tiles 3 and 4::
+The outline is a strip of 586.09 x 89.64 um (aspect 6.54) between the compensator on the south
+and carrier-phase recovery on the north. The tiles stand in one row at y = 2.7 um in lane order
+from west to east, with the centre between tiles 3 and 4::
 
    W | T0 > ch01 < T1 | ch12 | T2 > ch23 < T3 | centre | T4 > ch45 < T5 | ch56 | T6 > ch67 < T7 | E
 
@@ -435,63 +437,70 @@ with the centre between tiles 3 and 4::
      - width (um)
      - west edge x (um)
    * - west margin
-     - 4
+     - 4.05
      - 0
    * - tiles 0 to 3
-     - 75 each
-     - 4, 91, 174, 261
+     - 57.24 each
+     - 4.05, 73.278, 138.564, 207.792
    * - ch01, ch23
-     - 12 each
-     - 79, 249
+     - 11.988 each
+     - 61.29, 195.804
    * - ch12
-     - 8
-     - 166
+     - 8.046
+     - 130.518
    * - centre
-     - 58
-     - 336
+     - 58.02
+     - 265.032
    * - tiles 4 to 7
-     - 75 each
-     - 394, 481, 564, 651
+     - 57.24 each
+     - 323.052, 392.28, 457.566, 526.794
    * - ch45, ch67
-     - 12 each
-     - 469, 639
+     - 11.988 each
+     - 380.292, 514.806
    * - ch56
-     - 8
-     - 556
+     - 8.046
+     - 449.52
    * - east margin
-     - 2
-     - 726
+     - 2.052
+     - 584.034
 
-The width is 4 + 8 x 75 + 4 x 12 + 2 x 8 + 58 + 2 = 728 um, and the height is a 98 um tile with
-margins of ten rows (2.7 um) on the north and south for the pin connections. The west margin lets
-the west pins climb from M4 to the crossing layers before tile 0. The outline is resized from the
-first synthesis.
+The width is 4.05 + 8 x 57.24 + 4 x 11.988 + 2 x 8.046 + 58.02 + 2.052 = 586.09 um, and the
+height is the 84.24 um tile with margins of ten rows (2.7 um) on the north and south for the pin
+connections. The west margin lets the west pins climb from M4 to the crossing layers before tile 0.
 
-A tile is about 75 x 98 um at 58% utilization, which gives 7,350 x 0.58 = 4,260 um² of cells, or
-about 0.16 um² (11 placement sites) for each of its 27,000 cells. Its signal pins other than
-``out_data`` are on one side edge on M4, with the clock pin at mid-height. These are 637 pins on
-about 2,000 M4 tracks of that edge. ``out_data`` is on the tile's north edge on M5, under the
-block's output pins. Even tiles are placed R0 and odd tiles MY, so each pair faces one channel
-(``>`` and ``<`` above). In each tile a script places the tap-input, filter and gradient registers
-in bit-ordered slices before global placement and fixes them, and the rest is placed around them.
-After routing every scripted register must lie within 1 um of its site.
+The tile size was chosen from the first synthesis. The first estimate was a tile of about
+75 x 98 um for 27,000 cells at 58% utilization, but the tile came out at 15,322 cells. The tile
+was therefore shrunk to keep 58%, and the strip with it to stay close to 7:1. The tile is
+57.24 x 84.24 um (312 rows of 0.27 um). Its core is 0.54 um inside the die on the west, south and
+north sides and 0.864 um inside on the east side, where the pins are, which leaves
+55.836 x 83.16 um (4,643 um²). After placement the cells take 54.0% of it, and the 58% applies
+after clock tree and repair.
 
-Channels are at most 12 um wide. ch01, ch23, ch45 and ch67 (12 um) hold the pair sums (ch23 and ch45
-the quad sums too), fenced to their channel, and the drops of the tap and symbol nets. ch12 and ch56
-(8 um) hold clock buffers and repeaters only. Well-tap cells in the channels are placed by script,
-because the channel rows are too short for the stock tap insertion.
+The tile's signal pins other than ``out_data`` are on its east edge on M4, with the clock pin at
+mid-height. These are 637 pins on about 1,750 M4 tracks of that edge. ``out_data`` is on the
+tile's north edge on M5, under the block's output pins. Even tiles are placed R0 and odd tiles MY,
+so each pair faces one channel (``>`` and ``<`` above). The tap-input, filter and gradient
+registers are placed in bit-ordered slices before global placement (see Register slices below).
+
+Channels are at most 12 um wide. ch01, ch23, ch45 and ch67 (11.988 um) hold the pair sums (ch23 and
+ch45 the quad sums too) and the drops of the tap and symbol nets. ch12 and ch56 (8.046 um) hold
+clock buffers and repeaters only. Each reduction stage, its registers together with the adders in
+their data cones, is fenced into its channel by a region made at the placement step. The regions
+are inclusive, which keeps the channels open to repeaters, because the channels are also the only
+repeater sites along the strip. Well-tap cells in the channels are placed by script, because
+the channel rows are too short for the stock tap insertion.
 
 The centre holds the feeder, the delay line, the accumulators, the register file and the eight-way
 sum. The three elastic-buffer macros stack on its west side (MY) and the three delay-line macros on
 its east side (R0), so each stack has its M4 pins facing the logic between the stacks. A macro is
-8.36 x 28 um. A stack takes 84 um of the 104 um height. With the stacks about 1 um in from the
-centre's edges, about 39 um of the 58 um is left for logic, and the hold buffers of the macro pins
-are placed there next to the pins.
+8.36 x 28 um, so a stack is 84 um tall and fits the 88.56 um height of the top's core. With the
+stacks 1.08 um in from the centre's edges, about 39 um of the 58 um is left for logic, and the hold
+buffers of the macro pins are placed there next to the pins.
 
 The reduction is split across the channels because M6 is the only horizontal layer that the top
-may use over a tile. A 98 um tile has 98 / 0.064 = 1,531 M6 tracks, about 1,150 after the router's
-usual 25% reserve. With the pair and quad sums in the channels the widest crossing, over tile 3,
-carries:
+may use over a tile. An 84.24 um tile has 84.24 / 0.064 = 1,316 M6 tracks, about 990 after the
+router's usual 25% reserve. With the pair and quad sums in the channels the widest crossing, over
+tile 3, is estimated as:
 
 .. list-table::
    :header-rows: 1
@@ -512,11 +521,13 @@ carries:
    * - total
      - about 950
 
-That is 62% of the raw tracks. Over tiles 1 and 2 it is about 850, with the 312 bits of one pair sum
-in place of the quad sum, 192 window bits and 32 scan wires. The M8 power straps over the tiles are
-kept about 0.5 um wide. Each costs about 10 M6 tracks where its stacks land, and the eight straps
-over a tile (four per rail) cost about 80. That leaves about 1,450 tracks, or 1,090 after the
-reserve, for the 950 nets.
+On the 98 um tile first estimated that was 62% of 1,531 tracks. On the built tile it is 72% of the
+1,316 tracks. Over tiles 1 and 2 it is about 850, with the 312 bits of one pair sum in place of
+the quad sum, 192 window bits and 32 scan wires. The M8 power straps run along the strip and are
+kept about 0.5 um wide. Each costs about 10 M6 tracks where its stacks land, and the seven straps
+over a tile (three VDD and four VSS) cost about 70. That leaves about 1,246 tracks, or 935 after
+the reserve, slightly fewer than the estimated 950 nets. The first global route of the top found
+between 561 and 873 nets over each inner tile (see Placement results).
 
 The pins are placed by edge:
 
@@ -530,7 +541,7 @@ The pins are placed by edge:
    * - west
      - M4
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``s_axi_*``, ``scan_en``, ``scan_in``,
-       ``scan_out`` (143 pins on about 2,000 tracks)
+       ``scan_out`` (143 pins on about 1,870 tracks)
    * - south
      - M5, under the centre
      - ``in_valid``, ``in_data[191:0]`` (193 pins over the 34 um between the macro stacks), next to
@@ -538,6 +549,86 @@ The pins are placed by edge:
    * - north
      - M5
      - ``out_valid`` over the centre, ``out_data[32*l +: 32]`` over tile l
+
+Register slices
+~~~~~~~~~~~~~~~
+
+The tap and gradient pipeline registers of the tile are placed by ``flow/register_slices.py``
+before global placement. They stand in bit-ordered columns that run south to north and follow the
+data flow from the east pin edge inward. Every register that the script places is FIXED, so global
+placement, repair and detailed placement build the remaining logic around the columns, and every
+other cell is left unplaced by the script.
+
+The registers that load from a pin or drive one (``tap_q``, ``symbol_q``, ``delayed_q`` and
+``grad_q``) are placed in three columns at the east edge, each register in the first free row at
+or above its own pin. They therefore keep the pin order, with the tap byte and then the gradient
+word of each tap index from south to north and the symbol and delayed windows in the middle band.
+The filter and gradient products of tap index i are spread over the pin band of that index, which
+runs from the first bit of its tap byte to the last bit of its gradient word. The multipliers are
+then placed between the pin columns and the product columns at the height of their own taps. The
+gradient products take the pair of columns nearer the edge because their rounding feeds ``grad_q``
+back at the east edge. The sums lie further west, and each component is centred on the six
+products that it adds, so the X sums are in the south half and the Y sums in the north half.
+
+Each slot is 28 sites (1.512 um) wide, which holds an SDFHx3 at any site, and no slot overlaps a
+tap or endcap cell. Within a group of columns a row is filled from the east slot westward before
+the next row is used. A column is given by the distance of its slot's west edge from the core's
+east edge at x = 56.376 um, and its x is 56.376 um less that distance, rounded down to the 0.054 um
+site grid. The table gives the 1,416 registers for ``TAPS`` = 3.
+
+.. list-table:: Register slices of the lane tile
+   :header-rows: 1
+   :widths: 36 8 18 18 20
+
+   * - register group
+     - bits
+     - distance (um)
+     - column x (um)
+     - order
+   * - tap input ``u_filter.tap_q`` (stage 2)
+     - 192
+     - 1.620, 3.132, 4.644
+     - 54.756, 53.244, 51.732
+     - row of pin ``tap_in[b]``
+   * - symbol window ``u_filter.symbol_q`` (stage 2)
+     - 72
+     - 1.620, 3.132, 4.644
+     - 54.756, 53.244, 51.732
+     - row of pin ``sym_in[b]``
+   * - delayed window ``u_gradient.delayed_q`` (stage 8)
+     - 72
+     - 1.620, 3.132, 4.644
+     - 54.756, 53.244, 51.732
+     - row of pin ``dly_in[b]``
+   * - gradient ``u_gradient.grad_q`` (stage 10)
+     - 288
+     - 1.620, 3.132, 4.644
+     - 54.756, 53.244, 51.732
+     - row of pin ``grad_out[b]``
+   * - gradient product ``u_gradient.product_q`` (stage 9)
+     - 360
+     - 15.012, 16.524
+     - 41.364, 39.852
+     - band of tap index b / 15, bit 0 south
+   * - filter product ``u_filter.product_q`` (stage 3)
+     - 360
+     - 18.036, 19.548
+     - 38.340, 36.828
+     - band of tap index b / 15, bit 0 south
+   * - real sums ``u_filter.sum_q``, components 0 and 2 (stage 4)
+     - 36
+     - 29.592
+     - 26.784
+     - bit 0 south, X from y = 12.96 um, Y from y = 63.72 um
+   * - imaginary sums ``u_filter.sum_q``, components 1 and 3 (stage 4)
+     - 36
+     - 31.104
+     - 25.272
+     - bit 0 south, X from y = 15.93 um, Y from y = 66.69 um
+
+The script writes every site (instance, x and y in um, orientation) to a CSV file.
+``scripts/check_slices.py`` compares the DEF of any later stage with that file. It fails if a
+listed register is missing or unplaced, or if it lies more than 1.0 um from its site.
 
 Layers
 ------
@@ -577,43 +668,153 @@ drops of the two levels add. At TT (0.70 V) that is 7 mV and 14 mV.
    * - item
      - estimate
    * - centre density
-     - 6 macros x 2 mW on 58 x 104 um = 12 mW / 0.0060 mm² = 2.0 W/mm², about 2.65 W/mm² with
-       4 mW of logic
+     - 6 macros x 2 mW on 58.02 x 89.64 um = 12 mW / 0.0052 mm² = 2.3 W/mm², about 3.1 W/mm²
+       with 4 mW of logic
    * - tile density
-     - about 8 mW on 75 x 98 um = 1.1 W/mm²
+     - 8 mW, the figure of the first 27,000-cell estimate kept as a bound, on 57.24 x 84.24 um
+       = 1.7 W/mm²
    * - mesh drop with point feeds
-     - grows with density x feed pitch², so the centre at 25 um gives 2.65 x 625 = 1,660 against
-       1.1 x 2,500 = 2,750 for a tile at 50 um, about 0.6 of the tiles' top-level drop
+     - grows with density x feed pitch², so the centre at 25 um gives 3.1 x 625 = 1,940 against
+       1.7 x 2,500 = 4,250 for a tile at 50 um, about 0.46 of the tiles' top-level drop
    * - tile M5 strap between stacks
-     - 8 mW / 0.70 V = 11.4 mA on 14 VDD straps is 8.3 uA/um, and at about 3.9 ohm/um a span
-       of 25 um drops 8.3e-6 x 3.9 x 25² / 8 = 2.5 mV (0.36%), against 10 mV (1.45%) at 50 um
+     - 8 mW / 0.70 V = 11.4 mA on 11 VDD straps of 83 um is 12.5 uA/um, and at about 3.9 ohm/um
+       a span of 25 um drops 12.5e-6 x 3.9 x 25² / 8 = 3.8 mV (0.54%), against 15.2 mV (2.2%)
+       at 50 um
 
 The macro power of 2 mW each is the specification's assumption for the abstract register files, so
 every figure above is an estimate until the activity power of the workload replaces it.
 
-Size estimate
--------------
+Size
+----
+
+The sizes below were measured at the first synthesis, at SS and 0.8889 ns. The block is smaller
+than planned, at about 137,000 cells against 234,000.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 44 20
+   :widths: 18 14 14 12 42
 
    * - level
-     - estimate (cells)
+     - planned (cells)
+     - measured (cells)
+     - registers
      - contents
-     - measured
    * - ``lane_tile``
      - 27,000 each
-     - about 96 small multipliers, error squares and products, about 2,000 flops
-     - not yet measured
+     - 15,322 each
+     - 1,705
+     - 96 small multipliers, error squares and products
    * - ``pol_tracker`` own
      - 18,000
-     - reduction adders, 432 accumulator flops, feeder, delay-line control, register file
-     - not yet measured
+     - 14,784
+     - 3,725
+     - reduction adders, 432 accumulator flops, feeder, delay-line control, register file, with
+       the 8 tile and 6 macro instances counted as cells
    * - total
      - 234,000
-     - eight tiles and the top, plus six fakeregfile_64x64
-     - not yet measured
+     - about 137,000
+     - 17,365
+     - 8 x 15,322 + 14,770, plus six fakeregfile_64x64
 
-``TAPS`` is set after the first synthesis to come nearest 27,000 cells per tile. It moves the tile
-size most and leaves the throughput unchanged.
+Each unit synthesized alone gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - unit
+     - level
+     - cells
+   * - ``tap_filter``
+     - tile
+     - 6,286
+   * - ``error_unit``
+     - tile
+     - 2,416
+   * - ``gradient_unit``
+     - tile
+     - 6,541
+   * - ``input_feeder``
+     - top
+     - 1,222
+   * - ``delay_line``
+     - top
+     - 514
+   * - ``gradient_reduce``
+     - top
+     - 12,332
+   * - ``axi_regfile``
+     - top
+     - 605
+   * - ``reset_control``
+     - top
+     - 31
+
+``TAPS`` was to be set after the first synthesis to come nearest 27,000 cells per tile, because it
+moves the tile size most and leaves the throughput unchanged. ``TAPS`` = 3, the larger legal value,
+comes nearest. No logic is added to make up the difference.
+
+Placement results
+-----------------
+
+Both levels are placed at SS with scan flops, clock gates, on-chip variation and the setup
+uncertainty, and with ideal clocks. The SLVT share is taken over the placed cells against the
+specification's limit of 25%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - level
+     - worst setup slack
+     - SLVT share
+   * - ``lane_tile``
+     - +31.2 ps
+     - 18.2%
+   * - ``pol_tracker``
+     - -41.7 ps on the ``scan_out`` ports in functional mode, -2.1 ps on functional logic
+     - 17.2%
+
+The first global route of the top runs on the tile abstracts. No layer is used beyond its raw
+capacity. The M6 nets that cross the middle of each inner tile are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - tile
+     - M6 nets
+     - tracks
+     - use
+   * - ``u_tile_1``
+     - 660
+     - 1,316
+     - 50%
+   * - ``u_tile_2``
+     - 873
+     - 1,316
+     - 66%
+   * - ``u_tile_3``
+     - 772
+     - 1,316
+     - 59%
+   * - ``u_tile_4``
+     - 698
+     - 1,316
+     - 53%
+   * - ``u_tile_5``
+     - 784
+     - 1,316
+     - 60%
+   * - ``u_tile_6``
+     - 561
+     - 1,316
+     - 43%
+
+This is below the estimate of about 950 nets (62% of the 1,531 tracks of the 98 um tile first
+estimated), and the most is over tile 2, not tile 3. The router still reports local overflow,
+mostly over tiles 2 and 5. It is worst near x = 194 um at the east end of tile 2, where the demand
+reaches 143% of what detailed routing can fill, and detailed routing has yet to clear it. The worst setup slack at global
+route, before any repair, is -190 ps. It lies on long wires along the strip (scan outputs, the
+per-tile reset copies and the AXI read data to the west pins), which clock-tree and post-route
+repair must close.

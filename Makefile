@@ -65,21 +65,48 @@ $(TILE)/5_place.def: $(TILE)/place.stamp
 	$(call layout,flow/place.tcl,$(TILE)/5_place.log)
 
 # tile views for the top: the LEF abstract and one timing model a corner
-$(TILE)/views.stamp: $(TILE)/5_place.def flow/abstract.tcl constraints/lane_tile_func.sdc FORCE
+$(TILE)/views.stamp: $(TILE)/final.def flow/abstract.tcl constraints/lane_tile_func.sdc FORCE
 	@$(STAMP)
 $(TILE)/lane_tile.lef $(TILE)/lane_tile_SS.lib: $(TILE)/views.stamp
-	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
-	CORNER=SS PARASITICS=placement OUT_LIB=$(TILE)/lane_tile_SS.lib OUT_LEF=$(TILE)/lane_tile.lef \
+	LEVEL=lane_tile IN_DB=$(TILE)/final.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	CORNER=SS PARASITICS=$(TILE)/final.spef OUT_LIB=$(TILE)/lane_tile_SS.lib OUT_LEF=$(TILE)/lane_tile.lef \
 	$(call layout,flow/abstract.tcl,$(TILE)/views_SS.log)
 $(TILE)/lane_tile_FF.lib: $(TILE)/views.stamp
-	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
-	CORNER=FF PARASITICS=placement OUT_LIB=$@ \
+	LEVEL=lane_tile IN_DB=$(TILE)/final.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	CORNER=FF PARASITICS=$(TILE)/final.spef OUT_LIB=$@ \
 	$(call layout,flow/abstract.tcl,$(TILE)/views_FF.log)
 
 $(TILE)/lane_tile_TT.lib: $(TILE)/views.stamp
-	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
-	CORNER=TT PARASITICS=placement OUT_LIB=$@ \
+	LEVEL=lane_tile IN_DB=$(TILE)/final.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	CORNER=TT PARASITICS=$(TILE)/final.spef OUT_LIB=$@ \
 	$(call layout,flow/abstract.tcl,$(TILE)/views_TT.log)
+
+# clock tree and the repairs behind it, at the slow and fast corners together
+$(TILE)/cts.stamp: $(TILE)/5_place.def flow/cts.tcl flow/setup.tcl FORCE
+	@$(STAMP)
+$(TILE)/6_cts.def: $(TILE)/cts.stamp
+	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= CTS_MAX_SKEW=30 HOLD_MARGIN=10 \
+	OUT_DB=$(TILE)/6_cts.odb OUT_DEF=$@ \
+	$(call layout,flow/cts.tcl,$(TILE)/6_cts.log)
+
+# routing, fill and extraction
+$(TILE)/route.stamp: $(TILE)/6_cts.def flow/route.tcl FORCE
+	@$(STAMP)
+$(TILE)/7_route.def: $(TILE)/route.stamp
+	LEVEL=lane_tile IN_DB=$(TILE)/6_cts.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) HOLD_MARGIN=10 THREADS=$(THREADS) \
+	OUT_CONGESTION=$(TILE)/7_congestion.rpt OUT_DRC=$(TILE)/7_route_drc.rpt OUT_DB=$(TILE)/7_route.odb \
+	OUT_DEF=$@ OUT_NETLIST=$(TILE)/7_route.v \
+	$(call layout,flow/route.tcl,$(TILE)/7_route.log)
+
+# final database and GDS of the tile
+$(TILE)/final.def: $(TILE)/7_route.def
+	cp $< $@
+	cp $(TILE)/7_route.odb $(TILE)/final.odb
+	cp $(TILE)/7_route.spef $(TILE)/final.spef
+$(TILE)/final.gds: $(TILE)/final.def flow/gds.sh
+	flow/gds.sh lane_tile $< $@
 
 tile: $(TILE)/5_place.def
 	$(PYTHON) scripts/check_slices.py $(TILE)/5_place.def $(TILE)/slice_sites.csv
@@ -89,6 +116,9 @@ $(TILE)/equivalence.ok: $(TILE)/5_place.def tools/equivalence.sh
 	$(call equivalence,lane_tile,$(TILE)/5_place.v,$(TILE)/synth/stages,$(TILE_RTL))
 	touch $@
 tile-equivalence: $(TILE)/equivalence.ok
+tile-cts: $(TILE)/6_cts.def
+tile-route: $(TILE)/7_route.def
+tile-final: $(TILE)/final.def $(TILE)/final.gds
 tile-views: $(TILE)/lane_tile.lef $(TILE)/lane_tile_SS.lib $(TILE)/lane_tile_FF.lib $(TILE)/lane_tile_TT.lib
 synth: $(TILE)/synth/synth.v
 
@@ -133,7 +163,36 @@ $(TOP)/6_groute.odb: $(TOP)/groute.stamp
 	OUT_CONGESTION=$(TOP)/6_congestion.rpt OUT_DB=$@ \
 	$(call layout,flow/groute.tcl,$(TOP)/6_groute.log)
 
+$(TOP)/cts.stamp: $(TOP)/5_place.def flow/cts.tcl flow/setup.tcl FORCE
+	@$(STAMP)
+$(TOP)/6_cts.def: $(TOP)/cts.stamp
+	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PRE_CTS= CTS_MAX_SKEW=40 HOLD_MARGIN=10 \
+	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
+	$(call layout,flow/cts.tcl,$(TOP)/6_cts.log)
+
+$(TOP)/route.stamp: $(TOP)/6_cts.def flow/route.tcl FORCE
+	@$(STAMP)
+$(TOP)/7_route.def: $(TOP)/route.stamp
+	LEVEL=pol_tracker IN_DB=$(TOP)/6_cts.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=10 THREADS=$(THREADS) \
+	OUT_CONGESTION=$(TOP)/7_congestion.rpt OUT_DRC=$(TOP)/7_route_drc.rpt OUT_DB=$(TOP)/7_route.odb \
+	OUT_DEF=$@ OUT_NETLIST=$(TOP)/7_route.v \
+	$(call layout,flow/route.tcl,$(TOP)/7_route.log)
+
+$(TOP)/final.def: $(TOP)/7_route.def
+	cp $< $@
+	cp $(TOP)/7_route.odb $(TOP)/final.odb
+	cp $(TOP)/7_route.spef $(TOP)/final.spef
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/gds.sh
+	flow/gds.sh pol_tracker $< $@ "$(TOP_MACRO_LEFS)" "$(TILE)/final.gds"
+
 top-synth: $(TOP)/synth/synth.v
+top-cts: $(TOP)/6_cts.def
+top-route: $(TOP)/7_route.def
+top-final: $(TOP)/final.def $(TOP)/final.gds
 top: tile-views $(TOP)/5_place.def
 top-groute: $(TOP)/6_groute.odb
 

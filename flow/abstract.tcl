@@ -3,10 +3,13 @@ set ::view_without_drivers 1
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(IN_DB)
 read_constraints
-if {$::env(PARASITICS) eq "placement"} {
-  estimate_parasitics -placement
-} else {
+set ::clock_tree_built [expr {$::env(PARASITICS) ne "placement"}]
+if {$::clock_tree_built} {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
   read_spef $::env(PARASITICS)
+} else {
+  estimate_parasitics -placement
 }
 
 write_timing_model -library_name lane_tile_$corner -cell_name lane_tile $::env(OUT_LIB)

@@ -11,15 +11,23 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+# one corner, or the slow and fast corners together for the repairs after the clock tree
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+foreach lib_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty {*}$corner_option [string map [list _SS.lib _${lib_corner}.lib] $lib]
+  }
 }
 
 proc read_constraints {} {

@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(IN_DB)
+read_constraints
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+# clock wires are routed on M5, whose resistance is about a third of the signal average
+set_wire_rc -clock -layer M5
+if {$::env(PRE_CTS) ne ""} {
+  source $::env(FLOW_DIR)/$::env(PRE_CTS)
+}
+
+# clock tree
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -max_skew $::env(CTS_MAX_SKEW)
+set_propagated_clock [all_clocks]
+
+# port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# setup and hold at both corners, then legal places
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 8 -format end -digits 1
+report_checks -path_delay min -group_path_count 8 -format end -digits 1
+report_design_area
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)

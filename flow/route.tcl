@@ -1,0 +1,49 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(IN_DB)
+read_constraints
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_wire_rc -clock -layer M5
+
+# global route with the usual reserve, then repair on its parasitics
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+global_route -congestion_report_file $::env(OUT_CONGESTION)
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $::env(OUT_CONGESTION)
+
+# detailed route, then fill the rows
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $::env(OUT_DRC) -droute_end_iter 64 -verbose 0
+# each threshold flavour has its own implant, so each gets its own fillers
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# timing on extracted wires
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 8 -format end -digits 1
+report_checks -path_delay min -group_path_count 8 -format end -digits 1
+report_design_area
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $::env(OUT_NETLIST)
+# the kit has one set of extraction rules, so one parasitics file serves every corner
+write_spef [file rootname $::env(OUT_DEF)].spef

@@ -41,6 +41,12 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# the estimate knows neither the strip's long wires nor the top's clock spread, so the top is built
+# with extra setup margin
+if {[info exists ::env(SYNTH_MARGIN)] && $::env(SYNTH_MARGIN) ne "" && $::env(SYNTH_MARGIN) > 0} {
+  set_clock_uncertainty -setup [expr {27 + $::env(SYNTH_MARGIN)}] [all_clocks]
+}
+
 synthesize -effort medium -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt

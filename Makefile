@@ -19,6 +19,7 @@ TOP_RTL := $(TILE_RTL) rtl/sync_2ff.sv rtl/reset_control.sv rtl/regfile_64x192.s
 
 TILE_SIGNAL_LAYERS := M2-M5
 TOP_SIGNAL_LAYERS := M2-M7
+TOP_SYNTH_MARGIN := 60
 TILE_WIDTH ?= 57.24
 TILE_HEIGHT ?= 84.24
 
@@ -27,7 +28,7 @@ all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
 STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)") | sha256sum > $@.new && (cmp -s $@.new $@ && rm $@.new || mv $@.new $@)
-STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS)
+STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS)
 
 # lane tile
 TILE := $(BUILD)/lane_tile
@@ -86,7 +87,7 @@ $(TILE)/cts.stamp: $(TILE)/5_place.def flow/cts.tcl flow/setup.tcl FORCE
 	@$(STAMP)
 $(TILE)/6_cts.def: $(TILE)/cts.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
-	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= CTS_MAX_SKEW=30 HOLD_MARGIN=10 \
+	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= CTS_MAX_SKEW=30 HOLD_MARGIN=10 \
 	OUT_DB=$(TILE)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/cts.tcl,$(TILE)/6_cts.log)
 
@@ -95,7 +96,7 @@ $(TILE)/route.stamp: $(TILE)/6_cts.def flow/route.tcl FORCE
 	@$(STAMP)
 $(TILE)/7_route.def: $(TILE)/route.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/6_cts.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
-	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) HOLD_MARGIN=10 THREADS=$(THREADS) \
+	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) LAYER_ADJUSTMENTS= HOLD_MARGIN=10 THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TILE)/7_congestion.rpt OUT_DRC=$(TILE)/7_route_drc.rpt OUT_DB=$(TILE)/7_route.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TILE)/7_route.v \
 	$(call layout,flow/route.tcl,$(TILE)/7_route.log)
@@ -129,7 +130,7 @@ TOP_MACRO_LEFS := $(MACRO_LEF) $(TILE)/lane_tile.lef
 $(TOP)/rtl.stamp: $(TOP_RTL) constraints/pol_tracker_func.sdc tools/synth.tcl $(TILE)/lane_tile_SS.lib FORCE
 	@$(STAMP)
 $(TOP)/synth/synth.v: $(TOP)/rtl.stamp
-	$(call synthesize,pol_tracker,$(TOP)/synth,$(TOP_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
+	$(call synthesize,pol_tracker,$(TOP)/synth,$(TOP_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_SYNTH_MARGIN))
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/synth.v flow/setup.tcl flow/pol_tracker_floorplan.tcl flow/pol_tracker_pins.tcl \
   flow/pol_tracker_pdn.tcl flow/channel_taps.tcl FORCE
@@ -163,12 +164,12 @@ $(TOP)/6_groute.odb: $(TOP)/groute.stamp
 	OUT_CONGESTION=$(TOP)/6_congestion.rpt OUT_DB=$@ \
 	$(call layout,flow/groute.tcl,$(TOP)/6_groute.log)
 
-$(TOP)/cts.stamp: $(TOP)/5_place.def flow/cts.tcl flow/setup.tcl FORCE
+$(TOP)/cts.stamp: $(TOP)/5_place.def flow/cts.tcl flow/setup.tcl flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
 $(TOP)/6_cts.def: $(TOP)/cts.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PRE_CTS= CTS_MAX_SKEW=40 HOLD_MARGIN=10 \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PRE_CTS= POST_CTS=pol_tracker_clock_balance.tcl CTS_MAX_SKEW=40 HOLD_MARGIN=10 \
 	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/cts.tcl,$(TOP)/6_cts.log)
 
@@ -177,7 +178,7 @@ $(TOP)/route.stamp: $(TOP)/6_cts.def flow/route.tcl FORCE
 $(TOP)/7_route.def: $(TOP)/route.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/6_cts.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=10 THREADS=$(THREADS) \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" HOLD_MARGIN=10 THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TOP)/7_congestion.rpt OUT_DRC=$(TOP)/7_route_drc.rpt OUT_DB=$(TOP)/7_route.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TOP)/7_route.v \
 	$(call layout,flow/route.tcl,$(TOP)/7_route.log)

@@ -54,6 +54,9 @@ set_input_delay {*}$core_outside -max 50 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core_outside -max 50 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# the scan outputs are sampled only while shifting at 100 MHz, where the shift mode times them; in
+# functional mode they keep their hold check and lose the setup check
+set_false_path -setup -to [get_ports scan_out*]
 
 # axi4-lite slave
 set axi_outside [at_mean_arrival axi_clk]

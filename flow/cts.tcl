@@ -20,6 +20,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+if {$::env(POST_CTS) ne ""} {
+  source $::env(FLOW_DIR)/$::env(POST_CTS)
+}
+
 # setup and hold at both corners, then legal places
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0

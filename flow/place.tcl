@@ -20,7 +20,12 @@ source $::env(FLOW_DIR)/$::env(SCAN_STITCH)
 # repair on placement wires, ideal clocks; long late wires may take wider routes
 set_opt_config -wide_late_nets 1
 estimate_parasitics -placement
+
+# the scan enable is constant in functional mode, where repair leaves it alone, so its tree is built
+# with the constant lifted
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # timing repair on legal positions, then small moves only

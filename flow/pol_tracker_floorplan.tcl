@@ -13,29 +13,36 @@ set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 # west | T0 > ch01 < T1 | ch12 | T2 > ch23 < T3 | centre | T4 > ch45 < T5 | ch56 | T6 > ch67 < T7 | east
 # the pair channels hold the reduction and the drops to the tiles, ch12 and ch56 only buffers
 set row 0.27
-set site 0.054
 set pair_channel 11.988
 set plain_channel 8.046
 set centre 58.02
 set west_margin 4.05
 set east_margin 2.052
-set y_margin [expr {10 * $row}]
+
+# blocks go on a grid that puts their M4 and M5 pins on the top's tracks (48 nm) and their edges on
+# the rows (0.27 um) and sites (54 nm): 2.16 um in y and 0.432 um in x; a snapped channel only narrows
+set y_margin [expr {8 * $row}]
+set x_grid 0.432
+proc snap {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
+
 set widths [list $tile_width $pair_channel $tile_width $plain_channel $tile_width $pair_channel $tile_width \
   $centre $tile_width $pair_channel $tile_width $plain_channel $tile_width $pair_channel $tile_width]
-set die_width [expr {$west_margin + [tcl::mathop::+ {*}$widths] + $east_margin}]
+set names {T0 ch01 T1 ch12 T2 ch23 T3 centre T4 ch45 T5 ch56 T6 ch67 T7}
+set x [snap $west_margin $x_grid]
+set spans {}
+foreach name $names width $widths {
+  if {[string match T* $name]} {
+    set x [snap $x $x_grid]
+  }
+  dict set spans $name [list $x [expr {$x + $width}]]
+  set x [expr {$x + $width}]
+}
+set die_width [expr {$x + $east_margin}]
 set die_height [expr {$tile_height + 2 * $y_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 1.08 [expr {2 * $row}] [expr {$die_width - 1.08}] [expr {$die_height - 2 * $row}]]
 source $platform/openRoad/make_tracks.tcl
-
-# regions along the strip, west to east
-set x $west_margin
-set spans {}
-foreach name {T0 ch01 T1 ch12 T2 ch23 T3 centre T4 ch45 T5 ch56 T6 ch67 T7} width $widths {
-  dict set spans $name [list $x [expr {$x + $width}]]
-  set x [expr {$x + $width}]
-}
 
 # tiles: even ones as drawn, odd ones mirrored, so each pair's pins face its channel
 for {set lane 0} {$lane < 8} {incr lane} {
@@ -50,9 +57,10 @@ set macro_master [$db findMaster fakeregfile_64x64]
 set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
 set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 lassign [dict get $spans centre] centre_west centre_east
-set stack_bottom [expr {round(($die_height - 3 * $macro_height) / 2 / $row) * $row}]
+set stack_bottom [expr {floor(($die_height - 3 * $macro_height) / 2 / (8 * $row)) * 8 * $row}]
+set bank_pitch [expr {ceil($macro_height / (8 * $row)) * 8 * $row}]
 for {set bank 0} {$bank < 3} {incr bank} {
-  set y [expr {$stack_bottom + $bank * $macro_height}]
+  set y [expr {$stack_bottom + $bank * $bank_pitch}]
   place_macro -macro_name u_input_feeder.u_buffer.u_bank_$bank \
     -location [list [expr {$centre_west + 1.08}] $y] -orientation MY -exact
   place_macro -macro_name u_delay_line.u_delay.u_bank_$bank \

@@ -7,15 +7,21 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set_wire_rc -clock -layer M5
 
-# global route with the usual reserve, then repair on its parasitics
+# global route with the usual reserve; where blocks leave the top only M6 and M7, those keep less of it
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
-global_route -congestion_report_file $::env(OUT_CONGESTION)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $::env(OUT_CONGESTION) -allow_congestion
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $::env(OUT_CONGESTION)
+global_route -end_incremental -congestion_report_file $::env(OUT_CONGESTION) -allow_congestion
 
 # detailed route, then fill the rows
 set_thread_count $::env(THREADS)
@@ -28,6 +34,8 @@ foreach flavour {R L SL} {
   }
 }
 filler_placement $fillers
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 

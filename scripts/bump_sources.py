@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Bump sites of the top: the points on the M9 straps where the DSP top feeds each rail.
+
+Each rail is fed at points 25 um apart over the centre (the register-file macros make it the densest
+region) and 50 um apart elsewhere. Reads the top's DEF (its M9 straps and the tiles' places) and prints
+the [power] sources of signoff/pol_tracker.toml.
+"""
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--tile-width", type=float, required=True, help="the tile's width in um")
+    args = parser.parse_args()
+    text = open(args.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    height = int(die.group(4)) / units
+    tiles = {}
+    for match in re.finditer(r"- u_tile_(\d) lane_tile .*?\( (\d+) (\d+) \)", text):
+        tiles[int(match.group(1))] = int(match.group(2)) / units
+    if len(tiles) != 8:
+        sys.exit("bump_sources: the eight tiles are not all placed")
+    centre = (tiles[3] + args.tile_width, tiles[4])
+
+    start = text.index("SPECIALNETS")
+    end = text.index("END SPECIALNETS")
+    straps = {"VDD": set(), "VSS": set()}
+    net = None
+    for line in text[start:end].split("\n"):
+        name = re.match(r"\s+- (\w+) ", line)
+        if name:
+            net = name.group(1)
+        for match in re.finditer(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) \d+ \) \( (\d+) \d+ \)", line):
+            if net in straps:
+                straps[net].add(int(match.group(1)) / units)
+    if not straps["VDD"] or not straps["VSS"]:
+        sys.exit("bump_sources: no M9 straps found")
+
+    # rows of bumps 25 um apart, centred on the strip
+    rows = [height / 2 - 25.0, height / 2, height / 2 + 25.0]
+    for net in ("VDD", "VSS"):
+        points = []
+        for index, x in enumerate(sorted(straps[net])):
+            if centre[0] <= x <= centre[1]:
+                points += [(x, y) for y in rows]
+            elif index % 2 == 0:
+                points += [(x, y) for y in rows[0::2]]
+        entries = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
+        print(f"sources.{net} = [{entries}]")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -23,7 +23,7 @@ TOP_SYNTH_MARGIN := 60
 TILE_WIDTH ?= 57.24
 TILE_HEIGHT ?= 84.24
 
-.PHONY: all tile top synth place ci clean bench-four-state unit-counts tile-views tile-equivalence top-synth top-groute
+.PHONY: all tile top synth place ci signoff flat-timing clean bench-four-state unit-counts tile-views tile-equivalence top-synth top-groute
 all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
@@ -210,6 +210,21 @@ unit-counts: $(foreach unit,$(TILE_UNITS),$(BUILD)/units/lane_tile/$(unit)/synth
 
 bench-four-state:
 	$(call bench_four_state,$(BUILD)/four_state)
+
+# flat timing of the whole hierarchy in each mode and corner, and the clock spread over all registers
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+$(BUILD)/flat/%.summary: $(TOP)/final.def $(TILE)/final.def flow/flat_timing.tcl
+	mkdir -p $(BUILD)/flat
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT_DIR=$(BUILD)/flat \
+	TOP_NETLIST=$(TOP)/7_route.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(TILE)/7_route.v TILE_SPEF=$(TILE)/final.spef \
+	$(call layout,flow/flat_timing.tcl,$(BUILD)/flat/$*.log)
+flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat/$(run).summary)
+	cat $(BUILD)/flat/summary.txt
+	$(PYTHON) scripts/clock_spread.py $(BUILD)/flat/*.clock_latency.tsv
+
+# both levels to GDS, the sign-off command on each, and the project's own target checks
+signoff:
+	scripts/signoff_steps.sh
 
 # the continuous-integration steps; each prints PASS or FAIL and the last line counts them
 ci:

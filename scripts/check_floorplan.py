@@ -11,6 +11,8 @@ from collections import Counter
 TARGETS = {
     # tile utilization after global placement, percent
     "tile_utilization": (45.0, 60.0),
+    # tile utilization of the routed tile, percent: the specification's 58%, within three points
+    "tile_utilization_final": (55.0, 61.0),
     # tile scan chains
     "tile_chains": 4,
     # longest tile chain over mean
@@ -709,12 +711,17 @@ def power_check(report, design, allowed, top):
         report.check("power_layers", good, figure, f"straps and rails only on {' '.join(allowed)}, nothing above {top}")
 
 
+FINAL = False
+
+
 def check_tile(report, design):
     # utilization
-    cells = [component for component in design.components.values() if component.master.kind == "CORE"]
+    # fill and decap cells of a routed level are not counted, taps are
+    cells = [component for component in design.components.values() if component.master.kind == "CORE"
+             and not component.master.name.startswith(("FILLER", "DECAP"))]
     cell_area = sum(component.master.size[0] * component.master.size[1] for component in cells)
     core_area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in design.rows)
-    low, high = TARGETS["tile_utilization"]
+    low, high = TARGETS["tile_utilization_final" if FINAL else "tile_utilization"]
     if core_area:
         utilization = 100.0 * cell_area / core_area
         report.check("utilization", low <= utilization <= high, f"{utilization:.1f}% of the core",
@@ -991,9 +998,12 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", nargs="*", default=[], help="tile and macro LEFs")
     parser.add_argument("--signal-layers", help="the flow's signal routing layers, as M2-M5")
+    parser.add_argument("--final", action="store_true", help="a routed level: utilization against the final target")
     parser.add_argument("--limits", help="the level's limits file, whose [routing] top_layer binds")
     args = parser.parse_args()
 
+    global FINAL
+    FINAL = args.final
     report = Report()
     try:
         flow_home = os.environ.get("FLOW_HOME")

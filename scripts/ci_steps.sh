@@ -22,8 +22,7 @@ step() {
   fi
 }
 
-# function: model, project checks, bench, coverage and mutants
-step model_and_checks python3 -m pytest -q model tests
+# function: bench, coverage and mutants
 step function_pol_tracker signoff run signoff/pol_tracker.toml --only lock,design,bench,coverage,mutants \
   -j 8 --out build/signoff/ci_function_pol_tracker
 step bench_four_state make bench-four-state
@@ -32,6 +31,9 @@ step function_lane_tile signoff run signoff/lane_tile.toml --only lock,design,be
 
 # lane tile through global placement, its equivalence with the rtl and its constraints
 step tile_placement make tile
+step tile_routed make tile-final
+step model_and_checks python3 -m pytest -q model tests
+step tile_scan_shift tools/scan_shift.sh lane_tile build
 step tile_equivalence make tile-equivalence
 step tile_early signoff run signoff/lane_tile.toml --early build/lane_tile/5_place.def -j 8 \
   --out build/signoff/ci_early_lane_tile

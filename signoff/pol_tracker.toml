@@ -72,3 +72,8 @@ output_ns = [0.0, 0.89]
 [power]
 sources.VDD = [["M9", 18.580, 19.280], ["M9", 18.580, 69.280], ["M9", 68.580, 19.280], ["M9", 68.580, 69.280], ["M9", 118.580, 19.280], ["M9", 118.580, 69.280], ["M9", 168.580, 19.280], ["M9", 168.580, 69.280], ["M9", 218.580, 19.280], ["M9", 218.580, 69.280], ["M9", 268.580, 19.280], ["M9", 268.580, 44.280], ["M9", 268.580, 69.280], ["M9", 293.580, 19.280], ["M9", 293.580, 44.280], ["M9", 293.580, 69.280], ["M9", 318.580, 19.280], ["M9", 318.580, 44.280], ["M9", 318.580, 69.280], ["M9", 368.580, 19.280], ["M9", 368.580, 69.280], ["M9", 418.580, 19.280], ["M9", 418.580, 69.280], ["M9", 468.580, 19.280], ["M9", 468.580, 69.280], ["M9", 518.580, 19.280], ["M9", 518.580, 69.280], ["M9", 568.580, 19.280], ["M9", 568.580, 69.280]]
 sources.VSS = [["M9", 6.080, 19.280], ["M9", 6.080, 69.280], ["M9", 56.080, 19.280], ["M9", 56.080, 69.280], ["M9", 106.080, 19.280], ["M9", 106.080, 69.280], ["M9", 156.080, 19.280], ["M9", 156.080, 69.280], ["M9", 206.080, 19.280], ["M9", 206.080, 69.280], ["M9", 256.080, 19.280], ["M9", 256.080, 69.280], ["M9", 281.080, 19.280], ["M9", 281.080, 44.280], ["M9", 281.080, 69.280], ["M9", 306.080, 19.280], ["M9", 306.080, 44.280], ["M9", 306.080, 69.280], ["M9", 356.080, 19.280], ["M9", 356.080, 69.280], ["M9", 406.080, 19.280], ["M9", 406.080, 69.280], ["M9", 456.080, 19.280], ["M9", 456.080, 69.280], ["M9", 506.080, 19.280], ["M9", 506.080, 69.280], ["M9", 556.080, 19.280], ["M9", 556.080, 69.280]]
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "registers are whole 32-bit words: address bits 1:0 and the write strobes are ignored, as the interface specifies"

@@ -3,8 +3,8 @@ Runs
 
 Every layout run that decided something, in order. Figures are at SS (0.63 V, 100 C) with scan flops,
 clock gates, 5% OCV and the specification's uncertainty, under ideal clocks, as the placement step
-reports them; hold figures before any hold repair. Area is the placed cell area with taps. No run has
-reached clock-tree synthesis or detailed routing yet, so the DRC column is empty.
+reports them (runs 1 to 10: ideal clocks, hold before any repair); runs 11 to 13 are routed and give the
+sign-off command's figures or the router's. Area is the cell area with taps.
 
 .. list-table::
    :header-rows: 1
@@ -110,5 +110,33 @@ reached clock-tree synthesis or detailed routing yet, so the DRC column is empty
      - 44,994
      - first_global_route.rst
 
-Run 8 and run 9 are the current layouts (commit e3e6480). The early sign-off runs on them
+   * - 11
+     - tile, routed, whole sign-off
+     - +19.0
+     - 0
+     - +7.9
+     - none
+     - 0
+     - 2,566
+     - first_full_pass.rst
+   * - 12
+     - top, routed, whole sign-off
+     - -47.9
+     - -1,653
+     - -48.8
+     - local, pair channels
+     - 20,290 router, 8 deck rules
+     - 5,726 (own cells)
+     - first_full_pass.rst
+   * - 13
+     - top, routed, stronger mesh
+     - -113.6
+     - -25,752
+     - -7.2
+     - local, pair channels
+     - 58,748 router
+     - not recorded
+     - first_full_pass.rst
+
+Run 11 (SIGNOFF PASS) and run 12 are the current layouts. The early sign-off runs on the placed levels
 (``signoff run --early``) pass at both levels; see early_signoff.rst.

@@ -7,7 +7,7 @@ per polarization to carrier-phase recovery. The taps adapt in a 14-cycle loop, p
 radii for uniform 64-QAM or against nine ring radii for shaped 64-QAM. It is built in ASAP7 at 1.125 GHz
 as a top, `pol_tracker`, with eight hardened lane tiles, `lane_tile`, and six register-file macros.
 
-![pol_tracker placed strip, 586 x 90 um, tiles 0 to 7 west to east](runs/pictures/pol_tracker_placed.png)
+![pol_tracker routed strip, 585 x 89 um, tiles 0 to 7 west to east](runs/pictures/pol_tracker_routed.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst) and its ports and registers
 in [doc/interface.rst](doc/interface.rst). The review table is [doc/design_review.rst](doc/design_review.rst)
@@ -15,28 +15,35 @@ and the notes for the DSP top owner are [doc/integration.rst](doc/integration.rs
 
 ## Status
 
-Both levels are synthesized, floorplanned, scan-swapped, stitched and placed at the specification's clock,
-and the top is globally routed on the tile's placed abstract. No level has a clock tree, detailed routing,
-GDS or a whole sign-off run yet, so nothing is signed off. Figures are from commit e3e6480 and the runs
-named in [runs/runs.rst](runs/runs.rst).
+`lane_tile` is signed off: its whole sign-off run gives SIGNOFF PASS (26 checks, run 11, recorded in
+`runs/signoff.csv`). The top, `pol_tracker`, reaches GDS but is not signed off: its first whole run fails
+eleven checks, listed with their figures in `signoff/pending`, mainly router congestion in the pair
+channels, static IR drop and a clock spread of 108 ps. The block is therefore not signed off. The RTL is
+not frozen yet. Figures are from the runs named in [runs/runs.rst](runs/runs.rst), at the commit that
+adds `runs/first_full_pass.rst`.
+
+![lane_tile routed, 57.24 x 84.24 um, pins on the east edge](runs/pictures/lane_tile_routed.png)
 
 | target (SS, 0.63 V, 100 C) | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz (0.8889 ns) | tile placed WNS +31.2 ps; top placed WNS -41.7 ps (scan outputs), -2.1 ps on logic | runs 8, 9 |
-| top at first global route | no overflow | no edge over raw capacity; WNS -190 ps before repair | run 10 |
-| M6 over a tile (R2) | within the tracks | worst 873 of 1,316 tracks (66%, tile 2) | run 10 |
+| sign-off, lane_tile | SIGNOFF PASS | PASS, 26 checks; setup +19.0 ps, hold +7.9 ps, 12.3 mW | run 11 |
+| sign-off, pol_tracker | SIGNOFF PASS | FAIL: routing, drc, lvs, ir, slack, clocks, electrical, equiv, rtl, structure, record | run 12 |
+| core clock, top | 1.125 GHz | setup -47.9 ps at SS, hold -48.8 ps (output) at FF | run 12 |
+| flat timing, both levels | met | setup -46.1 ps at SS, hold -8.6 ps at FF | run 12 |
+| skew over the hierarchy | at most 100 ps | 107.8 ps at SS, 78.9 ps at FF | run 12 |
+| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 11.2%, VSS 23.0% | runs 11, 12 |
+| M6 over a tile (R2) | within the tracks | worst 873 of 1,316 tracks at first global route | run 10 |
 | throughput | 8 symbols per clock | 8 (bench, workload run) | CI bench |
 | tap-update loop | at most 15 cycles | 14, measured at the ports (bench) | CI bench |
-| bit-exact against the model | all outputs | 10 of 10 runs, 0 mismatches; also in four-state and from random starts | CI bench |
+| bit-exact against the model | all outputs | 10 of 10 runs, RTL, four-state, random starts and both routed netlists | CI, run 12 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 49 of 50 caught | CI bench |
-| tile utilization | 58% | 54.0% after placement (before clock tree and repair) | run 8 |
-| outline | about 7:1, tiles in one row | 586.09 x 89.64 um (6.54:1), one row | run 9 |
-| channels | at most 12 um | 11.988 um pair channels, 8.046 um others | run 9 |
-| SLVT share | at most 25% of cells | tile 18.2%, top 17.2% | runs 8, 9 |
-| requirement 11 (slices) | within 1 um after routing | 1,416 registers on their sites after placement; routing not run | run 8 |
-| equivalence | layout netlist equals RTL | placed tile proved equal | CI |
-| skew, static IR drop, AXI window, hold at FF | 100 ps; 3% a rail; ±50 ps | not run | |
-| SIGNOFF PASS at both levels | required | not run | |
+| tile utilization | 58% | 55.8% after routing | run 11 |
+| outline | about 7:1, tiles in one row | 585.0 x 88.6 um (6.6:1), one row | run 12 |
+| channels | at most 12 um | 11.88 um pair channels | run 12 |
+| SLVT share | at most 25% of cells | tile 18.2%, top 17.2% after placement | runs 8, 9 |
+| requirement 11 (slices) | within 1 um after routing | 1,416 of 1,416 registers on their sites | run 11 |
+| scan chains | every chain shifts | 4 of 4 tile chains, 20 of 20 top chains | run 12 |
+| equivalence | layout netlist equals RTL | tile proved (sign-off and eqcheck); top fails only on the stitched tile scan inputs | runs 11, 12 |
 
 Cell counts at first synthesis (TAPS = 3, the larger legal value): `lane_tile` 15,322 cells, the top's
 own logic 14,784 (with its 8 tile and 6 macro instances), about 137,000 in all against the 234,000
@@ -54,10 +61,11 @@ planned. The design is smaller than the estimate with `TAPS` set; nothing was ad
 | pol_tracker | axi_regfile | 605 |
 | pol_tracker | reset_control | 31 |
 
-Open items: clock trees (the matched top trunk of R4), routing, GDS, the tile's routed views, whole
-sign-off of both levels, flat timing across the hierarchy with the `axi_clk` window (R8), IR drop with the
-bump sites as sources (R5, R11), the shift-chain simulation and the four-state simulation of the routed
-top. Known weaknesses of the tests: the bench cannot express an AXI reset that lands between a handshake
+Open items, from run 12: the pair channels cannot take the pins of both facing tiles together with the
+fenced reduction logic (router violations, shorts and detoured nets follow); the power stacks need a V6
+cut pitch; the top's mesh must carry the bumps' current within 2% without taking more M6 from the
+crossing; the top's clock tree needs the matched trunk of R4; and the RTL is not yet frozen. Known
+weaknesses of the tests: the bench cannot express an AXI reset that lands between a handshake
 and its response, so the cycle in which a transfer's valids rise and the one before are not covered by
 the AXI-reset scenarios of `reset_min`; one mutant survives in the gradient's rounding, where the lower
 saturation cannot be reached by any input.
@@ -76,7 +84,10 @@ M failed`.
 | `make tile-views` | the tile's LEF abstract and SS, TT and FF timing models, one corner a session |
 | `make top` | top synthesis on the tile's views, floorplan, scan swap, fences, placement (`build/pol_tracker`) |
 | `make top-groute` | the top's first global route and the M6 use over each tile |
+| `make tile-final`, `make top-final` | each level through clock tree, routing, fill and extraction to GDS |
 | `make tile-equivalence` | the placed tile netlist proved equal to the RTL |
+| `make flat-timing` | both routed levels timed flat in each mode and corner, and the clock spread |
+| `make signoff` | both levels to GDS, the sign-off command on each, and every project check |
 | `make bench-four-state` | the bench in four-state logic and from random start states |
 | `make unit-counts` | each unit synthesized alone, for the cell counts above |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets, and R14 was found while the design was built. Every finding below was shown with a failing
 case. Its fix is part of the specification and the interface document, and the last column names
-the testbench run, the assertion or the layout result that covers it. A check marked planned has
-not been run yet.
+the testbench run, the assertion or the layout result that covers it. A check marked still open has
+been run and does not meet its target yet.
 
 .. list-table::
    :header-rows: 1
@@ -49,14 +49,15 @@ not been run yet.
      - high
      - Every flop of the top, in the channels and in the centre, hangs off the trunk through delay
        matched to a tile's insertion delay.
-     - skew script over all registers of the hierarchy from flat timing at SS and FF (planned)
+     - clock-spread check over all registers of the hierarchy from flat timing: 107.8 ps at SS and
+       78.9 ps at FF, still open (the top's own registers spread over 108 ps)
    * - R5
      - The six macros give the centre about 2 W/mm². Fed at points 50 um apart like the tiles, its
        drop scales to about 4.6% against the top's 2%.
      - high
      - Each rail is fed at points 25 um apart over the centre and 50 um over the tiles. The points
        are sign-off's power sources and an integration requirement.
-     - the top's ir check with the bump sites as sources (planned)
+     - the top's ir check with the bump sites as sources: 11.2% on VDD and 23.0% on VSS, still open
    * - R6
      - At SS a stage leaves about 730 ps, and the shaped-mode error after the squares needs about
        1,200 ps.
@@ -77,7 +78,8 @@ not been run yet.
      - medium
      - ``axi_clk`` must rise within 50 ps of ``clk`` at the pins. The window is modelled in the
        constraints of both modes and stated in the integration notes.
-     - sign-off timing at SS and FF with the window (planned)
+     - sign-off timing and flat timing at SS and FF with the window: hold -8.6 ps at FF into
+       s_axi_rdata at the late end, still open
    * - R9
      - An underflow pulse on a core edge that coincides with an AXI edge is missed by both AXI
        edges, and a one-AXI-cycle strobe acts on two core edges, applying a tap write twice.
@@ -98,8 +100,8 @@ not been run yet.
      - medium
      - The M8 straps over the tiles are about 25 um apart, and the tile's run is fed only at the
        M5 points where the top's stacks land.
-     - tile ir check fed at the stack landing points, the top's ir check with the bump sites as
-       sources (planned)
+     - tile ir check fed at the stack landing points: 0.86% on VDD and 0.65% on VSS after the tile's
+       M5 straps were widened to 0.312 um (1.95% before); the top's share is still open
    * - R12
      - With S = 64 the first read of entry 0 meets the write of word 64 to entry 0, and above 64
        reading never starts.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The polarization tracker is a hard block of 586.09 x 89.64 um in ASAP7, one per subcarrier of the
+The polarization tracker is a hard block of 585.04 x 88.56 um in ASAP7, one per subcarrier of the
 DSP. It is placed between the chromatic-dispersion compensator on its south edge and carrier-phase
 recovery on its north edge, and its register interface, clocks, resets and scan enter on the west
 edge. The block is meant to drop into that place with no change to the DSP top beyond the

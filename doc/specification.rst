@@ -423,8 +423,8 @@ constraints of both modes.
 Floorplan
 ---------
 
-The outline is a strip of 586.09 x 89.64 um (aspect 6.54) between the compensator on the south
-and carrier-phase recovery on the north. The tiles stand in one row at y = 2.7 um in lane order
+The outline is a strip of 585.04 x 88.56 um (aspect 6.61) between the compensator on the south
+and carrier-phase recovery on the north. The tiles stand in one row at y = 2.16 um in lane order
 from west to east, with the centre between tiles 3 and 4::
 
    W | T0 > ch01 < T1 | ch12 | T2 > ch23 < T3 | centre | T4 > ch45 < T5 | ch56 | T6 > ch67 < T7 | E
@@ -437,36 +437,39 @@ from west to east, with the centre between tiles 3 and 4::
      - width (um)
      - west edge x (um)
    * - west margin
-     - 4.05
+     - 3.888
      - 0
    * - tiles 0 to 3
      - 57.24 each
-     - 4.05, 73.278, 138.564, 207.792
+     - 3.888, 73.008, 138.24, 207.36
    * - ch01, ch23
-     - 11.988 each
-     - 61.29, 195.804
+     - 11.88 each
+     - 61.128, 195.48
    * - ch12
-     - 8.046
-     - 130.518
+     - 7.992
+     - 130.248
    * - centre
-     - 58.02
-     - 265.032
+     - 57.672
+     - 264.6
    * - tiles 4 to 7
      - 57.24 each
-     - 323.052, 392.28, 457.566, 526.794
+     - 322.272, 391.392, 456.624, 525.744
    * - ch45, ch67
-     - 11.988 each
-     - 380.292, 514.806
+     - 11.88 each
+     - 379.512, 513.864
    * - ch56
-     - 8.046
-     - 449.52
+     - 7.992
+     - 448.632
    * - east margin
      - 2.052
-     - 584.034
+     - 582.984
 
-The width is 4.05 + 8 x 57.24 + 4 x 11.988 + 2 x 8.046 + 58.02 + 2.052 = 586.09 um, and the
-height is the 84.24 um tile with margins of ten rows (2.7 um) on the north and south for the pin
-connections. The west margin lets the west pins climb from M4 to the crossing layers before tile 0.
+Tiles and register-file macros stand on a grid of 0.432 um in x and 2.16 um in y, the least common
+multiple of the sites (0.054 um), the rows (0.27 um) and the M4 and M5 track pitch (0.048 um), so that
+every pin of a tile or macro, mirrored or not, lies on one of the top's tracks. Each tile's west edge is
+snapped down to the grid, so a channel can only narrow. The height is the 84.24 um tile with margins of
+eight rows (2.16 um) on the north and south for the pin connections. The west margin lets the west pins
+climb from M4 to the crossing layers before tile 0.
 
 The tile size was chosen from the first synthesis. The first estimate was a tile of about
 75 x 98 um for 27,000 cells at 58% utilization, but the tile came out at 15,322 cells. The tile
@@ -482,8 +485,8 @@ tile's north edge on M5, under the block's output pins. Even tiles are placed R0
 so each pair faces one channel (``>`` and ``<`` above). The tap-input, filter and gradient
 registers are placed in bit-ordered slices before global placement (see Register slices below).
 
-Channels are at most 12 um wide. ch01, ch23, ch45 and ch67 (11.988 um) hold the pair sums (ch23 and
-ch45 the quad sums too) and the drops of the tap and symbol nets. ch12 and ch56 (8.046 um) hold
+Channels are at most 12 um wide. ch01, ch23, ch45 and ch67 (11.88 um) hold the pair sums (ch23 and
+ch45 the quad sums too) and the drops of the tap and symbol nets. ch12 and ch56 (7.992 um) hold
 clock buffers and repeaters only. Each reduction stage, its registers together with the adders in
 their data cones, is fenced into its channel by a region made at the placement step. The regions
 are inclusive, which keeps the channels open to repeaters, because the channels are also the only
@@ -493,7 +496,8 @@ the channel rows are too short for the stock tap insertion.
 The centre holds the feeder, the delay line, the accumulators, the register file and the eight-way
 sum. The three elastic-buffer macros stack on its west side (MY) and the three delay-line macros on
 its east side (R0), so each stack has its M4 pins facing the logic between the stacks. A macro is
-8.36 x 28 um, so a stack is 84 um tall and fits the 88.56 um height of the top's core. With the
+8.36 x 28 um and the macros of a stack stand 28.08 um apart (13 grid steps), so a stack is 84.16 um tall
+and fits the 87.48 um height of the top's core. With the
 stacks 1.08 um in from the centre's edges, about 39 um of the 58 um is left for logic, and the hold
 buffers of the macro pins are placed there next to the pins.
 
@@ -668,7 +672,7 @@ drops of the two levels add. At TT (0.70 V) that is 7 mV and 14 mV.
    * - item
      - estimate
    * - centre density
-     - 6 macros x 2 mW on 58.02 x 89.64 um = 12 mW / 0.0052 mm² = 2.3 W/mm², about 3.1 W/mm²
+     - 6 macros x 2 mW on 57.67 x 88.56 um = 12 mW / 0.0051 mm² = 2.3 W/mm², about 3.1 W/mm²
        with 4 mW of logic
    * - tile density
      - 8 mW, the figure of the first 27,000-cell estimate kept as a bound, on 57.24 x 84.24 um
@@ -818,3 +822,18 @@ reaches 143% of what detailed routing can fill, and detailed routing has yet to 
 route, before any repair, is -190 ps. It lies on long wires along the strip (scan outputs, the
 per-tile reset copies and the AXI read data to the west pins), which clock-tree and post-route
 repair must close.
+
+Routed results
+--------------
+
+The routed tile meets every sign-off check: setup +19.0 ps and hold +7.9 ps over both modes at SS and
+FF, 12.3 mW on the workload, a static drop of 0.86% on VDD and 0.65% on VSS when fed only at the top's
+stack landings, and 55.8% utilization. Its M5 straps are 0.312 um wide for that drop.
+
+The routed top does not meet its targets yet. Its pair channels hold the pins of both facing tiles
+(1,274 on M4) and the fenced pair and quad logic in 11.88 um, and the router leaves spacing faults and
+shorts there. Its drop is 11.2% on VDD and 23.0% on VSS, worst at the delay-line macros, and its own
+registers spread over 108 ps of clock arrival at SS. Flat timing of both levels gives -46.1 ps of setup
+at SS and -8.6 ps of hold at FF. These figures and their causes stand in the run records, and each miss
+is listed as open with its figure.
+

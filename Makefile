@@ -87,7 +87,7 @@ $(TILE)/cts.stamp: $(TILE)/5_place.def flow/cts.tcl flow/setup.tcl FORCE
 	@$(STAMP)
 $(TILE)/6_cts.def: $(TILE)/cts.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
-	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= CTS_MAX_SKEW=30 HOLD_MARGIN=10 \
+	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=0 HOLD_MARGIN=10 \
 	OUT_DB=$(TILE)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/cts.tcl,$(TILE)/6_cts.log)
 
@@ -169,7 +169,7 @@ $(TOP)/cts.stamp: $(TOP)/5_place.def flow/cts.tcl flow/setup.tcl flow/pol_tracke
 $(TOP)/6_cts.def: $(TOP)/cts.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PRE_CTS= POST_CTS=pol_tracker_clock_balance.tcl CTS_MAX_SKEW=40 HOLD_MARGIN=10 \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PRE_CTS= POST_CTS=pol_tracker_clock_balance.tcl CTS_MAX_SKEW=40 CTS_MAX_SINK_SLEW=60 HOLD_MARGIN=10 \
 	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/cts.tcl,$(TOP)/6_cts.log)
 

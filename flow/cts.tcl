@@ -10,9 +10,10 @@ if {$::env(PRE_CTS) ne ""} {
 }
 
 # clock tree
+set slew_option [expr {$::env(CTS_MAX_SINK_SLEW) > 0 ? [list -max_sink_slew $::env(CTS_MAX_SINK_SLEW)] : {}}]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -max_skew $::env(CTS_MAX_SKEW) {*}$slew_option
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the mean arrival of the built tree
@@ -32,13 +33,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_clock_skew -digits 1
-report_checks -path_delay max -group_path_count 8 -format end -digits 1
-report_checks -path_delay min -group_path_count 8 -format end -digits 1
-report_design_area
+report_stage
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)

@@ -42,13 +42,7 @@ check_placement
 # timing on extracted wires
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_clock_skew -digits 1
-report_checks -path_delay max -group_path_count 8 -format end -digits 1
-report_checks -path_delay min -group_path_count 8 -format end -digits 1
-report_design_area
+report_stage
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)

@@ -30,6 +30,17 @@ foreach lib_corner $corners {
   }
 }
 
+# slack, skew and the worst paths of a stage behind the clock tree
+proc report_stage {} {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_clock_skew -digits 1
+  report_checks -path_delay max -group_path_count 8 -format end -digits 1
+  report_checks -path_delay min -group_path_count 8 -format end -digits 1
+  report_design_area
+}
+
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl

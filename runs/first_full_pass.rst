@@ -85,10 +85,18 @@ A second top with a stronger mesh (M8 1.0 um, M9 3.2 um, macro straps 0.408 um) 
 every M8 stack blocks more M6 over the tiles. It was not kept. VSS drops about twice as far as VDD in both
 meshes, worst at the delay-line macros, which points at the macros' own hook-up as well as the mesh.
 
+A third top (run 14) kept the first mesh, gave the M5-to-M8 stacks a cut pitch of 78 nm and the top's
+tree a 60 ps limit on sink slew. Router markers fell from 20,290 to 10,019 and the deck's V6 spacing faults
+from 7,711 to 468; clock-pin slew at TT came to 67.9 ps on 43 pins (82.4 ps on 557 before). But the top's
+registers now spread over 235.6 ps of clock arrival at SS (107.8 ps before), and setup is -65.7 ps on the
+tiles' gradients into the pair adders. The whole run (reports/pol_tracker_signoff.txt) passes 19 checks;
+structure failed only on a pending row left from the first run, now removed; the run leaves equiv, rtl, routing, drc, lvs, slack, clocks, electrical, ir and record open, each in
+signoff/pending with its figure. This is the current top.
+
 Next work, from these runs: the pins of each tile pair must not all meet in one 12 um channel (split the
 side pins over both side edges, or move the quad stage out of ch23 and ch45); the M5-to-M8 stacks need a
 cut pitch for V6; the top's clock tree needs the matched trunk of R4; and the top's mesh must be sized
 against the crossing's M6 budget.
 
-Reports: reports/lane_tile_signoff.txt, reports/pol_tracker_signoff.txt, reports/flat_timing.txt and
-reports/clock_spread.txt.
+Reports (run 11 for the tile, run 14 for the top): reports/lane_tile_signoff.txt,
+reports/pol_tracker_signoff.txt, reports/flat_timing.txt and reports/clock_spread.txt.

@@ -138,5 +138,15 @@ sign-off command's figures or the router's. Area is the cell area with taps.
      - not recorded
      - first_full_pass.rst
 
-Run 11 (SIGNOFF PASS) and run 12 are the current layouts. The early sign-off runs on the placed levels
+   * - 14
+     - top, routed, stack cut pitch, whole sign-off
+     - -65.7
+     - -1,740
+     - -47.6
+     - local, pair channels
+     - 10,019 router, 9 deck rules
+     - 5,323 (own cells)
+     - first_full_pass.rst
+
+Run 11 (SIGNOFF PASS) and run 14 are the current layouts. The early sign-off runs on the placed levels
 (``signoff run --early``) pass at both levels; see early_signoff.rst.

@@ -1,26 +1,9 @@
 #!/bin/bash
-# the continuous-integration steps: each runs to the end, the summary counts them, and any failure
-# fails the whole run
+# the continuous-integration steps, from the function checks to both levels through placement
 cd "$(dirname "$0")/.." || exit 2
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local started=$SECONDS
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - started)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - started)) s)"
-    tail -25 "build/ci/$name.log" | sed 's/^/    /'
-  fi
-}
+step_logs=build/ci
+mkdir -p $step_logs
+source scripts/steps.sh
 
 # function: bench, coverage and mutants
 step function_pol_tracker signoff run signoff/pol_tracker.toml --only lock,design,bench,coverage,mutants \
@@ -50,8 +33,4 @@ step top_floorplan python3 scripts/check_floorplan.py --level pol_tracker build/
   --signal-layers "$(make -s print-TOP_SIGNAL_LAYERS)" --limits signoff/pol_tracker.limits.toml
 step top_vt_share python3 scripts/vt_share.py build/pol_tracker/5_place.def
 
-if [ "$failed" -ne 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

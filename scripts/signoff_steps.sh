@@ -3,25 +3,9 @@
 # project's own checks of the targets that the command does not measure; every step runs, and the last
 # line counts them
 cd "$(dirname "$0")/.." || exit 2
-mkdir -p build/signoff_steps
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local started=$SECONDS
-  if "$@" > "build/signoff_steps/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - started)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - started)) s)"
-    tail -15 "build/signoff_steps/$name.log" | sed 's/^/    /'
-  fi
-}
+step_logs=build/signoff_steps
+mkdir -p $step_logs
+source scripts/steps.sh
 
 # both levels to GDS
 step build_lane_tile make tile-final tile-views
@@ -46,8 +30,4 @@ step scan_shift_lane_tile tools/scan_shift.sh lane_tile build
 step scan_shift_pol_tracker tools/scan_shift.sh pol_tracker build
 step gates_four_state tools/gates_four_state.sh build
 
-if [ "$failed" -ne 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary signoff

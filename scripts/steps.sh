@@ -1,0 +1,28 @@
+# steps of a long check: each runs to the end with its log in $step_logs, the summary counts them, and
+# any failure fails the whole run
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$step_logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - started)) s)"
+    tail -25 "$step_logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+summary() {
+  if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+  fi
+  echo "$1: $passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+}

@@ -18,7 +18,7 @@ and the notes for the DSP top owner are [doc/integration.rst](doc/integration.rs
 `lane_tile` is signed off: its whole sign-off run gives SIGNOFF PASS (26 checks, run 11, recorded in
 `runs/signoff.csv`). The top, `pol_tracker`, reaches GDS but is not signed off: its first whole run fails
 eleven checks, listed with their figures in `signoff/pending`, mainly router congestion in the pair
-channels, static IR drop and a clock spread of 108 ps. The block is therefore not signed off. The RTL is
+channels, static IR drop and the spread of the top's clock tree. The block is therefore not signed off. The RTL is
 not frozen yet. Figures are from the runs named in [runs/runs.rst](runs/runs.rst), at the commit that
 adds `runs/first_full_pass.rst`.
 
@@ -27,23 +27,23 @@ adds `runs/first_full_pass.rst`.
 | target (SS, 0.63 V, 100 C) | specification | measured | run |
 |---|---|---|---|
 | sign-off, lane_tile | SIGNOFF PASS | PASS, 26 checks; setup +19.0 ps, hold +7.9 ps, 12.3 mW | run 11 |
-| sign-off, pol_tracker | SIGNOFF PASS | FAIL: routing, drc, lvs, ir, slack, clocks, electrical, equiv, rtl, structure, record | run 12 |
-| core clock, top | 1.125 GHz | setup -47.9 ps at SS, hold -48.8 ps (output) at FF | run 12 |
-| flat timing, both levels | met | setup -46.1 ps at SS, hold -8.6 ps at FF | run 12 |
-| skew over the hierarchy | at most 100 ps | 107.8 ps at SS, 78.9 ps at FF | run 12 |
-| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 11.2%, VSS 23.0% | runs 11, 12 |
+| sign-off, pol_tracker | SIGNOFF PASS | open: routing, drc, lvs, ir, slack, clocks, electrical, equiv, rtl, record; 19 checks pass | run 14 |
+| core clock, top | 1.125 GHz | setup -65.7 ps at SS, hold -47.6 ps (output) | run 14 |
+| flat timing, both levels | met | setup -72.7 ps at SS, hold -12.0 ps at SS, -3.5 ps at FF | run 14 |
+| skew over the hierarchy | at most 100 ps | 235.6 ps at SS, 145.1 ps at FF (107.8 ps at SS in run 12) | run 14 |
+| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 12.2%, VSS 23.7% | runs 11, 14 |
 | M6 over a tile (R2) | within the tracks | worst 873 of 1,316 tracks at first global route | run 10 |
 | throughput | 8 symbols per clock | 8 (bench, workload run) | CI bench |
 | tap-update loop | at most 15 cycles | 14, measured at the ports (bench) | CI bench |
 | bit-exact against the model | all outputs | 10 of 10 runs, RTL, four-state, random starts and both routed netlists | CI, run 12 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 49 of 50 caught | CI bench |
 | tile utilization | 58% | 55.8% after routing | run 11 |
-| outline | about 7:1, tiles in one row | 585.0 x 88.6 um (6.6:1), one row | run 12 |
-| channels | at most 12 um | 11.88 um pair channels | run 12 |
+| outline | about 7:1, tiles in one row | 585.0 x 88.6 um (6.6:1), one row | run 14 |
+| channels | at most 12 um | 11.88 um pair channels | run 14 |
 | SLVT share | at most 25% of cells | tile 18.2%, top 17.2% after placement | runs 8, 9 |
 | requirement 11 (slices) | within 1 um after routing | 1,416 of 1,416 registers on their sites | run 11 |
 | scan chains | every chain shifts | 4 of 4 tile chains, 20 of 20 top chains | run 12 |
-| equivalence | layout netlist equals RTL | tile proved (sign-off and eqcheck); top fails only on the stitched tile scan inputs | runs 11, 12 |
+| equivalence | layout netlist equals RTL | tile proved (sign-off and eqcheck); top open only on the stitched tile scan inputs | runs 11, 14 |
 
 Cell counts at first synthesis (TAPS = 3, the larger legal value): `lane_tile` 15,322 cells, the top's
 own logic 14,784 (with its 8 tile and 6 macro instances), about 137,000 in all against the 234,000
@@ -62,8 +62,7 @@ planned. The design is smaller than the estimate with `TAPS` set; nothing was ad
 | pol_tracker | reset_control | 31 |
 
 Open items, from run 12: the pair channels cannot take the pins of both facing tiles together with the
-fenced reduction logic (router violations, shorts and detoured nets follow); the power stacks need a V6
-cut pitch; the top's mesh must carry the bumps' current within 2% without taking more M6 from the
+fenced reduction logic (router violations, shorts and detoured nets follow); the top's mesh must carry the bumps' current within 2% without taking more M6 from the
 crossing; the top's clock tree needs the matched trunk of R4; and the RTL is not yet frozen. Known
 weaknesses of the tests: the bench cannot express an AXI reset that lands between a handshake
 and its response, so the cycle in which a transfer's valids rise and the one before are not covered by

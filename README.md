@@ -16,11 +16,11 @@ and the notes for the DSP top owner are [doc/integration.rst](doc/integration.rs
 ## Status
 
 `lane_tile` is signed off: its whole sign-off run gives SIGNOFF PASS (26 checks, run 11, recorded in
-`runs/signoff.csv`). The top, `pol_tracker`, reaches GDS but is not signed off: its first whole run fails
-eleven checks, listed with their figures in `signoff/pending`, mainly router congestion in the pair
-channels, static IR drop and the spread of the top's clock tree. The block is therefore not signed off. The RTL is
-not frozen yet. Figures are from the runs named in [runs/runs.rst](runs/runs.rst), at the commit that
-adds `runs/first_full_pass.rst`.
+`runs/signoff.csv`). The top, `pol_tracker`, reaches GDS but is not signed off: its latest whole run (run 14)
+leaves ten checks open, listed with their figures in `signoff/pending`, mainly router congestion in the
+pair channels, static IR drop and the spread of the top's clock tree. The block is therefore not signed
+off. The RTL is not frozen yet. Figures are from the runs named in [runs/runs.rst](runs/runs.rst); the layouts of runs 11 and 14 were
+built from the scripts of commit 113087f.
 
 ![lane_tile routed, 57.24 x 84.24 um, pins on the east edge](runs/pictures/lane_tile_routed.png)
 

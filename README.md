@@ -19,31 +19,31 @@ and the notes for the DSP top owner are [doc/integration.rst](doc/integration.rs
 `runs/signoff.csv`). The top, `pol_tracker`, reaches GDS but is not signed off: its latest whole run (run 14)
 leaves ten checks open, listed with their figures in `signoff/pending`, mainly router congestion in the
 pair channels, static IR drop and the spread of the top's clock tree. The block is therefore not signed
-off. The RTL is not frozen yet. Figures are from the runs named in [runs/runs.rst](runs/runs.rst); the layouts of runs 11 and 14 were
-built from the scripts of commit 113087f.
+off. The RTL is not frozen yet. Every figure names its run in [runs/runs.rst](runs/runs.rst) and the commit whose scripts built it; CI
+figures come from the CI run on commit 113087f.
 
 ![lane_tile routed, 57.24 x 84.24 um, pins on the east edge](runs/pictures/lane_tile_routed.png)
 
-| target (SS, 0.63 V, 100 C) | specification | measured | run |
-|---|---|---|---|
-| sign-off, lane_tile | SIGNOFF PASS | PASS, 26 checks; setup +19.0 ps, hold +7.9 ps, 12.3 mW | run 11 |
-| sign-off, pol_tracker | SIGNOFF PASS | open: routing, drc, lvs, ir, slack, clocks, electrical, equiv, rtl, record; 19 checks pass | run 14 |
-| core clock, top | 1.125 GHz | setup -65.7 ps at SS, hold -47.6 ps (output) | run 14 |
-| flat timing, both levels | met | setup -72.7 ps at SS, hold -12.0 ps at SS, -3.5 ps at FF | run 14 |
-| skew over the hierarchy | at most 100 ps | 235.6 ps at SS, 145.1 ps at FF (107.8 ps at SS in run 12) | run 14 |
-| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 12.2%, VSS 23.7% | runs 11, 14 |
-| M6 over a tile (R2) | within the tracks | worst 873 of 1,316 tracks at first global route | run 10 |
-| throughput | 8 symbols per clock | 8 (bench, workload run) | CI bench |
-| tap-update loop | at most 15 cycles | 14, measured at the ports (bench) | CI bench |
-| bit-exact against the model | all outputs | 10 of 10 runs, RTL, four-state, random starts and both routed netlists | CI, run 12 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 49 of 50 caught | CI bench |
-| tile utilization | 58% | 55.8% after routing | run 11 |
-| outline | about 7:1, tiles in one row | 585.0 x 88.6 um (6.6:1), one row | run 14 |
-| channels | at most 12 um | 11.88 um pair channels | run 14 |
-| SLVT share | at most 25% of cells | tile 18.2%, top 17.2% after placement | runs 8, 9 |
-| requirement 11 (slices) | within 1 um after routing | 1,416 of 1,416 registers on their sites | run 11 |
-| scan chains | every chain shifts | 4 of 4 tile chains, 20 of 20 top chains | run 12 |
-| equivalence | layout netlist equals RTL | tile proved (sign-off and eqcheck); top open only on the stitched tile scan inputs | runs 11, 14 |
+| target (SS, 0.63 V, 100 C) | specification | measured | status | run | commit |
+|---|---|---|---|---|---|
+| sign-off, lane_tile | SIGNOFF PASS | PASS, 26 checks; setup +19.0 ps, hold +7.9 ps, 12.3 mW | closed | run 11 | 113087f |
+| sign-off, pol_tracker | SIGNOFF PASS | open: routing, drc, lvs, ir, slack, clocks, electrical, equiv, rtl, record; 19 checks pass | open | run 14 | 113087f |
+| core clock, top | 1.125 GHz | setup -65.7 ps at SS, hold -47.6 ps (output) | open | run 14 | 113087f |
+| flat timing, both levels | met | setup -72.7 ps at SS, hold -12.0 ps at SS, -3.5 ps at FF | open | run 14 | 113087f |
+| skew over the hierarchy | at most 100 ps | 235.6 ps at SS, 145.1 ps at FF (107.8 ps at SS in run 12) | open | run 14 | 113087f |
+| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 12.2%, VSS 23.7% | open (tile share closed) | runs 11, 14 | 113087f |
+| M6 over a tile (R2) | within the tracks | worst 873 of 1,316 tracks at first global route | closed at global route | run 10 | f423b70 |
+| throughput | 8 symbols per clock | 8 (bench, workload run) | closed | CI bench | 113087f |
+| tap-update loop | at most 15 cycles | 14, measured at the ports (bench) | closed | CI bench | 113087f |
+| bit-exact against the model | all outputs | 10 of 10 runs, RTL, four-state, random starts and both routed netlists | closed | CI, run 12 | 113087f, 417bbce |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 49 of 50 caught | closed | CI bench | 113087f |
+| tile utilization | 58% | 55.8% after routing | closed (within 3 points) | run 11 | 113087f |
+| outline | about 7:1, tiles in one row | 585.0 x 88.6 um (6.6:1), one row | closed | run 14 | 113087f |
+| channels | at most 12 um | 11.88 um pair channels | closed | run 14 | 113087f |
+| SLVT share | at most 25% of cells | tile 18.2%, top 17.2% after placement | closed | runs 8, 9 | f423b70 |
+| requirement 11 (slices) | within 1 um after routing | 1,416 of 1,416 registers on their sites | closed | run 11 | 113087f |
+| scan chains | every chain shifts | 4 of 4 tile chains, 20 of 20 top chains | closed | run 12 | 417bbce |
+| equivalence | layout netlist equals RTL | tile proved (sign-off and eqcheck); top open only on the stitched tile scan inputs | open at the top | runs 11, 14 | 113087f |
 
 Cell counts at first synthesis (TAPS = 3, the larger legal value): `lane_tile` 15,322 cells, the top's
 own logic 14,784 (with its 8 tile and 6 macro instances), about 137,000 in all against the 234,000

@@ -377,10 +377,12 @@ Clock gates are the kit's ICGx1_ASAP7_75t_R behind ``clock_gate`` (ports ``clk``
      - valid at stage 4 or tile reset
 
 Both levels have full scan. Each tile has four chains, stitched in layout. Top chain c (0 to 15)
-belongs to pair p = c/4 and uses chain j = c mod 4 of each tile of the pair. It starts in the flops
-of the pair's channel, enters ``u_tile_{2p}.scan_in[j]``, continues from
-``u_tile_{2p}.scan_out[j]`` into ``u_tile_{2p+1}.scan_in[j]`` and leaves at
-``u_tile_{2p+1}.scan_out[j]`` to ``scan_out[c]``. Chains 16 to 19 hold the centre, with the AXI
+belongs to pair p = c/4 and uses chain j = c mod 4 of each tile of the pair. It enters
+``u_tile_{2p}.scan_in[j]`` from ``scan_in[c]``, continues from ``u_tile_{2p}.scan_out[j]`` into
+``u_tile_{2p+1}.scan_in[j]``, and runs from ``u_tile_{2p+1}.scan_out[j]`` through the flops of the
+pair's channel to ``scan_out[c]``. The tiles come first because the RTL already joins them in this
+order, so the layout netlist leaves every tile pin as the RTL connects it and equivalence compares
+the tile pins unchanged. Chains 16 to 19 hold the centre, with the AXI
 domain on a chain of its own. Lock-up latches join segments on different clock trees. In the RTL
 the scan ports exist, the tiles' ``scan_out`` and the top's ``scan_out[19:16]`` are tied low, and
 the chains are built in layout. In shift mode both clock ports run at 10 ns (100 MHz) with

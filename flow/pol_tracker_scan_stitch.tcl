@@ -1,5 +1,5 @@
-# top chains by location: chain 4p+j threads the flops of pair channel p (band j of its height) and then
-# chain j of both tiles of the pair, which the netlist already joins; chains 16 to 18 thread the centre's
+# top chains by location: chain 4p+j runs through chain j of both tiles of pair p, which the netlist
+# already joins, and then the flops of band j of the pair's channel; chains 16 to 18 thread the centre's
 # core flops in bands and chain 19 the AXI domain
 source $::env(FLOW_DIR)/scan_procs.tcl
 set block [ord::get_db_block]
@@ -39,16 +39,23 @@ foreach inst [open_scan_flops $block] {
   lset pair_flops $nearest [concat [lindex $pair_flops $nearest] [list $inst]]
 }
 
-# pair chains end in the tiles: the tile's chain input moves from the port to the last channel flop
+# pair chains pass both tiles first, as the rtl joins them, and then the channel flops; the tile pins
+# keep their rtl connections, so that equivalence compares them unchanged
 for {set pair 0} {$pair < 4} {incr pair} {
-  set tile [$block findInst u_tile_[expr {2 * $pair}]]
+  set tile [$block findInst u_tile_[expr {2 * $pair + 1}]]
   foreach band [bands [lindex $pair_flops $pair] 4] chain_in_tile {0 1 2 3} {
     set chain [expr {4 * $pair + $chain_in_tile}]
-    set tile_input [$tile findITerm "scan_in\[$chain_in_tile\]"]
-    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    $tile_input disconnect
-    set last [thread $block $port_net [serpentine $band $column] $chain]
-    $tile_input connect $last
+    set tile_output [[$tile findITerm "scan_out\[$chain_in_tile\]"] getNet]
+    set loads [lmap iterm [$tile_output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set ports [$tile_output getBTerms]
+    if {[llength $loads] + [llength $ports] != 1} {
+      error "scan: [$tile getName] scan_out\[$chain_in_tile\] should reach scan_out\[$chain\] alone"
+    }
+    set last [thread $block $tile_output [serpentine $band $column] $chain]
+    foreach load [concat $loads $ports] {
+      $load disconnect
+      $load connect $last
+    }
     puts "scan: chain $chain has [llength $band] top flops"
   }
 }

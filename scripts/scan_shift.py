@@ -236,8 +236,9 @@ def plan_problem(level, index, chain):
             passes = ", ".join(f"{tile} chain {bit}" for tile, bit in tiles) or "no tile"
             wanted = ", ".join(f"{tile} chain {bit}" for tile, bit in expected) or "no tile"
             return f"passes {passes}, not {wanted}"
-        if tiles and chain.elements[-1]["sink"][0] != "tile":
-            return "has flops after its second tile"
+        heads = [element["sink"][0] for element in chain.elements[:len(expected)]]
+        if tiles and heads != ["tile"] * len(expected):
+            return "has flops ahead of its tiles"
     if chain.length == 0:
         return "has no scan flop"
     return None

@@ -106,6 +106,7 @@ $(TILE)/final.def: $(TILE)/7_route.def
 	cp $< $@
 	cp $(TILE)/7_route.odb $(TILE)/final.odb
 	cp $(TILE)/7_route.spef $(TILE)/final.spef
+	cp $(TILE)/7_route.v $(TILE)/final.v
 $(TILE)/final.gds: $(TILE)/final.def flow/gds.sh
 	flow/gds.sh lane_tile $< $@
 
@@ -164,14 +165,14 @@ $(TOP)/6_groute.odb: $(TOP)/groute.stamp
 	OUT_CONGESTION=$(TOP)/6_congestion.rpt OUT_DB=$@ \
 	$(call layout,flow/groute.tcl,$(TOP)/6_groute.log)
 
-$(TOP)/cts.stamp: $(TOP)/5_place.def flow/cts.tcl flow/setup.tcl flow/pol_tracker_clock_balance.tcl FORCE
+$(TOP)/cts.stamp: $(TOP)/5_place.def flow/pol_tracker_tree.tcl flow/pol_tracker_clock_groups.tcl flow/setup.tcl \
+  flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
 $(TOP)/6_cts.def: $(TOP)/cts.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PRE_CTS= POST_CTS=pol_tracker_clock_balance.tcl CTS_MAX_SKEW=40 CTS_MAX_SINK_SLEW=60 HOLD_MARGIN=10 \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
 	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
-	$(call layout,flow/cts.tcl,$(TOP)/6_cts.log)
+	$(call layout,flow/pol_tracker_tree.tcl,$(TOP)/6_cts.log)
 
 $(TOP)/route.stamp: $(TOP)/6_cts.def flow/route.tcl FORCE
 	@$(STAMP)
@@ -183,16 +184,30 @@ $(TOP)/7_route.def: $(TOP)/route.stamp
 	OUT_DEF=$@ OUT_NETLIST=$(TOP)/7_route.v \
 	$(call layout,flow/route.tcl,$(TOP)/7_route.log)
 
-$(TOP)/final.def: $(TOP)/7_route.def
+# the last hold misses and the clock groups' balance, mended on the routed database
+$(TOP)/eco.stamp: $(TOP)/7_route.def flow/pol_tracker_eco.tcl flow/pol_tracker_clock_groups.tcl \
+  flow/pol_tracker_clock_balance.tcl FORCE
+	@$(STAMP)
+$(TOP)/8_eco.def: $(TOP)/eco.stamp
+	LEVEL=pol_tracker IN_DB=$(TOP)/7_route.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=8 THREADS=$(THREADS) \
+	OUT_CONGESTION=$(TOP)/8_congestion.rpt OUT_DRC=$(TOP)/8_eco_drc.rpt OUT_DB=$(TOP)/8_eco.odb \
+	OUT_DEF=$@ OUT_NETLIST=$(TOP)/8_eco.v \
+	$(call layout,flow/pol_tracker_eco.tcl,$(TOP)/8_eco.log)
+
+$(TOP)/final.def: $(TOP)/8_eco.def
 	cp $< $@
-	cp $(TOP)/7_route.odb $(TOP)/final.odb
-	cp $(TOP)/7_route.spef $(TOP)/final.spef
+	cp $(TOP)/8_eco.odb $(TOP)/final.odb
+	cp $(TOP)/8_eco.spef $(TOP)/final.spef
+	cp $(TOP)/8_eco.v $(TOP)/final.v
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/gds.sh
 	flow/gds.sh pol_tracker $< $@ "$(TOP_MACRO_LEFS)" "$(TILE)/final.gds"
 
 top-synth: $(TOP)/synth/synth.v
 top-cts: $(TOP)/6_cts.def
 top-route: $(TOP)/7_route.def
+top-eco: $(TOP)/8_eco.def
 top-final: $(TOP)/final.def $(TOP)/final.gds
 top: tile-views $(TOP)/5_place.def
 top-groute: $(TOP)/6_groute.odb
@@ -216,7 +231,7 @@ FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 $(BUILD)/flat/%.summary: $(TOP)/final.def $(TILE)/final.def flow/flat_timing.tcl
 	mkdir -p $(BUILD)/flat
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT_DIR=$(BUILD)/flat \
-	TOP_NETLIST=$(TOP)/7_route.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(TILE)/7_route.v TILE_SPEF=$(TILE)/final.spef \
+	TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef \
 	$(call layout,flow/flat_timing.tcl,$(BUILD)/flat/$*.log)
 flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat/$(run).summary)
 	cat $(BUILD)/flat/summary.txt

@@ -470,7 +470,9 @@ Tiles and register-file macros stand on a grid of 0.432 um in x and 2.16 um in y
 multiple of the sites (0.054 um), the rows (0.27 um) and the M4 and M5 track pitch (0.048 um), so that
 every pin of a tile or macro, mirrored or not, lies on one of the top's tracks. Each tile's west edge is
 snapped down to the grid, so a channel can only narrow. The height is the 84.24 um tile with margins of
-eight rows (2.16 um) on the north and south for the pin connections. The west margin lets the west pins
+eight rows (2.16 um) on the north and south for the pin connections. The rows of these margins are cut
+away above and below every tile, so that no repeater stands there. Repeaters in those rows pulled
+their nets up and over the tiles on M6, which filled M6 over tile 3. The west margin lets the west pins
 climb from M4 to the crossing layers before tile 0.
 
 The tile size was chosen from the first synthesis. The first estimate was a tile of about
@@ -492,7 +494,8 @@ ch45 the quad sums too) and the drops of the tap and symbol nets. ch12 and ch56 
 clock buffers and repeaters only. Each reduction stage, its registers together with the adders in
 their data cones, is fenced into its channel by a region made at the placement step. The regions
 are inclusive, which keeps the channels open to repeaters, because the channels are also the only
-repeater sites along the strip. Well-tap cells in the channels are placed by script, because
+repeater sites along the strip. The regions are removed once placement is done, because the clock
+tree builder keeps its buffers out of them. Well-tap cells in the channels are placed by script, because
 the channel rows are too short for the stock tap insertion.
 
 The centre holds the feeder, the delay line, the accumulators, the register file and the eight-way
@@ -645,14 +648,33 @@ and crosses the tiles on M6 (horizontal) and M7 (vertical). M8 and M9 carry the 
 Clock tree
 ----------
 
-``clk`` runs from the west pin to a root buffer in the centre, then to buffers in ch12 and ch56,
-then to ch01, ch23, ch45 and ch67, which drive the tile clock pins. Each tile builds its own tree
-with an insertion delay of about 200 ps from pin to flop. Every flop of the top, in the channels and
-in the centre alike, hangs off the trunk through delay matched to that insertion delay. The top's
-own registers, from whose mean arrival the port budgets are counted, then arrive with the tiles'
-registers, and every register of the hierarchy lies within 100 ps of the others. ``axi_clk`` runs
-beside ``clk`` to the centre and is balanced to the centre's ``clk`` leaves. The spread is measured
-over all registers of the hierarchy from flat timing at SS and FF.
+``clk`` runs from the west pin through repeaters in ch01 and ch23 to a root buffer in the centre.
+From the root, one branch runs west through a repeater in ch23 to a buffer in ch12 and one east
+through ch45 to ch56. The buffers in ch12 and ch56 drive the pair channels on both sides over equal
+lengths. Every clock pin belongs to one group, and each group has a local root at mid-height of its
+channel or of the centre:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - group
+     - clock pins
+   * - ``tiles_ch01`` to ``tiles_ch67``
+     - the clock pins of the two tiles of a pair, driven by the local root directly
+   * - ``ch01`` to ``ch67``
+     - the registers of a channel, under a tree built by the tree builder
+   * - ``centre``
+     - the registers, clock gates and macros of the centre, the gated branches built first
+
+Each tile builds its own tree with an insertion delay of 167 ps at SS, read from the tile's timing
+model. A tile group counts its registers at the arrival on the tile's clock pin plus that delay.
+The groups are balanced by delay buffers ahead of their local roots until each lies within 12 ps of
+the latest group. This is done on placement wires when the tree is built and again on the routed
+wires in the ECO stage, because the estimate prices the long branches over the tiles too high. The
+tree is built with the slow corner alone. ``axi_clk`` gets its tree from its pin and buffers at its
+root until its mean arrival lies within 15 ps of that of ``clk``. The spread is measured over all
+registers of the hierarchy from flat timing at SS and FF.
 
 Power grid and IR drop
 ----------------------

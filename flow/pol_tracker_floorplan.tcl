@@ -72,6 +72,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# no rows above and below the tiles: repeaters there took their nets up and over the tiles on M6, the
+# only horizontal layer across a tile, and filled it over tile 3
+set tile_spans {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  set box [[$block findInst u_tile_$lane] getBBox]
+  lappend tile_spans [list [$box xMin] [$box xMax]]
+  set tile_bottom [$box yMin]
+  set tile_top [$box yMax]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $tile_bottom && [$box yMax] <= $tile_top} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set pieces {}
+  set start $origin
+  foreach span $tile_spans {
+    lassign $span west east
+    lappend pieces [list $start [expr {$origin + ($west - $origin) / $site_width * $site_width}]]
+    set start [expr {$origin + ($east - $origin + $site_width - 1) / $site_width * $site_width}]
+  }
+  lappend pieces [list $start [$box xMax]]
+  set name [$row getName]
+  set y [lindex [$row getOrigin] 1]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  odb::dbRow_destroy $row
+  foreach piece $pieces index {0 1 2 3 4 5 6 7 8} {
+    lassign $piece west east
+    set sites [expr {($east - $west) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$index $site $west $y $orient $direction $sites $site_width
+    }
+  }
+}
+
 # taps, then the short rows of the channels, which the tap rule passes over
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 0.54 -halo_width_y 0.27

@@ -13,7 +13,7 @@ import scan_shift  # noqa: E402
 
 BUILD = os.path.join(ROOT, os.environ.get("BUILD", "build"))
 TILE_DEF = os.path.join(BUILD, "lane_tile", "final.def")
-TILE_NETLIST = os.path.join(BUILD, "lane_tile", "7_route.v")
+TILE_NETLIST = os.path.join(BUILD, "lane_tile", "final.v")
 WORK = os.path.join(BUILD, "scan_shift_test")
 
 if not (os.path.isfile(TILE_DEF) and os.path.isfile(TILE_NETLIST)):
@@ -63,9 +63,9 @@ def run(case, text=None):
     os.makedirs(folder)
     os.symlink(TILE_DEF, os.path.join(folder, "final.def"))
     if text is None:
-        os.symlink(TILE_NETLIST, os.path.join(folder, "7_route.v"))
+        os.symlink(TILE_NETLIST, os.path.join(folder, "final.v"))
     else:
-        with open(os.path.join(folder, "7_route.v"), "w") as handle:
+        with open(os.path.join(folder, "final.v"), "w") as handle:
             handle.write(text)
     result = subprocess.run([os.path.join(ROOT, "tools", "scan_shift.sh"), "lane_tile", os.path.join(WORK, case)],
                             capture_output=True, text=True, timeout=300)

@@ -1,0 +1,118 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(IN_DB)
+read_constraints
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set block [ord::get_db_block]
+source $::env(FLOW_DIR)/pol_tracker_clock_groups.tcl
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_extraction_rules_file $rules
+
+# timing on extracted wires, with the port budgets taken again from the routed tree, as sign-off does
+proc extracted_timing {} {
+  global rules
+  extract_parasitics -for_timing -ext_model_file $rules
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# nets to route again: those of new cells and of moved ones, and those whose pins changed
+proc net_pins {} {
+  global block
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+  }
+  return $pins
+}
+
+proc cell_places {} {
+  global block
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+proc touched_nets {pins places} {
+  global block
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+  }
+  dict for {name now} [net_pins] {
+    if {![dict exists $pins $name] || [dict get $pins $name] ne $now} {
+      dict set touched $name 1
+    }
+  }
+  return [dict keys $touched]
+}
+
+extracted_timing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set pins [net_pins]
+set places [cell_places]
+remove_fillers
+global_route -start_incremental
+
+# clock groups balanced on the routed wires: the placement estimate prices the long trunk wires over
+# the tiles too high, so the far channels came early once routed
+set local_roots [balance_groups [local_roots] {}]
+set balance_update {}
+source $::env(FLOW_DIR)/pol_tracker_clock_balance.tcl
+extracted_timing
+
+# setup, then hold, on the routed wires; sign-off keeps both ends of the axi_clk window on the AXI outputs, whose
+# capture is a reference pin and not a clock path, so the repair is shown those 100 ps as well
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+set_output_delay {*}[at_mean_arrival axi_clk] -min -100 $axi_outputs
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# the changed nets routed again
+set touched [touched_nets $pins $places]
+puts "eco: [llength $touched] nets routed again"
+foreach name $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(OUT_CONGESTION) -allow_congestion
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $::env(OUT_DRC) -droute_end_iter 64 -verbose 0
+
+# fill and supplies as after routing
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+extracted_timing
+puts "eco: clock groups [format_means [mean_arrivals]] ps"
+report_stage
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $::env(OUT_NETLIST)
+write_spef [file rootname $::env(OUT_DEF)].spef

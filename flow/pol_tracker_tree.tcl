@@ -1,0 +1,105 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(IN_DB)
+read_constraints
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set block [ord::get_db_block]
+source $::env(FLOW_DIR)/pol_tracker_clock_groups.tcl
+
+# a buffer at the middle of a region's height, driving the given loads of a net, or all of them
+proc clock_buffer {net region name {loads {}}} {
+  global middle
+  set options [expr {[llength $loads] ? [list -load_pins $loads] : [list -net $net]}]
+  set buffer [insert_buffer {*}$options -buffer_cell BUFx12f_ASAP7_75t_R \
+    -location [list [centre_of $region] $middle] -buffer_name $name -net_name $name]
+  return $buffer
+}
+
+# the fences have served placement; clock and repair buffers go into the channels, which they keep out
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# trunk from the west pin to a root in the centre, with repeaters in ch01 and ch23
+set trunk [get_nets -of_objects [get_ports clk]]
+foreach stop {ch01 ch23 centre} {
+  set trunk [output_net [clock_buffer $trunk $stop clk_trunk_$stop]]
+}
+
+# one local root for each group: the tiles' roots drive their clock pins directly, the others get trees
+set loads [dict create]
+foreach pin [get_pins -of_objects $trunk -filter "direction == input"] {
+  dict lappend loads [group_of [$block findInst [get_full_name [get_cells -of_objects $pin]]]] $pin
+}
+set local_roots [dict create]
+dict for {group pins} $loads {
+  dict set local_roots $group [clock_buffer $trunk [region_of_group $group] clk_local_$group $pins]
+}
+
+# branches from the root: the centre's own, and west and east through a repeater next to the centre and
+# one in ch12 or ch56, which drives the pair channels on both sides over equal lengths
+proc branch {net region name regions} {
+  global local_roots
+  set pins {}
+  dict for {group root} $local_roots {
+    if {[region_of_group $group] in $regions} {
+      lappend pins [input_pin $root]
+    }
+  }
+  return [output_net [clock_buffer $net $region $name $pins]]
+}
+set west [branch $trunk ch23 clk_west {ch01 ch12 ch23}]
+branch $west ch12 clk_far_west {ch01 ch12 ch23}
+set east [branch $trunk ch45 clk_east {ch45 ch56 ch67}]
+branch $east ch56 clk_far_east {ch45 ch56 ch67}
+detailed_placement
+
+# gated branches first, so that the trees above them count the delay behind each gate
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set tree_options {-root_buf BUFx12f_ASAP7_75t_R
+  -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  -max_skew 70 -max_sink_slew 60 -sink_clustering_max_diameter 12}
+clock_tree_synthesis {*}$tree_options -clk_nets $gated
+
+# the local trees, built with the slow corner alone: with the fast corner loaded as well, the builder
+# balanced the channels' branches against mixed delays, and the pair channels came 200 ps late
+set local_nets {}
+dict for {group root} $local_roots {
+  if {![string match tiles_* $group]} {
+    lappend local_nets [get_full_name [output_net $root]]
+  }
+}
+clock_tree_synthesis {*}$tree_options -clk_nets [concat $local_nets axi_clk]
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+puts "clock tree: tile insertion delay [format %.1f $insertion] ps"
+
+# balance the groups on placement wires; the routed layout's own balance follows in the ECO stage
+estimate_parasitics -placement
+set local_roots [balance_groups $local_roots {estimate_parasitics -placement}]
+detailed_placement
+source $::env(FLOW_DIR)/pol_tracker_clock_balance.tcl
+
+# setup repair that leaves the tree alone: its last steps would delay the channels' clocks for the
+# tiles' paths into the pair adders, which then need hold buffers in the fullest channels; hold is
+# repaired after global route, with both corners
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)

@@ -17,7 +17,7 @@ cells=()
 for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
   cells+=("$kit/asap7sc7p5t_$group.v")
 done
-netlists=("$build/pol_tracker/7_route.v" "$build/lane_tile/7_route.v" tb/fakeregfile_64x64.sv)
+netlists=("$build/pol_tracker/final.v" "$build/lane_tile/final.v" tb/fakeregfile_64x64.sv)
 for file in "${netlists[@]}" "${cells[@]}"; do
   if [ ! -f "$file" ]; then
     echo "gates four-state: FAILED, $file is missing"

@@ -13,11 +13,11 @@ esac
 
 out=$build/$level/scan_shift
 def=$build/$level/final.def
-netlists=("$build/$level/7_route.v")
+netlists=("$build/$level/final.v")
 tile=()
 if [ "$level" = pol_tracker ]; then
   tile=(--tile-def "$build/lane_tile/final.def")
-  netlists+=("$build/lane_tile/7_route.v" tb/fakeregfile_64x64.sv)
+  netlists+=("$build/lane_tile/final.v" tb/fakeregfile_64x64.sv)
 fi
 kit=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 cells=()

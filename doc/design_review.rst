@@ -33,8 +33,8 @@ been run and does not meet its target yet.
      - The windows are wired from the feeder's and the delay line's registers with no copy per
        tile, which gives about 950 nets, and the M8 straps over the tiles are narrow.
      - first global route of the top with tile abstracts: 561 to 873 M6 nets over each inner tile
-       against 1,316 tracks, no layer over its raw capacity, local overflow over tiles 2 and 5
-       still to be cleared by detailed routing
+       against 1,316 tracks. Repeaters in the rows above and below the tiles later filled M6 over
+       tile 3, and those rows are cut away. The top then routes with no violation (run 18), closed
    * - R3
      - The core reset acts on a core edge between two AXI edges after ``awready`` has been
        committed, so a tap write completes with OKAY while the core is in reset and is lost.
@@ -47,10 +47,11 @@ been run and does not meet its target yet.
      - Tile flops sit about 200 ps below the tile clock pin and channel flops about 50 ps below
        the same channel buffer, a spread of 150 ps against 100 ps.
      - high
-     - Every flop of the top, in the channels and in the centre, hangs off the trunk through delay
-       matched to a tile's insertion delay.
-     - clock-spread check over all registers of the hierarchy from flat timing: 107.8 ps at SS and
-       78.9 ps at FF, still open (the top's own registers spread over 108 ps)
+     - A designed trunk feeds one local root for each channel, the centre and each pair of tiles.
+       Delay buffers ahead of the local roots balance the groups, the tiles counted with their
+       insertion delay, once on placement wires and again on the routed layout in the ECO stage.
+     - clock-spread check over all registers of the hierarchy from flat timing: 71.4 ps at SS and
+       32.1 ps at FF, closed
    * - R5
      - The six macros give the centre about 2 W/mm². Fed at points 50 um apart like the tiles, its
        drop scales to about 4.6% against the top's 2%.

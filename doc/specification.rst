@@ -23,6 +23,10 @@ depend on it. Figures in this document are for ``TAPS`` = 3 unless a general for
 NumPy reference model in ``model/`` follows this document bit for bit, and the RTL must match it on
 every output bit.
 
+The RTL is frozen at commit 0e0d18f. The routed layouts of both levels called for no further RTL
+change. A change of function after the freeze is made as an ECO on the frozen design's database,
+with any RTL or test change kept as a patch that make applies to a copy.
+
 Units
 -----
 

@@ -3,8 +3,8 @@ Runs
 
 Every layout run that decided something, in order. Figures are at SS (0.63 V, 100 C) with scan flops,
 clock gates, 5% OCV and the specification's uncertainty, under ideal clocks, as the placement step
-reports them (runs 1 to 10: ideal clocks, hold before any repair); runs 11 to 13 are routed and give the
-sign-off command's figures or the router's. Area is the cell area with taps.
+reports them (runs 1 to 10: ideal clocks, hold before any repair); runs 11 to 18 are routed and give the
+sign-off command's figures or, for runs 15 and 16, the router's own. Area is the cell area with taps.
 
 .. list-table::
    :header-rows: 1
@@ -148,5 +148,42 @@ sign-off command's figures or the router's. Area is the cell area with taps.
      - 5,323 (own cells)
      - first_full_pass.rst
 
-Run 11 (SIGNOFF PASS) and run 14 are the current layouts. The early sign-off runs on the placed levels
+   * - 15
+     - top, routed, tree with the slow corner alone
+     - not reached
+     - not reached
+     - not reached
+     - M6 over tile 3
+     - 20,192 router (stopped)
+     - not recorded
+     - clock_and_crossing.rst
+   * - 16
+     - top, routed, rows over the tiles cut
+     - -429.6
+     - -71,390
+     - -117.8
+     - 388 gcell edges
+     - 0 router
+     - not recorded
+     - clock_and_crossing.rst
+   * - 17
+     - top, routed, designed trunk, whole sign-off
+     - +34.7
+     - 0
+     - -46.9
+     - 1 gcell edge
+     - 0 router, 0 deck rules
+     - 4,651 (own cells)
+     - clock_and_crossing.rst
+   * - 18
+     - top, routed and ECO, whole sign-off
+     - +8.7
+     - 0
+     - +9.5
+     - 1 gcell edge
+     - 0 router, 0 deck rules
+     - 4,858 (own cells)
+     - clock_and_crossing.rst
+
+Run 11 (SIGNOFF PASS) and run 18 are the current layouts. The early sign-off runs on the placed levels
 (``signoff run --early``) pass at both levels; see early_signoff.rst.

@@ -16,34 +16,34 @@ and the notes for the DSP top owner are [doc/integration.rst](doc/integration.rs
 ## Status
 
 `lane_tile` is signed off: its whole sign-off run gives SIGNOFF PASS (26 checks, run 11, recorded in
-`runs/signoff.csv`). The top, `pol_tracker`, reaches GDS but is not signed off: its latest whole run (run 14)
-leaves ten checks open, listed with their figures in `signoff/pending`, mainly router congestion in the
-pair channels, static IR drop and the spread of the top's clock tree. The block is therefore not signed
-off. The RTL is not frozen yet. Every figure names its run in [runs/runs.rst](runs/runs.rst) and the commit whose scripts built it; CI
-figures come from the CI run on commit 113087f.
+`runs/signoff.csv`). The top, `pol_tracker`, routes clean and meets timing at every mode and corner,
+and its whole run (run 18, recorded in `runs/signoff.csv`) passes every check but the static IR drop,
+which is listed in `signoff/pending` with its figure. The block is therefore not signed off. The RTL
+is frozen (see below). Every figure names its run in [runs/runs.rst](runs/runs.rst) and the commit
+whose scripts built it; CI figures come from the CI run on commit 113087f.
 
 ![lane_tile routed, 57.24 x 84.24 um, pins on the east edge](runs/pictures/lane_tile_routed.png)
 
 | target (SS, 0.63 V, 100 C) | specification | measured | status | run | commit |
 |---|---|---|---|---|---|
 | sign-off, lane_tile | SIGNOFF PASS | PASS, 26 checks; setup +19.0 ps, hold +7.9 ps, 12.3 mW | closed | run 11 | 113087f |
-| sign-off, pol_tracker | SIGNOFF PASS | open: routing, drc, lvs, ir, slack, clocks, electrical, equiv, rtl, record; 19 checks pass | open | run 14 | 113087f |
-| core clock, top | 1.125 GHz | setup -65.7 ps at SS, hold -47.6 ps (output) | open | run 14 | 113087f |
-| flat timing, both levels | met | setup -72.7 ps at SS, hold -12.0 ps at SS, -3.5 ps at FF | open | run 14 | 113087f |
-| skew over the hierarchy | at most 100 ps | 235.6 ps at SS, 145.1 ps at FF (107.8 ps at SS in run 12) | open | run 14 | 113087f |
-| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 12.2%, VSS 23.7% | open (tile share closed) | runs 11, 14 | 113087f |
-| M6 over a tile (R2) | within the tracks | worst 873 of 1,316 tracks at first global route | closed at global route | run 10 | f423b70 |
+| sign-off, pol_tracker | SIGNOFF PASS | every check passes but ir | open | run 18 | c8f2d8b |
+| core clock, top | 1.125 GHz | setup +8.7 ps, hold +9.5 ps, over every mode and corner | closed | run 18 | c8f2d8b |
+| flat timing, both levels | met | setup +2.2 ps at SS, hold +8.9 ps at FF and +23.6 ps at SS | closed | run 18 | c8f2d8b |
+| skew over the hierarchy | at most 100 ps | 71.4 ps at SS, 32.1 ps at FF | closed | run 18 | c8f2d8b |
+| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 12.4%, VSS 23.5% | open (tile share closed) | runs 11, 18 | c8f2d8b |
+| M6 over a tile (R2) | within the tracks | 0 router violations | closed | run 18 | c8f2d8b |
 | throughput | 8 symbols per clock | 8 (bench, workload run) | closed | CI bench | 113087f |
 | tap-update loop | at most 15 cycles | 14, measured at the ports (bench) | closed | CI bench | 113087f |
-| bit-exact against the model | all outputs | 10 of 10 runs, RTL, four-state, random starts and both routed netlists | closed | CI, run 12 | 113087f, 417bbce |
+| bit-exact against the model | all outputs | 10 of 10 runs, RTL, four-state, random starts and both routed netlists | closed | CI, run 18 | 113087f, c8f2d8b |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 49 of 50 caught | closed | CI bench | 113087f |
 | tile utilization | 58% | 55.8% after routing | closed (within 3 points) | run 11 | 113087f |
-| outline | about 7:1, tiles in one row | 585.0 x 88.6 um (6.6:1), one row | closed | run 14 | 113087f |
-| channels | at most 12 um | 11.88 um pair channels | closed | run 14 | 113087f |
-| SLVT share | at most 25% of cells | tile 18.2%, top 17.2% after placement | closed | runs 8, 9 | f423b70 |
+| outline | about 7:1, tiles in one row | 585.0 x 88.6 um (6.6:1), one row | closed | run 18 | c8f2d8b |
+| channels | at most 12 um | 11.88 um pair channels | closed | run 18 | c8f2d8b |
+| SLVT share | at most 25% of cells | tile 18.2%, top 17.4% after placement | closed | runs 8, 18 | f423b70, c8f2d8b |
 | requirement 11 (slices) | within 1 um after routing | 1,416 of 1,416 registers on their sites | closed | run 11 | 113087f |
-| scan chains | every chain shifts | 4 of 4 tile chains, 20 of 20 top chains | closed | run 12 | 417bbce |
-| equivalence | layout netlist equals RTL | tile proved (sign-off and eqcheck); top open only on the stitched tile scan inputs | open at the top | runs 11, 14 | 113087f |
+| scan chains | every chain shifts | 4 of 4 tile chains, 20 of 20 top chains | closed | runs 12, 18 | 417bbce, c8f2d8b |
+| equivalence | layout netlist equals RTL | proved at both levels by the sign-off command | closed | runs 11, 18 | 113087f, c8f2d8b |
 
 Cell counts at first synthesis (TAPS = 3, the larger legal value): `lane_tile` 15,322 cells, the top's
 own logic 14,784 (with its 8 tile and 6 macro instances), about 137,000 in all against the 234,000
@@ -61,13 +61,17 @@ planned. The design is smaller than the estimate with `TAPS` set; nothing was ad
 | pol_tracker | axi_regfile | 605 |
 | pol_tracker | reset_control | 31 |
 
-Open items, from run 12: the pair channels cannot take the pins of both facing tiles together with the
-fenced reduction logic (router violations, shorts and detoured nets follow); the top's mesh must carry the bumps' current within 2% without taking more M6 from the
-crossing; the top's clock tree needs the matched trunk of R4; and the RTL is not yet frozen. Known
-weaknesses of the tests: the bench cannot express an AXI reset that lands between a handshake
-and its response, so the cycle in which a transfer's valids rise and the one before are not covered by
-the AXI-reset scenarios of `reset_min`; one mutant survives in the gradient's rounding, where the lower
-saturation cannot be reached by any input.
+The top's static drop is the open item: the M8 and M9 mesh with point feeds at the bump sites drops
+12.4% on VDD and 23.5% on VSS against the top's 2%, worst at the delay-line macros. Known weaknesses
+of the tests: the bench cannot express an AXI reset that lands between a handshake and its response,
+so the cycle in which a transfer's valids rise and the one before are not covered by the AXI-reset
+scenarios of `reset_min`; one mutant survives in the gradient's rounding, where the lower saturation
+cannot be reached by any input.
+
+RTL freeze: the RTL is frozen at commit 0e0d18f, its last change. The layout runs since then called
+for no RTL change. A later change of function is made as an ECO, with the frozen RTL left as it is.
+The measured outline for the limits is a tile die of 57.24 x 84.24 um (core 55.836 x 83.16 um) and a
+top die of 585.04 x 88.56 um (core 50,990 um2).
 
 ## Building and testing
 
@@ -83,7 +87,7 @@ M failed`.
 | `make tile-views` | the tile's LEF abstract and SS, TT and FF timing models, one corner a session |
 | `make top` | top synthesis on the tile's views, floorplan, scan swap, fences, placement (`build/pol_tracker`) |
 | `make top-groute` | the top's first global route and the M6 use over each tile |
-| `make tile-final`, `make top-final` | each level through clock tree, routing, fill and extraction to GDS |
+| `make tile-final`, `make top-final` | each level through clock tree, routing, fill, extraction and (top) the ECO stage to GDS |
 | `make tile-equivalence` | the placed tile netlist proved equal to the RTL |
 | `make flat-timing` | both routed levels timed flat in each mode and corner, and the clock spread |
 | `make signoff` | both levels to GDS, the sign-off command on each, and every project check |

@@ -45,7 +45,25 @@ that window and not beyond it. In scan shift both clock pins run at 10 ns with `
 The port budgets are the specification's. ``in_*`` arrive up to 400 ps after the ``clk`` edge,
 ``out_*`` must be valid 355 ps before the next ``clk`` edge, and ``s_axi_*`` have 890 ps outside the
 block in each direction against ``axi_clk``. The ports are characterized with a BUFx4 driver and a
-4 fF load.
+4 fF load. The budgets count from the mean clock arrival at the block's registers, as the block's
+constraints set it with a reference pin, so the DSP top must launch and capture the block's ports on
+a clock that arrives with the block's own insertion delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - clock, pin to registers
+     - SS (0.63 V, 100 C)
+     - FF
+   * - ``clk``, 17,278 registers
+     - mean 711.7 ps, 696.3 to 767.7 ps
+     - mean 382.5 ps, 375.4 to 407.5 ps
+   * - ``axi_clk``, 87 registers
+     - mean 711.7 ps, 709.7 to 713.6 ps
+     - mean 370.4 ps, 367.3 to 375.6 ps
+
+These come from flat timing of both routed levels (run 18).
 
 Resets
 ------
@@ -82,26 +100,26 @@ Hand-off views
      - content
      - state
    * - GDS
-     - the block's layout with both levels merged
-     - not yet built
+     - the block's layout with both levels merged (``make top-final``)
+     - built, run 18
+   * - netlist
+     - Verilog netlists of ``pol_tracker`` and of ``lane_tile`` (``final.v`` of each level)
+     - built, run 18
+   * - SPEF
+     - parasitics of the top level and of the tile (``final.spef`` of each level)
+     - built, run 18
+   * - SDC
+     - the block's port constraints, clocks and the ``axi_clk`` window (``constraints/``)
+     - in the repository
    * - LEF
-     - abstract with pins and obstructions
+     - abstract of the whole block with pins and obstructions
      - not yet built
    * - Liberty, SS and FF
-     - timing models of the ports in functional and shift modes
-     - not yet built
-   * - netlist
-     - Verilog netlist of ``pol_tracker`` with the ``lane_tile`` instances
-     - not yet built
-   * - SPEF
-     - parasitics of the top level and of the tile
-     - not yet built
-   * - SDC
-     - the block's port constraints, clocks and the ``axi_clk`` window
+     - timing models of the block's ports in functional and shift modes
      - not yet built
    * - pin order
      - every pin with its edge, layer and position
-     - not yet built
+     - in the top's DEF; no separate file yet
    * - limits file
      - the specification's targets (``signoff/pol_tracker.limits.toml``)
      - in the repository
@@ -109,8 +127,6 @@ Hand-off views
 Not yet available
 -----------------
 
-None of the hand-off views has been built yet, and the list of bump-site coordinates will come with
-the top's power grid. The cell counts of the first synthesis and the timing after placement are
-given in the specification, but no routed timing, power or IR figure has been measured. The power
-and IR figures will rest on the abstract register-file models and the 2 mW per macro assumption and
-are therefore estimates. The block is not signed off.
+The block's own LEF abstract and Liberty models have not been built. The block is not signed off:
+its static IR drop exceeds the limit (see the README). The power and IR figures rest on the abstract
+register-file models and the 2 mW per macro assumption and are therefore estimates.

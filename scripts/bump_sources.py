@@ -2,12 +2,31 @@
 """Bump sites of the top: the points on the M9 straps where the DSP top feeds each rail.
 
 Each rail is fed at points 25 um apart over the centre (the register-file macros make it the densest
-region) and 50 um apart elsewhere. Reads the top's DEF (its M9 straps and the tiles' places) and prints
-the [power] sources of signoff/pol_tracker.toml.
+region) and 50 um apart elsewhere. The M9 straps of a net come in groups, and the bumps sit on the
+widest strap of each group. Reads the top's DEF (its M9 straps and the tiles' places) and prints the
+[power] sources of signoff/pol_tracker.toml.
 """
 import argparse
 import re
 import sys
+
+
+def bump_straps(straps):
+    """The widest strap of each group, straps of a group being less than 6.25 um apart."""
+    groups = [[straps[0]]]
+    for strap in straps[1:]:
+        if strap[0] - groups[-1][-1][0] < 6.25:
+            groups[-1].append(strap)
+        else:
+            groups.append([strap])
+    picked = []
+    for group in groups:
+        widest = max(width for _, width in group)
+        centres = [x for x, width in group if width == widest]
+        if len(centres) != 1:
+            sys.exit(f"bump_sources: the M9 group at {group[0][0]:.3f} um has no single widest strap")
+        picked.append(centres[0])
+    return picked
 
 
 def main():
@@ -34,11 +53,13 @@ def main():
         name = re.match(r"\s+- (\w+) ", line)
         if name:
             net = name.group(1)
-        for match in re.finditer(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) \d+ \) \( (\d+) \d+ \)", line):
+        for match in re.finditer(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) \d+ \) \( (\d+) \d+ \)", line):
             if net in straps:
-                straps[net].add(int(match.group(1)) / units)
+                straps[net].add((int(match.group(2)) / units, int(match.group(1)) / units))
     if not straps["VDD"] or not straps["VSS"]:
         sys.exit("bump_sources: no M9 straps found")
+    for net in straps:
+        straps[net] = bump_straps(sorted(straps[net]))
 
     # rows of bumps 25 um apart, centred on the strip
     rows = [height / 2 - 25.0, height / 2, height / 2 + 25.0]

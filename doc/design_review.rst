@@ -58,7 +58,9 @@ been run and does not meet its target yet.
      - high
      - Each rail is fed at points 25 um apart over the centre and 50 um over the tiles. The points
        are sign-off's power sources and an integration requirement.
-     - the top's ir check with the bump sites as sources: 11.2% on VDD and 23.0% on VSS, still open
+     - the top's ir check with the bump sites as sources: 2.8% on VDD and 4.0% on VSS after the
+       mesh of run 19, against 2%, still open. Sign-off counts each macro at 8.2 mW (its Liberty's
+       6.2 mW plus the 2 mW that the limits add), not the 2 mW of the requirements
    * - R6
      - At SS a stage leaves about 730 ps, and the shaped-mode error after the squares needs about
        1,200 ps.

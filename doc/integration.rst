@@ -57,13 +57,13 @@ a clock that arrives with the block's own insertion delay:
      - SS (0.63 V, 100 C)
      - FF
    * - ``clk``, 17,278 registers
-     - mean 711.7 ps, 696.3 to 767.7 ps
-     - mean 382.5 ps, 375.4 to 407.5 ps
+     - mean 649.1 ps, 637.1 to 687.9 ps
+     - mean 347.0 ps, 337.3 to 370.8 ps
    * - ``axi_clk``, 87 registers
-     - mean 711.7 ps, 709.7 to 713.6 ps
-     - mean 370.4 ps, 367.3 to 375.6 ps
+     - mean 650.2 ps, 647.8 to 653.6 ps
+     - mean 342.0 ps, 340.5 to 346.9 ps
 
-These come from flat timing of both routed levels (run 18).
+These come from flat timing of both routed levels (run 19).
 
 Resets
 ------
@@ -128,5 +128,6 @@ Not yet available
 -----------------
 
 The block's own LEF abstract and Liberty models have not been built. The block is not signed off:
-its static IR drop exceeds the limit (see the README). The power and IR figures rest on the abstract
+its static IR drop exceeds the limit (2.8% on VDD and 4.0% on VSS against the top's 2%, see the
+README). The power and IR figures rest on the abstract
 register-file models and the 2 mW per macro assumption and are therefore estimates.

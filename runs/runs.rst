@@ -185,5 +185,15 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 4,858 (own cells)
      - clock_and_crossing.rst
 
-Run 11 (SIGNOFF PASS) and run 18 are the current layouts. The early sign-off runs on the placed levels
+   * - 19
+     - top, routed and ECO, new power grid, whole sign-off
+     - +4.9
+     - 0
+     - +10.1
+     - 7 gcell edges
+     - 0 router, 0 deck rules
+     - 4,855 (own cells)
+     - top_power_grid.rst
+
+Run 11 (SIGNOFF PASS) and run 19 are the current layouts. The early sign-off runs on the placed levels
 (``signoff run --early``) pass at both levels; see early_signoff.rst.

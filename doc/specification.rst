@@ -387,7 +387,9 @@ belongs to pair p = c/4 and uses chain j = c mod 4 of each tile of the pair. It 
 pair's channel to ``scan_out[c]``. The tiles come first because the RTL already joins them in this
 order, so the layout netlist leaves every tile pin as the RTL connects it and equivalence compares
 the tile pins unchanged. Chains 16 to 19 hold the centre, with the AXI
-domain on a chain of its own. Lock-up latches join segments on different clock trees. In the RTL
+domain on a chain of its own. No chain leaves its clock, so no lock-up latch is placed. Where a chain
+passes from one tile's tree to the other's, or from a tile to the channel's registers, its hold is
+closed by timing in shift mode at every corner, as the sign-off times it. In the RTL
 the scan ports exist, the tiles' ``scan_out`` and the top's ``scan_out[19:16]`` are tied low, and
 the chains are built in layout. In shift mode both clock ports run at 10 ns (100 MHz) with
 ``scan_en`` high.

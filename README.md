@@ -69,7 +69,8 @@ the requirement in `signoff/pending`. Known weaknesses
 of the tests: the bench cannot express an AXI reset that lands between a handshake and its response,
 so the cycle in which a transfer's valids rise and the one before are not covered by the AXI-reset
 scenarios of `reset_min`; one mutant survives in the gradient's rounding, where the lower saturation
-cannot be reached by any input.
+cannot be reached by any input. The scan chains have no lock-up latches: where a chain passes between
+the trees of `clk` (tile to tile, tile to channel), its hold is closed by timing in shift mode.
 
 RTL freeze: the RTL is frozen at commit 0e0d18f, its last change. The layout runs since then called
 for no RTL change. A later change of function is made as an ECO, with the frozen RTL left as it is.

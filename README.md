@@ -18,9 +18,10 @@ and the notes for the DSP top owner are [doc/integration.rst](doc/integration.rs
 `lane_tile` is signed off: its whole sign-off run gives SIGNOFF PASS (26 checks, run 11, recorded in
 `runs/signoff.csv`). The top, `pol_tracker`, routes clean and meets timing at every mode and corner,
 and its whole run (run 19, recorded in `runs/signoff.csv`) passes every check but the static IR drop
-(2.8% on VDD and 4.0% on VSS against 2%), which is listed in `signoff/pending` with its cause. The block is therefore not signed off. The RTL
-is frozen (see below). Every figure names its run in [runs/runs.rst](runs/runs.rst) and the commit
-whose scripts built it; CI figures come from the CI run on commit 113087f.
+(2.8% on VDD and 4.0% on VSS against 2%), which is listed in `signoff/pending` with its cause. The
+block is therefore not signed off. The RTL is frozen (see below). Every figure names its run in
+[runs/runs.rst](runs/runs.rst) and the commit whose scripts built it; CI figures come from the CI run
+on commit 5b81132.
 
 ![lane_tile routed, 57.24 x 84.24 um, pins on the east edge](runs/pictures/lane_tile_routed.png)
 
@@ -33,10 +34,10 @@ whose scripts built it; CI figures come from the CI run on commit 113087f.
 | skew over the hierarchy | at most 100 ps | 50.9 ps at SS, 33.4 ps at FF | closed | run 19 | f7645f7 |
 | static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 2.83%, VSS 3.99% (macros counted at 8.2 mW) | open (tile share closed) | runs 11, 19 | f7645f7 |
 | M6 over a tile (R2) | within the tracks | 0 router violations | closed | run 19 | f7645f7 |
-| throughput | 8 symbols per clock | 8 (bench, workload run) | closed | CI bench | 113087f |
-| tap-update loop | at most 15 cycles | 14, measured at the ports (bench) | closed | CI bench | 113087f |
-| bit-exact against the model | all outputs | 10 of 10 runs, RTL, four-state, random starts and both routed netlists | closed | CI, run 19 | 113087f, f7645f7 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 49 of 50 caught | closed | CI bench | 113087f |
+| throughput | 8 symbols per clock | 8 (bench, workload run) | closed | CI bench | 5b81132 |
+| tap-update loop | at most 15 cycles | 14, measured at the ports (bench) | closed | CI bench | 5b81132 |
+| bit-exact against the model | all outputs | 10 of 10 runs, RTL, four-state, random starts and both routed netlists | closed | CI, run 19 | 5b81132, f7645f7 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 49 of 50 caught | closed | CI bench | 5b81132 |
 | tile utilization | 58% | 55.8% after routing | closed (within 3 points) | run 11 | 113087f |
 | outline | about 7:1, tiles in one row | 585.0 x 88.6 um (6.6:1), one row | closed | run 19 | f7645f7 |
 | channels | at most 12 um | 11.88 um pair channels | closed | run 19 | f7645f7 |
@@ -65,8 +66,7 @@ The top's static drop is the open item: with point feeds at the bump sites the m
 VDD (repeaters at the edge of ch45) and 3.99% on VSS (a delay-line register file) against the top's
 2%. The sign-off counts each register file at 8.2 mW, its Liberty's 6.2 mW plus the 2 mW that the
 locked limits add, where the requirements assume 2 mW a macro; that limit is listed as misstating
-the requirement in `signoff/pending`. Known weaknesses
-of the tests: the bench cannot express an AXI reset that lands between a handshake and its response,
+the requirement in `signoff/pending`. Known weaknesses of the tests: the bench cannot express an AXI reset that lands between a handshake and its response,
 so the cycle in which a transfer's valids rise and the one before are not covered by the AXI-reset
 scenarios of `reset_min`; one mutant survives in the gradient's rounding, where the lower saturation
 cannot be reached by any input. The scan chains have no lock-up latches: where a chain passes between

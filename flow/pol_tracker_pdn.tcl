@@ -4,12 +4,12 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# standard-cell rows in the channels and the centre, M5 straps at half the tiles' pitch, since the
-# rails between straps carried most of the repeaters' drop in the channels, and the mesh on M8 and M9
+# standard-cell rows in the channels and the centre, M5 straps at a quarter of the tiles' pitch, since
+# the rails between straps carried most of the repeaters' drop in the channels, and the mesh on M8 and M9
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 
 # three M8 rows a net at the layer's maximum width, each beside a row of bumps: the upper edge of a
 # VDD row and the lower edge of a VSS row lie 0.3 um inside the bump sites. Each further M8 row would
@@ -42,10 +42,10 @@ define_pdn_grid -name tiles -macro -cells lane_tile -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6 -max_columns 4
 
 # register files: M4 rails of the macro meet wide M5 straps over it, with a VSS strap on the macro's
-# centre line, and the straps meet M8 through stacks of 7 x 1 cuts like the channels'
+# centre line, and the straps meet M8 through stacks of 7 x 3 cuts, which take no tracks over a tile
 define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {0.5 0.27 0.5 0.27}
 add_pdn_stripe -grid register_files -layer M5 -width 0.408 -spacing 0.2 -pitch 1.35 -offset 0.13 -starts_with GROUND
 add_pdn_connect -grid register_files -layers {M4 M5}
-add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7 -max_columns 1
+add_pdn_connect -grid register_files -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7 -max_columns 3
 
 pdngen

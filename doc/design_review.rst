@@ -34,7 +34,7 @@ been run and does not meet its target yet.
        tile, which gives about 950 nets, and the M8 straps over the tiles are narrow.
      - first global route of the top with tile abstracts: 561 to 873 M6 nets over each inner tile
        against 1,316 tracks. Repeaters in the rows above and below the tiles later filled M6 over
-       tile 3, and those rows are cut away. The top then routes with no violation (run 18), closed
+       tile 3, and those rows are cut away. The top then routes with no violation (runs 18 to 20), closed
    * - R3
      - The core reset acts on a core edge between two AXI edges after ``awready`` has been
        committed, so a tap write completes with OKAY while the core is in reset and is lost.
@@ -50,16 +50,16 @@ been run and does not meet its target yet.
      - A designed trunk feeds one local root for each channel, the centre and each pair of tiles.
        Delay buffers ahead of the local roots balance the groups, the tiles counted with their
        insertion delay, once on placement wires and again on the routed layout in the ECO stage.
-     - clock-spread check over all registers of the hierarchy from flat timing: 71.4 ps at SS and
-       32.1 ps at FF, closed
+     - clock-spread check over all registers of the hierarchy from flat timing: 91.9 ps at SS and
+       43.3 ps at FF (run 20), closed
    * - R5
      - The six macros give the centre about 2 W/mm². Fed at points 50 um apart like the tiles, its
        drop scales to about 4.6% against the top's 2%.
      - high
      - Each rail is fed at points 25 um apart over the centre and 50 um over the tiles. The points
        are sign-off's power sources and an integration requirement.
-     - the top's ir check with the bump sites as sources: 2.8% on VDD and 4.0% on VSS after the
-       mesh of run 19, against 2%, still open. Sign-off counts each macro at 8.2 mW (its Liberty's
+     - the top's ir check with the bump sites as sources: 2.1% on VDD and 3.0% on VSS after the
+       mesh of run 20, against 2%, still open. Sign-off counts each macro at 8.2 mW (its Liberty's
        6.2 mW plus the 2 mW that the limits add), not the 2 mW of the requirements
    * - R6
      - At SS a stage leaves about 730 ps, and the shaped-mode error after the squares needs about

@@ -57,13 +57,13 @@ a clock that arrives with the block's own insertion delay:
      - SS (0.63 V, 100 C)
      - FF
    * - ``clk``, 17,278 registers
-     - mean 649.1 ps, 637.1 to 687.9 ps
-     - mean 347.0 ps, 337.3 to 370.8 ps
+     - mean 692.3 ps, 679.5 to 771.4 ps
+     - mean 369.6 ps, 358.0 to 401.3 ps
    * - ``axi_clk``, 87 registers
-     - mean 650.2 ps, 647.8 to 653.6 ps
-     - mean 342.0 ps, 340.5 to 346.9 ps
+     - mean 694.9 ps, 692.3 to 697.1 ps
+     - mean 362.3 ps, 359.4 to 367.3 ps
 
-These come from flat timing of both routed levels (run 19).
+These come from flat timing of both routed levels (run 20).
 
 Resets
 ------
@@ -128,6 +128,6 @@ Not yet available
 -----------------
 
 The block's own LEF abstract and Liberty models have not been built. The block is not signed off:
-its static IR drop exceeds the limit (2.8% on VDD and 4.0% on VSS against the top's 2%, see the
+its static IR drop exceeds the limit (2.1% on VDD and 3.0% on VSS against the top's 2%, see the
 README). The power and IR figures rest on the abstract
 register-file models and the 2 mW per macro assumption and are therefore estimates.

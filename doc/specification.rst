@@ -686,10 +686,10 @@ Power grid and IR drop
 ----------------------
 
 There is one supply domain (VDD, VSS). The tiles' M5 straps and the channels' M5 straps (0.12 um at
-2.7 um pitch) are joined to the top's M8 straps through via stacks, and M8 to M9. Each rail has three
+1.35 um pitch) are joined to the top's M8 straps through via stacks, and M8 to M9. Each rail has three
 2 um M8 straps, 25 um apart, each beside a row of bump sites, and a 0.5 um M8 strap in each margin
-above and below the tiles. The stacks from M5 to M8 are held to 7 x 1 cuts in the channels and on
-the macros and 6 x 4 cuts on the tiles, so that their M6 and M7 pads take few tracks over the tiles.
+above and below the tiles. The stacks from M5 to M8 are held to 7 x 1 cuts in the channels, 7 x 3
+cuts on the macros and 6 x 4 cuts on the tiles, so that their M6 and M7 pads take few tracks over the tiles.
 M9 carries groups of 1.8 and 2 um straps, four a 25 um pitch for VSS and two for VDD, and the bump
 sites lie on the 2 um strap of each group. M5 straps of 0.408 um at 1.35 um pitch run over the
 macros and drop to their M4 supply pins. Each rail is

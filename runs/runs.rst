@@ -195,5 +195,15 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 4,855 (own cells)
      - top_power_grid.rst
 
-Run 11 (SIGNOFF PASS) and run 19 are the current layouts. The early sign-off runs on the placed levels
+   * - 20
+     - top, routed and ECO, denser channel M5, whole sign-off
+     - +3.9
+     - 0
+     - +9.7
+     - 10 gcell edges
+     - 0 router, 0 deck rules
+     - 4,896 (own cells)
+     - top_power_grid.rst
+
+Run 11 (SIGNOFF PASS) and run 20 are the current layouts. The early sign-off runs on the placed levels
 (``signoff run --early``) pass at both levels; see early_signoff.rst.

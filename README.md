@@ -17,8 +17,8 @@ and the notes for the DSP top owner are [doc/integration.rst](doc/integration.rs
 
 `lane_tile` is signed off: its whole sign-off run gives SIGNOFF PASS (26 checks, run 11, recorded in
 `runs/signoff.csv`). The top, `pol_tracker`, routes clean and meets timing at every mode and corner,
-and its whole run (run 19, recorded in `runs/signoff.csv`) passes every check but the static IR drop
-(2.8% on VDD and 4.0% on VSS against 2%), which is listed in `signoff/pending` with its cause. The
+and its whole run (run 20, recorded in `runs/signoff.csv`) passes every check but the static IR drop
+(2.1% on VDD and 3.0% on VSS against 2%), which is listed in `signoff/pending` with its cause. The
 block is therefore not signed off. The RTL is frozen (see below). Every figure names its run in
 [runs/runs.rst](runs/runs.rst) and the commit whose scripts built it; CI figures come from the CI run
 on commit 5b81132.
@@ -28,23 +28,23 @@ on commit 5b81132.
 | target (SS, 0.63 V, 100 C) | specification | measured | status | run | commit |
 |---|---|---|---|---|---|
 | sign-off, lane_tile | SIGNOFF PASS | PASS, 26 checks; setup +19.0 ps, hold +7.9 ps, 12.3 mW | closed | run 11 | 113087f |
-| sign-off, pol_tracker | SIGNOFF PASS | every check passes but ir | open | run 19 | f7645f7 |
-| core clock, top | 1.125 GHz | setup +4.9 ps, hold +10.1 ps, over every mode and corner | closed | run 19 | f7645f7 |
-| flat timing, both levels | met | setup +1.6 ps at SS, hold +8.9 ps at FF and +18.3 ps at SS | closed | run 19 | f7645f7 |
-| skew over the hierarchy | at most 100 ps | 50.9 ps at SS, 33.4 ps at FF | closed | run 19 | f7645f7 |
-| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 2.83%, VSS 3.99% (macros counted at 8.2 mW) | open (tile share closed) | runs 11, 19 | f7645f7 |
-| M6 over a tile (R2) | within the tracks | 0 router violations | closed | run 19 | f7645f7 |
+| sign-off, pol_tracker | SIGNOFF PASS | every check passes but ir | open | run 20 | b744740 |
+| core clock, top | 1.125 GHz | setup +3.9 ps, hold +9.7 ps, over every mode and corner | closed | run 20 | b744740 |
+| flat timing, both levels | met | setup +3.0 ps at SS, hold +8.9 ps at FF and +23.3 ps at SS | closed | run 20 | b744740 |
+| skew over the hierarchy | at most 100 ps | 91.9 ps at SS, 43.3 ps at FF | closed | run 20 | b744740 |
+| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 2.13%, VSS 2.98% (macros counted at 8.2 mW); sum VDD 3.00%, VSS 3.63% | open (tile share closed) | runs 11, 20 | b744740 |
+| M6 over a tile (R2) | within the tracks | 0 router violations | closed | run 20 | b744740 |
 | throughput | 8 symbols per clock | 8 (bench, workload run) | closed | CI bench | 5b81132 |
 | tap-update loop | at most 15 cycles | 14, measured at the ports (bench) | closed | CI bench | 5b81132 |
-| bit-exact against the model | all outputs | 10 of 10 runs, RTL, four-state, random starts and both routed netlists | closed | CI, run 19 | 5b81132, f7645f7 |
+| bit-exact against the model | all outputs | 10 of 10 runs, RTL, four-state, random starts and both routed netlists | closed | CI, run 20 | 5b81132, b744740 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 49 of 50 caught | closed | CI bench | 5b81132 |
 | tile utilization | 58% | 55.8% after routing | closed (within 3 points) | run 11 | 113087f |
-| outline | about 7:1, tiles in one row | 585.0 x 88.6 um (6.6:1), one row | closed | run 19 | f7645f7 |
-| channels | at most 12 um | 11.88 um pair channels | closed | run 19 | f7645f7 |
-| SLVT share | at most 25% of cells | tile 18.2%, top 17.4% after placement | closed | runs 8, 19 | f423b70, f7645f7 |
+| outline | about 7:1, tiles in one row | 585.0 x 88.6 um (6.6:1), one row | closed | run 20 | b744740 |
+| channels | at most 12 um | 11.88 um pair channels | closed | run 20 | b744740 |
+| SLVT share | at most 25% of cells | tile 18.2%, top 17.4% after placement | closed | runs 8, 20 | f423b70, b744740 |
 | requirement 11 (slices) | within 1 um after routing | 1,416 of 1,416 registers on their sites | closed | run 11 | 113087f |
-| scan chains | every chain shifts | 4 of 4 tile chains, 20 of 20 top chains | closed | runs 12, 19 | 417bbce, f7645f7 |
-| equivalence | layout netlist equals RTL | proved at both levels by the sign-off command | closed | runs 11, 19 | 113087f, f7645f7 |
+| scan chains | every chain shifts | 4 of 4 tile chains, 20 of 20 top chains | closed | runs 12, 20 | 417bbce, b744740 |
+| equivalence | layout netlist equals RTL | proved at both levels by the sign-off command | closed | runs 11, 20 | 113087f, b744740 |
 
 Cell counts at first synthesis (TAPS = 3, the larger legal value): `lane_tile` 15,322 cells, the top's
 own logic 14,784 (with its 8 tile and 6 macro instances), about 137,000 in all against the 234,000
@@ -62,9 +62,8 @@ planned. The design is smaller than the estimate with `TAPS` set; nothing was ad
 | pol_tracker | axi_regfile | 605 |
 | pol_tracker | reset_control | 31 |
 
-The top's static drop is the open item: with point feeds at the bump sites the mesh drops 2.83% on
-VDD (repeaters at the edge of ch45) and 3.99% on VSS (a delay-line register file) against the top's
-2%. The sign-off counts each register file at 8.2 mW, its Liberty's 6.2 mW plus the 2 mW that the
+The top's static drop is the open item: with point feeds at the bump sites the mesh drops 2.13% on
+VDD (at tile 2's feed) and 2.98% on VSS (a delay-line register file) against the top's 2%. The sign-off counts each register file at 8.2 mW, its Liberty's 6.2 mW plus the 2 mW that the
 locked limits add, where the requirements assume 2 mW a macro; that limit is listed as misstating
 the requirement in `signoff/pending`. Known weaknesses of the tests: the bench cannot express an AXI reset that lands between a handshake and its response,
 so the cycle in which a transfer's valids rise and the one before are not covered by the AXI-reset

@@ -32,7 +32,7 @@ on commit 5b81132.
 | core clock, top | 1.125 GHz | setup +3.9 ps, hold +9.7 ps, over every mode and corner | closed | run 20 | b744740 |
 | flat timing, both levels | met | setup +3.0 ps at SS, hold +8.9 ps at FF and +23.3 ps at SS | closed | run 20 | b744740 |
 | skew over the hierarchy | at most 100 ps | 91.9 ps at SS, 43.3 ps at FF | closed | run 20 | b744740 |
-| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 2.13%, VSS 2.98% (macros counted at 8.2 mW); sum VDD 3.00%, VSS 3.63% | open (tile share closed) | runs 11, 20 | b744740 |
+| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 2.13%, VSS 2.98% (macros counted at 8.2 mW); sum VDD 2.995%, VSS 3.63% | open (tile share closed) | runs 11, 20 | b744740 |
 | M6 over a tile (R2) | within the tracks | 0 router violations | closed | run 20 | b744740 |
 | throughput | 8 symbols per clock | 8 (bench, workload run) | closed | CI bench | 5b81132 |
 | tap-update loop | at most 15 cycles | 14, measured at the ports (bench) | closed | CI bench | 5b81132 |
@@ -41,7 +41,7 @@ on commit 5b81132.
 | tile utilization | 58% | 55.8% after routing | closed (within 3 points) | run 11 | 113087f |
 | outline | about 7:1, tiles in one row | 585.0 x 88.6 um (6.6:1), one row | closed | run 20 | b744740 |
 | channels | at most 12 um | 11.88 um pair channels | closed | run 20 | b744740 |
-| SLVT share | at most 25% of cells | tile 18.2%, top 17.4% after placement | closed | runs 8, 20 | f423b70, b744740 |
+| SLVT share | at most 25% of cells | tile 18.2% after placement, top 16.6% routed | closed | runs 8, 20 | f423b70, b744740 |
 | requirement 11 (slices) | within 1 um after routing | 1,416 of 1,416 registers on their sites | closed | run 11 | 113087f |
 | scan chains | every chain shifts | 4 of 4 tile chains, 20 of 20 top chains | closed | runs 12, 20 | 417bbce, b744740 |
 | equivalence | layout netlist equals RTL | proved at both levels by the sign-off command | closed | runs 11, 20 | 113087f, b744740 |

@@ -8,8 +8,9 @@ the top's 2%, and the ir check stays open.
 Cause
 -----
 
-The sign-off's drop of run 18 was traced from each worst point back to its bump, in a scratch copy of
-the same analysis (which reproduced 12.21% and 23.67% of run 14 exactly):
+The sign-off's drop of run 18 was traced from each worst point back to its bump with the layout
+tool's own grid analysis, given the same feed points and instance powers (it gave 12.21% and 23.67%
+on the layout of run 14, as the sign-off did):
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +91,7 @@ Each step was judged with the sign-off's own ir check on a routed top:
 
 On the floorplan of run 14, before the rows over the tiles were cut, the same mesh gave 4.11% and
 4.15% and 4,517 router violations; moving the macro columns 5.6 um inward reached about 2.0 to 2.2%
-in scratch analyses but 69,506 router violations, and denser M5 in the channels 25,000 to 66,000.
+in that grid analysis but 69,506 router violations, and denser M5 in the channels 25,000 to 66,000.
 With the rows over the tiles cut (run 18 on), the channels' M5 at 2.7 um routes clean.
 
 Run 20 is the kept layout. Wider M5 straps at 2.7 um cost setup, and heavier macro stacks gained

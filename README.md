@@ -32,7 +32,7 @@ on commit 5b81132.
 | core clock, top | 1.125 GHz | setup +3.9 ps, hold +9.7 ps, over every mode and corner | closed | run 20 | b744740 |
 | flat timing, both levels | met | setup +3.0 ps at SS, hold +8.9 ps at FF and +23.3 ps at SS | closed | run 20 | b744740 |
 | skew over the hierarchy | at most 100 ps | 91.9 ps at SS, 43.3 ps at FF | closed | run 20 | b744740 |
-| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 2.13%, VSS 2.98% (macros counted at 8.2 mW); sum VDD 2.995%, VSS 3.63% | open (tile share closed) | runs 11, 20 | b744740 |
+| static IR drop | 3% a rail (tile 1%, top 2%) | tile VDD 0.86%, VSS 0.65%; top VDD 2.13%, VSS 2.98% (macros counted at 8.2 mW); sum VDD 2.995%, VSS 3.63% | open (tile share closed) | runs 11, 20 | 113087f, b744740 |
 | M6 over a tile (R2) | within the tracks | 0 router violations | closed | run 20 | b744740 |
 | throughput | 8 symbols per clock | 8 (bench, workload run) | closed | CI bench | 5b81132 |
 | tap-update loop | at most 15 cycles | 14, measured at the ports (bench) | closed | CI bench | 5b81132 |

@@ -20,7 +20,7 @@ TOP_RTL := $(TILE_RTL) rtl/sync_2ff.sv rtl/reset_control.sv rtl/regfile_64x192.s
 TILE_SIGNAL_LAYERS := M2-M5
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_SYNTH_MARGIN := 60
-TILE_WIDTH ?= 57.24
+TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
 
 .PHONY: all tile top synth place ci signoff flat-timing clean bench-four-state unit-counts tile-views tile-equivalence top-synth top-groute
@@ -62,7 +62,7 @@ $(TILE)/place.stamp: $(TILE)/4_slices.def flow/place.tcl flow/checks.tcl flow/la
 	@$(STAMP)
 $(TILE)/5_place.def: $(TILE)/place.stamp
 	LEVEL=lane_tile IN_DEF=$(TILE)/4_slices.def FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
-	SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PLACE_DENSITY=0.62 PRE_PLACE= SCAN_STITCH=lane_tile_scan_stitch.tcl OUT_DB=$(TILE)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TILE)/5_place.v \
+	SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PLACE_DENSITY=0.60 PRE_PLACE= SCAN_STITCH=lane_tile_scan_stitch.tcl OUT_DB=$(TILE)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TILE)/5_place.v \
 	$(call layout,flow/place.tcl,$(TILE)/5_place.log)
 
 # tile views for the top: the LEF abstract and one timing model a corner

@@ -102,12 +102,12 @@ column_offsets = {
     "port_east": 1.620,
     "port_middle": 3.132,
     "port_west": 4.644,
-    "gradient_product_east": 15.012,
-    "gradient_product_west": 16.524,
-    "filter_product_east": 18.036,
-    "filter_product_west": 19.548,
-    "sum_real": 29.592,
-    "sum_imaginary": 31.104,
+    "gradient_product_east": 17.064,
+    "gradient_product_west": 18.576,
+    "filter_product_east": 21.600,
+    "filter_product_west": 23.112,
+    "sum_real": 35.100,
+    "sum_imaginary": 36.612,
 }
 core = block.getCoreArea()
 column_x = {}

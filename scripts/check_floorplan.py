@@ -11,8 +11,8 @@ from collections import Counter
 TARGETS = {
     # tile utilization after global placement, percent
     "tile_utilization": (45.0, 60.0),
-    # tile utilization of the routed tile, percent: the specification's 58%, within three points
-    "tile_utilization_final": (55.0, 61.0),
+    # tile utilization of the routed tile, percent: the specification's 58%, within one point
+    "tile_utilization_final": (57.0, 59.0),
     # tile scan chains
     "tile_chains": 4,
     # longest tile chain over mean

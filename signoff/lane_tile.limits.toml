@@ -20,3 +20,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.8889
 uncertainty_ns = [0.008, 0.027]
+
+# outline at the specification's 58% tile utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4650

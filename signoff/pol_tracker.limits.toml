@@ -59,3 +59,8 @@ min = 8.0
 [[goal]]
 figure = "bench_tap_loop_cycles"
 max = 15
+
+# outline: eight tiles at 58% utilization, pair channels of at most 12 um, the centre
+[[goal]]
+figure = "die_area_um2"
+max = 50400

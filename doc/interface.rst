@@ -3,8 +3,9 @@ Polarization tracker interface
 
 The block has two clock domains. The core domain on ``clk`` carries the symbol stream, the taps and
 the status flags. The AXI domain on ``axi_clk`` holds the AXI4-Lite slave and the settings. Cycle
-and edge numbers follow the specification (``specification.rst``, core cycle n follows core edge n,
-and AXI edge H is core edge h = 2H). Formats, packing and the arithmetic are given there as well.
+and edge numbers follow the specification (``specification.rst``): core cycle n follows core edge n,
+and AXI edge H is core edge h = 2H. Formats, packing and the arithmetic of every stage are given
+there as well. The module that gives each behaviour below is named with it.
 
 Ports
 -----
@@ -40,11 +41,11 @@ Ports
    * - ``scan_in``
      - in
      - 20
-     - scan chain inputs
+     - scan chain inputs, unused while ``scan_en`` is low
    * - ``scan_out``
      - out
      - 20
-     - scan chain outputs (low in the RTL, chains built in layout)
+     - scan chain outputs
 
 .. list-table:: Symbol stream (``clk``)
    :header-rows: 1
@@ -61,7 +62,8 @@ Ports
    * - ``in_data``
      - in
      - 192
-     - eight symbols, lane l at ``[24*l +: 24]`` = {Y.Q, Y.I, X.Q, X.I}, 6 bits each
+     - eight symbols, lane l at ``[24*l +: 24]`` = {Y.Q, Y.I, X.Q, X.I}, 6 bits each, lane 0 the
+       oldest
    * - ``out_valid``
      - out
      - 1
@@ -129,21 +131,84 @@ Ports
      - read data handshake
 
 Every ready and response output comes straight from a flop, with no combinational path from an
-input.
+input. In the RTL ``scan_out`` is tied low. In the layout netlist each ``scan_out`` bit follows the
+last flop of its chain, so it toggles in functional mode and carries no function there.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets are the time that the logic outside the block takes. They count from the mean arrival
+of the port's clock at the block's registers, and they assume a BUFx4_ASAP7_75t_R driving every
+input and 4 fF on every output. The minimum input and output delays are 0, so an input must stay
+stable until the clock edge and an output changes no earlier than it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - ``axi_clk``
+     - ``clk``
+     - rising edge within 50 ps before or after the coincident rising edge of ``clk`` at the
+       pins, at every corner
+   * - ``in_valid``, ``in_data``
+     - ``clk``
+     - arrive up to 400 ps after the edge
+   * - ``out_valid``, ``out_data``
+     - ``clk``
+     - 355 ps before the next edge
+   * - ``s_axi_*`` inputs
+     - ``axi_clk``
+     - arrive up to 890 ps after the edge
+   * - ``s_axi_*`` outputs
+     - ``axi_clk``
+     - 890 ps before the next edge
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 3.0 ns each way in shift mode. In functional mode 50 ps, and ``scan_out`` has no setup
+       check there.
+   * - ``scan_en``
+     - none
+     - constant, 0 in functional mode and 1 in shift mode
+   * - ``rst_n``, ``axi_rst_n``
+     - none
+     - asynchronous, at most 600 ps from the pin to the first flop of the synchronizer, no hold
+       check
+
+In shift mode both clocks run at 10 ns in phase and the functional ports keep their budgets.
 
 Symbol stream
 -------------
 
-The input has no back-pressure. A word is taken in every cycle that ``in_valid`` is high and the
-core is out of reset. Words wait in the elastic buffer until the fill reaches the start level, and
-a word that finds the buffer full is dropped and flagged as overflow. ``out_valid`` is high in the
-cycle in which ``out_data`` holds a new word. Between valid words ``out_data`` keeps the last word,
-and after a core reset it is 0.
+The input has no back-pressure. ``in_valid`` and ``in_data`` are sampled into the input register at
+every ``clk`` edge, and a sampled word is written into the elastic buffer in the next cycle. A word
+that finds 64 words in the buffer is dropped and flagged as overflow. While the core is in reset,
+words are discarded with no flag (``input_feeder``).
+
+Reading starts when the fill reaches the start level S and then runs every cycle while the buffer
+holds a word and hold is 0. When the buffer runs empty after reading has started, underflow is
+flagged and reading waits until the fill is back at S. The gap reaches the output as cycles with
+``out_valid`` low. Words leave in the order in which they arrived. Until a core reset, every word
+written into the buffer appears once on ``out_data`` with ``out_valid`` high, and a dropped word
+never appears. The feeder sustains one word per cycle.
+
+``out_valid`` is high for one cycle per word, and between words ``out_data`` keeps the last word.
+All eight lanes of a word are filtered with the same taps. The word on ``out_data`` in cycle t is
+filtered with the taps rounded from the accumulators held in cycle t-5. Lane l of word w takes the
+window x[k] = symbol 8w + l - k across word boundaries, with zeros before the first word after a
+core reset.
+
+After a core reset ``out_valid`` and ``out_data`` are 0. The top clears ``out_valid`` one edge before
+the tiles clear their output registers (edges e+5 and e+6, see Resets), so ``out_data`` can take one
+more word at edge e+5 with ``out_valid`` low. That word is not delivered.
 
 Register map
 ------------
 
-Addresses are byte addresses. Bits [1:0] of the address and ``s_axi_wstrb`` are ignored.
+Addresses are byte addresses. Bits [1:0] of the address and ``s_axi_wstrb`` are ignored, so 0x05
+reaches CTRL.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +257,7 @@ Addresses are byte addresses. Bits [1:0] of the address and ``s_axi_wstrb`` are 
    * - field
      - meaning
    * - adapt
-     - 1 lets the accumulators update every cycle by ``sum8 >>> s``
+     - 1 lets every accumulator take ``acc - (sum8 >>> s)``, saturated to 18 bits, each cycle
    * - mode
      - 0 selects the per-rail error, 1 the multi-radius error
    * - hold
@@ -206,17 +271,45 @@ Addresses are byte addresses. Bits [1:0] of the address and ``s_axi_wstrb`` are 
    * - underflow
      - the feeder had started, was not held and found the buffer empty
    * - TAP i
-     - 18-bit accumulator with tap index i (see the specification), sign-extended to 32 bits
-       on a read. The reset value is 65536 for the real part of the centre tap of xx and yy and
-       0 for the others.
+     - 18-bit accumulator with tap index i, sign-extended to 32 bits on a read
 
 Register bits not listed read as 0. The status flags live in the core domain and are sticky. With
 event(n) the overflow or underflow event of core cycle n and clear(n) the clear command acting in
-cycle n, ``flag(n+1) = event(n) | (flag(n) & ~clear(n))``.
+cycle n, ``flag(n+1) = event(n) | (flag(n) & ~clear(n))`` (``axi_regfile``).
 
-.. list-table::
+Tap index i = (f x ``TAPS`` + k) x 2 + part, with filter f = 0 to 3 for xx, xy, yx and yy, tap k and
+part 0 for the real and 1 for the imaginary part. The real part of the centre tap (k = 1 for both
+legal values of ``TAPS``) of xx and yy resets to 65536 (read as 0x0001_0000) and every other
+accumulator to 0.
+
+.. list-table:: Tap addresses for ``TAPS`` = 3
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 16 28 28 28
+
+   * - filter
+     - tap 0, real and imaginary
+     - tap 1
+     - tap 2
+   * - xx
+     - 0x40, 0x44
+     - 0x48 (reset 65536), 0x4C
+     - 0x50, 0x54
+   * - xy
+     - 0x58, 0x5C
+     - 0x60, 0x64
+     - 0x68, 0x6C
+   * - yx
+     - 0x70, 0x74
+     - 0x78, 0x7C
+     - 0x80, 0x84
+   * - yy
+     - 0x88, 0x8C
+     - 0x90 (reset 65536), 0x94
+     - 0x98, 0x9C
+
+.. list-table:: Access outcomes
+   :header-rows: 1
+   :widths: 16 46 38
 
    * - address
      - write
@@ -225,31 +318,39 @@ cycle n, ``flag(n+1) = event(n) | (flag(n) & ~clear(n))``.
      - no change, SLVERR
      - the constant, OKAY
    * - CTRL, STEP
-     - the fields are written, other bits ignored, OKAY
+     - the fields are written and other bits ignored, OKAY
      - the fields, OKAY
    * - START
-     - a value of 1 to 63 is written, OKAY. Any other 32-bit value leaves S unchanged, SLVERR
+     - a value of 1 to 63 is written, OKAY. Any other 32-bit value leaves S unchanged, SLVERR.
      - S, OKAY
    * - STATUS
-     - each flag whose ``wdata`` bit is 1 is cleared, OKAY
+     - each flag whose ``wdata`` bit is 1 is cleared, other bits ignored, OKAY
      - the flags held in core cycle h+1, OKAY
    * - TAP i
-     - accumulator i takes ``wdata[17:0]``, OKAY
+     - accumulator i takes ``wdata[17:0]``, OKAY. Bits [31:18] are ignored, so a value outside
+       -131072 to 131071 reads back as its low 18 bits sign-extended.
      - accumulator i held in core cycle h+1, OKAY
    * - any other address
      - no change, DECERR
      - 0, DECERR
 
 Response codes are OKAY 2'b00, SLVERR 2'b10 and DECERR 2'b11. Every address from 0x14 to 0x3C and
-from 0x40 + 32 x ``TAPS`` to 0xFC is unmapped.
+from 0x40 + 32 x ``TAPS`` to 0xFC is unmapped. Reads of CTRL, STEP and START return the AXI-domain
+registers, not the core copies.
 
 AXI timing
 ----------
 
-The slave serves one transaction at a time, and reads and writes never overlap. If a write (both
-``awvalid`` and ``wvalid``) and a read are pending when it is idle, the write goes first. An access
-is allowed when the slave is idle, the AXI domain is out of reset and ``core_busy`` is low. The
-table gives the AXI edges of an access whose valid signals are raised just after edge E0.
+The slave serves one transaction at a time, and reads and writes never overlap. An access is
+allowed when the slave is idle, the AXI domain is out of reset and ``core_busy`` is low. A write
+needs ``awvalid`` and ``wvalid`` high in the same cycle. Which of the two rises first is free, and
+the slave waits for both. If a write and a read are pending when the slave is idle, the write goes
+first. A read that is valid while only one of ``awvalid`` and ``wvalid`` is high is taken before
+the write (``axi_regfile``).
+
+The slave raises a ready only after it has sampled the valid, and ``awready`` and ``wready`` rise and
+fall together. The table gives the AXI edges of an access whose valid signals are raised just after
+edge E0.
 
 .. list-table::
    :header-rows: 1
@@ -262,23 +363,25 @@ table gives the AXI edges of an access whose valid signals are raised just after
      - ``awvalid`` and ``wvalid`` sampled high, ``awready`` and ``wready`` set
      - ``arvalid`` sampled high, ``arready`` set
    * - H = E0+2
-     - handshake, address and data captured, CTRL, STEP or START written, or the command level of
-       a TAP or STATUS write set for one AXI cycle, readies cleared
-     - handshake, ``araddr`` captured, ``arready`` cleared
+     - handshake, CTRL, STEP or START written, or the command level of a TAP or STATUS write set
+       for one AXI cycle, readies cleared
+     - handshake, ``arready`` cleared
    * - H+1
      - ``bvalid`` set with ``bresp``, held until ``bready``
      - ``rvalid`` set with ``rdata`` and ``rresp``, held until ``rready``
 
-The valid signals must stay high until the handshake, as AXI requires. The slave is idle again
-after the B or R handshake, and an access whose valid signals are sampled at a later edge is served
-as from idle. While ``core_busy`` is high the slave raises no ready for any address, and a waiting
-access gets its ready at the first AXI edge at which ``core_busy`` is seen low.
+The slave takes the address and data at edge E0+1, when it raises the readies, because AXI holds
+them stable from the rise of the valid signals to the handshake. The slave is idle again at the
+edge of the B or R handshake, and an access sampled at a later edge is served as from idle. With
+``bready`` and ``rready`` held high, consecutive handshakes are therefore at least four AXI cycles
+apart. While ``core_busy`` is high the slave raises no ready for any address, and a waiting access
+gets its ready at the first AXI edge at which ``core_busy`` is seen low.
 
 Transfers between the clocks
 ----------------------------
 
 No one-cycle pulse crosses between the domains. Core events are held as sticky flags in the core
-domain and read as levels, and each AXI command acts in exactly one core cycle.
+domain and read as levels, and each AXI command acts in exactly one core cycle (``axi_regfile``).
 
 .. list-table::
    :header-rows: 1
@@ -294,62 +397,130 @@ domain and read as levels, and each AXI command acts in exactly one core cycle.
        each tile and is used by the error units from core cycle h+2.
    * - commands (tap write, status clear)
      - AXI to core
-     - The command is a level for exactly one AXI cycle, from H to H+1. The core acts on it in the
-       one core cycle h that starts at an AXI edge, so its effect holds from core cycle h+1.
+     - The command is a level for one AXI cycle, from H to H+1. The core acts on it in the one
+       core cycle h that starts at an AXI edge, so its effect holds from core cycle h+1.
    * - tap and status read
      - core to AXI
      - ``rdata`` loads at AXI edge H+1 the value that the core register holds in core cycle h+1.
    * - ``core_busy``
      - core to AXI
      - The OR of ``~core_early_n`` and ``~core_rst_n``, the outputs of two core flops, goes
-       straight into the slave's ready logic at each AXI edge.
+       straight into the slave's ready logic at each AXI edge (``reset_control``).
 
 The core finds the cycle that starts at an AXI edge from a phase bit. ``axi_tick`` is an AXI-domain
 flop (reset 0) that toggles at every AXI edge while the AXI domain is out of reset, the core loads
-``ph_q <= axi_tick`` every core cycle, and ``phase = ph_q ^ axi_tick`` is 1 exactly in the core
-cycle that starts at an AXI edge. A command is taken when it is set and ``phase`` is 1. An AXI
-reset clears every command level and stops ``axi_tick``, so no command acts, and a core reset
-never creates one.
+``ph_q <= axi_tick`` every core cycle, and ``phase = ph_q ^ axi_tick`` is 1 in the core cycle that
+starts at an AXI edge. A command is taken when it is set and ``phase`` is 1. An AXI reset clears
+every command level and stops ``axi_tick``, so no command acts, and a core reset never creates one.
 
 Concurrent requests
 -------------------
 
+The table lists every place where two requests can meet on one register, one memory entry or one
+decision, with the outcome that the RTL gives. Cycle h is the core edge of the handshake.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 32 50 18
 
    * - requests
      - outcome
-   * - tap write and accumulator update in one core cycle, same accumulator
+     - module
+   * - AXI write and read pending together at an idle slave
+     - The write is served first and the read after the B handshake. Two accesses never meet on
+       one edge.
+     - ``axi_regfile``
+   * - AXI read after a write to the same register
+     - The read returns the written value. For TAP and STATUS it returns the core value of its own
+       cycle h+1, which includes the write and every later update or event.
+     - ``axi_regfile``
+   * - ``awvalid`` before ``wvalid`` or after it, with ``arvalid`` high
+     - No write ready until both are high in one cycle. A read sampled meanwhile is served first.
+       Which write channel rises first is free.
+     - ``axi_regfile``
+   * - tap write and update of the same accumulator in one core cycle
      - The write wins. The accumulator holds ``wdata[17:0]`` in the next cycle and that cycle's
        update is lost for it. The other accumulators update normally.
+     - ``tap_accumulators``
+   * - tap write while adapt is 0
+     - The write acts and the other accumulators hold.
+     - ``tap_accumulators``
    * - tap write or update and core reset in one core cycle
      - The reset wins and the accumulator takes its reset value.
-   * - tap write while adapt is 0
-     - The write acts as usual.
-   * - status event and clear in one core cycle
+     - ``tap_accumulators``
+   * - TAP read while the accumulator updates
+     - The read returns the value held in core cycle h+1. Later updates are seen by a later read.
+     - ``axi_regfile``
+   * - STATUS read and a new event
+     - The read returns the flags held in core cycle h+1. An event in cycle h+1 or later is seen by
+       the next read.
+     - ``axi_regfile``
+   * - status clear and event of the same flag in one core cycle
      - The set wins and the flag stays 1.
+     - ``axi_regfile``
+   * - status clear of one flag while the other is set
+     - The flags are independent. A ``wdata`` bit of 0 leaves its flag as it is.
+     - ``axi_regfile``
+   * - CTRL, STEP or START written while the core copy loads
+     - The copy loads the old value at core edge h and the new value at h+1. All fields of a
+       register change on the same edge.
+     - ``axi_regfile``
+   * - setting changed while words flow
+     - adapt and step act on the update in core cycle h+1, hold and S on the feeder in core cycle
+       h+1. The error units use the new mode from core cycle h+2, first for the word that is at
+       stage 6 in that cycle. No word is lost or repeated.
+     - ``axi_regfile``, ``input_feeder``, ``error_unit``
+   * - hold set while words flow
+     - Reading stops from core cycle h+1. Words already read reach the output, arriving words
+       collect, and overflow is flagged once the buffer holds 64 words.
+     - ``input_feeder``
+   * - hold cleared with an empty buffer after reading had started
+     - Underflow is flagged in core cycle h+1 and reading waits for S words.
+     - ``input_feeder``
+   * - S written at or below the fill before reading has started
+     - Reading starts in core cycle h+1 unless hold is 1.
+     - ``input_feeder``
+   * - S written after reading has started
+     - No effect until the next underflow.
+     - ``input_feeder``
+   * - START written outside 1 to 63 (0, 64 or any other 32-bit value)
+     - S is unchanged and the response is SLVERR.
+     - ``axi_regfile``
    * - elastic buffer read and write of one entry
      - Never happens. The pointers differ by the fill modulo 64, a read needs a fill above 0 and a
        write a fill below 64. A word is read at the earliest one cycle after it is written.
-   * - delay line read and write of one entry
-     - Never happens. The read address is 4 entries behind the write address in every cycle.
+     - ``input_feeder``
    * - word arriving at a fill of 64 while a word is read
      - The word is dropped and overflow is flagged. The write decision uses the fill at the start
        of the cycle.
-   * - word arriving at a fill of 0 after the feeder has started, not held
+     - ``input_feeder``
+   * - word arriving at a fill of 0 after reading has started, not held
      - Underflow is flagged, the word is written and reading starts again when the fill reaches S.
-   * - setting changed in mid-traffic
-     - adapt and step act on the update in core cycle h+1, hold and S on the feeder in core cycle
-       h+1, and the mode on the words at stage 7 from core cycle h+2.
-   * - write and read pending together
-     - The write is served first.
-   * - access during a core reset
+     - ``input_feeder``
+   * - overflow and underflow in one cycle
+     - Never happens, because one needs a fill of 64 and the other a fill of 0.
+     - ``input_feeder``
+   * - delay line read and write of one entry
+     - Never happens. The read address is 4 entries behind the write address in every cycle, and
+       in reset the write stays at entry 0 and the read at entry 60.
+     - ``delay_line``
+   * - counters cleared while they count
+     - No counter can be cleared by a command. The fill and the pointers are cleared only by the
+       core reset, which also empties the buffer.
+     - ``input_feeder``
+   * - access waiting when a core reset begins
      - The access waits with its ready low and is served in the first allowed cycle after.
-   * - access whose handshake falls as a core reset begins
-     - See Resets below.
-   * - AXI reset during a transfer
-     - The transfer is abandoned. No register or command changes and no response is given.
+     - ``axi_regfile``, ``reset_control``
+   * - access whose ready was raised just before the slave saw the core reset
+     - It completes with OKAY and acts before the reset values arrive (see Resets).
+     - ``axi_regfile``, ``reset_control``
+   * - AXI reset during an access
+     - See Resets. An access with its handshake before the reset acts, and its response may be
+       lost.
+     - ``axi_regfile``
+   * - core reset and AXI reset together
+     - Each domain behaves as if reset alone. The order of assertion and of release is free.
+     - ``reset_control``
 
 Resets
 ------
@@ -359,7 +530,11 @@ takes its reset synchronously. In the rules below e is the core edge at which ``
 sampled low, r the one at which it is first sampled high, and a and a' the same AXI edges for
 ``axi_rst_n``.
 
-A core reset returns the core to its reset state while the AXI settings keep their values:
+At power-up both resets must be applied. Until the AXI reset the settings and the command levels are
+undefined, and the core copies follow them.
+
+A core reset returns the core to its reset state while the AXI settings keep their values
+(``reset_control``):
 
 * The top's core registers take their reset values at edge e+5 and the tiles' at edge e+6. The
   accumulators return to their reset taps, the status flags to 0, the feeder to an empty and
@@ -371,17 +546,23 @@ A core reset returns the core to its reset state while the AXI settings keep the
   its ready at the first AXI edge at or after core edge r+5.
 * An access whose ready was raised before ``core_busy`` was seen completes with OKAY. The last such
   handshake h is at core edge e+2 when e is even and e+3 when e is odd. A write acts at the next
-  core edge (e+3 or e+4), before the reset values at e+5. A read returns the value held in cycle
-  h+1, also before the reset. No acknowledged access is lost.
+  core edge (e+3 or e+4), and the reset values replace it at e+5. A read returns the value held in
+  cycle h+1, also before the reset.
+* A response that the slave already holds is kept until the master takes it.
 
-An AXI reset returns the AXI domain to its reset state while the core keeps running:
+An AXI reset returns the AXI domain to its reset state while the core keeps running
+(``axi_regfile``):
 
 * At AXI edge a+2 the slave becomes idle with every ready and valid output low, CTRL, STEP and
-  START take their reset values and the command levels and ``axi_tick`` are cleared.
+  START take their reset values and the command levels and ``axi_tick`` are cleared. A response
+  not yet taken is withdrawn.
+* An access whose handshake is at AXI edge a+1 or earlier has acted. A tap write or a status clear
+  keeps its effect, and a setting holds until a+2. An access whose readies rose at edge a+1
+  completes its handshake at a+2 on the master's side but does not act and gets no response.
 * The core uses the reset settings (adapt 1, mode 0, hold 0, step 8, S 32) from core cycle
   2(a+2)+1, and the tiles' error units use mode 0 from the cycle after. Taps, flags, the feeder and
   the pipeline are not reset.
-* A command set before the reset has already acted, and no command acts because of the reset.
+* No command acts because of the reset.
 * The AXI domain runs from AXI edge a'+2, where a waiting access can get its ready.
 
 The AXI master must be reset by ``axi_rst_n`` as well. When both resets are applied, each domain
@@ -418,13 +599,6 @@ S is 1 to 63, 32 after reset. A write of any other 32-bit value to START, 0 and 
 S unchanged and returns SLVERR. S is limited to 63 because at 64 reading would start only with a
 full buffer, which drops the word arriving in that cycle, and above 64 it would never start.
 
-Clock phase
------------
-
-The rising edge of ``axi_clk`` at its pin must lie within 50 ps before or after the coincident
-rising edge of ``clk`` at its pin, at every corner. The constraints of both modes model the window,
-and the paths between the clocks are closed at both ends of it.
-
 Latencies
 ---------
 
@@ -439,7 +613,8 @@ Latencies
        (for example S = 1 with an empty buffer), one cycle later for every further cycle it waits.
        In a stream without gaps started from an empty buffer this is t+7+S.
    * - accumulator changed in core cycle n
-     - first change caused by it in cycle n+14 (the tap-update loop)
+     - first output word filtered with it in cycle n+5, first change caused by it in the
+       accumulators in cycle n+14 (the tap-update loop)
    * - tap write with handshake at AXI edge H
      - accumulator from core cycle h+1, first output word filtered with it in cycle h+6
    * - setting write with handshake at AXI edge H
@@ -481,7 +656,7 @@ inputs come from top registers and its functional outputs from its own registers
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable and the test enable of the tile's clock gates
+     - scan shift enable and the test enable of the tile's clock gate
    * - ``scan_in``
      - in
      - 4
@@ -518,3 +693,9 @@ inputs come from top registers and its functional outputs from its own registers
      - out
      - 32
      - stage-5 output register of the lane
+
+The tile's budgets count from the mean arrival of ``clk`` at the tile's registers, because the top's
+launching and capturing registers sit at the same arrival. ``tap_in``, ``sym_valid``, ``sym_in``,
+``dly_in``, ``cfg_mode`` and ``rst_n`` arrive up to 450 ps after the edge. ``grad_out`` leaves
+450 ps and ``out_data`` 400 ps before the next edge. The scan ports have 50 ps in functional mode
+and 3.0 ns in shift mode.

@@ -431,7 +431,7 @@ constraints of both modes.
 Floorplan
 ---------
 
-The outline is a strip of 585.04 x 88.56 um (aspect 6.61) between the compensator on the south
+The outline is a strip of 567.756 x 88.56 um (50,280 um², aspect 6.41) between the compensator on the south
 and carrier-phase recovery on the north. The tiles stand in one row at y = 2.16 um in lane order
 from west to east, with the centre between tiles 3 and 4::
 
@@ -448,29 +448,29 @@ from west to east, with the centre between tiles 3 and 4::
      - 3.888
      - 0
    * - tiles 0 to 3
-     - 57.24 each
-     - 3.888, 73.008, 138.24, 207.36
+     - 55.08 each
+     - 3.888, 70.848, 133.92, 200.88
    * - ch01, ch23
      - 11.88 each
-     - 61.128, 195.48
+     - 58.968, 189.0
    * - ch12
      - 7.992
-     - 130.248
+     - 125.928
    * - centre
      - 57.672
-     - 264.6
+     - 255.96
    * - tiles 4 to 7
-     - 57.24 each
-     - 322.272, 391.392, 456.624, 525.744
+     - 55.08 each
+     - 313.632, 380.592, 443.664, 510.624
    * - ch45, ch67
      - 11.88 each
-     - 379.512, 513.864
+     - 368.712, 498.744
    * - ch56
      - 7.992
-     - 448.632
+     - 435.672
    * - east margin
      - 2.052
-     - 582.984
+     - 565.704
 
 Tiles and register-file macros stand on a grid of 0.432 um in x and 2.16 um in y, the least common
 multiple of the sites (0.054 um), the rows (0.27 um) and the M4 and M5 track pitch (0.048 um), so that
@@ -481,13 +481,16 @@ away above and below every tile, so that no repeater stands there. Repeaters in 
 their nets up and over the tiles on M6, which filled M6 over tile 3. The west margin lets the west pins
 climb from M4 to the crossing layers before tile 0.
 
-The tile size was chosen from the first synthesis. The first estimate was a tile of about
-75 x 98 um for 27,000 cells at 58% utilization, but the tile came out at 15,322 cells. The tile
-was therefore shrunk to keep 58%, and the strip with it to stay close to 7:1. The tile is
-57.24 x 84.24 um (312 rows of 0.27 um). Its core is 0.54 um inside the die on the west, south and
-north sides and 0.864 um inside on the east side, where the pins are, which leaves
-55.836 x 83.16 um (4,643 um²). After placement the cells take 54.0% of it, and the 58% applies
-after clock tree and repair.
+The tile size follows from the routed cell area and the specification's 58% utilization. The first
+estimate was a tile of about 75 x 98 um for 27,000 cells, but the tile came out at 15,322 cells.
+A routed tile holds about 2,590 um² of cells, taps and repair buffers, so 58% asks for a core of
+about 4,465 um². The height is fixed at 84.24 um (312 rows of 0.27 um) by the M8 straps and stack
+rows that the top lays over the tile, which leaves a core height of 83.16 um and a core width of
+53.7 um. The core is 0.54 um inside the die on the west, south and north sides and 0.864 um inside
+on the east side, where the pins are, so the die is 55.08 x 84.24 um (4,640 um², 1,020 sites wide)
+and the core 53.676 x 83.16 um (4,464 um²). The strip is then eight tiles, four 11.88 um pair
+channels, two 7.992 um plain channels, the 57.672 um centre and the margins, 567.756 um in all, with
+the tiles in one row at an aspect of 6.4:1. The routed tile fills 58.2% of its core.
 
 The tile's signal pins other than ``out_data`` are on its east edge on M4, with the clock pin at
 mid-height. These are 637 pins on about 1,750 M4 tracks of that edge. ``out_data`` is on the
@@ -582,13 +585,17 @@ The filter and gradient products of tap index i are spread over the pin band of 
 runs from the first bit of its tap byte to the last bit of its gradient word. The multipliers are
 then placed between the pin columns and the product columns at the height of their own taps. The
 gradient products take the pair of columns nearer the edge because their rounding feeds ``grad_q``
-back at the east edge. The sums lie further west, and each component is centred on the six
-products that it adds, so the X sums are in the south half and the Y sums in the north half.
+back at the east edge. The sums lie further west, at about two thirds of the core's width from the
+pin edge, and each component is centred on the six products that it adds, so the X sums are in the
+south half and the Y sums in the north half. The error unit fills the west third behind the sums,
+and its error fans out east to the gradient multipliers. The columns are spread this way so that the
+logic between them takes the whole width of the tile at the placer's target density of 0.60, where
+columns crowded at the pin edge had left the west quarter nearly empty.
 
 Each slot is 28 sites (1.512 um) wide, which holds an SDFHx3 at any site, and no slot overlaps a
 tap or endcap cell. Within a group of columns a row is filled from the east slot westward before
 the next row is used. A column is given by the distance of its slot's west edge from the core's
-east edge at x = 56.376 um, and its x is 56.376 um less that distance, rounded down to the 0.054 um
+east edge at x = 54.216 um, and its x is 54.216 um less that distance, rounded down to the 0.054 um
 site grid. The table gives the 1,416 registers for ``TAPS`` = 3.
 
 .. list-table:: Register slices of the lane tile
@@ -603,43 +610,43 @@ site grid. The table gives the 1,416 registers for ``TAPS`` = 3.
    * - tap input ``u_filter.tap_q`` (stage 2)
      - 192
      - 1.620, 3.132, 4.644
-     - 54.756, 53.244, 51.732
+     - 52.596, 51.084, 49.572
      - row of pin ``tap_in[b]``
    * - symbol window ``u_filter.symbol_q`` (stage 2)
      - 72
      - 1.620, 3.132, 4.644
-     - 54.756, 53.244, 51.732
+     - 52.596, 51.084, 49.572
      - row of pin ``sym_in[b]``
    * - delayed window ``u_gradient.delayed_q`` (stage 8)
      - 72
      - 1.620, 3.132, 4.644
-     - 54.756, 53.244, 51.732
+     - 52.596, 51.084, 49.572
      - row of pin ``dly_in[b]``
    * - gradient ``u_gradient.grad_q`` (stage 10)
      - 288
      - 1.620, 3.132, 4.644
-     - 54.756, 53.244, 51.732
+     - 52.596, 51.084, 49.572
      - row of pin ``grad_out[b]``
    * - gradient product ``u_gradient.product_q`` (stage 9)
      - 360
-     - 15.012, 16.524
-     - 41.364, 39.852
+     - 17.064, 18.576
+     - 37.152, 35.640
      - band of tap index b / 15, bit 0 south
    * - filter product ``u_filter.product_q`` (stage 3)
      - 360
-     - 18.036, 19.548
-     - 38.340, 36.828
+     - 21.600, 23.112
+     - 32.616, 31.104
      - band of tap index b / 15, bit 0 south
    * - real sums ``u_filter.sum_q``, components 0 and 2 (stage 4)
      - 36
-     - 29.592
-     - 26.784
+     - 35.100
+     - 19.116
      - bit 0 south, X from y = 12.96 um, Y from y = 63.72 um
    * - imaginary sums ``u_filter.sum_q``, components 1 and 3 (stage 4)
      - 36
-     - 31.104
-     - 25.272
-     - bit 0 south, X from y = 15.93 um, Y from y = 66.69 um
+     - 36.612
+     - 17.604
+     - bit 0 south, X from y = 15.66 um, Y from y = 66.42 um
 
 The script writes every site (instance, x and y in um, orientation) to a CSV file.
 ``scripts/check_slices.py`` compares the DEF of any later stage with that file. It fails if a

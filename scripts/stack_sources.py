@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Feed points of the tile's supplies: where the top's M5-to-M8 stacks land on the tile's M5 straps.
 
-Reads the top's floorplan DEF and prints the [power] sources of signoff/lane_tile.toml for one tile,
+Reads the top's floorplan DEF and the tile's LEF, and prints the [power] sources of signoff/lane_tile.toml for one tile,
 in that tile's own frame.
 """
 import argparse
@@ -12,8 +12,14 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("tile_lef")
     parser.add_argument("--tile", default="u_tile_0")
     args = parser.parse_args()
+
+    size = re.search(r"MACRO lane_tile\b.*?SIZE ([\d.]+) BY ([\d.]+)", open(args.tile_lef).read(), re.S)
+    if not size:
+        sys.exit(f"stack_sources: no size of lane_tile in {args.tile_lef}")
+    width, height = float(size.group(1)), float(size.group(2))
 
     text = open(args.def_file).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -34,7 +40,7 @@ def main():
             net = name.group(1)
         for via in re.finditer(r"\( (\d+) (\d+) \) (VIA56_\w+)", line):
             x, y = int(via.group(1)) - x0, int(via.group(2)) - y0
-            if net in points and 0 < x < 57240 * units // 1000 and 0 < y < 84240 * units // 1000:
+            if net in points and 0 < x < width * units and 0 < y < height * units:
                 points[net].add((x / units, y / units))
     if not points["VDD"] or not points["VSS"]:
         sys.exit("stack_sources: no stacks found over the tile")

@@ -70,5 +70,5 @@ output_ns = [0.0, 3.0]
 # the top's M5-to-M8 stacks land on these points of the M5 straps (scripts/stack_sources.py on the
 # top's floorplan), so the straps between them are counted (R11)
 [power]
-sources.VDD = [["M5", 1.512, 15.620], ["M5", 1.512, 40.620], ["M5", 1.512, 65.620], ["M5", 6.912, 15.620], ["M5", 6.912, 40.620], ["M5", 6.912, 65.620], ["M5", 12.312, 15.620], ["M5", 12.312, 40.620], ["M5", 12.312, 65.620], ["M5", 17.712, 15.620], ["M5", 17.712, 40.620], ["M5", 17.712, 65.620], ["M5", 23.112, 15.620], ["M5", 23.112, 40.620], ["M5", 23.112, 65.620], ["M5", 28.512, 15.620], ["M5", 28.512, 40.620], ["M5", 28.512, 65.620], ["M5", 33.912, 15.620], ["M5", 33.912, 40.620], ["M5", 33.912, 65.620], ["M5", 39.312, 15.620], ["M5", 39.312, 40.620], ["M5", 39.312, 65.620], ["M5", 44.712, 15.620], ["M5", 44.712, 40.620], ["M5", 44.712, 65.620], ["M5", 50.112, 15.620], ["M5", 50.112, 40.620], ["M5", 50.112, 65.620], ["M5", 55.734, 15.620], ["M5", 55.734, 40.620], ["M5", 55.734, 65.620], ["M5", 57.084, 15.620], ["M5", 57.084, 40.620], ["M5", 57.084, 65.620]]
-sources.VSS = [["M5", 0.840, 18.620], ["M5", 0.840, 43.620], ["M5", 0.840, 68.620], ["M5", 6.240, 18.620], ["M5", 6.240, 43.620], ["M5", 6.240, 68.620], ["M5", 11.640, 18.620], ["M5", 11.640, 43.620], ["M5", 11.640, 68.620], ["M5", 17.040, 18.620], ["M5", 17.040, 43.620], ["M5", 17.040, 68.620], ["M5", 22.440, 18.620], ["M5", 22.440, 43.620], ["M5", 22.440, 68.620], ["M5", 27.840, 18.620], ["M5", 27.840, 43.620], ["M5", 27.840, 68.620], ["M5", 33.240, 18.620], ["M5", 33.240, 43.620], ["M5", 33.240, 68.620], ["M5", 38.640, 18.620], ["M5", 38.640, 43.620], ["M5", 38.640, 68.620], ["M5", 44.040, 18.620], ["M5", 44.040, 43.620], ["M5", 44.040, 68.620], ["M5", 49.440, 18.620], ["M5", 49.440, 43.620], ["M5", 49.440, 68.620], ["M5", 55.542, 18.620], ["M5", 55.542, 43.620], ["M5", 55.542, 68.620], ["M5", 56.892, 18.620], ["M5", 56.892, 43.620], ["M5", 56.892, 68.620]]
+sources.VDD = [["M5", 1.512, 15.620], ["M5", 1.512, 40.620], ["M5", 1.512, 65.620], ["M5", 6.912, 15.620], ["M5", 6.912, 40.620], ["M5", 6.912, 65.620], ["M5", 12.312, 15.620], ["M5", 12.312, 40.620], ["M5", 12.312, 65.620], ["M5", 17.712, 15.620], ["M5", 17.712, 40.620], ["M5", 17.712, 65.620], ["M5", 23.112, 15.620], ["M5", 23.112, 40.620], ["M5", 23.112, 65.620], ["M5", 28.512, 15.620], ["M5", 28.512, 40.620], ["M5", 28.512, 65.620], ["M5", 33.912, 15.620], ["M5", 33.912, 40.620], ["M5", 33.912, 65.620], ["M5", 39.312, 15.620], ["M5", 39.312, 40.620], ["M5", 39.312, 65.620], ["M5", 44.712, 15.620], ["M5", 44.712, 40.620], ["M5", 44.712, 65.620], ["M5", 50.112, 15.620], ["M5", 50.112, 40.620], ["M5", 50.112, 65.620]]
+sources.VSS = [["M5", 0.840, 18.620], ["M5", 0.840, 43.620], ["M5", 0.840, 68.620], ["M5", 6.240, 18.620], ["M5", 6.240, 43.620], ["M5", 6.240, 68.620], ["M5", 11.640, 18.620], ["M5", 11.640, 43.620], ["M5", 11.640, 68.620], ["M5", 17.040, 18.620], ["M5", 17.040, 43.620], ["M5", 17.040, 68.620], ["M5", 22.440, 18.620], ["M5", 22.440, 43.620], ["M5", 22.440, 68.620], ["M5", 27.840, 18.620], ["M5", 27.840, 43.620], ["M5", 27.840, 68.620], ["M5", 33.240, 18.620], ["M5", 33.240, 43.620], ["M5", 33.240, 68.620], ["M5", 38.640, 18.620], ["M5", 38.640, 43.620], ["M5", 38.640, 68.620], ["M5", 44.040, 18.620], ["M5", 44.040, 43.620], ["M5", 44.040, 68.620], ["M5", 49.440, 18.620], ["M5", 49.440, 43.620], ["M5", 49.440, 68.620]]

@@ -10,7 +10,8 @@ export FLOW_DIR := $(CURDIR)/flow
 
 MACRO := fakeregfile_64x64
 MACRO_LEF := $(PLATFORM_DIR)/lef/$(MACRO).lef
-MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/$(MACRO).lib
+KIT_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/$(MACRO).lib
+MACRO_LIB := $(BUILD)/macros/$(MACRO).lib
 
 TILE_RTL := rtl/pol_tracker_config.sv rtl/round_sat.sv rtl/clock_gate.sv rtl/tap_filter.sv rtl/error_unit.sv rtl/gradient_unit.sv rtl/lane_tile.sv
 TOP_RTL := $(TILE_RTL) rtl/sync_2ff.sv rtl/reset_control.sv rtl/regfile_64x192.sv rtl/input_feeder.sv \
@@ -23,12 +24,24 @@ TOP_SYNTH_MARGIN := 60
 TILE_WIDTH ?= 57.24
 TILE_HEIGHT ?= 84.24
 
-.PHONY: all tile top synth place ci signoff flat-timing clean bench-four-state unit-counts tile-views tile-equivalence top-synth top-groute
+.PHONY: all tile top synth place ci signoff flat-timing clean bench-four-state unit-counts tile-views tile-equivalence top-synth top-groute \
+  macro-model
 all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
 STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)") | sha256sum > $@.new && (cmp -s $@.new $@ && rm $@.new || mv $@.new $@)
 STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS)
+
+# register-file timing model
+# the kit's view carries its own internal and leakage power, which sign-off would count on top of the
+# specification's figure for each macro, so the layout and sign-off read this model without it. The top's
+# stages take it as order-only: its timing is the kit's, so a rebuilt model reruns no layout stage
+$(BUILD)/macros/$(MACRO).stamp: STAMP_VARS = $(MACRO)
+$(BUILD)/macros/$(MACRO).stamp: scripts/regfile_liberty.py $(MACRO_LEF) $(KIT_MACRO_LIB) FORCE
+	@$(STAMP)
+$(MACRO_LIB): $(BUILD)/macros/$(MACRO).stamp
+	$(PYTHON) scripts/regfile_liberty.py --lef $(MACRO_LEF) --lib $(KIT_MACRO_LIB) --out $@
+macro-model: $(MACRO_LIB)
 
 # lane tile
 TILE := $(BUILD)/lane_tile
@@ -128,7 +141,7 @@ synth: $(TILE)/synth/synth.v
 TOP := $(BUILD)/pol_tracker
 TOP_MACRO_LIBS := $(MACRO_LIB) $(TILE)/lane_tile_SS.lib
 TOP_MACRO_LEFS := $(MACRO_LEF) $(TILE)/lane_tile.lef
-$(TOP)/rtl.stamp: $(TOP_RTL) constraints/pol_tracker_func.sdc tools/synth.tcl $(TILE)/lane_tile_SS.lib FORCE
+$(TOP)/rtl.stamp: $(TOP_RTL) constraints/pol_tracker_func.sdc tools/synth.tcl $(TILE)/lane_tile_SS.lib FORCE | $(MACRO_LIB)
 	@$(STAMP)
 $(TOP)/synth/synth.v: $(TOP)/rtl.stamp
 	$(call synthesize,pol_tracker,$(TOP)/synth,$(TOP_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_SYNTH_MARGIN))
@@ -217,7 +230,7 @@ TILE_UNITS := tap_filter error_unit gradient_unit
 TOP_UNITS := input_feeder delay_line gradient_reduce axi_regfile reset_control
 $(BUILD)/units/lane_tile/%/synth.v: $(TILE_RTL)
 	$(call synthesize,$*,$(BUILD)/units/lane_tile/$*,$(TILE_RTL),constraints/lane_tile_func.sdc,,,)
-$(BUILD)/units/pol_tracker/%/synth.v: $(TOP_RTL) $(TILE)/lane_tile_SS.lib
+$(BUILD)/units/pol_tracker/%/synth.v: $(TOP_RTL) $(TILE)/lane_tile_SS.lib | $(MACRO_LIB)
 	$(call synthesize,$*,$(BUILD)/units/pol_tracker/$*,$(TOP_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 unit-counts: $(foreach unit,$(TILE_UNITS),$(BUILD)/units/lane_tile/$(unit)/synth.v) \
   $(foreach unit,$(TOP_UNITS),$(BUILD)/units/pol_tracker/$(unit)/synth.v)
@@ -228,9 +241,9 @@ bench-four-state:
 
 # flat timing of the whole hierarchy in each mode and corner, and the clock spread over all registers
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
-$(BUILD)/flat/%.summary: $(TOP)/final.def $(TILE)/final.def flow/flat_timing.tcl
+$(BUILD)/flat/%.summary: $(TOP)/final.def $(TILE)/final.def flow/flat_timing.tcl $(MACRO_LIB)
 	mkdir -p $(BUILD)/flat
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT_DIR=$(BUILD)/flat \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT_DIR=$(BUILD)/flat MACRO_LIB=$(MACRO_LIB) \
 	TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef \
 	$(call layout,flow/flat_timing.tcl,$(BUILD)/flat/$*.log)
 flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat/$(run).summary)
@@ -251,4 +264,4 @@ print-%:
 FORCE:
 
 clean:
-	rm -rf $(BUILD)/lane_tile $(BUILD)/pol_tracker
+	rm -rf $(BUILD)/lane_tile $(BUILD)/pol_tracker $(BUILD)/macros

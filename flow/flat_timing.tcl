@@ -8,7 +8,7 @@ file mkdir $out_dir
 # the tiles come in as netlists, so the register-file macro is the only view besides the cells
 set ::env(LEVEL) pol_tracker
 set ::env(MACRO_LEFS) $::env(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-set ::env(MACRO_LIBS) $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+set ::env(MACRO_LIBS) $::env(MACRO_LIB)
 source $root/flow/setup.tcl
 
 # both levels as netlists

@@ -18,6 +18,7 @@ sdc = ["constraints/pol_tracker_shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/fakeregfile_64x64.sv"]
+lib = { typical = "build/macros/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "lane_tile"

@@ -34,8 +34,7 @@ STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS
 
 # register-file timing model
 # the kit's view carries its own internal and leakage power, which sign-off would count on top of the
-# specification's figure for each macro, so the layout and sign-off read this model without it. The top's
-# stages take it as order-only: its timing is the kit's, so a rebuilt model reruns no layout stage
+# specification's figure for each macro, so the layout and sign-off read this model without it
 $(BUILD)/macros/$(MACRO).stamp: STAMP_VARS = $(MACRO)
 $(BUILD)/macros/$(MACRO).stamp: scripts/regfile_liberty.py $(MACRO_LEF) $(KIT_MACRO_LIB) FORCE
 	@$(STAMP)
@@ -141,7 +140,7 @@ synth: $(TILE)/synth/synth.v
 TOP := $(BUILD)/pol_tracker
 TOP_MACRO_LIBS := $(MACRO_LIB) $(TILE)/lane_tile_SS.lib
 TOP_MACRO_LEFS := $(MACRO_LEF) $(TILE)/lane_tile.lef
-$(TOP)/rtl.stamp: $(TOP_RTL) constraints/pol_tracker_func.sdc tools/synth.tcl $(TILE)/lane_tile_SS.lib FORCE | $(MACRO_LIB)
+$(TOP)/rtl.stamp: $(TOP_RTL) constraints/pol_tracker_func.sdc tools/synth.tcl $(TILE)/lane_tile_SS.lib $(MACRO_LIB) FORCE
 	@$(STAMP)
 $(TOP)/synth/synth.v: $(TOP)/rtl.stamp
 	$(call synthesize,pol_tracker,$(TOP)/synth,$(TOP_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_SYNTH_MARGIN))
@@ -230,7 +229,7 @@ TILE_UNITS := tap_filter error_unit gradient_unit
 TOP_UNITS := input_feeder delay_line gradient_reduce axi_regfile reset_control
 $(BUILD)/units/lane_tile/%/synth.v: $(TILE_RTL)
 	$(call synthesize,$*,$(BUILD)/units/lane_tile/$*,$(TILE_RTL),constraints/lane_tile_func.sdc,,,)
-$(BUILD)/units/pol_tracker/%/synth.v: $(TOP_RTL) $(TILE)/lane_tile_SS.lib | $(MACRO_LIB)
+$(BUILD)/units/pol_tracker/%/synth.v: $(TOP_RTL) $(TILE)/lane_tile_SS.lib $(MACRO_LIB)
 	$(call synthesize,$*,$(BUILD)/units/pol_tracker/$*,$(TOP_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 unit-counts: $(foreach unit,$(TILE_UNITS),$(BUILD)/units/lane_tile/$(unit)/synth.v) \
   $(foreach unit,$(TOP_UNITS),$(BUILD)/units/pol_tracker/$(unit)/synth.v)

@@ -21,7 +21,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # power grid
 # rails on M1 and M2, straps on M5, which is also the pin layer that the top's stacks land on; the
-# straps are wide because the tile is fed only where those stacks land, every 25 um along each strap
+# straps are wide because the tile is fed only where those stacks land, every 25 um along each strap.
+# The ten strap pairs are centred on the core, so that the port registers at the east edge lie no
+# further from a strap than the cells at the west edge.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -29,7 +31,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M5
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.312 -spacing 0.36 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid tile -layer M5 -width 0.312 -spacing 0.36 -pitch 5.4 -offset 2.3
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 pdngen

@@ -138,6 +138,99 @@ foreach clock [all_clocks] {
 }
 close $latencies
 
+# port figures, as the block's timing models give them
+# an input's setup figure is its data delay from the pin, less the capturing clock's delay from its own
+# pin, plus the setup time, and its hold figure the clock's delay plus the hold time less the data delay,
+# each the worst over the capturing registers. An output's figures are its latest and earliest delay
+# from the clock pin. The clock pins' own arrival (source latency and driver) is taken out of both, as
+# the models leave it out.
+proc port_slews {port} {
+  with_output_to_variable text { report_slews -digits 3 $port }
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+) v ([-0-9.]+):([-0-9.]+)} $text -> rise_min rise_max fall_min fall_max]} {
+    error "no slew at [get_full_name $port]"
+  }
+  dict create rise [list $rise_min $rise_max] fall [list $fall_min $fall_max]
+}
+
+# the clock pins' arrival: early as setup checks capture, late as hold checks do
+set clock_pins [dict create]
+foreach min_max {max min} {
+  foreach end [find_timing_paths -path_delay $min_max -group_path_count 1] {
+    if {[$end target_clk] eq "NULL" || [$end target_clk_path] eq "NULL"} continue
+    set start [[$end target_clk_path] start_path]
+    set name [get_name [$end target_clk]]
+    dict set clock_pins $name pin [get_full_name [$start pin]]
+    dict set clock_pins $name $min_max [sta::time_sta_ui [$start arrival]]
+  }
+}
+dict for {name pins} $clock_pins {
+  if {![dict exists $pins max] || ![dict exists $pins min]} {
+    error "$name has no setup and hold checks, so its pin's arrival is not known"
+  }
+  dict set clock_pins $name slews [port_slews [get_ports [dict get $pins pin]]]
+}
+set clock_ports [lmap name [dict keys $clock_pins] { dict get $clock_pins $name pin }]
+
+set figures [open $prefix.ports.tsv w]
+puts $figures "port\tdirection\tclock\tcheck\ttransition\tfigure_ps\tclock_slew_ps\tport_slew_ps\tload_ff"
+proc figure_line {port direction clock check rf value slews} {
+  global clock_pins
+  # slews as each check sees them: the clock's early one for setup and early outputs, the late one otherwise
+  set clock_slew [lindex [dict get $clock_pins $clock slews rise] [expr {$check in {setup early} ? 0 : 1}]]
+  set port_slew [lindex [dict get $slews $rf] [expr {$check eq "setup" ? 1 : 0}]]
+  set load 0.0
+  if {$direction eq "output"} {
+    set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port [expr {$check eq "late" ? "max" : "min"}]]]
+  }
+  format "%s\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" \
+    [get_full_name $port] $direction $clock $check $rf $value $clock_slew $port_slew $load
+}
+
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] in $clock_ports} continue
+  set slews [port_slews $port]
+
+  # outputs: the arrival of each launching clock's rising edge, whichever clock captures it
+  if {[sta::port_direction $port] ne "input"} {
+    with_output_to_variable text { report_arrival -digits 3 $port }
+    foreach {- clock rise_early rise_late fall_early fall_late} \
+      [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $text] {
+      if {![dict exists $clock_pins $clock]} continue
+      set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+      foreach {rf check arrival pin_arrival} [list \
+        rise late $rise_late [dict get $clock_pins $clock min] rise early $rise_early [dict get $clock_pins $clock max] \
+        fall late $fall_late [dict get $clock_pins $clock min] fall early $fall_early [dict get $clock_pins $clock max]] {
+        puts $figures [figure_line $port output $clock $check $rf [expr {$arrival - $edge - $pin_arrival}] $slews]
+      }
+    }
+    continue
+  }
+
+  # inputs: the worst check over every capturing register
+  foreach rf {rise fall} {
+    foreach min_max {max min} {
+      set check [expr {$min_max eq "max" ? "setup" : "hold"}]
+      set found [dict create]
+      foreach end [find_timing_paths -${rf}_from $port -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$end is_unconstrained] || [$end target_clk] eq "NULL"} continue
+        set clock [get_name [$end target_clk]]
+        set data [expr {[sta::time_sta_ui [$end data_arrival_time]] - [sta::time_sta_ui [[lindex [$end points] 0] arrival]]}]
+        set tree [expr {[sta::time_sta_ui [$end target_clk_arrival]] - [sta::time_sta_ui [$end target_clk_time]] \
+          - [dict get $clock_pins $clock $min_max]}]
+        set margin [sta::time_sta_ui [$end margin]]
+        set value [expr {$min_max eq "max" ? $data - $tree + $margin : $tree + $margin - $data}]
+        if {![dict exists $found $clock] || $value > [dict get $found $clock]} {
+          dict set found $clock $value
+        }
+      }
+      dict for {clock value} $found {
+        puts $figures [figure_line $port input $clock $check $rf $value $slews]
+      }
+    }
+  }
+}
+close $figures
+
 # summary
 # each session writes its own line, and the summary is gathered from all lines written so far
 set line [open $prefix.summary w]

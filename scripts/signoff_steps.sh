@@ -11,6 +11,9 @@ source scripts/steps.sh
 step build_lane_tile make tile-final tile-views
 step build_pol_tracker make top-final
 
+# hand-off views, ahead of the sign-off runs, which compare them with the committed ones
+step views make views
+
 # the sign-off command, tile first, since the top's levels check reads the tile's run
 step signoff_lane_tile signoff run signoff/lane_tile.toml -j 8 --out build/signoff/lane_tile
 step signoff_pol_tracker signoff run signoff/pol_tracker.toml -j 12 --out build/signoff/pol_tracker
@@ -26,6 +29,8 @@ step tile_vt_share python3 scripts/vt_share.py build/lane_tile/final.def
 step top_vt_share python3 scripts/vt_share.py build/pol_tracker/final.def
 step ir_total python3 scripts/ir_total.py build/signoff/lane_tile/report.json build/signoff/pol_tracker/report.json
 step flat_timing make flat-timing
+step views_lef make views-check-lef
+step views_liberty make views-check-liberty
 step scan_shift_lane_tile tools/scan_shift.sh lane_tile build
 step scan_shift_pol_tracker tools/scan_shift.sh pol_tracker build
 step gates_four_state tools/gates_four_state.sh build

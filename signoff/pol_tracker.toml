@@ -77,3 +77,20 @@ sources.VSS = [["M9", 6.080, 19.280], ["M9", 6.080, 69.280], ["M9", 56.080, 19.2
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
 reason = "registers are whole 32-bit words: address bits 1:0 and the write strobes are ignored, as the interface specifies"
+
+# hand-off views, committed in views/ and rebuilt by make views
+[[rebuilt]]
+committed = "views/pol_tracker.lef"
+built = "build/views/pol_tracker.lef"
+
+[[rebuilt]]
+committed = "views/pol_tracker_*.lib"
+built = "build/views/pol_tracker_*.lib"
+
+[[rebuilt]]
+committed = "views/pol_tracker_*.sdc"
+built = "build/views/pol_tracker_*.sdc"
+
+[[rebuilt]]
+committed = "views/pol_tracker_pins.csv"
+built = "build/views/pol_tracker_pins.csv"

@@ -70,5 +70,5 @@ output_ns = [0.0, 3.0]
 # the top's M5-to-M8 stacks land on these points of the M5 straps (scripts/stack_sources.py on the
 # top's floorplan), so the straps between them are counted (R11)
 [power]
-sources.VDD = [["M5", 1.512, 15.620], ["M5", 1.512, 40.620], ["M5", 1.512, 65.620], ["M5", 6.912, 15.620], ["M5", 6.912, 40.620], ["M5", 6.912, 65.620], ["M5", 12.312, 15.620], ["M5", 12.312, 40.620], ["M5", 12.312, 65.620], ["M5", 17.712, 15.620], ["M5", 17.712, 40.620], ["M5", 17.712, 65.620], ["M5", 23.112, 15.620], ["M5", 23.112, 40.620], ["M5", 23.112, 65.620], ["M5", 28.512, 15.620], ["M5", 28.512, 40.620], ["M5", 28.512, 65.620], ["M5", 33.912, 15.620], ["M5", 33.912, 40.620], ["M5", 33.912, 65.620], ["M5", 39.312, 15.620], ["M5", 39.312, 40.620], ["M5", 39.312, 65.620], ["M5", 44.712, 15.620], ["M5", 44.712, 40.620], ["M5", 44.712, 65.620], ["M5", 50.112, 15.620], ["M5", 50.112, 40.620], ["M5", 50.112, 65.620]]
-sources.VSS = [["M5", 0.840, 18.620], ["M5", 0.840, 43.620], ["M5", 0.840, 68.620], ["M5", 6.240, 18.620], ["M5", 6.240, 43.620], ["M5", 6.240, 68.620], ["M5", 11.640, 18.620], ["M5", 11.640, 43.620], ["M5", 11.640, 68.620], ["M5", 17.040, 18.620], ["M5", 17.040, 43.620], ["M5", 17.040, 68.620], ["M5", 22.440, 18.620], ["M5", 22.440, 43.620], ["M5", 22.440, 68.620], ["M5", 27.840, 18.620], ["M5", 27.840, 43.620], ["M5", 27.840, 68.620], ["M5", 33.240, 18.620], ["M5", 33.240, 43.620], ["M5", 33.240, 68.620], ["M5", 38.640, 18.620], ["M5", 38.640, 43.620], ["M5", 38.640, 68.620], ["M5", 44.040, 18.620], ["M5", 44.040, 43.620], ["M5", 44.040, 68.620], ["M5", 49.440, 18.620], ["M5", 49.440, 43.620], ["M5", 49.440, 68.620]]
+sources.VDD = [["M5", 3.512, 15.620], ["M5", 3.512, 40.620], ["M5", 3.512, 65.620], ["M5", 8.912, 15.620], ["M5", 8.912, 40.620], ["M5", 8.912, 65.620], ["M5", 14.312, 15.620], ["M5", 14.312, 40.620], ["M5", 14.312, 65.620], ["M5", 19.712, 15.620], ["M5", 19.712, 40.620], ["M5", 19.712, 65.620], ["M5", 25.112, 15.620], ["M5", 25.112, 40.620], ["M5", 25.112, 65.620], ["M5", 30.512, 15.620], ["M5", 30.512, 40.620], ["M5", 30.512, 65.620], ["M5", 35.912, 15.620], ["M5", 35.912, 40.620], ["M5", 35.912, 65.620], ["M5", 41.312, 15.620], ["M5", 41.312, 40.620], ["M5", 41.312, 65.620], ["M5", 46.712, 15.620], ["M5", 46.712, 40.620], ["M5", 46.712, 65.620], ["M5", 52.112, 15.620], ["M5", 52.112, 40.620], ["M5", 52.112, 65.620]]
+sources.VSS = [["M5", 2.840, 18.620], ["M5", 2.840, 43.620], ["M5", 2.840, 68.620], ["M5", 8.240, 18.620], ["M5", 8.240, 43.620], ["M5", 8.240, 68.620], ["M5", 13.640, 18.620], ["M5", 13.640, 43.620], ["M5", 13.640, 68.620], ["M5", 19.040, 18.620], ["M5", 19.040, 43.620], ["M5", 19.040, 68.620], ["M5", 24.440, 18.620], ["M5", 24.440, 43.620], ["M5", 24.440, 68.620], ["M5", 29.840, 18.620], ["M5", 29.840, 43.620], ["M5", 29.840, 68.620], ["M5", 35.240, 18.620], ["M5", 35.240, 43.620], ["M5", 35.240, 68.620], ["M5", 40.640, 18.620], ["M5", 40.640, 43.620], ["M5", 40.640, 68.620], ["M5", 46.040, 18.620], ["M5", 46.040, 43.620], ["M5", 46.040, 68.620], ["M5", 51.440, 18.620], ["M5", 51.440, 43.620], ["M5", 51.440, 68.620]]

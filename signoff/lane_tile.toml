@@ -72,3 +72,12 @@ output_ns = [0.0, 3.0]
 [power]
 sources.VDD = [["M5", 3.512, 15.620], ["M5", 3.512, 40.620], ["M5", 3.512, 65.620], ["M5", 8.912, 15.620], ["M5", 8.912, 40.620], ["M5", 8.912, 65.620], ["M5", 14.312, 15.620], ["M5", 14.312, 40.620], ["M5", 14.312, 65.620], ["M5", 19.712, 15.620], ["M5", 19.712, 40.620], ["M5", 19.712, 65.620], ["M5", 25.112, 15.620], ["M5", 25.112, 40.620], ["M5", 25.112, 65.620], ["M5", 30.512, 15.620], ["M5", 30.512, 40.620], ["M5", 30.512, 65.620], ["M5", 35.912, 15.620], ["M5", 35.912, 40.620], ["M5", 35.912, 65.620], ["M5", 41.312, 15.620], ["M5", 41.312, 40.620], ["M5", 41.312, 65.620], ["M5", 46.712, 15.620], ["M5", 46.712, 40.620], ["M5", 46.712, 65.620], ["M5", 52.112, 15.620], ["M5", 52.112, 40.620], ["M5", 52.112, 65.620]]
 sources.VSS = [["M5", 2.840, 18.620], ["M5", 2.840, 43.620], ["M5", 2.840, 68.620], ["M5", 8.240, 18.620], ["M5", 8.240, 43.620], ["M5", 8.240, 68.620], ["M5", 13.640, 18.620], ["M5", 13.640, 43.620], ["M5", 13.640, 68.620], ["M5", 19.040, 18.620], ["M5", 19.040, 43.620], ["M5", 19.040, 68.620], ["M5", 24.440, 18.620], ["M5", 24.440, 43.620], ["M5", 24.440, 68.620], ["M5", 29.840, 18.620], ["M5", 29.840, 43.620], ["M5", 29.840, 68.620], ["M5", 35.240, 18.620], ["M5", 35.240, 43.620], ["M5", 35.240, 68.620], ["M5", 40.640, 18.620], ["M5", 40.640, 43.620], ["M5", 40.640, 68.620], ["M5", 46.040, 18.620], ["M5", 46.040, 43.620], ["M5", 46.040, 68.620], ["M5", 51.440, 18.620], ["M5", 51.440, 43.620], ["M5", 51.440, 68.620]]
+
+# the tile's views as the top's flow reads them, committed in views/ and rebuilt by make views
+[[rebuilt]]
+committed = "views/lane_tile.lef"
+built = "build/views/lane_tile.lef"
+
+[[rebuilt]]
+committed = "views/lane_tile_*.lib"
+built = "build/views/lane_tile_*.lib"

@@ -67,6 +67,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=reset_min",
+      "+test=reset_write",
+      "+test=reset_read",
       "+test=regs"
     ],
     "timescale": "1ns/1ps"

@@ -101,12 +101,12 @@ class Case:
     def reset_axi(self, first, length):
         self.axi_rst_n[first:first + length] = 0
 
-    def write(self, start, address, data):
-        self.transactions.append(Transaction(start, True, address, data & 0xFFFF_FFFF))
+    def write(self, start, address, data, **master):
+        self.transactions.append(Transaction(start, True, address, data & 0xFFFF_FFFF, **master))
         return self.transactions[-1]
 
-    def read(self, start, address):
-        self.transactions.append(Transaction(start, False, address))
+    def read(self, start, address, **master):
+        self.transactions.append(Transaction(start, False, address, **master))
         return self.transactions[-1]
 
     def tap_address(self, index):
@@ -118,6 +118,7 @@ class Case:
         for transaction in self.transactions:
             transaction.handshake = transaction.done = transaction.resp = None
             transaction.rdata = 0
+            transaction.abandoned = False
         model = PolTracker(self.taps)
         self.out_valid, self.out_data, self.trace = model.run(
             self.in_valid, self.in_data, self.rst_n, self.axi_rst_n, self.transactions, trace=True)
@@ -158,9 +159,14 @@ class Case:
         for transaction in self.transactions:
             value = transaction.start | (int(transaction.write) << 32) | ((transaction.address & 0xFF) << 33)
             value |= (transaction.wdata & 0xFFFF_FFFF) << 41
-            value |= (transaction.resp & 0x3) << 73
-            value |= (transaction.rdata & 0xFFFF_FFFF) << 75
-            value |= transaction.handshake << 107
+            if transaction.abandoned:
+                value |= 1 << 139
+            else:
+                value |= (transaction.resp & 0x3) << 73
+                value |= (transaction.rdata & 0xFFFF_FFFF) << 75
+            value |= (transaction.handshake or 0) << 107
+            value |= int(transaction.drop_at_pin) << 140
+            value |= (transaction.ready_delay & 0xF) << 141
             lines.append(f"{value:040x}\n")
         (folder / f"{self.name}.axi.hex").write_text("".join(lines))
 
@@ -558,6 +564,192 @@ def case_reset_min(taps):
     return case
 
 
+# resets at the specification's minimum, placed from four lines before a transfer to its last
+# cycle, with the master reset at the slave's edge, with its response ready held, and at the pin
+# pin low times in core cycles, 8 clk cycles and 4 axi_clk cycles
+CORE_RESET_MIN = 8
+AXI_RESET_MIN = 8
+HELD_READY = 2
+SETTING_RESETS = {ADDR_CTRL: 0x1, ADDR_STEP: 0x8, ADDR_START: 0x20}
+CUT = ("cut at the handshake", "cut before the response", "response withdrawn", "dropped before the ready",
+       "dropped after the ready", "dropped after the handshake")
+NOT_ACTED = ("cut at the handshake", "dropped before the ready", "dropped after the ready")
+
+
+def reset_scenarios():
+    scenarios = [(kind, offset, "synchronized", 0) for kind in ("core", "axi", "both") for offset in range(-4, 8)]
+    scenarios += [(kind, offset, "synchronized", HELD_READY) for kind in ("axi", "both") for offset in range(2, 8)]
+    scenarios += [(kind, offset, "pin", 0) for offset in range(8) for kind in ("axi", "both")]
+    return scenarios
+
+
+def slave_reset_edge(first):
+    # core edge at which the slave takes a pin reset that falls on line `first`
+    return first + 5 if first % 2 else first + 6
+
+
+def allowed_edge(kind, first):
+    # first axi edge at which the slave may raise a ready after the resets that fall on line `first`
+    edges = []
+    if kind in ("core", "both"):
+        release = first + CORE_RESET_MIN + 1
+        edges.append(release + 5 + (release + 5) % 2)
+    if kind in ("axi", "both"):
+        release = first + AXI_RESET_MIN + 1
+        edges.append(release + release % 2 + 4)
+    return max(edges)
+
+
+def transfer_outcome(kind, first, start, master="synchronized", ready_delay=0):
+    # what the interface's rules give for a transfer whose valids rise in cycle `start`
+    ready = start + 2
+    handshake = start + 4
+    if kind in ("core", "both") and first + 3 <= ready:
+        return "waits"
+    if kind == "core":
+        return "completes"
+    if master == "pin":
+        if first < ready:
+            return "dropped before the ready"
+        if first < handshake:
+            return "dropped after the ready"
+        return "dropped after the handshake"
+    slave_reset = slave_reset_edge(first)
+    if slave_reset <= ready:
+        return "waits"
+    if slave_reset == handshake:
+        return "cut at the handshake"
+    if slave_reset == handshake + 2:
+        return "cut before the response"
+    if slave_reset < handshake + 4 + 2 * ready_delay:
+        return "response withdrawn"
+    return "completes"
+
+
+def setting_value(case, address):
+    if address == ADDR_CTRL:
+        return int(case.rng.integers(0, 4))
+    if address == ADDR_STEP:
+        return int(case.rng.integers(3, 8))
+    return int(case.rng.integers(2, 17))
+
+
+def tap_value(case):
+    return int(case.rng.integers(-24000, 24000))
+
+
+def transfer_resets(name, taps, seed, cut_write):
+    pitch = 64
+    scenarios = reset_scenarios()
+    case = Case(name, 60 + pitch * len(scenarios) + 40, taps, seed)
+    source = Source(case.rng)
+    case.stream(source, 30, case.cycles - 20)
+    case.write(FIRST_ACCESS, ADDR_START, 4)
+
+    # a setting away from its reset value, the transfer that the resets meet, then a write and a
+    # read from the first allowed edge and the setting read back
+    plans = []
+    for number, (kind, offset, master, ready_delay) in enumerate(scenarios):
+        base = 60 + pitch * number
+        setting = (ADDR_CTRL, ADDR_STEP, ADDR_START)[number % 3]
+        value = setting_value(case, setting)
+        case.write(base, setting, value)
+
+        start = base + 12
+        index = int(case.rng.integers(0, case.tap_count))
+        address = case.tap_address(index)
+        options = dict(ready_delay=ready_delay, drop_at_pin=master == "pin")
+        if cut_write:
+            transfer = case.write(start, address, tap_value(case), **options)
+        else:
+            transfer = case.read(start, address, **options)
+        first = start + offset
+        if kind in ("core", "both"):
+            case.reset_core(first, CORE_RESET_MIN)
+        if kind in ("axi", "both"):
+            case.reset_axi(first, AXI_RESET_MIN)
+
+        outcome = transfer_outcome(kind, first, start, master, ready_delay)
+        allowed = allowed_edge(kind, first)
+        after = allowed - 2
+        if outcome == "waits":
+            after = allowed + 8
+        if cut_write:
+            accesses = [case.read(after, address), case.write(after + 10, address, tap_value(case))]
+        else:
+            accesses = [case.write(after, address, tap_value(case)), case.read(after + 10, address)]
+        accesses.append(case.read(after + 20, setting))
+        plans.append(dict(kind=kind, offset=offset, master=master, ready_delay=ready_delay, first=first,
+                          setting=setting, value=value, index=index, transfer=transfer, outcome=outcome,
+                          allowed=allowed, accesses=accesses))
+    case.simulate()
+
+    trace = case.trace
+    reset_taps = acc_reset_values(taps)
+    for plan in plans:
+        transfer = plan["transfer"]
+        outcome = plan["outcome"]
+        allowed = plan["allowed"]
+        label = f"{plan['kind']} reset at {plan['offset']:+d}, master {plan['master']}, ready delay " \
+                f"{plan['ready_delay']}"
+        case.check(allowed == first_allowed_edge(case, plan["first"] + CORE_RESET_MIN),
+                   f"{label}: first allowed edge {allowed} disagrees with the model")
+
+        handshake = transfer.start + 4
+        if outcome == "waits":
+            case.check(transfer.handshake == allowed + 2, f"{label}: transfer not served at the first allowed edge")
+            handshake = transfer.handshake
+        elif outcome in ("dropped before the ready", "dropped after the ready"):
+            case.check(transfer.handshake is None, f"{label}: handshake after the master's reset")
+        else:
+            case.check(transfer.handshake == handshake, f"{label}: handshake at {transfer.handshake}")
+        case.check(transfer.abandoned == (outcome in CUT), f"{label}: transfer {outcome} but abandoned is "
+                   f"{transfer.abandoned}")
+        if not transfer.abandoned:
+            case.check(transfer.resp == OKAY, f"{label}: response {transfer.resp}")
+
+        acted = cut_write and outcome not in NOT_ACTED
+        first_access, _, setting_read = plan["accesses"]
+        writes = [cycle for cycle in range(transfer.start, first_access.start) if trace["tap_write"][cycle] >= 0]
+        case.check(writes == ([handshake] if acted else []), f"{label}: tap writes act at {writes}")
+        if acted:
+            case.check(trace["tap_write"][handshake] == plan["index"], f"{label}: tap write on the wrong tap")
+
+        if outcome != "waits":
+            case.check(first_access.handshake == allowed + 2, f"{label}: first access after the reset at "
+                       f"{first_access.handshake}, first allowed edge {allowed}")
+        case.check(all(access.resp == OKAY and not access.abandoned for access in plan["accesses"]),
+                   f"{label}: access after the reset fails")
+        kept = plan["value"] if plan["kind"] == "core" else SETTING_RESETS[plan["setting"]]
+        case.check(setting_read.rdata == kept, f"{label}: setting read {setting_read.rdata}, expected {kept}")
+        if cut_write and plan["kind"] != "axi" and outcome != "waits":
+            wanted = int(reset_taps[plan["index"]]) & 0xFFFF_FFFF
+            case.check(first_access.rdata == wanted, f"{label}: tap not at its reset value")
+
+    counts = {}
+    for plan in plans:
+        counts[plan["outcome"]] = counts.get(plan["outcome"], 0) + 1
+    case.note(f"{len(plans)} scenarios: " + ", ".join(f"{outcome} {count}" for outcome, count in counts.items()))
+    case.plans = plans
+    return case
+
+
+def list_scenarios(case):
+    for number, plan in enumerate(case.plans):
+        transfer = plan["transfer"]
+        print(f"  {number:2d} {plan['kind']:4s} {plan['offset']:+d} {plan['master']:12s} delay {plan['ready_delay']} "
+              f"transaction {case.transactions.index(transfer):3d} start {transfer.start:4d} "
+              f"reset line {plan['first']:4d} first allowed edge {plan['allowed']:4d} {plan['outcome']}")
+
+
+def case_reset_write(taps):
+    return transfer_resets("reset_write", taps, 111, True)
+
+
+def case_reset_read(taps):
+    return transfer_resets("reset_read", taps, 112, False)
+
+
 def case_regs(taps):
     case = Case("regs", 1100, taps, 110)
     count = case.tap_count
@@ -617,7 +809,7 @@ def case_regs(taps):
 
 
 CASES = [case_workload, case_shaped, case_saturation, case_gaps_s1, case_gaps_s63, case_settings,
-         case_core_reset, case_axi_reset, case_reset_min, case_regs]
+         case_core_reset, case_axi_reset, case_reset_min, case_reset_write, case_reset_read, case_regs]
 
 
 def main():
@@ -625,6 +817,7 @@ def main():
     parser.add_argument("--taps", type=int, default=3)
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--list", action="store_true", help="print the scenarios of the transfer-reset cases")
     arguments = parser.parse_args()
 
     total = 0
@@ -638,6 +831,8 @@ def main():
         print(f"{case.name}: {case.cycles} cycles, {len(case.transactions)} transactions")
         for text in case.notes:
             print(f"  {text}")
+        if arguments.list and hasattr(case, "plans"):
+            list_scenarios(case)
     print(f"total {total} cycles")
 
 

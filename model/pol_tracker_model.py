@@ -155,6 +155,13 @@ class Transaction:
     done: int = None
     resp: int = None
     rdata: int = 0
+    abandoned: bool = False
+    ready_delay: int = 0
+    drop_at_pin: bool = False
+
+    def response_edge(self):
+        # bready or rready rises ready_delay axi cycles after the response
+        return self.handshake + 4 + 2 * self.ready_delay
 
 
 class PolTracker:
@@ -184,6 +191,7 @@ class PolTracker:
         self.clear_command = 0
         self.clear_command_mask = 0
         self.slave_state = IDLE
+        self.slave_transaction = None
         self.slave_address = 0
         self.slave_resp = OKAY
 
@@ -319,35 +327,60 @@ class PolTracker:
             raise ProtocolError(f"transaction at {following.start} starts before the one at "
                                 f"{transaction.start} completes at edge {edge}")
 
+    def abandon(self, transaction, edge):
+        transaction.abandoned = True
+        transaction.resp = None
+        transaction.rdata = 0
+        self.finish_transaction(transaction, edge)
+
+    def master_reset_at_pin(self, axi_rst_n):
+        # a master that takes axi_rst_n at the pin drops its valids as the pin falls
+        transaction = self.current_transaction()
+        if (not axi_rst_n and transaction is not None and transaction.drop_at_pin
+                and transaction.start <= self.cycle):
+            self.abandon(transaction, self.cycle)
+
     def axi_edge(self, axi_rst_n):
         # returns the next axi-domain state as a dict, computed from the current cycle
         edge = self.cycle + 1
         state = dict(a1=axi_rst_n, a2=self.a1)
-        transaction = self.current_transaction()
+        slave = self.slave_state
+        served = self.slave_transaction
+        if served is not None and served.abandoned:
+            served = None
 
         if not self.a2:
-            if self.slave_state in (WRITE_READY, WRITE_WAIT, READ_READY, READ_WAIT):
-                raise ProtocolError(f"axi reset at edge {edge} drops the transaction started at "
-                                    f"{transaction.start}")
-            if self.slave_state in (WRITE_RESPONSE, READ_RESPONSE):
-                self.finish_transaction(transaction, edge)
+            # the master takes its reset at this edge as well: a transfer past its readies is
+            # abandoned, and a response still waiting for its ready is withdrawn
+            if served is not None:
+                if slave in (WRITE_READY, READ_READY):
+                    served.handshake = edge
+                if slave in (WRITE_RESPONSE, READ_RESPONSE) and edge >= served.response_edge():
+                    self.finish_transaction(served, edge)
+                else:
+                    self.abandon(served, edge)
             state.update(ctrl=CTRL_RESET, step_shift=STEP_RESET, start_level=START_RESET, axi_tick=0,
-                         tap_command=0, clear_command=0, slave_state=IDLE)
+                         tap_command=0, clear_command=0, slave_state=IDLE, slave_transaction=None)
             return state
 
         state.update(axi_tick=self.axi_tick ^ 1, tap_command=0, clear_command=0)
+        transaction = self.current_transaction()
         valid = (transaction is not None and transaction.start <= self.cycle
                  and transaction.handshake is None)
-        slave = self.slave_state
 
         if slave == IDLE:
             if valid and not self.core_busy:
-                state["slave_state"] = WRITE_READY if transaction.write else READ_READY
+                state.update(slave_state=WRITE_READY if transaction.write else READ_READY,
+                             slave_transaction=transaction)
+
+        elif slave in (WRITE_READY, READ_READY) and served is None:
+            # valids withdrawn before the handshake: nothing is taken
+            state.update(slave_state=IDLE, slave_transaction=None)
 
         elif slave == WRITE_READY:
-            transaction.handshake = edge
-            name, index = self.decode(transaction.address)
-            wdata = transaction.wdata & 0xFFFF_FFFF
+            served.handshake = edge
+            name, index = self.decode(served.address)
+            wdata = served.wdata & 0xFFFF_FFFF
             resp = OKAY
             if name == "ctrl":
                 state["ctrl"] = wdata & 0x7
@@ -369,22 +402,27 @@ class PolTracker:
             state.update(slave_state=WRITE_WAIT, slave_resp=resp)
 
         elif slave == WRITE_WAIT:
-            transaction.resp = self.slave_resp
+            if served is not None:
+                served.resp = self.slave_resp
             state["slave_state"] = WRITE_RESPONSE
 
         elif slave == READ_READY:
-            transaction.handshake = edge
-            state.update(slave_state=READ_WAIT, slave_address=transaction.address)
+            served.handshake = edge
+            state.update(slave_state=READ_WAIT, slave_address=served.address)
 
         elif slave == READ_WAIT:
             resp, rdata = self.read_register(self.slave_address)
-            transaction.resp = resp
-            transaction.rdata = rdata
+            if served is not None:
+                served.resp = resp
+                served.rdata = rdata
             state.update(slave_state=READ_RESPONSE, slave_resp=resp)
 
         elif slave in (WRITE_RESPONSE, READ_RESPONSE):
-            self.finish_transaction(transaction, edge)
-            state["slave_state"] = IDLE
+            # a master in reset holds its readies high
+            if served is None or edge >= served.response_edge():
+                if served is not None:
+                    self.finish_transaction(served, edge)
+                state.update(slave_state=IDLE, slave_transaction=None)
 
         return state
 
@@ -489,7 +527,8 @@ class PolTracker:
             tile_valid=[0] * 8 if tile_reset else [int(self.word_valid)] + valid[:-1],
         )
 
-        # axi domain, at even core edges only
+        # master reset at the pin, then the axi domain at even core edges only
+        self.master_reset_at_pin(axi_rst_n)
         if (self.cycle + 1) % 2 == 0:
             next_state.update(self.axi_edge(bool(axi_rst_n)))
 

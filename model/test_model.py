@@ -7,6 +7,7 @@ import pytest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import gen_cases
 import pol_tracker_model as model
 from pol_tracker_model import (ADDR_CTRL, ADDR_ID, ADDR_START, ADDR_STATUS, ADDR_STEP, ADDR_TAP, DECERR,
                                OKAY, SLVERR, PolTracker, Transaction, acc_reset_values, rs)
@@ -33,12 +34,12 @@ def random_words(rng, count):
     return levels[rng.integers(0, 8, size=(count, model.LANES, 4))] + rng.integers(-1, 2, size=(count, 8, 4))
 
 
-def write(start, address, data):
-    return Transaction(start, True, address, data & 0xFFFF_FFFF)
+def write(start, address, data, **master):
+    return Transaction(start, True, address, data & 0xFFFF_FFFF, **master)
 
 
-def read(start, address):
-    return Transaction(start, False, address)
+def read(start, address, **master):
+    return Transaction(start, False, address, **master)
 
 
 def test_rs_matches_definition():
@@ -350,11 +351,106 @@ def test_axi_reset_restores_registers_and_drops_no_command():
     assert transactions[7].rdata == 1000
 
 
-def test_axi_reset_after_handshake_is_reported():
+@pytest.mark.parametrize("offset, outcome", [(-4, "waits"), (-3, "waits"), (-2, "at handshake"),
+                                             (-1, "at handshake"), (0, "before response"),
+                                             (1, "before response"), (2, "completes"), (3, "completes")])
+def test_axi_reset_in_a_tap_write(offset, outcome):
     stim = stimulus(200)
-    stim[3][96:106] = 0
-    with pytest.raises(model.ProtocolError):
-        run(3, stim, [write(98, ADDR_TAP, 1)])
+    start = 100
+    stim[3][start + offset:start + offset + 8] = 0
+    transfer = write(start, ADDR_TAP, 777)
+    check = read(150, ADDR_TAP)
+    _, _, trace = run(3, stim, [transfer, check])
+    acted = list(np.nonzero(trace["tap_write"] >= 0)[0])
+
+    if outcome == "waits":
+        assert not transfer.abandoned and transfer.resp == OKAY
+        assert transfer.handshake > start + 4 and acted == [transfer.handshake]
+    elif outcome == "at handshake":
+        assert transfer.abandoned and transfer.resp is None
+        assert transfer.handshake == start + 4 and transfer.done == start + 4 and acted == []
+    elif outcome == "before response":
+        assert transfer.abandoned and transfer.resp is None
+        assert transfer.handshake == start + 4 and transfer.done == start + 6 and acted == [start + 4]
+    else:
+        assert not transfer.abandoned and transfer.resp == OKAY
+        assert transfer.done == start + 8 and acted == [start + 4]
+    assert check.resp == OKAY and check.rdata == (0 if outcome == "at handshake" else 777)
+
+
+@pytest.mark.parametrize("offset", [-2, -1, 0, 1])
+def test_axi_reset_cuts_a_read(offset):
+    stim = stimulus(200)
+    stim[3][100 + offset:108 + offset] = 0
+    cut = read(100, ADDR_TAP + 4 * 2)
+    transactions = [write(20, ADDR_STEP, 3), cut, read(130, ADDR_TAP + 4 * 2), read(140, ADDR_STEP)]
+    run(3, stim, transactions)
+    assert cut.abandoned and cut.resp is None and cut.handshake == 104
+    assert transactions[2].rdata == 65536 and transactions[3].rdata == 8
+
+
+@pytest.mark.parametrize("offset, taken", [(2, False), (4, False), (6, True)])
+def test_axi_reset_withdraws_a_waiting_response(offset, taken):
+    stim = stimulus(200)
+    stim[3][100 + offset:108 + offset] = 0
+    transfer = write(100, ADDR_TAP, 555, ready_delay=2)
+    _, _, trace = run(3, stim, [transfer, read(150, ADDR_TAP)])
+    assert transfer.handshake == 104 and list(np.nonzero(trace["tap_write"] >= 0)[0]) == [104]
+    assert transfer.abandoned != taken
+    assert transfer.done == (112 if taken else gen_cases.slave_reset_edge(100 + offset))
+
+
+@pytest.mark.parametrize("offset, handshake", [(0, None), (1, None), (2, None), (3, None), (4, 104), (7, 104)])
+def test_master_reset_at_the_pin(offset, handshake):
+    stim = stimulus(200)
+    stim[3][100 + offset:108 + offset] = 0
+    transfer = write(100, ADDR_TAP, 999, drop_at_pin=True)
+    check = read(150, ADDR_TAP)
+    _, _, trace = run(3, stim, [transfer, check])
+    assert transfer.abandoned and transfer.done == 100 + offset and transfer.handshake == handshake
+    acted = list(np.nonzero(trace["tap_write"] >= 0)[0])
+    assert acted == ([] if handshake is None else [104])
+    assert check.rdata == (0 if handshake is None else 999)
+
+
+def test_next_access_after_a_cut_transfer_is_served():
+    stim = stimulus(200)
+    stim[3][100:108] = 0
+    cut = write(100, ADDR_TAP, 5)
+    following = write(106, ADDR_TAP + 4, 6)
+    _, _, trace = run(3, stim, [cut, following])
+    assert cut.abandoned and cut.done == 106
+    allowed = next(edge for edge in range(108, 200, 2) if trace["a2"][edge - 1])
+    assert following.handshake == allowed + 2 and following.resp == OKAY
+    assert trace["acc"][following.handshake + 1][1] == 6
+
+
+@pytest.mark.parametrize("kind, master, ready_delay", sorted({scenario[::2] + scenario[3:]
+                                                             for scenario in gen_cases.reset_scenarios()}))
+def test_transfer_outcome_rule_matches_the_model(kind, master, ready_delay):
+    offsets = [scenario[1] for scenario in gen_cases.reset_scenarios()
+               if (scenario[0], scenario[2], scenario[3]) == (kind, master, ready_delay)]
+    for offset in offsets:
+        stim = stimulus(160)
+        start = 80
+        first = start + offset
+        if kind != "axi":
+            stim[2][first:first + gen_cases.CORE_RESET_MIN] = 0
+        if kind != "core":
+            stim[3][first:first + gen_cases.AXI_RESET_MIN] = 0
+        transfer = write(start, ADDR_TAP, 321, ready_delay=ready_delay, drop_at_pin=master == "pin")
+        _, _, trace = run(3, stim, [transfer])
+        outcome = gen_cases.transfer_outcome(kind, first, start, master, ready_delay)
+        label = (kind, offset, master, ready_delay, outcome)
+        assert transfer.abandoned == (outcome in gen_cases.CUT), label
+        assert (transfer.handshake is not None and transfer.handshake > start + 4) == (outcome == "waits"), label
+        acted = list(np.nonzero(trace["tap_write"] >= 0)[0])
+        assert (acted != []) == (outcome not in gen_cases.NOT_ACTED), label
+
+        allowed = gen_cases.allowed_edge(kind, first)
+        busy = trace["core_busy"][allowed - 3:allowed]
+        out_of_reset = trace["a2"][allowed - 3:allowed]
+        assert not busy[-1] and out_of_reset[-1] and (busy[0] or not out_of_reset[0]), label
 
 
 def test_two_tap_block_registers():

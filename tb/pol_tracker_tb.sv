@@ -2,10 +2,11 @@
 
 module pol_tracker_tb;
 
-  localparam int MAX_CYCLES = 4000;
-  localparam int MAX_TRANSACTIONS = 256;
+  localparam int MAX_CYCLES = 5000;
+  localparam int MAX_TRANSACTIONS = 512;
   localparam int MAX_REPORTED = 8;
   localparam int MAX_PRINTED_FAILURES = 20;
+  localparam int MAX_SPANS = 16;
 
   logic         clk = 1'b0;
   logic         axi_clk = 1'b0;
@@ -88,6 +89,10 @@ module pol_tracker_tb;
   int           mismatches = 0;
   int           first_mismatch = -1;
   int           judged_cycles = 0;
+  int           span_first [0:MAX_SPANS-1];
+  int           span_last [0:MAX_SPANS-1];
+  int           span_count = 0;
+  logic         spans_dropped = 1'b0;
 
   function automatic void fail(string message);
     failures++;
@@ -192,7 +197,7 @@ module pol_tracker_tb;
       end
     end
     for (int index = 0; index < transaction_count; index++) begin
-      if (transactions[index][159:139] !== 21'd0 || transactions[index][0] !== 1'b0) begin
+      if (transactions[index][159:145] !== 15'd0 || transactions[index][0] !== 1'b0) begin
         fail($sformatf("transaction %0d is malformed or starts on an odd cycle", index));
       end
     end
@@ -231,6 +236,7 @@ module pol_tracker_tb;
   logic outputs_known = 1'b0;
   logic axi_known = 1'b0;
   logic ready_allowed = 1'b0;
+  logic slave_reset = 1'b0;
 
   always @(posedge clk) begin
     if (!tile_reset_n) begin
@@ -241,6 +247,7 @@ module pol_tracker_tb;
         axi_known = 1'b1;
       end
       ready_allowed = axi_synced && core_early && core_late;
+      slave_reset = !axi_synced;
       axi_synced = axi_first;
       axi_first = axi_rst_n;
     end
@@ -267,6 +274,15 @@ module pol_tracker_tb;
     mismatches++;
     if (first_mismatch < 0) begin
       first_mismatch = c;
+    end
+    if (span_count > 0 && span_last[span_count - 1] == c - 1) begin
+      span_last[span_count - 1] = c;
+    end else if (span_count < MAX_SPANS) begin
+      span_first[span_count] = c;
+      span_last[span_count] = c;
+      span_count++;
+    end else begin
+      spans_dropped = 1'b1;
     end
     if (mismatches <= MAX_REPORTED) begin
       $display("MISMATCH cycle %0d: out_valid %b, expected %b", c, out_valid, want[256]);
@@ -359,6 +375,7 @@ module pol_tracker_tb;
 
   txn_state_t   txn_state = TXN_IDLE;
   int           txn_index = 0;
+  int           abandoned_count = 0;
   logic [159:0] txn;
   logic         txn_write;
   int           aw_edge;
@@ -366,6 +383,9 @@ module pol_tracker_tb;
   int           ar_edge;
   int           issue_cycle;
   int           handshake_edge;
+  int           ready_delay = 0;
+  logic         response_seen = 1'b0;
+  logic         ignore_responses = 1'b0;
   logic         aw_next = 1'b0;
   logic         w_next = 1'b0;
   logic         ar_next = 1'b0;
@@ -395,13 +415,28 @@ module pol_tracker_tb;
       s_axi_araddr = txn[40:33];
       s_axi_arvalid = 1'b1;
     end
+    // a response can be made to wait for its ready
+    ready_delay = int'(txn[144:141]);
+    if (ready_delay > 0) begin
+      s_axi_bready = !txn_write;
+      s_axi_rready = txn_write;
+    end
+    response_seen = 1'b0;
     issue_cycle = c;
     txn_state = TXN_ADDRESS;
   endtask
 
   task automatic finish_transaction();
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
     txn_state = TXN_IDLE;
     txn_index++;
+  endtask
+
+  task automatic check_not_cut();
+    if (txn[139]) begin
+      fail($sformatf("%s: response given, expected the AXI reset to cut the transfer", txn_name()));
+    end
   endtask
 
   function automatic string txn_name();
@@ -414,6 +449,11 @@ module pol_tracker_tb;
     return $sformatf("transaction %0d (%s 0x%02h)", txn_index, kind, txn[40:33]);
   endfunction
 
+  // a master reset at the pin takes nothing at the edge after the pin falls
+  function automatic logic pin_reset_now(int c);
+    return txn[140] && !stimulus[c][194];
+  endfunction
+
   task automatic check_handshake(int edge_number);
     if (edge_number != int'(txn[138:107])) begin
       fail($sformatf("%s: handshake at core edge %0d, expected %0d", txn_name(), edge_number,
@@ -424,6 +464,7 @@ module pol_tracker_tb;
   // odd cycles end at an AXI edge, so the handshakes of that edge are known here
   task automatic sample_axi(int c);
     logic [2:0] readies;
+    logic       response;
 
     aw_next = s_axi_awvalid && s_axi_awready === 1'b1;
     w_next = s_axi_wvalid && s_axi_wready === 1'b1;
@@ -454,22 +495,34 @@ module pol_tracker_tb;
       end
     end
 
-    // responses come exactly one AXI cycle after the handshake
-    if (txn_state == TXN_RESPONSE && c - 1 == handshake_edge + 2) begin
-      if ((txn_write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1) begin
+    // a master in reset at the pin ignores what the slave still drives
+    if (ignore_responses) begin
+      return;
+    end
+
+    // responses come exactly one AXI cycle after the handshake and stay until their ready
+    if (txn_state == TXN_RESPONSE) begin
+      response = txn_write ? s_axi_bvalid : s_axi_rvalid;
+      if (c - 1 < handshake_edge + 2 && response === 1'b1) begin
+        fail($sformatf("%s: response at core edge %0d, handshake at %0d", txn_name(), c - 1,
+                       handshake_edge));
+      end else if (c - 1 == handshake_edge + 2 && response !== 1'b1) begin
         fail($sformatf("%s: no response at core edge %0d", txn_name(), c - 1));
+      end else if (response_seen && response !== 1'b1) begin
+        fail($sformatf("%s: response withdrawn at core edge %0d before its ready", txn_name(), c - 1));
       end
-    end else if (txn_state == TXN_RESPONSE && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)) begin
-      fail($sformatf("%s: response at core edge %0d, handshake at %0d", txn_name(), c - 1,
-                     handshake_edge));
+      response_seen = (response === 1'b1);
     end
 
     if (s_axi_bvalid === 1'b1) begin
       if (txn_state == TXN_RESPONSE && txn_write) begin
-        if (s_axi_bresp !== txn[74:73]) begin
-          fail($sformatf("%s: bresp %b, expected %b", txn_name(), s_axi_bresp, txn[74:73]));
+        if (s_axi_bready && !pin_reset_now(c)) begin
+          check_not_cut();
+          if (s_axi_bresp !== txn[74:73]) begin
+            fail($sformatf("%s: bresp %b, expected %b", txn_name(), s_axi_bresp, txn[74:73]));
+          end
+          finish_transaction();
         end
-        finish_transaction();
       end else begin
         fail("write response without a request");
       end
@@ -477,13 +530,16 @@ module pol_tracker_tb;
 
     if (s_axi_rvalid === 1'b1) begin
       if (txn_state == TXN_RESPONSE && !txn_write) begin
-        if (s_axi_rresp !== txn[74:73]) begin
-          fail($sformatf("%s: rresp %b, expected %b", txn_name(), s_axi_rresp, txn[74:73]));
+        if (s_axi_rready && !pin_reset_now(c)) begin
+          check_not_cut();
+          if (s_axi_rresp !== txn[74:73]) begin
+            fail($sformatf("%s: rresp %b, expected %b", txn_name(), s_axi_rresp, txn[74:73]));
+          end
+          if (s_axi_rdata !== txn[106:75]) begin
+            fail($sformatf("%s: rdata %h, expected %h", txn_name(), s_axi_rdata, txn[106:75]));
+          end
+          finish_transaction();
         end
-        if (s_axi_rdata !== txn[106:75]) begin
-          fail($sformatf("%s: rdata %h, expected %h", txn_name(), s_axi_rdata, txn[106:75]));
-        end
-        finish_transaction();
       end else begin
         fail("read response without a request");
       end
@@ -522,6 +578,22 @@ module pol_tracker_tb;
       end
     end
 
+    if (txn_state == TXN_RESPONSE && ready_delay > 0 && c == handshake_edge + 2 + 2 * ready_delay) begin
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+    end
+
+    // the master takes its reset at the slave's edge: a transfer past its readies is abandoned
+    // with no response, while one still waiting for its readies keeps its valids and is served
+    // after the reset
+    if (slave_reset && txn_state == TXN_RESPONSE) begin
+      if (!txn[139]) begin
+        fail($sformatf("%s: cut by the AXI reset at core edge %0d, a response was expected", txn_name(), c));
+      end
+      abandoned_count++;
+      finish_transaction();
+    end
+
     if (txn_state == TXN_IDLE && txn_index < transaction_count) begin
       issue_transaction(c);
     end
@@ -533,6 +605,29 @@ module pol_tracker_tb;
     rst_n = stimulus[c][193];
     axi_rst_n = stimulus[c][194];
     line_valid_before = stimulus[c][192];
+
+    // a master reset at the pin drops its valids and its transfer as the pin falls
+    if (!axi_rst_n && txn_state != TXN_IDLE && txn[140]) begin
+      if (!txn[139]) begin
+        fail($sformatf("%s: dropped by the master's reset in cycle %0d, a response was expected", txn_name(),
+                       c));
+      end else if (txn_state == TXN_ADDRESS && txn[138:107] != 32'd0) begin
+        fail($sformatf("%s: dropped by the master's reset in cycle %0d, a handshake was expected at %0d",
+                       txn_name(), c, int'(txn[138:107])));
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      aw_next = 1'b0;
+      w_next = 1'b0;
+      ar_next = 1'b0;
+      ignore_responses = 1'b1;
+      abandoned_count++;
+      finish_transaction();
+    end
+    if (axi_rst_n) begin
+      ignore_responses = 1'b0;
+    end
   endtask
 
   // end of run
@@ -547,14 +642,25 @@ module pol_tracker_tb;
   endtask
 
   task automatic final_checks();
-    real symbols_per_clock;
+    real   symbols_per_clock;
+    string spans;
 
     if (!outputs_known || judged_cycles == 0) begin
       fail("the core reset never reached the outputs, so nothing was compared");
     end
-    $display("compared %0d cycles, %0d mismatching%s, %0d of %0d transactions completed", judged_cycles,
-             mismatches, first_mismatch < 0 ? "" : $sformatf(" from cycle %0d", first_mismatch), txn_index,
-             transaction_count);
+    $display("compared %0d cycles, %0d mismatching%s, %0d of %0d transactions finished, %0d of them cut",
+             judged_cycles, mismatches, first_mismatch < 0 ? "" : $sformatf(" from cycle %0d", first_mismatch),
+             txn_index, transaction_count, abandoned_count);
+    if (span_count > 0) begin
+      spans = "";
+      for (int span = 0; span < span_count; span++) begin
+        spans = {spans, $sformatf(" %0d-%0d", span_first[span], span_last[span])};
+      end
+      if (spans_dropped) begin
+        spans = {spans, " and later"};
+      end
+      $display("mismatching cycles:%s", spans);
+    end
     if (txn_index < transaction_count) begin
       txn = transactions[txn_index];
       if (txn_state == TXN_IDLE) begin

@@ -19,7 +19,7 @@ fi
 
 passed=0
 failed=0
-for test in workload shaped saturation gaps_s1 gaps_s63 settings core_reset axi_reset reset_min regs; do
+for test in workload shaped saturation gaps_s1 gaps_s63 settings core_reset axi_reset reset_min reset_write reset_read regs; do
   log=$build/$test.log
   start=$(date +%s%N)
   "$build/pol_tracker_tb" +test=$test >"$log" 2>&1

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its
-budgets, and R14 was found while the design was built. Every finding below was shown with a failing
+budgets. R14 was found while the design was built, and R15 by the reset testbench after RTL freeze. Every finding below was shown with a failing
 case. Its fix is part of the specification and the interface document, and the last column names
 the testbench run, the assertion or the layout result that covers it. A check marked still open has
 been run and does not meet its target yet.
@@ -125,3 +125,13 @@ been run and does not meet its target yet.
      - The core reset lags the synchronizer by three core flops, so every acknowledged write acts
        before the reset values.
      - ``core_reset``, ``reset_min``, ``model/test_model.py``
+   * - R15
+     - A master reset at the ``axi_rst_n`` pin drops ``awvalid`` and ``wvalid`` after the slave has
+       raised its readies and before the slave's synchronized reset arrives. The slave took the
+       write at the handshake edge without looking at the valids, so a tap that no handshake wrote
+       changed (``reset_write`` scenarios 52 and 54: tap 3 took -20908, tap 13 likewise).
+     - high
+     - The write acts only if both valids are high at the handshake edge, and the slave returns to
+       idle with no response otherwise. The RTL was changed for this after freeze.
+     - ``reset_write``, ``reset_read`` (64 scenarios each, every reset alone and together in every
+       cycle of the transfer), closed

@@ -559,14 +559,19 @@ An AXI reset returns the AXI domain to its reset state while the core keeps runn
 * An access whose handshake is at AXI edge a+1 or earlier has acted. A tap write or a status clear
   keeps its effect, and a setting holds until a+2. An access whose readies rose at edge a+1
   completes its handshake at a+2 on the master's side but does not act and gets no response.
+* A write acts only if ``awvalid`` and ``wvalid`` are both still high at the edge where its readies
+  are high. A master reset at the pin drops its valids before the slave's own reset arrives, and a
+  write whose valids fall between the readies and that edge changes nothing and gets no response.
 * The core uses the reset settings (adapt 1, mode 0, hold 0, step 8, S 32) from core cycle
   2(a+2)+1, and the tiles' error units use mode 0 from the cycle after. Taps, flags, the feeder and
   the pipeline are not reset.
 * No command acts because of the reset.
 * The AXI domain runs from AXI edge a'+2, where a waiting access can get its ready.
 
-The AXI master must be reset by ``axi_rst_n`` as well. When both resets are applied, each domain
-behaves as if reset alone, and their release may be in either order.
+The AXI master must be reset by ``axi_rst_n`` as well, at the pin or at any AXI edge up to a+2. A
+master that takes its reset after the slave raised a ready at a+1 sees a handshake at a+2 that gets
+no response. When both resets are applied, each domain behaves as if reset alone, and their release
+may be in either order.
 
 Each reset must stay low at the pin for a minimum time:
 

@@ -115,7 +115,9 @@ module axi_regfile #(
   // slave state
   assign write_accept = (state == STATE_IDLE) & ~core_busy & s_axi_awvalid & s_axi_wvalid;
   assign read_accept = (state == STATE_IDLE) & ~core_busy & ~(s_axi_awvalid & s_axi_wvalid) & s_axi_arvalid;
-  assign commit = (state == STATE_WRITE_HANDSHAKE);
+  // a master reset at the pin may drop its valids after the readies rise and before the slave's own
+  // reset arrives, so the write acts only if both valids are still high at the handshake edge
+  assign commit = (state == STATE_WRITE_HANDSHAKE) & s_axi_awvalid & s_axi_wvalid;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
@@ -141,7 +143,7 @@ module axi_regfile #(
           end
         end
         STATE_WRITE_HANDSHAKE: begin
-          state <= STATE_WRITE_DONE;
+          state <= commit ? STATE_WRITE_DONE : STATE_IDLE;
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
         end

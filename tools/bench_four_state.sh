@@ -22,11 +22,11 @@ run() {
   fi
 }
 
-for test in workload shaped saturation gaps_s1 gaps_s63 settings core_reset axi_reset reset_min regs; do
+for test in workload shaped saturation gaps_s1 gaps_s63 settings core_reset axi_reset reset_min reset_write reset_read regs; do
   run "$test" --seed 1 "+test=$test"
 done
 for seed in 2 3 4; do
-  for test in core_reset axi_reset reset_min; do
+  for test in core_reset axi_reset reset_min reset_write reset_read; do
     run "${test}_random_$seed" --seed "$seed" --two-state=random:"$seed" --two-state-module pol_tracker "+test=$test"
   done
 done

@@ -23,8 +23,9 @@ depend on it. Figures in this document are for ``TAPS`` = 3 unless a general for
 NumPy reference model in ``model/`` follows this document bit for bit, and the RTL must match it on
 every output bit.
 
-The RTL is frozen at commit 0e0d18f. The routed layouts of both levels called for no further RTL
-change. A change of function after the freeze is made as an ECO on the frozen design's database,
+The RTL is frozen at commit f1f3e3a. It was first frozen at commit 0e0d18f, and its one change
+since is the fix of review finding R15 in the AXI slave, which the reset testbench found. The routed
+layouts of both levels called for no RTL change. A change of function after the freeze is made as an ECO on the frozen design's database,
 with any RTL or test change kept as a patch that make applies to a copy.
 
 Units

@@ -193,9 +193,30 @@ same commit, a CTRL, STEP or START write would hold its value for one AXI cycle 
 would clear the flags, which the AXI reset does not restore. These cases cut only tap writes and
 tap reads, so those consequences are not simulated.
 
+Fix
+---
+
+The failing scenarios are review finding R15, and the RTL was changed for it (commit f1f3e3a). The
+slave's commit now needs ``awvalid`` and ``wvalid`` high at the handshake edge, and the slave
+returns to idle without a response when they have fallen. The cases and the model were not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - before the fix
+     - after the fix
+   * - ``tb/run_bench.sh`` (Verilator), 12 runs
+     - 11 pass, ``reset_write`` fails
+     - 12 pass
+   * - four-state bench (``make bench-four-state``), 12 runs and 15 from random starts
+     - ``reset_write`` fails in each
+     - 27 pass
+
 Not checked
 -----------
 
 The runs at gate level and the mutants were not run. The cases were generated for ``TAPS`` = 2 but
-not simulated. The four-state script in ``tools/`` runs the ten older cases only, so the new cases
-were run in four-state logic by hand with the same options.
+not simulated. The results above the fix were taken with the four-state runs made by hand with the
+options of the script in ``tools/``, which now runs the new cases as well.

@@ -73,27 +73,41 @@ set balance_update {}
 source $::env(FLOW_DIR)/pol_tracker_clock_balance.tcl
 extracted_timing
 
-# setup, then hold, on the routed wires; sign-off keeps both ends of the axi_clk window on the AXI outputs, whose
-# capture is a reference pin and not a clock path, so the repair is shown those 100 ps as well
-set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
-set_output_delay {*}[at_mean_arrival axi_clk] -min -100 $axi_outputs
-repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement
+# setup, then hold, on the routed wires, and the changed nets routed again. Sign-off keeps both ends of
+# the axi_clk window on the AXI outputs, whose capture is a reference pin and not a clock path, so the
+# repair is shown those 100 ps as well. A setup margin of 20 ps keeps some of the slack that a routed
+# top loses to sign-off's own extraction.
+proc repair_round {pins places} {
+  global block
+  set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+  set_output_delay {*}[at_mean_arrival axi_clk] -min -100 $axi_outputs
+  repair_timing -setup -setup_margin 20 -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  check_placement
 
-# the changed nets routed again
-set touched [touched_nets $pins $places]
-puts "eco: [llength $touched] nets routed again"
-foreach name $touched {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set touched [touched_nets $pins $places]
+  puts "eco: [llength $touched] nets routed again"
+  foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  global_route -end_incremental -congestion_report_file $::env(OUT_CONGESTION) -allow_congestion
+  set_thread_count $::env(THREADS)
+  detailed_route -output_drc $::env(OUT_DRC) -droute_end_iter 64 -verbose 0
 }
-global_route -end_incremental -congestion_report_file $::env(OUT_CONGESTION) -allow_congestion
-set_thread_count $::env(THREADS)
-detailed_route -output_drc $::env(OUT_DRC) -droute_end_iter 64 -verbose 0
+repair_round $pins $places
+
+# a second round on extracted wires: the first saw the rebalanced clock nets without wires
+extracted_timing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set pins [net_pins]
+set places [cell_places]
+global_route -start_incremental
+repair_round $pins $places
 
 # fill and supplies as after routing
 set fillers {}

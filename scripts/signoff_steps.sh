@@ -15,8 +15,8 @@ step build_pol_tracker make top-final
 step views make views
 
 # the sign-off command, tile first, since the top's levels check reads the tile's run
-step signoff_lane_tile signoff run signoff/lane_tile.toml -j 8 --out build/signoff/lane_tile
-step signoff_pol_tracker signoff run signoff/pol_tracker.toml -j 12 --out build/signoff/pol_tracker
+step signoff_lane_tile signoff run signoff/lane_tile.toml -j 8 --record --out build/signoff/lane_tile
+step signoff_pol_tracker signoff run signoff/pol_tracker.toml -j 12 --record --out build/signoff/pol_tracker
 
 # targets that the command does not measure
 step slices python3 scripts/check_slices.py build/lane_tile/final.def build/lane_tile/slice_sites.csv

@@ -70,7 +70,7 @@ $(TILE)/4_slices.def: $(TILE)/slices.stamp
 	IN_DEF=$(TILE)/3_scan.def OUT_DEF=$@ SITES=$(TILE)/slice_sites.csv \
 	openroad -python -no_splash -exit flow/register_slices.py > $(TILE)/4_slices.log 2>&1 || (tail -20 $(TILE)/4_slices.log; exit 1)
 
-$(TILE)/place.stamp: $(TILE)/4_slices.def flow/place.tcl flow/checks.tcl flow/lane_tile_scan_stitch.tcl flow/scan_procs.tcl FORCE
+$(TILE)/place.stamp: $(TILE)/4_slices.def flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/lane_tile_scan_stitch.tcl flow/scan_procs.tcl FORCE
 	@$(STAMP)
 $(TILE)/5_place.def: $(TILE)/place.stamp
 	LEVEL=lane_tile IN_DEF=$(TILE)/4_slices.def FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
@@ -104,7 +104,7 @@ $(TILE)/6_cts.def: $(TILE)/cts.stamp
 	$(call layout,flow/cts.tcl,$(TILE)/6_cts.log)
 
 # routing, fill and extraction
-$(TILE)/route.stamp: $(TILE)/6_cts.def flow/route.tcl FORCE
+$(TILE)/route.stamp: $(TILE)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
 	@$(STAMP)
 $(TILE)/7_route.def: $(TILE)/route.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/6_cts.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
@@ -160,7 +160,7 @@ $(TOP)/3_scan.def: $(TOP)/scan.stamp
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_DB=$(TOP)/3_scan.odb OUT_DEF=$@ \
 	$(call layout,flow/scan.tcl,$(TOP)/3_scan.log)
 
-$(TOP)/place.stamp: $(TOP)/3_scan.def flow/place.tcl flow/checks.tcl flow/pol_tracker_scan_stitch.tcl flow/scan_procs.tcl \
+$(TOP)/place.stamp: $(TOP)/3_scan.def flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/pol_tracker_scan_stitch.tcl flow/scan_procs.tcl \
   flow/pol_tracker_fences.tcl flow/pol_tracker_spans.tcl FORCE
 	@$(STAMP)
 $(TOP)/5_place.def: $(TOP)/place.stamp
@@ -186,7 +186,7 @@ $(TOP)/6_cts.def: $(TOP)/cts.stamp
 	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/pol_tracker_tree.tcl,$(TOP)/6_cts.log)
 
-$(TOP)/route.stamp: $(TOP)/6_cts.def flow/route.tcl FORCE
+$(TOP)/route.stamp: $(TOP)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
 	@$(STAMP)
 $(TOP)/7_route.def: $(TOP)/route.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/6_cts.odb FLOW_SDC=constraints/pol_tracker_func.sdc \

@@ -34,6 +34,11 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 stage_gates $sdc_log
 
+# the specification's SLVT share, with room for the repairs after the clock tree
+source $::env(FLOW_DIR)/vt_recovery.tcl
+estimate_parasitics -placement
+recover_slvt 22 10
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

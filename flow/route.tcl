@@ -42,6 +42,10 @@ check_placement
 # timing on extracted wires
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# the specification's SLVT share, on extracted wires, after the repairs have taken what they need
+source $::env(FLOW_DIR)/vt_recovery.tcl
+recover_slvt 22 10
 report_stage
 
 write_db $::env(OUT_DB)

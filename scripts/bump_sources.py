@@ -2,8 +2,8 @@
 """Bump sites of the top: the points on the M9 straps where the DSP top feeds each rail.
 
 Each rail is fed at points 25 um apart over the centre (the register-file macros make it the densest
-region) and 50 um apart elsewhere. The M9 straps of a net come in groups, and the bumps sit on the
-widest strap of each group. Reads the top's DEF (its M9 straps and the tiles' places) and prints the
+region) and 50 um apart elsewhere, counted from each end of the strip. The M9 straps of a net come in
+groups, and the bumps sit on the widest strap of each group. Reads the top's DEF (its M9 straps and the tiles' places) and prints the
 [power] sources of signoff/pol_tracker.toml.
 """
 import argparse
@@ -63,12 +63,17 @@ def main():
 
     # rows of bumps 25 um apart, centred on the strip
     rows = [height / 2 - 25.0, height / 2, height / 2 + 25.0]
+    # every other strap beside the centre, counted from each end of the strip, so that the outer tiles
+    # have a feed near the strip's ends
     for net in ("VDD", "VSS"):
+        west = [x for x in sorted(straps[net]) if x < centre[0]]
+        east = [x for x in sorted(straps[net]) if x > centre[1]]
+        picked = set(west[0::2]) | set(east[::-1][0::2])
         points = []
-        for index, x in enumerate(sorted(straps[net])):
+        for x in sorted(straps[net]):
             if centre[0] <= x <= centre[1]:
                 points += [(x, y) for y in rows]
-            elif index % 2 == 0:
+            elif x in picked:
                 points += [(x, y) for y in rows[0::2]]
         entries = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
         print(f"sources.{net} = [{entries}]")

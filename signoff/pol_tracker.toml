@@ -71,7 +71,7 @@ output_ns = [0.0, 0.89]
 # bump sites: each rail fed on M9 at points 25 um apart over the centre and 50 um apart over the tiles
 # (scripts/bump_sources.py on the top's floorplan), an integration requirement (R5)
 [power]
-sources.VDD = [["M9", 18.580, 19.280], ["M9", 18.580, 69.280], ["M9", 68.580, 19.280], ["M9", 68.580, 69.280], ["M9", 118.580, 19.280], ["M9", 118.580, 69.280], ["M9", 168.580, 19.280], ["M9", 168.580, 69.280], ["M9", 218.580, 19.280], ["M9", 218.580, 69.280], ["M9", 268.580, 19.280], ["M9", 268.580, 44.280], ["M9", 268.580, 69.280], ["M9", 293.580, 19.280], ["M9", 293.580, 44.280], ["M9", 293.580, 69.280], ["M9", 318.580, 19.280], ["M9", 318.580, 69.280], ["M9", 368.580, 19.280], ["M9", 368.580, 69.280], ["M9", 418.580, 19.280], ["M9", 418.580, 69.280], ["M9", 468.580, 19.280], ["M9", 468.580, 69.280], ["M9", 518.580, 19.280], ["M9", 518.580, 69.280]]
+sources.VDD = [["M9", 18.580, 19.280], ["M9", 18.580, 69.280], ["M9", 68.580, 19.280], ["M9", 68.580, 69.280], ["M9", 118.580, 19.280], ["M9", 118.580, 69.280], ["M9", 168.580, 19.280], ["M9", 168.580, 69.280], ["M9", 218.580, 19.280], ["M9", 218.580, 69.280], ["M9", 268.580, 19.280], ["M9", 268.580, 44.280], ["M9", 268.580, 69.280], ["M9", 293.580, 19.280], ["M9", 293.580, 44.280], ["M9", 293.580, 69.280], ["M9", 343.580, 19.280], ["M9", 343.580, 69.280], ["M9", 393.580, 19.280], ["M9", 393.580, 69.280], ["M9", 443.580, 19.280], ["M9", 443.580, 69.280], ["M9", 493.580, 19.280], ["M9", 493.580, 69.280], ["M9", 543.580, 19.280], ["M9", 543.580, 69.280]]
 sources.VSS = [["M9", 6.080, 19.280], ["M9", 6.080, 69.280], ["M9", 56.080, 19.280], ["M9", 56.080, 69.280], ["M9", 106.080, 19.280], ["M9", 106.080, 69.280], ["M9", 156.080, 19.280], ["M9", 156.080, 69.280], ["M9", 206.080, 19.280], ["M9", 206.080, 69.280], ["M9", 256.080, 19.280], ["M9", 256.080, 44.280], ["M9", 256.080, 69.280], ["M9", 281.080, 19.280], ["M9", 281.080, 44.280], ["M9", 281.080, 69.280], ["M9", 306.080, 19.280], ["M9", 306.080, 44.280], ["M9", 306.080, 69.280], ["M9", 356.080, 19.280], ["M9", 356.080, 69.280], ["M9", 406.080, 19.280], ["M9", 406.080, 69.280], ["M9", 456.080, 19.280], ["M9", 456.080, 69.280], ["M9", 506.080, 19.280], ["M9", 506.080, 69.280], ["M9", 556.080, 19.280], ["M9", 556.080, 69.280]]
 
 [[allow]]

@@ -11,22 +11,26 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 
-# three M8 rows a net at the layer's maximum width, each beside a row of bumps: the upper edge of a
-# VDD row and the lower edge of a VSS row lie 0.3 um inside the bump sites. Each further M8 row would
-# add a row of stacks, and so of M6 and M7 pads, over every tile.
+# M8 rows at the layer's maximum width, two a net every 25 um. The first pair lies beside a row of bumps:
+# the upper edge of a VDD row and the lower edge of a VSS row lie 0.3 um inside the bump sites. The
+# second row of each net, 2.2 um beyond, halves the lateral resistance between bump columns 50 um apart
+# over the tiles, where the drop was 2.3% with one row. Its stacks take about eight more M6 and M7
+# tracks over each tile.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 25.0 -offset 17.24 -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 25.0 -offset 13.04 -nets {VDD}
+add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 25.0 -offset 24.44 -nets {VSS}
 
 # a pair of narrow M8 straps in the margins above and below the tiles, for the repeaters in the
 # channels' end rows, 16 um from the nearest row of their own net; no tile strap reaches them
 add_pdn_stripe -grid top -layer M8 -width 0.5 -spacing 0.5 -pitch 85.88 -offset 0.03 -starts_with GROUND
 
-# M9 in groups of straps, four for VSS and two for VDD, because the register-file columns already sit
-# under a VDD group. The bumps sit on the 2 um strap of each group, which bump_sources.py finds by its
-# width. pdngen drops a strap that comes within 2 um of another, hence gaps of at least 2.2 um.
+# M9 in groups of three straps a net every 25 um, since with the register files at 2 mW the tiles' mid-height
+# is the worst point of both rails. The bumps sit on the 2 um strap of each group, which bump_sources.py
+# finds by its width. pdngen drops a strap that comes within 2 um of another, hence gaps of at least 2.2 um.
 add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch 25.0 -offset 0.9 -nets {VSS}
 add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 25.0 -offset 5.0 -nets {VSS}
 add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch 25.0 -offset 9.1 -nets {VSS}
-add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch 25.0 -offset 13.2 -nets {VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch 25.0 -offset 13.2 -nets {VDD}
 add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 25.0 -offset 17.5 -nets {VDD}
 add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch 25.0 -offset 21.6 -nets {VDD}
 

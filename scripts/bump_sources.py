@@ -12,20 +12,21 @@ import sys
 
 
 def bump_straps(straps):
-    """The widest strap of each group, straps of a group being less than 6.25 um apart."""
+    """The bump strap of each group, the one of the net's widest width, straps of a group being less than
+    6.25 um apart. A group cut short at the die's edge that lost its bump strap gets no bump."""
     groups = [[straps[0]]]
     for strap in straps[1:]:
         if strap[0] - groups[-1][-1][0] < 6.25:
             groups[-1].append(strap)
         else:
             groups.append([strap])
+    bump_width = max(width for _, width in straps)
     picked = []
     for group in groups:
-        widest = max(width for _, width in group)
-        centres = [x for x, width in group if width == widest]
-        if len(centres) != 1:
-            sys.exit(f"bump_sources: the M9 group at {group[0][0]:.3f} um has no single widest strap")
-        picked.append(centres[0])
+        centres = [x for x, width in group if width == bump_width]
+        if len(centres) > 1:
+            sys.exit(f"bump_sources: the M9 group at {group[0][0]:.3f} um has more than one bump strap")
+        picked += centres
     return picked
 
 

@@ -2,7 +2,7 @@
 # times in ps, at the block's pins
 # every port budget counts from the clock edge at the pin, so it holds the block's mean clock insertion
 # at the corner that pol_tracker_corner names (FF or SS), which must be set before this file is read
-set insertion [dict get {FF {axi_clk 355.5 clk 371.1} SS {axi_clk 678.7 clk 697.1}} $pol_tracker_corner]
+set insertion [dict get {FF {axi_clk 365.6 clk 377.1} SS {axi_clk 693.6 clk 702.1}} $pol_tracker_corner]
 
 set core_period 10000
 set axi_period 10000

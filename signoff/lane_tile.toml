@@ -70,8 +70,8 @@ output_ns = [0.0, 3.0]
 # the top's M5-to-M8 stacks land on these points of the M5 straps (scripts/stack_sources.py on the
 # top's floorplan), so the straps between them are counted (R11)
 [power]
-sources.VDD = [["M5", 3.512, 15.620], ["M5", 3.512, 40.620], ["M5", 3.512, 65.620], ["M5", 8.912, 15.620], ["M5", 8.912, 40.620], ["M5", 8.912, 65.620], ["M5", 14.312, 15.620], ["M5", 14.312, 40.620], ["M5", 14.312, 65.620], ["M5", 19.712, 15.620], ["M5", 19.712, 40.620], ["M5", 19.712, 65.620], ["M5", 25.112, 15.620], ["M5", 25.112, 40.620], ["M5", 25.112, 65.620], ["M5", 30.512, 15.620], ["M5", 30.512, 40.620], ["M5", 30.512, 65.620], ["M5", 35.912, 15.620], ["M5", 35.912, 40.620], ["M5", 35.912, 65.620], ["M5", 41.312, 15.620], ["M5", 41.312, 40.620], ["M5", 41.312, 65.620], ["M5", 46.712, 15.620], ["M5", 46.712, 40.620], ["M5", 46.712, 65.620], ["M5", 52.112, 15.620], ["M5", 52.112, 40.620], ["M5", 52.112, 65.620]]
-sources.VSS = [["M5", 2.840, 18.620], ["M5", 2.840, 43.620], ["M5", 2.840, 68.620], ["M5", 8.240, 18.620], ["M5", 8.240, 43.620], ["M5", 8.240, 68.620], ["M5", 13.640, 18.620], ["M5", 13.640, 43.620], ["M5", 13.640, 68.620], ["M5", 19.040, 18.620], ["M5", 19.040, 43.620], ["M5", 19.040, 68.620], ["M5", 24.440, 18.620], ["M5", 24.440, 43.620], ["M5", 24.440, 68.620], ["M5", 29.840, 18.620], ["M5", 29.840, 43.620], ["M5", 29.840, 68.620], ["M5", 35.240, 18.620], ["M5", 35.240, 43.620], ["M5", 35.240, 68.620], ["M5", 40.640, 18.620], ["M5", 40.640, 43.620], ["M5", 40.640, 68.620], ["M5", 46.040, 18.620], ["M5", 46.040, 43.620], ["M5", 46.040, 68.620], ["M5", 51.440, 18.620], ["M5", 51.440, 43.620], ["M5", 51.440, 68.620]]
+sources.VDD = [["M5", 3.512, 11.420], ["M5", 3.512, 15.620], ["M5", 3.512, 36.420], ["M5", 3.512, 40.620], ["M5", 3.512, 61.420], ["M5", 3.512, 65.620], ["M5", 8.912, 11.420], ["M5", 8.912, 15.620], ["M5", 8.912, 36.420], ["M5", 8.912, 40.620], ["M5", 8.912, 61.420], ["M5", 8.912, 65.620], ["M5", 14.312, 11.420], ["M5", 14.312, 15.620], ["M5", 14.312, 36.420], ["M5", 14.312, 40.620], ["M5", 14.312, 61.420], ["M5", 14.312, 65.620], ["M5", 19.712, 11.420], ["M5", 19.712, 15.620], ["M5", 19.712, 36.420], ["M5", 19.712, 40.620], ["M5", 19.712, 61.420], ["M5", 19.712, 65.620], ["M5", 25.112, 11.420], ["M5", 25.112, 15.620], ["M5", 25.112, 36.420], ["M5", 25.112, 40.620], ["M5", 25.112, 61.420], ["M5", 25.112, 65.620], ["M5", 30.512, 11.420], ["M5", 30.512, 15.620], ["M5", 30.512, 36.420], ["M5", 30.512, 40.620], ["M5", 30.512, 61.420], ["M5", 30.512, 65.620], ["M5", 35.912, 11.420], ["M5", 35.912, 15.620], ["M5", 35.912, 36.420], ["M5", 35.912, 40.620], ["M5", 35.912, 61.420], ["M5", 35.912, 65.620], ["M5", 41.312, 11.420], ["M5", 41.312, 15.620], ["M5", 41.312, 36.420], ["M5", 41.312, 40.620], ["M5", 41.312, 61.420], ["M5", 41.312, 65.620], ["M5", 46.712, 11.420], ["M5", 46.712, 15.620], ["M5", 46.712, 36.420], ["M5", 46.712, 40.620], ["M5", 46.712, 61.420], ["M5", 46.712, 65.620], ["M5", 52.112, 11.420], ["M5", 52.112, 15.620], ["M5", 52.112, 36.420], ["M5", 52.112, 40.620], ["M5", 52.112, 61.420], ["M5", 52.112, 65.620]]
+sources.VSS = [["M5", 2.840, 18.620], ["M5", 2.840, 22.820], ["M5", 2.840, 43.620], ["M5", 2.840, 47.820], ["M5", 2.840, 68.620], ["M5", 2.840, 72.820], ["M5", 8.240, 18.620], ["M5", 8.240, 22.820], ["M5", 8.240, 43.620], ["M5", 8.240, 47.820], ["M5", 8.240, 68.620], ["M5", 8.240, 72.820], ["M5", 13.640, 18.620], ["M5", 13.640, 22.820], ["M5", 13.640, 43.620], ["M5", 13.640, 47.820], ["M5", 13.640, 68.620], ["M5", 13.640, 72.820], ["M5", 19.040, 18.620], ["M5", 19.040, 22.820], ["M5", 19.040, 43.620], ["M5", 19.040, 47.820], ["M5", 19.040, 68.620], ["M5", 19.040, 72.820], ["M5", 24.440, 18.620], ["M5", 24.440, 22.820], ["M5", 24.440, 43.620], ["M5", 24.440, 47.820], ["M5", 24.440, 68.620], ["M5", 24.440, 72.820], ["M5", 29.840, 18.620], ["M5", 29.840, 22.820], ["M5", 29.840, 43.620], ["M5", 29.840, 47.820], ["M5", 29.840, 68.620], ["M5", 29.840, 72.820], ["M5", 35.240, 18.620], ["M5", 35.240, 22.820], ["M5", 35.240, 43.620], ["M5", 35.240, 47.820], ["M5", 35.240, 68.620], ["M5", 35.240, 72.820], ["M5", 40.640, 18.620], ["M5", 40.640, 22.820], ["M5", 40.640, 43.620], ["M5", 40.640, 47.820], ["M5", 40.640, 68.620], ["M5", 40.640, 72.820], ["M5", 46.040, 18.620], ["M5", 46.040, 22.820], ["M5", 46.040, 43.620], ["M5", 46.040, 47.820], ["M5", 46.040, 68.620], ["M5", 46.040, 72.820], ["M5", 51.440, 18.620], ["M5", 51.440, 22.820], ["M5", 51.440, 43.620], ["M5", 51.440, 47.820], ["M5", 51.440, 68.620], ["M5", 51.440, 72.820]]
 
 # the tile's views as the top's flow reads them, committed in views/ and rebuilt by make views
 [[rebuilt]]

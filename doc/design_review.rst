@@ -50,17 +50,18 @@ been run and does not meet its target yet.
      - A designed trunk feeds one local root for each channel, the centre and each pair of tiles.
        Delay buffers ahead of the local roots balance the groups, the tiles counted with their
        insertion delay, once on placement wires and again on the routed layout in the ECO stage.
-     - clock-spread check over all registers of the hierarchy from flat timing: 91.9 ps at SS and
-       43.3 ps at FF (run 20), closed
+     - clock-spread check over all registers of the hierarchy from flat timing: 49.1 ps at SS and
+       27.9 ps at FF (run 26), closed
    * - R5
      - The six macros give the centre about 2 W/mm². Fed at points 50 um apart like the tiles, its
        drop scales to about 4.6% against the top's 2%.
      - high
      - Each rail is fed at points 25 um apart over the centre and 50 um over the tiles. The points
        are sign-off's power sources and an integration requirement.
-     - the top's ir check with the bump sites as sources: 2.1% on VDD and 3.0% on VSS after the
-       mesh of run 20, against 2%, still open. Sign-off counts each macro at 8.2 mW (its Liberty's
-       6.2 mW plus the 2 mW that the limits add), not the 2 mW of the requirements
+     - the top's ir check with the bump sites as sources: 1.81% on VDD and 1.66% on VSS (run 26),
+       closed, after the register files were given a model without power tables (each counts the
+       2 mW of the requirements), the bump columns beside the centre were counted from each end of the
+       strip, and the mesh gained a second M8 row and a third M9 strap a net
    * - R6
      - At SS a stage leaves about 730 ps, and the shaped-mode error after the squares needs about
        1,200 ps.
@@ -81,8 +82,8 @@ been run and does not meet its target yet.
      - medium
      - ``axi_clk`` must rise within 50 ps of ``clk`` at the pins. The window is modelled in the
        constraints of both modes and stated in the integration notes.
-     - sign-off timing and flat timing at SS and FF with the window: hold -8.6 ps at FF into
-       s_axi_rdata at the late end, still open
+     - sign-off timing and flat timing at SS and FF with the window: hold +10.4 ps at sign-off and
+       +10.8 ps flat at FF (run 26), closed
    * - R9
      - An underflow pulse on a core edge that coincides with an AXI edge is missed by both AXI
        edges, and a one-AXI-cycle strobe acts on two core edges, applying a tap write twice.
@@ -103,8 +104,9 @@ been run and does not meet its target yet.
      - medium
      - The M8 straps over the tiles are about 25 um apart, and the tile's run is fed only at the
        M5 points where the top's stacks land.
-     - tile ir check fed at the stack landing points: 0.86% on VDD and 0.65% on VSS after the tile's
-       M5 straps were widened to 0.312 um (1.95% before); the top's share is still open
+     - tile ir check fed at the stack landing points: 0.83% on VDD and 0.87% on VSS (run 26) with the
+       strap pairs centred on the core (1.01% and 1.05% before), closed; tile and top together 2.64%
+       and 2.53% against 3%
    * - R12
      - With S = 64 the first read of entry 0 meets the write of word 64 to entry 0, and above 64
        reading never starts.

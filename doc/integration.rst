@@ -11,21 +11,22 @@ ports, the port budgets and the register map are given in the interface document
 Placing the block
 -----------------
 
-.. list-table:: Outline, run 20
+.. list-table:: Outline, run 26
    :header-rows: 1
    :widths: 36 64
 
    * - item
      - value
    * - outline
-     - 585.04 x 88.56 um
+     - 567.756 x 88.56 um
    * - core box, which holds every cell
      - 1.08 um inside the west and east edges, 0.54 um inside the north and south edges
-       (50,990 um²)
+       (565.596 x 87.48 um, 49,478 um²)
    * - supply straps
      - at least 0.32 um inside the outline
    * - tiles
-     - eight, 57.24 x 84.24 um each, in one row in lane order from west to east
+     - eight, 55.08 x 84.24 um each, in one row in lane order from west to east, with the register
+       files in the 57.672 um between tiles 3 and 4
 
 The block is placed R0, with the symbol input facing the compensator, the output facing
 carrier-phase recovery and the register interface facing west. Its origin is placed on a grid of
@@ -33,7 +34,7 @@ carrier-phase recovery and the register interface facing west. Its origin is pla
 (0.27 um) and M4 and M5 track pitch (0.048 um). Every pin then lies on a track of the DSP top and
 the block's rows line up with the DSP top's, as the block itself places its tiles and macros.
 
-.. list-table:: Edges, run 20
+.. list-table:: Edges, run 26
    :header-rows: 1
    :widths: 10 20 40 30
 
@@ -43,12 +44,12 @@ the block's rows line up with the DSP top's, as the block itself places its tile
      - rule
    * - south
      - compensator
-     - ``in_valid`` and ``in_data`` on M5 from x = 276.588 to 310.62 um, under the centre
+     - ``in_valid`` and ``in_data`` on M5 from x = 267.948 to 301.98 um, under the centre
      - abutted, no channel
    * - north
      - carrier-phase recovery
-     - ``out_data`` on M5 from x = 5.82 to 581.052 um, lane l over tile l, and ``out_valid`` at
-       x = 293.628 um
+     - ``out_data`` on M5 from x = 5.82 to 563.772 um, lane l over tile l, and ``out_valid`` at
+       x = 284.988 um
      - abutted, no channel
    * - west
      - DSP top
@@ -65,8 +66,8 @@ cell inside the outline. No halo is needed beyond the kit's spacing rules, becau
 its cells in its core box and its supply straps inside the outline, and only its signal pins
 (0.24 um long) touch the outline.
 
-The pin order file in ``views/`` gives every pin with its edge, layer, position and interface. Along
-each edge the order is:
+The pin order file ``views/pol_tracker_pins.csv`` gives every pin with its edge, layer, position
+and interface. Along each edge the order is:
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +107,10 @@ still applies.
 
 The port budgets count from the mean clock arrival at the block's registers, as the block's
 constraints set it with a reference pin. The DSP top must therefore launch and capture the block's
-ports on a clock that arrives with the block's own insertion delay:
+ports on a clock that arrives with the block's own insertion delay. The SDC files in ``views/`` add
+these means to the budgets at the pins.
 
-.. list-table:: Clock insertion delay from the pin to the registers, flat timing of run 20
+.. list-table:: Clock insertion delay from the pin to the registers, flat timing of run 26
    :header-rows: 1
    :widths: 30 35 35
 
@@ -116,11 +118,11 @@ ports on a clock that arrives with the block's own insertion delay:
      - SS (0.63 V, 100 C)
      - FF
    * - ``clk``, 17,278 registers
-     - mean 692.3 ps, 679.5 to 771.4 ps
-     - mean 369.6 ps, 358.0 to 401.3 ps
+     - mean 702.1 ps, 663.8 to 712.9 ps
+     - mean 377.1 ps, 355.8 to 383.7 ps
    * - ``axi_clk``, 87 registers
-     - mean 694.9 ps, 692.3 to 697.1 ps
-     - mean 362.3 ps, 359.4 to 367.3 ps
+     - mean 693.6 ps, 691.2 to 696.4 ps
+     - mean 365.6 ps, 359.6 to 372.3 ps
 
 Resets
 ------
@@ -142,7 +144,9 @@ asserted and released asynchronously, in any order and independently of each oth
 * Both resets must be applied at power-up, because the registers have no defined state before
   them.
 * Both clocks must run during either reset, because the block applies its resets synchronously.
-* The AXI master that drives ``s_axi_*`` must be reset by ``axi_rst_n`` as well.
+* The AXI master that drives ``s_axi_*`` must be reset by ``axi_rst_n`` as well, at the pin or at
+  any AXI edge up to a+2, where a is the AXI edge at which ``axi_rst_n`` is first sampled low. A
+  master that is reset later can see a handshake that gets no response.
 * While the core domain is in reset the slave holds every access waiting, and symbol words on
   ``in_data`` are discarded.
 
@@ -153,11 +157,12 @@ Power
 
 The block has one supply domain, ``VDD`` and ``VSS``. Its static IR drop is signed off at TT
 (0.70 V) with ideal supplies at the bump sites. Each rail must be fed on M9 at every bump site,
-25 um apart over the centre (the 58 um between lane tiles 3 and 4) and 50 um apart over the tiles.
-The sites are listed as the power sources in ``signoff/pol_tracker.toml``, and the LEF's supply pins
-stand on them. A feed that leaves out sites or moves them is not covered by the sign-off.
+25 um apart over the centre and 50 um apart over the tiles, 26 sites for ``VDD`` and 29 for
+``VSS``. The sites are listed as the power sources in ``signoff/pol_tracker.toml``, and the LEF's
+supply pins stand on them. A feed that leaves out sites or moves them is not covered by the
+sign-off.
 
-.. list-table:: Bump sites on M9, run 20
+.. list-table:: Bump sites on M9, run 26
    :header-rows: 1
    :widths: 24 52 24
 
@@ -165,24 +170,48 @@ stand on them. A feed that leaves out sites or moves them is not covered by the 
      - x (um)
      - y (um)
    * - VDD, tiles
-     - 18.58 + 50k for k = 0 to 4, 368.58 + 50k for k = 0 to 4
+     - 18.58 + 50k and 343.58 + 50k for k = 0 to 4
      - 19.28, 69.28
    * - VDD, centre
-     - 268.58, 293.58, 318.58
+     - 268.58, 293.58
      - 19.28, 44.28, 69.28
    * - VSS, tiles
-     - 6.08 + 50k for k = 0 to 5, 356.08 + 50k for k = 0 to 4
+     - 6.08 + 50k and 356.08 + 50k for k = 0 to 4
      - 19.28, 69.28
    * - VSS, centre
-     - 281.08, 306.08
+     - 256.08, 281.08, 306.08
      - 19.28, 44.28, 69.28
 
-The specification's limit of 3% a rail is split as 1% inside a tile and 2% at the top, because the
-drops of the two levels add. The tile's run is fed at the M5 points where the top's stacks land,
-and the top's run at the bump sites. The drop in the DSP top up to the bump sites comes on top of
-the 3%.
+.. list-table:: Power mesh, run 26
+   :header-rows: 1
+   :widths: 10 50 40
 
-.. list-table:: Static drop, runs 11 (tile) and 20 (top)
+   * - layer
+     - straps
+     - use
+   * - M5
+     - in each tile ten pairs of 0.312 um straps at 5.4 um pitch, centred on the tile's core, and
+       0.12 um straps at 1.35 um pitch in the channels and the centre, 0.408 um over the register
+       files
+     - carries the tiles' and the channels' rails up to M8
+   * - M8
+     - six 2 um straps a rail along the strip, two in every 25 um (VDD at y = 12.58 to 14.58 and
+       16.78 to 18.78 um, VSS at 19.78 to 21.78 and 23.98 to 25.98 um, and the same 25 and 50 um
+       higher), so that each row of bump sites lies between a VDD and a VSS strap, and a 0.5 um
+       strap a rail in each margin north and south of the tiles
+     - joins the M5 straps through stacks of 6 x 4 cuts on the tiles, 7 x 1 in the channels and
+       7 x 3 on the register files
+   * - M9
+     - straps across the strip in groups of three a rail every 25 um, 1.8, 2 and 1.8 um wide
+       (VSS centred at x = 1.98, 6.08 and 10.18 um, VDD at 14.28, 18.58 and 22.68 um, plus 25k).
+       The last VDD group is cut short by the east edge and keeps only its first strap.
+     - carries the feed, each bump site on the 2 um strap of its group
+
+The specification's limit of 3% a rail is split as 1% inside a tile and 2% at the top, because the
+drops of the two levels add. The top's run is fed at the bump sites. The tile's run is fed on its
+M5 straps at every point where the top's M5-to-M8 stacks land, six points a strap. The drop in the DSP top up to the bump sites comes on top of the 3%.
+
+.. list-table:: Static drop at TT, run 26
    :header-rows: 1
    :widths: 34 14 14 14 24
 
@@ -193,38 +222,27 @@ the 3%.
      - state
    * - ``lane_tile``
      - 1%
-     - 0.86%
-     - 0.65%
+     - 0.83%
+     - 0.87%
      - met
    * - ``pol_tracker``
      - 2%
-     - 2.13%
-     - 2.98%
-     - open
+     - 1.81%
+     - 1.66%
+     - met
    * - both levels
      - 3%
-     - 2.995%
-     - 3.63%
-     - open on VSS
+     - 2.64%
+     - 2.53%
+     - met
 
-.. list-table:: Power mesh, run 20
-   :header-rows: 1
-   :widths: 10 50 40
+On both rails the top's worst point lies at the tiles' mid-height (y = 44.28 um), midway between
+the two rows of bump sites over the tiles. On VDD it lies over tile 4 at x = 341.44 um, beside the
+column at x = 343.58 um, and on VSS over tile 5 at x = 408.53 um.
 
-   * - layer
-     - straps
-     - use
-   * - M8
-     - three 2 um straps a rail along the strip, 25 um apart, each beside a row of bump sites, and
-       a 0.5 um strap a rail in each margin north and south of the tiles
-     - joins the M5 straps through stacks of 6 x 4 cuts on the tiles, 7 x 1 in the channels and
-       7 x 3 on the register files
-   * - M9
-     - straps across the strip in groups every 25 um, four of 1.8 and 2 um for VSS and two for VDD
-     - carries the feed, each bump site on the 2 um strap of its group
-
-The block draws 178.8 mW on the workload (run 20). The centre is the densest region, at about
-3.1 W/mm² with each of its six register files counted at 2 mW.
+The block draws 141.9 mW on the workload at TT, of which each tile takes 12.38 mW and each register
+file the 2 mW that the limits assign it. By the specification's estimate the centre is the densest
+region, at about 3.1 W/mm².
 
 Scan
 ----
@@ -234,7 +252,7 @@ edge. The chains shift at 100 MHz. In shift mode both clock pins run at 10 ns in
 ``scan_en`` high, and ``scan_in`` and ``scan_out`` have 3.0 ns outside the block. In functional mode
 ``scan_en`` must be held low, because it is also the test enable of every clock gate.
 
-.. list-table:: Scan chains, run 20
+.. list-table:: Scan chains, run 26
    :header-rows: 1
    :widths: 14 66 20
 
@@ -244,10 +262,10 @@ edge. The chains shift at 100 MHz. In shift mode both clock pins run at 10 ns in
    * - 0 to 15
      - chain c enters tile 2p on its chain j, continues through chain j of tile 2p+1 and ends in
        the flops of the pair's channel (p = c/4, j = c mod 4)
-     - 925 to 1,017
+     - 924 to 1,020
    * - 16 to 18
      - core-domain flops of the centre
-     - 548 to 549
+     - 543 to 545
    * - 19
      - AXI-domain flops, on ``axi_clk``
      - 87
@@ -259,63 +277,116 @@ timing in shift mode at every corner.
 Hand-off views
 --------------
 
-``make views`` writes every view from the current layouts, the routed and extracted top of run 20
-with the tile of run 11. The small views are committed in ``views/``, each marked on its first line
-as generated with the script that made it. The GDS, the netlist and the SPEF are built into
-``build/views/`` and never committed.
+``make views`` builds every view into ``build/views/`` from the routed and extracted layouts of
+run 26, the tile and the top after the second repair round of its ECO stage. The small views are
+committed in ``views/``, each marked on its first line as generated with the script that made it,
+and ``make views-update`` copies them there after a new layout. The GDS, the netlist and the
+parasitics stay in ``build/views/`` and are never committed. ``views/README.rst`` describes the
+views and their checks in full.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 62 22
+   :widths: 16 46 20 18
 
    * - view
      - content and how it is made
+     - check
      - kept in
-   * - GDS
-     - both levels merged, the top's routed DEF streamed with the kit's cell layouts and the tile's
-       own GDS
-     - ``build/views/``
    * - LEF abstract
-     - outline, pins on their edges and layers as routed, M1 to M7 closed over the block, the M8
-       and M9 straps as obstructions, ``VDD`` and ``VSS`` pins at the bump sites
+     - ``pol_tracker.lef``, the outline, the pins on their edges and layers as routed, M1 to M7
+       closed over the block, the M8 and M9 straps as obstructions, and ``VDD`` and ``VSS`` pins
+       at the bump sites
+     - against the routed DEF and the bump sites
      - ``views/``
    * - Liberty
-     - timing models of the block's ports at SS and at FF, for the functional and the shift mode,
-       each written in a session of its own from the routed top with its SPEF and the tile's own
-       timing models, from constraints without a driving cell
+     - ``pol_tracker_{func,shift}_{SS,FF}.lib``, timing models of the block's ports for each mode
+       and corner, each written in a session of its own from the routed top with its parasitics
+       and the tile's own timing models, from constraints without a driving cell
+     - against flat timing, within 10 ps
      - ``views/``
-   * - netlist
-     - routed Verilog of ``pol_tracker`` with that of ``lane_tile``
-     - ``build/views/``
-   * - SPEF
-     - parasitics of the routed top at the slow and the fast extraction corner. The kit has one set
-       of extraction rules, so both carry the same parasitics.
-     - ``build/views/``
    * - SDC
-     - the constraints of each mode as seen from outside the block (clocks at the block pins, the
-       ``axi_clk`` window and the port budgets), generated from ``constraints/``
+     - ``pol_tracker_func.sdc`` and ``pol_tracker_shift.sdc``, the constraints of each mode at the
+       block's pins (clocks, the ``axi_clk`` window and the port budgets with the mean insertion
+       of the chosen corner), generated from ``constraints/``
+     - by the views' own tests
      - ``views/``
    * - pin order
-     - CSV of every pin with its edge, layer, position and interface, from the routed DEF
+     - ``pol_tracker_pins.csv``, every pin with its edge, layer, position and interface, from the
+       routed DEF
+     - by the views' own tests and the LEF check
      - ``views/``
-   * - limits file
-     - the specification's limits that the block is signed off against
-       (``signoff/pol_tracker.limits.toml``)
+   * - tile views
+     - ``lane_tile.lef`` and ``lane_tile_{SS,TT,FF}.lib``, the abstract and timing models of the
+       tile as the top's flow reads them
+     - the LEF against the tile's routed DEF, the models through the top's
      - ``views/``
+   * - GDS
+     - ``pol_tracker.gds``, both levels merged, the top's routed DEF streamed with the kit's cell
+       layouts and the tile's own GDS
+     - the sign-off runs
+     - ``build/views/``
+   * - netlist
+     - ``pol_tracker.v``, the routed Verilog of ``lane_tile`` followed by that of ``pol_tracker``
+     - the sign-off runs
+     - ``build/views/``
+   * - SPEF
+     - ``pol_tracker.spef`` and ``lane_tile.spef``, one extraction of each routed level. The kit
+       has one set of extraction rules, so each file serves the slow and the fast corner alike.
+       ``lane_tile.spef`` is read once for each tile instance.
+     - the flat timing
+     - ``build/views/``
+   * - limits
+     - ``pol_tracker.limits.toml``, a copy of the specification's limits that the block is signed
+       off against
+     - none
+     - ``build/views/``
+
+Every whole sign-off run rebuilds the views and compares the committed copies with the rebuilt
+ones. In run 26 every committed view equals the rebuilt one, the LEF abstracts match the routed
+layouts of both levels, and the timing models agree with flat timing within 2.2 ps.
 
 Estimates
 ---------
 
-The six register files are the kit's ``fakeregfile_64x64``, an abstract macro with a LEF, a
-Liberty with a typical view only and no layout. Every figure that rests on them is an estimate:
+The six register files are the kit's ``fakeregfile_64x64``, an abstract macro with a LEF, a typical
+timing view only and no layout. Every figure that rests on them is an estimate:
 
-* Macro timing. The constraints give the macros a derate of 0.90 and 1.10 where the cells have
-  0.95 and 1.05, and the sign-off marks every path that touches them as an estimate.
-* Power and IR drop. The sign-off counts each register file at 8.2 mW, its Liberty's 6.2 mW on the
-  workload plus the 2 mW that the limits add, where the specification assumes 2 mW a macro. The
-  block's power and both levels' drop are therefore estimates.
+* Macro timing. The flow and the sign-off read a timing model of the project's own, written by
+  ``scripts/regfile_liberty.py`` from the abstract's timing figures and pin capacitances with no
+  power tables (``runs/regfile_model.rst``). The constraints give the macros a derate of 0.90 and
+  1.10 where the cells have 0.95 and 1.05, and the sign-off marks every path that touches them as
+  an estimate.
+* Power and IR drop. Each register file counts the 2 mW that the limits assign it, the
+  specification's assumption for the macro. The block's power and the top's drop are therefore
+  estimates.
 * Layout checks. The GDS holds each register file as an empty cell of its name, to be replaced by
   the memory's own layout. DRC does not see inside them, and LVS takes them as their LEF pins.
 
-The block is not signed off. Its whole sign-off run (run 20) passes every check but the top
-level's static drop, which is over its 2% share (see Power).
+Sign-off state
+--------------
+
+Run 26 is ``make signoff`` from a clean checkout of commit 6a740e5. It builds both levels to GDS,
+runs the sign-off command on each and then the project's own checks, and nothing in it fails.
+
+.. list-table:: Sign-off, run 26
+   :header-rows: 1
+   :widths: 44 56
+
+   * - run
+     - verdict
+   * - sign-off command, ``lane_tile``
+     - SIGNOFF PASS, 27 checks passed, 7 not applicable
+   * - sign-off command, ``pol_tracker``
+     - SIGNOFF PASS, 29 checks passed, 5 not applicable
+   * - ``make signoff``
+     - 17 steps passed, 0 failed
+   * - release runs (run 27, ``signoff run --release``, commit 26080ee)
+     - SIGNOFF PASS at both levels, 28 and 30 checks passed
+
+The project's own steps include the drop of both levels, the SLVT share (21.99% of the tile's
+routed cells and 13.83% of the top's, against 25%), flat timing (worst setup slack +15.6 ps at SS,
+worst hold slack +10.8 ps at FF), the views' checks and a scan shift through every chain of both
+levels. A check is not applicable where it has nothing to judge (the kit has no antenna rules,
+for example). The DRC deck of the sign-off command runs on a sample of windows, 36 of the tile's 54
+and 103 of the top's 513 in run 26. The figures that rest on the register-file abstracts remain
+estimates (see Estimates).

@@ -694,14 +694,17 @@ Power grid and IR drop
 ----------------------
 
 There is one supply domain (VDD, VSS). The tiles' M5 straps and the channels' M5 straps (0.12 um at
-1.35 um pitch) are joined to the top's M8 straps through via stacks, and M8 to M9. Each rail has three
-2 um M8 straps, 25 um apart, each beside a row of bump sites, and a 0.5 um M8 strap in each margin
-above and below the tiles. The stacks from M5 to M8 are held to 7 x 1 cuts in the channels, 7 x 3
-cuts on the macros and 6 x 4 cuts on the tiles, so that their M6 and M7 pads take few tracks over the tiles.
-M9 carries groups of 1.8 and 2 um straps, four a 25 um pitch for VSS and two for VDD, and the bump
-sites lie on the 2 um strap of each group. M5 straps of 0.408 um at 1.35 um pitch run over the
+1.35 um pitch) are joined to the top's M8 straps through via stacks, and M8 to M9. Each rail has two
+2 um M8 rows in every 25 um, six in all, the first of each pair beside a row of bump sites and the
+second 2.2 um beyond it, and a 0.5 um M8 strap in each margin above and below the tiles. The stacks
+from M5 to M8 are held to 7 x 1 cuts in the channels, 7 x 3 cuts on the macros and 6 x 4 cuts on the
+tiles, so that their M6 and M7 pads take few tracks over the tiles. M9 carries groups of three straps a
+net in every 25 um (1.8, 2 and 1.8 um), and the bump sites lie on the 2 um strap of each group. The
+second M8 row and the third M9 strap of VDD came with the narrower strip: with one row a net and two
+VDD straps the top's VDD drop was 2.30% at the tiles' mid-height, between bump rows 50 um apart. M5 straps of 0.408 um at 1.35 um pitch run over the
 macros and drop to their M4 supply pins. Each rail is
-fed from M9 at points 25 um apart over the centre and 50 um apart over the tiles. These feed points
+fed from M9 at points 25 um apart over the centre and 50 um apart over the tiles, counted from each
+end of the strip so that the outer tiles have a feed near the ends. These feed points
 are the top's power sources at sign-off, and the tile's own run takes as its sources the M5 points
 where the top's stacks land. The strap length between stacks is then counted at the tile level.
 
@@ -718,18 +721,27 @@ drops of the two levels add. At TT (0.70 V) that is 7 mV and 14 mV.
      - 6 macros x 2 mW on 57.67 x 88.56 um = 12 mW / 0.0051 mm² = 2.3 W/mm², about 3.1 W/mm²
        with 4 mW of logic
    * - tile density
-     - 8 mW, the figure of the first 27,000-cell estimate kept as a bound, on 57.24 x 84.24 um
+     - 8 mW, the figure of the first 27,000-cell estimate kept as a bound, on 55.08 x 84.24 um
        = 1.7 W/mm²
    * - mesh drop with point feeds
      - grows with density x feed pitch², so the centre at 25 um gives 3.1 x 625 = 1,940 against
        1.7 x 2,500 = 4,250 for a tile at 50 um, about 0.46 of the tiles' top-level drop
    * - tile M5 strap between stacks
-     - 8 mW / 0.70 V = 11.4 mA on 11 VDD straps of 83 um is 12.5 uA/um, and at about 3.9 ohm/um
-       a span of 25 um drops 12.5e-6 x 3.9 x 25² / 8 = 3.8 mV (0.54%), against 15.2 mV (2.2%)
+     - 8 mW / 0.70 V = 11.4 mA on 10 VDD straps of 83 um is 13.7 uA/um, and at about 3.9 ohm/um
+       a span of 25 um drops 13.7e-6 x 3.9 x 25² / 8 = 4.2 mV (0.60%), against 16.7 mV (2.4%)
        at 50 um
 
-The macro power of 2 mW each is the specification's assumption for the abstract register files, so
-every figure above is an estimate until the activity power of the workload replaces it.
+The tile's ten M5 strap pairs (0.312 um, 5.4 um pitch) are centred on its core, so that about 2 um
+lies between the last strap and the core edge at each end. With the last pair 4.1 um from the east
+core edge, where the port registers stand, the tile's drop was 1.01% on VDD and 1.05% on VSS.
+
+The macro power of 2 mW each is the specification's assumption for the abstract register files. The
+kit's abstract timing view of the register file carries its own internal power (about 6.2 mW a macro
+on the workload), which sign-off would count on top of the 2 mW. The flow and sign-off therefore read
+a timing model of the project's own, written by ``scripts/regfile_liberty.py`` from the macro's LEF
+pins and the abstract's timing figures and pin capacitances, with no power tables. Each macro then
+counts exactly the 2 mW, and its timing is unchanged (``runs/regfile_model.rst``). Power, the static
+drop and the paths through the macros rest on the abstract model and are estimates.
 
 Size
 ----
@@ -869,14 +881,34 @@ repair must close.
 Routed results
 --------------
 
-The routed tile meets every sign-off check: setup +19.0 ps and hold +7.9 ps over both modes at SS and
-FF, 12.3 mW on the workload, a static drop of 0.86% on VDD and 0.65% on VSS when fed only at the top's
-stack landings, and 55.8% utilization. Its M5 straps are 0.312 um wide for that drop.
+Both levels give SIGNOFF PASS in one ``make signoff`` from a clean checkout (run 26). The figures
+below come from that run. Power, the static drop and the paths through the register files rest on the
+abstract register-file model and are estimates.
 
-The routed top does not meet its targets yet. Its pair channels hold the pins of both facing tiles
-(1,274 on M4) and the fenced pair and quad logic in 11.88 um, and the router leaves spacing faults and
-shorts there. Its drop is 11.2% on VDD and 23.0% on VSS, worst at the delay-line macros, and its own
-registers spread over 108 ps of clock arrival at SS. Flat timing of both levels gives -46.1 ps of setup
-at SS and -8.6 ps of hold at FF. These figures and their causes stand in the run records, and each miss
-is listed as open with its figure.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
+   * - figure
+     - ``lane_tile``
+     - ``pol_tracker``
+   * - die
+     - 55.08 x 84.24 um, 58.2% of the core used
+     - 567.756 x 88.56 um
+   * - setup and hold slack, both modes, SS and FF
+     - +21.4 ps, +10.5 ps
+     - +26.8 ps, +10.4 ps
+   * - power on the workload
+     - 12.38 mW
+     - 141.9 mW, the tiles included
+   * - static drop, VDD and VSS
+     - 0.83%, 0.87% (limit 1%)
+     - 1.81%, 1.66% (limit 2%)
+   * - SLVT share of the cells
+     - 21.99%
+     - 13.83%
+
+Flat timing of both levels gives +15.6 ps of setup at SS and +10.8 ps of hold at FF, and the clock
+arrivals at all 17,278 registers of ``clk`` spread over 49.1 ps at SS and 27.9 ps at FF. The drops of
+the two levels add to 2.64% on VDD and 2.53% on VSS against 3%. The run records in ``runs/`` give the
+causes of the earlier misses and the changes that closed them.

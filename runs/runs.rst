@@ -205,5 +205,82 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 4,896 (own cells)
      - top_power_grid.rst
 
-Run 11 (SIGNOFF PASS) and run 20 are the current layouts. The early sign-off runs on the placed levels
-(``signoff run --early``) pass at both levels; see early_signoff.rst.
+   * - 21
+     - tile at 55.08 um, routed, whole sign-off
+     - +26.7
+     - 0
+     - +10.3
+     - not recorded
+     - 0 router, 0 deck rules
+     - 2,570
+     - closure.rst
+
+   * - 22
+     - top, register-file model, ir check alone
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 0 router
+     - not recorded
+     - closure.rst
+
+   * - 23
+     - top, R15 and second ECO round, flow's own timing
+     - +13.5
+     - 0
+     - +10.2
+     - not recorded
+     - 0 router
+     - not recorded
+     - closure.rst
+
+   * - 24
+     - both, make signoff at c87ea88
+     - +22.9
+     - 0
+     - +9.8
+     - not recorded
+     - 0 router, 0 deck rules
+     - 4,694 (own cells)
+     - closure.rst
+
+   * - 25
+     - both, make signoff at 619c29c
+     - +28.0
+     - 0
+     - +10.3
+     - not recorded
+     - 0 router, 0 deck rules
+     - 4,865 (own cells)
+     - closure.rst
+
+   * - 26
+     - both, make signoff at 6a740e5
+     - +26.8
+     - 0
+     - +10.4
+     - not recorded
+     - 0 router, 0 deck rules
+     - 4,872 (own cells)
+     - closure.rst
+
+   * - 27
+     - both, release runs at 26080ee
+     - +26.8
+     - 0
+     - +10.4
+     - not recorded
+     - 0 router, 0 deck rules
+     - 4,872 (own cells)
+     - closure.rst
+
+Runs 21 and 24 to 26 give the sign-off command's figures for the top (the tile's in run 21). Run 22
+ran the ir check alone, which left out the workload's activity and the tiles' own power, and read
+1.35% and 1.20% of drop, where the whole run of the next layout (run 24) read 2.76% and 1.93%. Runs 24 and 25 failed
+on the top's drop (2.76% and 2.30% on VDD), run 24 also on the tile's SLVT share (26.55%). Run 26 is
+the current layout: both levels give SIGNOFF PASS in one make signoff from a clean checkout. Run 27
+is the release run on that layout (``signoff run --release`` on each level, with the tile fed at all
+60 stack points a net): SIGNOFF PASS at both levels, and every figure within the record. The
+early sign-off runs on the placed levels (``signoff run --early``) pass at both levels; see
+early_signoff.rst. Runs 22 to 26 also have their own records: regfile_model.rst and reset_cases.rst.

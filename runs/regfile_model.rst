@@ -159,8 +159,9 @@ Not checked
 
 Power, ir drop and the paths through the macros rest on the kit's abstract model of the register file,
 whose delays and constraints are flat numbers with no corner behind them, so all three are estimates.
-The layout was not rebuilt. The top's stages take the view as an order-only prerequisite, so the next
-build of the top reads it without rerunning any stage. Only the sign-off's power, ir, macros and timing
-checks were run with the new view, and not the whole sign-off or flat timing. The OpenROAD build on this machine
+The comparison above was made on the layout of run 20 and did not rebuild it. Only the sign-off's power,
+ir, macros and timing checks were run with the new view there. The top's synthesis stamp now hashes the
+view, so a changed view rebuilds the top, and the layouts of runs 24 to 26 were built and signed off
+with it. The OpenROAD build on this machine
 cannot read the layout tool's ``final.odb`` (database schema 0.139 against 0.129), so the path reports read
 ``final.def`` of the same run with ``final.spef``, while the sign-off extracts its own parasitics.

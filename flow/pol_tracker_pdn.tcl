@@ -12,7 +12,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 
 # M8 rows at the layer's maximum width, two a net every 25 um. The first pair lies beside a row of bumps:
-# the upper edge of a VDD row and the lower edge of a VSS row lie 0.3 um inside the bump sites. The
+# the upper edge of a VDD row and the lower edge of a VSS row lie 0.5 um inside the bump sites. The
 # second row of each net, 2.2 um beyond, halves the lateral resistance between bump columns 50 um apart
 # over the tiles, where the drop was 2.3% with one row. Its stacks take about eight more M6 and M7
 # tracks over each tile.

@@ -105,5 +105,9 @@ net). The release run (run 27) reads the same 0.83% and 0.87%, since the worst p
 tile's corners, nearer the first rows than the second. Power, the drop and the paths through the register files rest on
 the abstract register-file model and are estimates.
 
+Runs 26 and 27 ran in clean clones with no locked copy of the limits beside them, so their lock check
+had nothing to compare (not applicable); the limits files were compared with the locked copies in the
+working checkout (``signoff lock``: 2 of 2 unchanged). That line is left out of the excerpts.
+
 Excerpts of the run are in ``reports/make_signoff.txt``, ``reports/lane_tile_signoff.txt``,
 ``reports/pol_tracker_signoff.txt``, ``reports/flat_timing.txt`` and ``reports/clock_spread.txt``.

@@ -26,6 +26,9 @@ register-file model and are estimates. Every figure below names its run; the run
 
 ![lane_tile routed, 55.08 x 84.24 um, pins on the east edge](runs/pictures/lane_tile_routed.png)
 
+Every target of the specification is closed; the one open row is the estimate that rests on the abstract
+register files, and the known weaknesses below the table stay listed.
+
 | target (SS, 0.63 V, 100 C) | specification | measured | status | run | commit |
 |---|---|---|---|---|---|
 | sign-off, lane_tile | SIGNOFF PASS | PASS, 27 checks; setup +21.4 ps, hold +10.5 ps, 12.38 mW | closed | run 26 | 6a740e5 |
@@ -48,6 +51,7 @@ register-file model and are estimates. Every figure below names its run; the run
 | resets at minimum length, in each cycle of a transfer | tested | 128 scenarios of `reset_write` and `reset_read`, pass after R15 | closed | run 26 | 6a740e5 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; one mutant survives (below) | closed | run 26 | 6a740e5 |
 | hand-off views | LEF, Liberty, SDC, pin order equal to the rebuilt ones | `rebuilt` passes at both levels; model arcs within 2.2 ps of flat timing | closed | run 26 | 6a740e5 |
+| figures on the abstract register files | marked as estimates | power, static drop and macro paths rest on the kit's abstract model | open (estimates until the register files have real views) | run 26 | 6a740e5 |
 
 Cell counts at first synthesis (TAPS = 3, the larger legal value): `lane_tile` 15,322 cells, the top's
 own logic 14,784 (with its 8 tile and 6 macro instances), about 137,000 in all against the 234,000

@@ -207,8 +207,10 @@ more word at edge e+5 with ``out_valid`` low. That word is not delivered.
 Register map
 ------------
 
-Addresses are byte addresses. Bits [1:0] of the address and ``s_axi_wstrb`` are ignored, so 0x05
-reaches CTRL.
+The map below is that of release 1.1. Release 1.0 differs in two fields: its ID reads
+0x5054_0100 + ``TAPS`` (0x5054_0103), and its STATUS has no bit 2, which reads as 0 and ignores a
+write. Addresses are byte addresses. Bits [1:0] of the address and ``s_axi_wstrb`` are ignored, so
+0x05 reaches CTRL.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +224,8 @@ reaches CTRL.
    * - 0x00
      - ID
      - RO
-     - 0x5054_0100 + ``TAPS``
-     - constant (0x5054_0103 for ``TAPS`` = 3)
+     - 0x5054_0200 + ``TAPS``
+     - constant (0x5054_0203 for ``TAPS`` = 3), bits 15:8 the register map's release
    * - 0x04
      - CTRL
      - RW
@@ -243,7 +245,7 @@ reaches CTRL.
      - STATUS
      - RW1C
      - 0x0000_0000
-     - [0] overflow, [1] underflow
+     - [0] overflow, [1] underflow, [2] tap_limit
    * - 0x40 + 4i
      - TAP i
      - RW
@@ -270,12 +272,16 @@ reaches CTRL.
      - a word arrived when the buffer held 64 words
    * - underflow
      - the feeder had started, was not held and found the buffer empty
+   * - tap_limit
+     - an accumulator held 131071 or -131072, after an update or a tap write
    * - TAP i
      - 18-bit accumulator with tap index i, sign-extended to 32 bits on a read
 
 Register bits not listed read as 0. The status flags live in the core domain and are sticky. With
-event(n) the overflow or underflow event of core cycle n and clear(n) the clear command acting in
-cycle n, ``flag(n+1) = event(n) | (flag(n) & ~clear(n))`` (``axi_regfile``).
+event(n) the flag's event in core cycle n and clear(n) the clear command acting in cycle n,
+``flag(n+1) = event(n) | (flag(n) & ~clear(n))`` (``axi_regfile``). The limit event of cycle n is
+that any of the 24 accumulators holds 131071 or -131072 in cycle n. While an accumulator stays on a
+rail, the limit event repeats every cycle and a clear of tap_limit has no lasting effect.
 
 Tap index i = (f x ``TAPS`` + k) x 2 + part, with filter f = 0 to 3 for xx, xy, yx and yy, tap k and
 part 0 for the real and 1 for the imaginary part. The real part of the centre tap (k = 1 for both
@@ -461,6 +467,18 @@ decision, with the outcome that the RTL gives. Cycle h is the core edge of the h
    * - status clear of one flag while the other is set
      - The flags are independent. A ``wdata`` bit of 0 leaves its flag as it is.
      - ``axi_regfile``
+   * - tap write of a rail value (``wdata[17:0]`` of 0x1FFFF or 0x20000)
+     - The accumulator holds the rail from core cycle h+1, which is a limit event, so tap_limit
+       reads 1 from cycle h+2.
+     - ``axi_regfile``, ``tap_accumulators``
+   * - tap write that moves an accumulator off its rail, and a clear of tap_limit
+     - The accumulator is off the rail from cycle h+1. A clear acting in a later cycle with no
+       accumulator on a rail leaves tap_limit at 0.
+     - ``axi_regfile``
+   * - saturating update and core reset in one core cycle
+     - The reset wins. The accumulators take their reset taps, which are off the rails, and
+       tap_limit is 0 after the reset.
+     - ``axi_regfile``, ``tap_accumulators``
    * - CTRL, STEP or START written while the core copy loads
      - The copy loads the old value at core edge h and the new value at h+1. All fields of a
        register change on the same edge.

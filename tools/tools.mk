@@ -16,9 +16,10 @@ define layout
 	laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 endef
 
-# equivalence of a netlist against the rtl: $(1) level, $(2) folder with synth.v and stages
+# equivalence of a layout netlist with the rtl: $(1) level, $(2) netlist, $(3) folders of synthesis stages,
+# $(4) rtl files, $(5) timing views of the blocks inside, $(6) working folder (beside the netlist by default)
 define equivalence
-	tools/equivalence.sh $(1) $(2) "$(3)" "$(4)"
+	tools/equivalence.sh $(1) $(2) "$(3)" "$(4)" "$(5)" "$(6)"
 endef
 
 # the testbench in four-state simulation and from random start states

@@ -214,7 +214,8 @@ foreach port [concat [all_inputs] [all_outputs]] {
       foreach end [find_timing_paths -${rf}_from $port -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1] {
         if {[$end is_unconstrained] || [$end target_clk] eq "NULL"} continue
         set clock [get_name [$end target_clk]]
-        set data [expr {[sta::time_sta_ui [$end data_arrival_time]] - [sta::time_sta_ui [[lindex [$end points] 0] arrival]]}]
+        # both ends from the path's points, so a launch edge one clk period late counts at neither
+        set data [expr {[sta::time_sta_ui [[lindex [$end points] end] arrival]] - [sta::time_sta_ui [[lindex [$end points] 0] arrival]]}]
         set tree [expr {[sta::time_sta_ui [$end target_clk_arrival]] - [sta::time_sta_ui [$end target_clk_time]] \
           - [dict get $clock_pins $clock $min_max]}]
         set margin [sta::time_sta_ui [$end margin]]

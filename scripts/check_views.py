@@ -27,6 +27,10 @@ ARC_INTERFACES = {
 }
 CHECKS = {"input": ("setup", "hold"), "output": ("late", "early")}
 TIMING_TYPES = {"setup": "setup_rising", "hold": "hold_rising", "late": "rising_edge", "early": "rising_edge"}
+CHECK_TYPES = {
+    "setup": ("setup_rising", "setup_falling", "recovery_rising", "recovery_falling"),
+    "hold": ("hold_rising", "hold_falling", "removal_rising", "removal_falling"),
+}
 
 
 class Results:
@@ -348,6 +352,19 @@ class Model:
             elif group.kind == "bus":
                 pending.extend(group.groups)
 
+    def ports(self, direction):
+        return [name for name, pin in self.pins.items() if pin.attributes.get("direction") == direction]
+
+    def has_arc(self, port, check):
+        """Whether the model times the port for the check; any arc of an output serves both of its checks."""
+        pin = self.pins.get(port)
+        if pin is None:
+            return False
+        timings = pin.children("timing")
+        if check in ("late", "early"):
+            return bool(timings)
+        return any(timing.attributes.get("timing_type") in CHECK_TYPES[check] for timing in timings)
+
     def arc(self, port, clock, check, transition, clock_slew, port_slew, load):
         """The model's figure for one check of a port, or None where it has no arc."""
         pin = self.pins.get(port)
@@ -377,16 +394,130 @@ class Model:
         return None
 
 
-def read_derates(path):
-    """The constraints' cell derates, which the timing tools apply to the model's delay arcs."""
-    derates = {"early": 1.0, "late": 1.0}
+def tcl_words(line):
+    """A Tcl command split into words, keeping braced and bracketed groups whole."""
+    found = []
+    current = ""
+    depth = 0
+    for character in line:
+        if character in "{[":
+            depth += 1
+        elif character in "}]":
+            depth -= 1
+        if character.isspace() and depth == 0:
+            if current:
+                found.append(current)
+            current = ""
+        else:
+            current += character
+    if current:
+        found.append(current)
+    return found
+
+
+def port_patterns(value):
+    """The name patterns of a get_ports, all_inputs or all_outputs argument, or None for other objects."""
+    if value in ("[all_inputs]", "[all_outputs]"):
+        return [re.compile(".*")]
+    found = re.fullmatch(r"\[get_ports\s+(.+)\]", value, re.S)
+    if not found:
+        if re.match(r"\[(get_clocks|get_pins|get_cells|get_nets|all_clocks|all_registers)\b", value):
+            return None
+        raise ValueError(f"cannot tell which ports {value} names")
+    names = found.group(1).strip()
+    braced = names.startswith("{") and names.endswith("}")
+    if braced:
+        names = names[1:-1]
+    elif "$" in names or "[" in names.replace("\\[", ""):
+        raise ValueError(f"cannot tell which ports {value} names")
+    patterns = []
+    for name in names.split():
+        if not braced:
+            name = name.replace("\\", "")
+        patterns.append(re.compile(re.escape(name).replace(r"\*", ".*").replace(r"\?", ".")))
+    return patterns
+
+
+class Constraints:
+    """The cell derates, which the timing tools apply to the model's delay arcs, and the port checks that a
+    false path or a case analysis cuts."""
+
+    def __init__(self):
+        self.derates = {"early": 1.0, "late": 1.0}
+        self.cuts = []
+
+    def cut(self, port, direction, check):
+        # a Liberty delay arc serves both checks, so an output cut on one side is untimed on both
+        checks = ("late", "early") if direction == "output" else (check,)
+        return any(side in (None, direction) and any(one in cut_checks for one in checks)
+                   and any(pattern.fullmatch(port) for pattern in patterns)
+                   for side, cut_checks, patterns in self.cuts)
+
+
+def read_constraints(path):
+    constraints = Constraints()
     try:
         text = open(path).read()
     except OSError as error:
         raise ReadError(f"cannot open {path}: {error.strerror}") from None
     for match in re.finditer(r"^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-cell_delay\s*$", text, re.M):
-        derates[match.group(1)] = float(match.group(2))
-    return derates
+        constraints.derates[match.group(1)] = float(match.group(2))
+
+    # commands, each with the number of its first line
+    commands = []
+    pending = None
+    for number, line in enumerate(text.split("\n"), 1):
+        if pending is None:
+            pending = (number, "")
+        pending = (pending[0], pending[1] + " " + line.rstrip().removesuffix("\\"))
+        if not line.rstrip().endswith("\\"):
+            commands.append(pending)
+            pending = None
+    if pending is not None:
+        commands.append(pending)
+
+    for number, command in commands:
+        parts = tcl_words(command.strip())
+        if not parts or parts[0] not in ("set_false_path", "set_case_analysis"):
+            continue
+        try:
+            # a constant port is timed in neither direction
+            if parts[0] == "set_case_analysis":
+                patterns = port_patterns(parts[-1])
+                if patterns:
+                    constraints.cuts.append((None, ("setup", "hold", "late", "early"), patterns))
+                continue
+
+            options = {}
+            index = 1
+            while index < len(parts):
+                option = parts[index]
+                if option in ("-setup", "-hold"):
+                    options[option] = True
+                    index += 1
+                elif option in ("-from", "-to", "-through", "-comment"):
+                    options[option] = parts[index + 1]
+                    index += 2
+                else:
+                    raise ValueError(f"{option} is not read by this check")
+            # only a cut of a port's own paths, whatever they reach, counts here
+            if "-through" in options or ("-from" in options) == ("-to" in options):
+                continue
+            side, value = ("input", options["-from"]) if "-from" in options else ("output", options["-to"])
+            patterns = port_patterns(value)
+            if patterns is None:
+                continue
+            setup, hold = ("setup", "late"), ("hold", "early")
+            if options.get("-setup") == options.get("-hold"):
+                checks = setup + hold
+            else:
+                checks = setup if options.get("-setup") else hold
+            constraints.cuts.append((side, checks, patterns))
+        except IndexError:
+            raise ReadError(f"{path}:{number}: {parts[0]} ends without a value") from None
+        except ValueError as error:
+            raise ReadError(f"{path}:{number}: {error}") from None
+    return constraints
 
 
 def read_ports(path):
@@ -415,12 +546,49 @@ def read_ports(path):
     return rows
 
 
+def bit_order(port):
+    base, _, index = port.partition("[")
+    index = index.rstrip("]")
+    return (base, int(index) if index.isdigit() else -1, index)
+
+
+def compare(results, label, chosen, model, derates, extra):
+    """Every flat figure against the model's arc, with the worst port of each shown."""
+    missing = []
+    for row in chosen:
+        value = model.arc(row["port"], row["clock"], row["check"], row["transition"],
+                          row["clock_slew"], row["port_slew"], row["load"])
+        if value is None:
+            missing.append(f"{row['port']} {row['transition']} ({row['clock']}): no arc in the model")
+        else:
+            row["model"] = value * (derates[row["check"]] if row["check"] in ("late", "early") else 1.0)
+    if missing:
+        results.report(False, f"{label}: {len(missing)} of {len(chosen)} figures without an arc", missing[:20])
+        return
+
+    def line(row):
+        difference = row["model"] - row["figure"]
+        return (f"{row['port']} {row['transition']} ({row['clock']}): flat {row['figure']:.1f} ps, "
+                f"model {row['model']:.1f} ps, difference {difference:+.1f} ps"
+                f"{'' if abs(difference) <= ARC_TOLERANCE_PS else ' FAIL'}")
+
+    pick = min if chosen[0]["check"] == "early" else max
+    worst = [pick(chosen, key=lambda row: (row["figure"], row["port"])),
+             pick(chosen, key=lambda row: (row["model"], row["port"]))]
+    shown = worst if worst[0] is not worst[1] else worst[:1]
+    off = [row for row in chosen if abs(row["model"] - row["figure"]) > ARC_TOLERANCE_PS]
+    details = [line(row) for row in shown]
+    details += [line(row) for row in off if not any(row is other for other in shown)][:20]
+    details += [f"{port}: an arc in the model but no flat figure" for port in extra]
+    results.report(not off and not extra, f"{label}: {len(chosen)} figures, each within {ARC_TOLERANCE_PS:g} ps", details)
+
+
 def check_liberty(arguments):
     results = Results()
     try:
         model = Model(read_liberty(arguments.lib))
         rows = read_ports(arguments.ports)
-        derates = read_derates(arguments.sdc)
+        constraints = read_constraints(arguments.sdc)
     except ReadError as error:
         results.report(False, f"unreadable: {error}")
         return results.finish()
@@ -431,39 +599,30 @@ def check_liberty(arguments):
             results.report(False, f"{title}: no interface {key}")
             continue
         name, direction = ARC_INTERFACES[key]
+        ports = sorted({row["port"] for row in rows if row["direction"] == direction and interface(row["port"]) == name}
+                       | {port for port in model.ports(direction) if interface(port) == name}, key=bit_order)
         for check in CHECKS[direction]:
-            chosen = [row for row in rows if row["direction"] == direction and row["check"] == check
-                      and interface(row["port"]) == name]
             label = f"{title} {key.replace('_', ' ')} {check}"
-            if not chosen:
-                results.report(False, f"{label}: no flat figure")
-                continue
-            missing = []
-            for row in chosen:
-                value = model.arc(row["port"], row["clock"], check, row["transition"],
-                                  row["clock_slew"], row["port_slew"], row["load"])
-                if value is None:
-                    missing.append(f"{row['port']} {row['transition']} ({row['clock']}): no arc in the model")
-                    row["model"] = None
-                else:
-                    row["model"] = value * (derates[check] if check in ("late", "early") else 1.0)
-            if missing:
-                results.report(False, f"{label}: {len(missing)} of {len(chosen)} figures without an arc", missing[:20])
-                continue
 
-            # the worst port as the flat timing sees it and as the model does
-            pick = min if check == "early" else max
-            worst = [pick(chosen, key=lambda row: (row["figure"], row["port"])),
-                     pick(chosen, key=lambda row: (row["model"], row["port"]))]
-            details = []
-            passed = True
-            for row in (worst if worst[0] is not worst[1] else worst[:1]):
-                difference = row["model"] - row["figure"]
-                fits = abs(difference) <= ARC_TOLERANCE_PS
-                passed = passed and fits
-                details.append(f"{row['port']} {row['transition']} ({row['clock']}): flat {row['figure']:.1f} ps, "
-                               f"model {row['model']:.1f} ps, difference {difference:+.1f} ps{'' if fits else ' FAIL'}")
-            results.report(passed, f"{label}: worst of {len(chosen)} figures, within {ARC_TOLERANCE_PS:g} ps", details)
+            # ports the mode does not time carry no arc
+            untimed = [port for port in ports if constraints.cut(port, direction, check)]
+            if untimed:
+                carrying = [port for port in untimed if model.has_arc(port, check)]
+                results.report(not carrying, f"{label}: {len(untimed)} {'port' if len(untimed) == 1 else 'ports'} "
+                                             f"cut by the constraints, {len(carrying)} with an arc",
+                               [f"{port}: an arc for a check that the constraints cut" for port in carrying[:20]])
+
+            # the others agree with the flat timing
+            chosen = [row for row in rows if row["direction"] == direction and row["check"] == check
+                      and interface(row["port"]) == name and row["port"] not in untimed]
+            figured = {row["port"] for row in chosen}
+            extra = [port for port in ports if port not in untimed and port not in figured and model.has_arc(port, check)]
+            if not chosen:
+                if extra or not untimed:
+                    results.report(False, f"{label}: no flat figure",
+                                   [f"{port}: an arc in the model but no flat figure" for port in extra[:20]])
+                continue
+            compare(results, label, chosen, model, constraints.derates, extra)
     return results.finish()
 
 
@@ -477,7 +636,7 @@ def main():
     liberty = commands.add_parser("liberty", help="arcs of a timing model against the flat timing of the ports")
     liberty.add_argument("lib")
     liberty.add_argument("ports", help="port figures of flow/flat_timing.tcl")
-    liberty.add_argument("--sdc", required=True, help="the mode's constraints, for the cell derates")
+    liberty.add_argument("--sdc", required=True, help="the mode's constraints, for the cell derates and the cut ports")
     liberty.add_argument("--interfaces", nargs="+", required=True, choices=sorted(ARC_INTERFACES))
     liberty.add_argument("--title", help="name of the mode and corner in the report")
     arguments = parser.parse_args()

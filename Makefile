@@ -25,7 +25,7 @@ TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
 
 .PHONY: all tile top synth place ci signoff flat-timing clean bench-four-state unit-counts tile-views tile-equivalence top-synth top-groute \
-  macro-model
+  macro-model eco-src eco-synth eco-final
 all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
@@ -224,6 +224,53 @@ top-final: $(TOP)/final.def $(TOP)/final.gds
 top: tile-views $(TOP)/5_place.def
 top-groute: $(TOP)/6_groute.odb
 
+# release 1.1: the tap-limit flag as a functional ECO on the routed 1.0 top. The released rtl, tb and
+# model stay as they are; the patch is applied to a copy, and the tiles are reused unchanged.
+ECO := $(BUILD)/eco1
+ECO_PATCH := eco/tap_limit.patch
+ECO_RTL := $(addprefix $(ECO)/src/,$(TOP_RTL))
+$(ECO)/src.stamp: $(ECO_PATCH) $(TOP_RTL) $(wildcard tb/* model/*) FORCE
+	@$(STAMP)
+$(ECO)/src/patched: $(ECO)/src.stamp
+	rm -rf $(ECO)/src
+	mkdir -p $(ECO)/src
+	cp -r rtl tb model $(ECO)/src/
+	patch -p1 -s -d $(ECO)/src < $(ECO_PATCH)
+	touch $@
+eco-src: $(ECO)/src/patched
+
+$(ECO)/rtl.stamp: $(ECO)/src/patched $(ECO_RTL) constraints/pol_tracker_func.sdc tools/synth.tcl $(TILE)/lane_tile_SS.lib $(MACRO_LIB) FORCE
+	@$(STAMP)
+$(ECO)/synth/synth.v: $(ECO)/rtl.stamp
+	$(call synthesize,pol_tracker,$(ECO)/synth,$(ECO_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_SYNTH_MARGIN))
+eco-synth: $(ECO)/synth/synth.v
+
+# the changed cones of the patched netlist as cells and connections on the routed 1.0 netlist; the
+# registers that the RTL change alters are named, so a patch that finds others stops
+ECO_REGISTERS := 'u_axi_regfile.flag_q[2]$$_SDFF_PP0_' 'u_axi_regfile.s_axi_rdata[2]$$_DFFE_PP_' \
+  'u_axi_regfile.s_axi_rdata[8]$$_DFFE_PP_' 'u_axi_regfile.s_axi_rdata[9]$$_DFFE_PP_'
+KIT_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_SLOW_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*)))
+$(ECO)/patch.tsv: $(ECO)/synth/synth.v $(TOP)/final.def scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py --new $(ECO)/synth/synth.v --routed $(TOP)/final.v \
+	  --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) --lib $(KIT_SLOW_LIBS) --expect $(ECO_REGISTERS) --out $@ > $(ECO)/patch.log \
+	  || (cat $(ECO)/patch.log; exit 1)
+	cat $(ECO)/patch.log
+
+# the patch placed and routed on the 1.0 database, every 1.0 cell locked
+$(ECO)/layout.stamp: $(ECO)/patch.tsv $(TOP)/final.def flow/pol_tracker_eco1.tcl flow/setup.tcl FORCE
+	@$(STAMP)
+$(ECO)/final.def: $(ECO)/layout.stamp
+	LEVEL=pol_tracker IN_DB=$(TOP)/final.odb FLOW_SDC=constraints/pol_tracker_func.sdc ECO_PATCH=$(ECO)/patch.tsv \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) SETUP_MARGIN=25 HOLD_MARGIN=8 ISOLATE_BELOW=40 THREADS=$(THREADS) \
+	OUT_CONGESTION=$(ECO)/congestion.rpt OUT_DRC=$(ECO)/route_drc.rpt OUT_DB=$(ECO)/final.odb \
+	OUT_DEF=$@ OUT_NETLIST=$(ECO)/final.v \
+	$(call layout,flow/pol_tracker_eco1.tcl,$(ECO)/eco.log)
+$(ECO)/final.gds: $(ECO)/final.def $(TILE)/final.gds flow/gds.sh
+	flow/gds.sh pol_tracker $< $@ "$(TOP_MACRO_LEFS)" "$(TILE)/final.gds"
+eco-final: $(ECO)/final.def $(ECO)/final.gds
+
 # cell counts by unit, each unit synthesized alone at the level's clock
 TILE_UNITS := tap_filter error_unit gradient_unit
 TOP_UNITS := input_feeder delay_line gradient_reduce axi_regfile reset_control
@@ -322,16 +369,30 @@ views-check-lef: $(VIEWS)/pol_tracker.lef $(VIEWS)/lane_tile.lef
 	$(PYTHON) scripts/check_views.py lef $(VIEWS)/lane_tile.lef $(TILE)/final.def --sources signoff/lane_tile.toml || status=1; \
 	$(PYTHON) scripts/check_views.py lef $(VIEWS)/pol_tracker.lef $(TOP)/final.def --sources signoff/pol_tracker.toml || status=1; \
 	exit $$status
-# the owner times the scan ports in shift mode, the rest in functional mode
+# every port of every model, against the flat timing and the cuts of its own mode
 views-check-liberty: $(foreach run,$(VIEW_RUNS),$(VIEWS)/pol_tracker_$(run).lib $(BUILD)/flat/$(run).summary)
 	status=0; \
-	$(foreach run,func_SS func_FF,$(PYTHON) scripts/check_views.py liberty $(VIEWS)/pol_tracker_$(run).lib \
-	  $(BUILD)/flat/$(run).ports.tsv --sdc constraints/pol_tracker_func.sdc --title "$(subst _, ,$(run))" \
-	  --interfaces core_in core_out axi_in axi_out || status=1;) \
-	$(foreach run,shift_SS shift_FF,$(PYTHON) scripts/check_views.py liberty $(VIEWS)/pol_tracker_$(run).lib \
-	  $(BUILD)/flat/$(run).ports.tsv --sdc constraints/pol_tracker_shift.sdc --title "$(subst _, ,$(run))" \
-	  --interfaces scan_in scan_out || status=1;) \
+	$(foreach run,$(VIEW_RUNS),$(PYTHON) scripts/check_views.py liberty $(VIEWS)/pol_tracker_$(run).lib \
+	  $(BUILD)/flat/$(run).ports.tsv --sdc constraints/pol_tracker_$(word 1,$(subst _, ,$(run))).sdc \
+	  --title "$(subst _, ,$(run))" --interfaces core_in core_out axi_in axi_out scan_in scan_out || status=1;) \
 	exit $$status
+
+# routed netlists of both levels against the rtl
+$(TILE)/equivalence_final.ok: $(TILE)/final.def tools/equivalence.sh
+	$(call equivalence,lane_tile,$(TILE)/final.v,$(TILE)/synth/stages,$(TILE_RTL))
+	touch $@
+$(TOP)/equivalence_final.ok: $(TOP)/final.def $(TILE)/lane_tile_SS.lib $(MACRO_LIB) tools/equivalence.sh
+	$(call equivalence,pol_tracker,$(TOP)/final.v,$(TOP)/synth/stages,$(TOP_RTL),$(MACRO_LIB) $(TILE)/lane_tile_SS.lib)
+	touch $@
+equivalence-tile-final: $(TILE)/equivalence_final.ok
+equivalence-top-final: $(TOP)/equivalence_final.ok
+
+# release 1.1 against the patched rtl, with the stages of both syntheses as hints
+$(ECO)/equivalence_final.ok: $(ECO)/final.def $(ECO)/synth/synth.v $(TILE)/lane_tile_SS.lib $(MACRO_LIB) tools/equivalence.sh
+	$(call equivalence,pol_tracker,$(ECO)/final.v,$(ECO)/synth/stages $(TOP)/synth/stages,$(ECO_RTL),$(MACRO_LIB) $(TILE)/lane_tile_SS.lib)
+	touch $@
+equivalence-eco1: $(ECO)/equivalence_final.ok
+.PHONY: equivalence-tile-final equivalence-top-final equivalence-eco1
 
 # both levels to GDS, the sign-off command on each, and the project's own target checks
 signoff:

@@ -1,19 +1,20 @@
 #!/bin/bash
 # scan shift through every chain of a routed level, in poppy with the kit's cell models
-# usage: tools/scan_shift.sh lane_tile|pol_tracker [build folder, default build]
+# usage: tools/scan_shift.sh lane_tile|pol_tracker [build folder, default build] [layout folder, default build/LEVEL]
 set -u
 cd "$(dirname "$0")/.." || exit 2
 level=${1:-}
 build=${2:-build}
+layout=${3:-$build/$level}
 case $level in
   lane_tile) chains=4 ;;
   pol_tracker) chains=20 ;;
   *) echo "usage: tools/scan_shift.sh lane_tile|pol_tracker [build folder]"; exit 2 ;;
 esac
 
-out=$build/$level/scan_shift
-def=$build/$level/final.def
-netlists=("$build/$level/final.v")
+out=$layout/scan_shift
+def=$layout/final.def
+netlists=("$layout/final.v")
 tile=()
 if [ "$level" = pol_tracker ]; then
   tile=(--tile-def "$build/lane_tile/final.def")

@@ -394,6 +394,71 @@ $(ECO)/equivalence_final.ok: $(ECO)/final.def $(ECO)/synth/synth.v $(TILE)/lane_
 equivalence-eco1: $(ECO)/equivalence_final.ok
 .PHONY: equivalence-tile-final equivalence-top-final equivalence-eco1
 
+# release 1.1: flat timing and hand-off views from the ECO's database, built in build/eco1/views; the
+# LEF and pin order must equal those of 1.0, and views-eco1-update copies the small ones to views/eco1
+ECO_VIEWS := $(ECO)/views
+ECO_FLAT := $(ECO)/flat
+$(ECO_FLAT)/%.summary: $(ECO)/final.def $(TILE)/final.def flow/flat_timing.tcl $(MACRO_LIB)
+	mkdir -p $(ECO_FLAT)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT_DIR=$(ECO_FLAT) MACRO_LIB=$(MACRO_LIB) \
+	TOP_NETLIST=$(ECO)/final.v TOP_SPEF=$(ECO)/final.spef TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef \
+	$(call layout,flow/flat_timing.tcl,$(ECO_FLAT)/$*.log)
+eco-flat-timing: $(foreach run,$(FLAT_RUNS),$(ECO_FLAT)/$(run).summary)
+	cat $(ECO_FLAT)/summary.txt
+	$(PYTHON) scripts/clock_spread.py $(ECO_FLAT)/*.clock_latency.tsv
+
+$(ECO_VIEWS)/pol_tracker.lef: $(ECO)/final.def flow/views_lef.tcl signoff/pol_tracker_eco1.toml
+	mkdir -p $(ECO_VIEWS)/work
+	LEVEL=pol_tracker IN_DB=$(ECO)/final.odb MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) POWER_SOURCES=signoff/pol_tracker_eco1.toml OUT_LEF=$@ \
+	$(call layout,flow/views_lef.tcl,$(ECO_VIEWS)/work/pol_tracker_lef.log)
+$(ECO_VIEWS)/pol_tracker_%.lib: $(ECO)/final.def $(TILE)/lane_tile_SS.lib $(TILE)/lane_tile_FF.lib flow/views_liberty.tcl \
+  flow/setup.tcl constraints/pol_tracker_func.sdc constraints/pol_tracker_shift.sdc
+	mkdir -p $(ECO_VIEWS)/work
+	LEVEL=pol_tracker MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) IN_DB=$(ECO)/final.odb \
+	FLOW_SDC=constraints/pol_tracker_$(word 1,$(subst _, ,$*)).sdc PARASITICS=$(ECO)/final.spef \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_LIB=$@ \
+	$(call layout,flow/views_liberty.tcl,$(ECO_VIEWS)/work/pol_tracker_$*.log)
+$(ECO_VIEWS)/pol_tracker_%.sdc: constraints/pol_tracker_%.sdc scripts/owner_sdc.py $(ECO_FLAT)/%_SS.summary $(ECO_FLAT)/%_FF.summary
+	mkdir -p $(ECO_VIEWS)
+	$(PYTHON) scripts/owner_sdc.py $< $(ECO_FLAT)/$*_SS.clock_latency.tsv $(ECO_FLAT)/$*_FF.clock_latency.tsv --out $@
+$(ECO_VIEWS)/pol_tracker_pins.csv: $(ECO)/final.def scripts/pin_order.py
+	mkdir -p $(ECO_VIEWS)
+	$(PYTHON) scripts/pin_order.py $< --out $@
+$(ECO_VIEWS)/pol_tracker.gds: $(ECO)/final.gds
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+$(ECO_VIEWS)/pol_tracker.v: $(ECO)/final.def $(TILE)/final.def
+	mkdir -p $(ECO_VIEWS)
+	cat $(TILE)/final.v $(ECO)/final.v > $@
+$(ECO_VIEWS)/pol_tracker.spef: $(ECO)/final.def
+	mkdir -p $(ECO_VIEWS)
+	cp $(ECO)/final.spef $@
+$(ECO_VIEWS)/lane_tile.spef: $(TILE)/final.def
+	mkdir -p $(ECO_VIEWS)
+	cp $(TILE)/final.spef $@
+$(ECO_VIEWS)/pol_tracker.limits.toml: signoff/pol_tracker.limits.toml
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+ECO_COMMITTED_VIEWS := $(foreach run,$(VIEW_RUNS),pol_tracker_$(run).lib) pol_tracker_func.sdc pol_tracker_shift.sdc
+eco-views: $(foreach view,$(TOP_VIEWS) $(BUILT_VIEWS),$(ECO_VIEWS)/$(view))
+eco-views-update: eco-views
+	mkdir -p views/eco1
+	cp $(foreach view,$(ECO_COMMITTED_VIEWS),$(ECO_VIEWS)/$(view)) views/eco1/
+
+# the 1.1 views against the ECO's layout and flat timing, with the LEF and pin order of 1.0
+eco-views-check: $(ECO_VIEWS)/pol_tracker.lef $(ECO_VIEWS)/pol_tracker_pins.csv $(VIEWS)/pol_tracker.lef \
+  $(VIEWS)/pol_tracker_pins.csv $(foreach run,$(VIEW_RUNS),$(ECO_VIEWS)/pol_tracker_$(run).lib $(ECO_FLAT)/$(run).summary)
+	status=0; \
+	cmp $(ECO_VIEWS)/pol_tracker.lef $(VIEWS)/pol_tracker.lef || status=1; \
+	cmp $(ECO_VIEWS)/pol_tracker_pins.csv $(VIEWS)/pol_tracker_pins.csv || status=1; \
+	$(PYTHON) scripts/check_views.py lef $(ECO_VIEWS)/pol_tracker.lef $(ECO)/final.def --sources signoff/pol_tracker_eco1.toml || status=1; \
+	$(foreach run,$(VIEW_RUNS),$(PYTHON) scripts/check_views.py liberty $(ECO_VIEWS)/pol_tracker_$(run).lib \
+	  $(ECO_FLAT)/$(run).ports.tsv --sdc constraints/pol_tracker_$(word 1,$(subst _, ,$(run))).sdc \
+	  --title "1.1 $(subst _, ,$(run))" --interfaces core_in core_out axi_in axi_out scan_in scan_out || status=1;) \
+	exit $$status
+.PHONY: eco-flat-timing eco-views eco-views-update eco-views-check
+
 # both levels to GDS, the sign-off command on each, and the project's own target checks
 signoff:
 	scripts/signoff_steps.sh

@@ -107,3 +107,21 @@ sources.VSS = [["M9", 6.080, 19.280], ["M9", 6.080, 69.280], ["M9", 56.080, 19.2
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
 reason = "registers are whole 32-bit words: address bits 1:0 and the write strobes are ignored, as the interface specifies"
+
+# hand-off views of release 1.1, committed in views/eco1 and rebuilt by make eco-views; the LEF and pin
+# order are those of 1.0 (make eco-views-check)
+[[rebuilt]]
+committed = "views/eco1/pol_tracker_*.lib"
+built = "build/eco1/views/pol_tracker_*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/pol_tracker_*.sdc"
+built = "build/eco1/views/pol_tracker_*.sdc"
+
+[[rebuilt]]
+committed = "views/pol_tracker.lef"
+built = "build/eco1/views/pol_tracker.lef"
+
+[[rebuilt]]
+committed = "views/pol_tracker_pins.csv"
+built = "build/eco1/views/pol_tracker_pins.csv"

@@ -1,17 +1,34 @@
 #!/bin/bash
 # the testbench in Poppy: every run in four-state logic, and the reset runs again from random start
 # states of the design; prints a line a run and the count
+# usage: tools/bench_four_state.sh [output folder, default build/four_state] [design file, default designs/pol_tracker.json]
 cd "$(dirname "$0")/.." || exit 2
 out=${1:-build/four_state}
+design=${2:-designs/pol_tracker.json}
 mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 passed=0
 failed=0
 
+# sources and runs as the design file gives them to the sign-off command
+python3 - "$design" "$out" <<'PYTHON' || exit 1
+import json
+import sys
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]
+with open(f"{sys.argv[2]}/sources.f", "w") as listing:
+    listing.write("\n".join(bench["files"][:1] + design["files"] + bench["files"][1:]) + "\n")
+runs = [plusarg.split("=", 1)[1] for plusarg in bench["plusargs"]]
+open(f"{sys.argv[2]}/runs.txt", "w").write(" ".join(runs) + "\n")
+open(f"{sys.argv[2]}/top.txt", "w").write(bench["top"] + "\n")
+PYTHON
+read -r -a runs < "$out/runs.txt"
+top=$(cat "$out/top.txt")
+
 run() {
   local name=$1
   shift
-  if poppy sim -f tb/pol_tracker_tb.f "$cells" --top pol_tracker_tb "$@" > "$out/$name.log" 2>&1 \
+  if poppy sim -f "$out/sources.f" "$cells" --top "$top" "$@" > "$out/$name.log" 2>&1 \
      && [ "$(grep -v '^- ' "$out/$name.log" | grep -c 'BENCH PASS')" -eq 1 ] \
      && ! grep -q 'BENCH FAIL' "$out/$name.log"; then
     passed=$((passed + 1))
@@ -22,12 +39,14 @@ run() {
   fi
 }
 
-for test in workload shaped saturation gaps_s1 gaps_s63 settings core_reset axi_reset reset_min reset_write reset_read regs; do
+for test in "${runs[@]}"; do
   run "$test" --seed 1 "+test=$test"
 done
 for seed in 2 3 4; do
-  for test in core_reset axi_reset reset_min reset_write reset_read; do
-    run "${test}_random_$seed" --seed "$seed" --two-state=random:"$seed" --two-state-module pol_tracker "+test=$test"
+  for test in "${runs[@]}"; do
+    case $test in
+      *reset*) run "${test}_random_$seed" --seed "$seed" --two-state=random:"$seed" --two-state-module pol_tracker "+test=$test" ;;
+    esac
   done
 done
 

@@ -22,7 +22,7 @@ define equivalence
 	tools/equivalence.sh $(1) $(2) "$(3)" "$(4)" "$(5)" "$(6)"
 endef
 
-# the testbench in four-state simulation and from random start states
+# the testbench in four-state simulation and from random start states: $(1) output folder, $(2) design file
 define bench_four_state
-	tools/bench_four_state.sh $(1)
+	tools/bench_four_state.sh $(1) $(2)
 endef

@@ -24,7 +24,7 @@ TOP_SYNTH_MARGIN := 60
 TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
 
-.PHONY: all tile top synth place ci signoff flat-timing clean bench-four-state unit-counts tile-views tile-equivalence top-synth top-groute \
+.PHONY: all tile top synth place ci signoff flat-timing clean bench-four-state eco-bench-four-state unit-counts tile-views tile-equivalence top-synth top-groute \
   macro-model eco-src eco-synth eco-final
 all: place
 
@@ -284,6 +284,8 @@ unit-counts: $(foreach unit,$(TILE_UNITS),$(BUILD)/units/lane_tile/$(unit)/synth
 
 bench-four-state:
 	$(call bench_four_state,$(BUILD)/four_state)
+eco-bench-four-state: $(ECO)/src/patched
+	$(call bench_four_state,$(ECO)/four_state,designs/pol_tracker_eco1.json)
 
 # flat timing of the whole hierarchy in each mode and corner, and the clock spread over all registers
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF

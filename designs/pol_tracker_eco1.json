@@ -60,16 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=shaped",
-      "+test=saturation",
+      "+test=limit_saturation",
       "+test=gaps_s1",
       "+test=gaps_s63",
       "+test=settings",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=reset_min",
+      "+test=limit_reset_min",
       "+test=reset_write",
       "+test=reset_read",
-      "+test=regs"
+      "+test=limit_regs"
     ],
     "timescale": "1ns/1ps"
   },

@@ -137,3 +137,89 @@ been run and does not meet its target yet.
        idle with no response otherwise. The RTL was changed for this after freeze.
      - ``reset_write``, ``reset_read`` (64 scenarios each, every reset alone and together in every
        cycle of the transfer), closed
+
+Release 1.1
+-----------
+
+The plan of the 1.1 ECO (specification, Release 1.1) was reviewed in the same way before the patch,
+against the requirements, the specification, the interface document and the routed 1.0 top. The
+function itself held in every case worked through: a rail written at handshake h sets the flag from
+cycle h+2, a clear meeting an event leaves it set, a STATUS read returns the flag of cycle h+1, a
+core reset clears it and an AXI reset alone keeps it, and only read-data bits 2, 8 and 9 and the new
+flag change their next state. The faults below were found in the first version of the plan, and
+the plan above is the fixed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - The D nets of read-data bits 2, 8 and 9 end in 12 hold buffers of the 1.0 repair, which the
+       sweep removes with the old cones, and the plan had no timing repair. The new paths from the
+       AXI domain into the flag and the read data had no hold buffers, and each of the 432
+       accumulator nets gained a load on crossing paths with 34 ps of setup slack
+       (``s_axi_rdata[1]``).
+     - high
+     - A repair round at SS and FF on new cells and changed nets only, with every 1.0 cell and
+       unchanged net held. A 1.0 net whose other loads lose slack to the new ones and come within
+       40 ps of the period drives the new loads through its own buffer (14 nets). Shared logic is
+       taken from the net with the fewest cells behind it, never behind 1.0 hold buffers.
+     - slack of ``pol_tracker_eco1`` in both modes at SS and FF (setup +26.2 ps, hold +10.4 ps in
+       run 28), flat timing of the 1.1 top, closed
+   * - R17
+     - The cases ``regs`` and ``reset_min`` expect ID 0x5054_0103 and fail on the patched RTL, no
+       case read STATUS after a rail, and the bench already had the twelve runs that sign-off allows.
+     - medium
+     - The patch adds the 1.1 model and case generator. Three 1.1 runs (``limit_saturation``,
+       ``limit_reset_min``, ``limit_regs``) replace ``saturation``, ``reset_min`` and ``regs`` in the
+       1.1 design file, with the flag read after each rail, clear and reset.
+     - the 1.1 bench (12 runs), 59 mutants of the new logic all caught (``scripts/eco_mutants.py``)
+   * - R18
+     - The [frozen] check counts every removed start cell and the new clock sink, and the plan had
+       no exception for either. It also removed fill only where needed, while the stage refills the
+       whole die.
+     - medium
+     - The 57 removed cells and the new flop are listed under ``except`` with their reason. Fill is
+       removed and inserted again, and it keeps its 1.0 names and places wherever a row did not
+       change, so the placement check finds no other change.
+     - [frozen] of ``pol_tracker_eco1``, cells added, removed, resized and moved in ``runs/eco1.rst``
+   * - R19
+     - The ECO configuration had no targets of its own, and ``make signoff`` did not run it.
+     - medium
+     - Goals on the cells added (at most the 539 of the synthesized cones) and on setup and hold
+       (within 5 ps of +26.8 ps and +10.4 ps). ``make signoff`` builds the ECO, proves it against
+       the patched RTL and signs it off.
+     - goals of ``pol_tracker_eco1``, ``make signoff``
+   * - R20
+     - Release 1.1 had no views, so the handed-off netlist would return the 1.0 ID.
+     - medium
+     - ``make eco-views`` builds every view from the ECO database into ``build/eco1/views``. The
+       LEF and pin order must equal those of 1.0.
+     - ``make eco-views-check``, rebuilt check of ``pol_tracker_eco1``
+   * - R21
+     - In shift mode ``scan_out[17]`` delivers its data one cycle later (546 flops instead of 545),
+       and the new QN-only flop inverts every flop ahead of it once more, which "every other port
+       as in 1.0" did not say.
+     - low
+     - Stated in the specification and in the scan table of the integration notes.
+     - scan shift through every chain of the 1.1 top
+   * - R22
+     - A structural match that sets aside only buffers and drive strength misses the 1.0 gates
+       whose flavour, clone or pin order repair changed, so existing logic is built again.
+     - low
+     - Nets are matched by function, from simulation of both netlists on the same patterns. The
+       stage stops if other registers than the four named ones change, and the result is proved
+       equal to the patched RTL.
+     - equivalence of the 1.1 netlist with the patched RTL (``make equivalence-eco1``)
+   * - R23
+     - The flag rule and the 1.0 behaviour were stated twice, "24 accumulators" is wrong for
+       ``TAPS`` = 2, and "ECO stage" already named the 1.0 top's own repair stage.
+     - low
+     - The rule stands once with the register map, the count is 8 x ``TAPS``, and the 1.1 stage
+       has its own name (``pol_tracker_eco1``).
+     - reading of the documents

@@ -265,7 +265,7 @@ edge. The chains shift at 100 MHz. In shift mode both clock pins run at 10 ns in
      - 924 to 1,020
    * - 16 to 18
      - core-domain flops of the centre
-     - 543 to 545
+     - 543 to 545 (chain 17 holds 546 in release 1.1)
    * - 19
      - AXI-domain flops, on ``axi_clk``
      - 87

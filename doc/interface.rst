@@ -280,8 +280,8 @@ write. Addresses are byte addresses. Bits [1:0] of the address and ``s_axi_wstrb
 Register bits not listed read as 0. The status flags live in the core domain and are sticky. With
 event(n) the flag's event in core cycle n and clear(n) the clear command acting in cycle n,
 ``flag(n+1) = event(n) | (flag(n) & ~clear(n))`` (``axi_regfile``). The limit event of cycle n is
-that any of the 24 accumulators holds 131071 or -131072 in cycle n. While an accumulator stays on a
-rail, the limit event repeats every cycle and a clear of tap_limit has no lasting effect.
+that any of the 8 x ``TAPS`` accumulators holds 131071 or -131072 in cycle n. While an accumulator
+stays on a rail, the limit event repeats every cycle and a clear of tap_limit has no lasting effect.
 
 Tap index i = (f x ``TAPS`` + k) x 2 + part, with filter f = 0 to 3 for xx, xy, yx and yy, tap k and
 part 0 for the real and 1 for the imaginary part. The real part of the centre tap (k = 1 for both
@@ -469,7 +469,7 @@ decision, with the outcome that the RTL gives. Cycle h is the core edge of the h
      - ``axi_regfile``
    * - tap write of a rail value (``wdata[17:0]`` of 0x1FFFF or 0x20000)
      - The accumulator holds the rail from core cycle h+1, which is a limit event, so tap_limit
-       reads 1 from cycle h+2.
+       holds 1 from cycle h+2.
      - ``axi_regfile``, ``tap_accumulators``
    * - tap write that moves an accumulator off its rail, and a clear of tap_limit
      - The accumulator is off the rail from cycle h+1. A clear acting in a later cycle with no

@@ -917,50 +917,48 @@ Release 1.1
 -----------
 
 Release 1.1 adds a sticky status flag, ``tap_limit``, that is set when adaptation or a tap write has
-driven any tap accumulator to its rail. Without it, firmware must read all 24 tap registers to find
-a step that is too large for the channel or a loop that diverges. Release 1.1 also changes bits 15:8
-of ID from 1 to 2, so ID reads 0x5054_0203 with ``TAPS`` = 3 and software can tell the two register
-maps apart. Nothing else changes: the outputs, the 14-cycle loop, the throughput and every other
-register and port are those of release 1.0.
-
-Core cycle n has a limit event when any of the 24 accumulators holds 131071 or -131072 in that cycle,
-whether a saturating update or a tap write put it there. The flag follows the rule of the other two
-flags::
-
-   flag(n+1) = event(n) | (flag(n) & ~clear(n))
-
-where clear(n) is a STATUS write with ``wdata[2]`` = 1 acting in cycle n. An event therefore wins over
-a clear in the same cycle, and the flag cannot be cleared while an accumulator stays on a rail. The
-flag resets to 0 with the core reset, keeps its value through an AXI reset alone, and is read as
-STATUS bit 2, like the other flags. The 1.1 register map is in the interface document (Register map).
-A layout of release 1.0 reads STATUS bit 2 as 0, ignores ``wdata[2]`` of a STATUS write, and returns
-0x5054_0103 for ID.
+driven any tap accumulator to its rail. Without it, firmware must read every tap register to find a
+step that is too large for the channel or a loop that diverges. Release 1.1 also changes bits 15:8 of
+ID from 1 to 2, so software can tell the two register maps apart. The flag's rule, the new ID and what
+a 1.0 layout returns are given with the register map in the interface document (Register map).
+Nothing else changes at the ports in functional mode: the outputs, the 14-cycle loop, the throughput
+and every other register are those of release 1.0. In shift mode, scan chain 17 holds one more flop
+(546 instead of 545), so ``scan_out[17]`` delivers its data one shift cycle later, and the data of
+every flop ahead of the new one on that chain arrives inverted once more, because the scan flop has
+only an inverted output.
 
 The change is made as an ECO on the routed 1.0 database of ``pol_tracker``, and the tiles do not
 change. The RTL, model and testbench of release 1.0 stay as released, so make still rebuilds the 1.0
 databases of both levels. The changes to them are one patch in ``eco/``, which make applies to a copy
-under ``build/``. Only ``axi_regfile`` changes in the RTL.
+under ``build/eco1/src``. Only ``axi_regfile`` changes in the RTL.
 
-The ECO stage starts from the routed 1.0 top and works as follows:
+The ECO runs as its own stage (``flow/pol_tracker_eco1.tcl``) on the routed 1.0 top:
 
-* The patched RTL is synthesized with the 1.0 settings. The registers whose next-state logic is new
-  or changed are the new flag (``u_axi_regfile.flag_q[2]``), read-data bit 2 (STATUS bit 2 is added
-  to its read multiplexer) and read-data bits 8 and 9 (the ID constant). The fan-in cone of each,
-  up to registers, ports and macro pins, is taken from the new netlist. Gates whose logic already
-  exists in the 1.0 database, found by structure from the registers and ports forward with buffers
-  and drive strengths set aside, are reused, and the rest are created. Register names match between
-  the netlists, gate and net names do not.
-* The old cones of read-data bits 2, 8 and 9 lose their loads. Every gate left without a load is
-  removed, repeatedly, until none remains.
-* The new cells are placed in the centre at the mean position of the pins they connect to, which is
-  beside the accumulators for the comparators and beside the AXI read path for the read-data gates.
-  Every cell of 1.0 is locked while they are legalized, and fill cells are removed only where the
-  new cells need room.
+* The patched RTL is synthesized with the 1.0 settings. The registers whose next state changes are
+  found by simulating both netlists on the same random patterns from registers, ports and macro pins
+  forward (``scripts/eco_patch.py``). They are the new flag (``u_axi_regfile.flag_q[2]``) and
+  read-data bits 2, 8 and 9, and the stage stops if it finds any others. The fan-in cone of each is
+  taken from the new netlist down to nets whose function the 1.0 layout already carries, whatever
+  their cells' flavour, drive, buffering or pin order. Of several such nets, the one with the fewest
+  cells behind it is used, so that no new path starts behind 1.0 hold buffers. Register names match
+  between the netlists, gate and net names do not.
+* The old cones of read-data bits 2, 8 and 9, hold buffers included, lose their loads. Every gate
+  left without a load is removed, repeatedly, until none remains.
+* The new cells are placed at the median of the pins they connect to, which is beside the
+  accumulators for the comparators and beside the AXI read path for the read-data gates. A 1.0 net
+  whose other loads lose slack to the new ones and come within 40 ps of the period drives the new
+  loads through a buffer of its own. Timing is then repaired at SS and FF with every 1.0 cell and
+  every 1.0 net that gained no pin held fixed, so only new cells and buffers on the changed nets are
+  added. Every 1.0 cell is locked while the new ones are legalized.
 * The new flag is a scan flop (SDFHx1) on the same clock leaf and scan enable as ``flag_q[1]``, and it
-  is stitched into the chain between ``flag_q[1]`` and its successor, so that chain grows by one flop.
+  is stitched into chain 17 between ``flag_q[1]`` and ``flag_q[0]``.
 * The nets whose pins changed are routed again by incremental global routing and detailed routing.
-  Fill is added again, and the stage writes the extracted parasitics and the GDS.
+  Fill is inserted again, with the names and places of 1.0 wherever the rows did not change, and the
+  stage writes the extracted parasitics. The GDS is merged with the tile's as for 1.0.
 
 The ECO has its own sign-off configuration, ``pol_tracker_eco1``, with the limits of the top. It
 holds the ports, pins, pin order and outline, the placement of every 1.0 cell outside the change,
-the clock tree apart from the new flop, and the M8 and M9 grid, to the 1.0 database.
+the clock tree apart from the new flop, and the M8 and M9 grid, to the 1.0 database. Its own goals
+are no more cells than the synthesized cones of the changed registers hold (539) and setup and hold
+slack within 5 ps of the 1.0 top's sign-off margins (+26.8 ps and +10.4 ps). The run record
+``runs/eco1.rst`` gives the figures.

@@ -14,4 +14,13 @@ set options {}
 if {!$::env(SHOW_POWER)} {
   lappend options -display_option [list Nets/Power false] -display_option [list Nets/Ground false]
 }
+# optional: cells to highlight by name pattern, and a window in microns
+if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
+  foreach pattern $::env(HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+  lappend options -area $::env(AREA)
+}
 save_image -resolution $::env(RESOLUTION) {*}$options $::env(OUT_PNG)

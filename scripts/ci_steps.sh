@@ -12,6 +12,12 @@ step bench_four_state make bench-four-state
 step function_lane_tile signoff run signoff/lane_tile.toml --only lock,design,bench -j 8 \
   --out build/signoff/ci_function_lane_tile
 
+# release 1.1: the patched sources and bench
+step eco1_sources make eco-src
+step function_eco1 signoff run signoff/pol_tracker_eco1.toml --only lock,design,bench -j 8 \
+  --out build/signoff/ci_function_eco1
+step eco1_bench_four_state make eco-bench-four-state
+
 # lane tile through global placement, its equivalence with the rtl and its constraints
 step tile_placement make tile
 step tile_routed make tile-final

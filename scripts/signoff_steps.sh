@@ -1,7 +1,7 @@
 #!/bin/bash
-# sign-off of both levels from a clean build: each level to GDS, the sign-off command on each, and the
-# project's own checks of the targets that the command does not measure; every step runs, and the last
-# line counts them
+# sign-off of both levels and of the release 1.1 ECO from a clean build: each level to GDS, the ECO on the
+# routed top, the sign-off command on each, and the project's own checks of the targets that the command
+# does not measure; every step runs, and the last line counts them
 cd "$(dirname "$0")/.." || exit 2
 step_logs=build/signoff_steps
 mkdir -p $step_logs
@@ -11,12 +11,22 @@ source scripts/steps.sh
 step build_lane_tile make tile-final tile-views
 step build_pol_tracker make top-final
 
+# routed netlists against the rtl
+step equivalence_lane_tile make equivalence-tile-final
+step equivalence_pol_tracker make equivalence-top-final
+
 # hand-off views, ahead of the sign-off runs, which compare them with the committed ones
 step views make views
+
+# release 1.1 on the routed 1.0 top, its equivalence with the patched rtl and its views
+step build_eco1 make eco-final
+step equivalence_eco1 make equivalence-eco1
+step views_eco1 make eco-views
 
 # the sign-off command, tile first, since the top's levels check reads the tile's run
 step signoff_lane_tile signoff run signoff/lane_tile.toml -j 8 --record --out build/signoff/lane_tile
 step signoff_pol_tracker signoff run signoff/pol_tracker.toml -j 12 --record --out build/signoff/pol_tracker
+step signoff_pol_tracker_eco1 signoff run signoff/pol_tracker_eco1.toml -j 12 --record --out build/signoff/pol_tracker_eco1
 
 # targets that the command does not measure
 step slices python3 scripts/check_slices.py build/lane_tile/final.def build/lane_tile/slice_sites.csv
@@ -34,5 +44,20 @@ step views_liberty make views-check-liberty
 step scan_shift_lane_tile tools/scan_shift.sh lane_tile build
 step scan_shift_pol_tracker tools/scan_shift.sh pol_tracker build
 step gates_four_state tools/gates_four_state.sh build
+
+# release 1.1: the patched bench in four-state logic and on the ECO's netlist, mutants of the new logic,
+# the longer scan chain, the ECO's own floorplan figures and its views
+step eco1_bench_four_state make eco-bench-four-state
+step eco1_gates_four_state env GATES_TOP=build/eco1 GATES_BENCH=build/eco1/src/tb/pol_tracker_tb.sv \
+  tools/gates_four_state.sh build core_reset workload limit_reset_min limit_regs limit_saturation
+step eco1_mutants python3 scripts/eco_mutants.py
+step eco1_scan_shift tools/scan_shift.sh pol_tracker build build/eco1
+step eco1_floorplan python3 scripts/check_floorplan.py --level pol_tracker build/eco1/final.def \
+  --lef build/lane_tile/lane_tile.lef "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef" \
+  --signal-layers "$(make -s print-TOP_SIGNAL_LAYERS)" --limits signoff/pol_tracker.limits.toml
+step eco1_vt_share python3 scripts/vt_share.py build/eco1/final.def
+step eco1_ir_total python3 scripts/ir_total.py build/signoff/lane_tile/report.json build/signoff/pol_tracker_eco1/report.json
+step eco1_flat_timing make eco-flat-timing
+step eco1_views make eco-views-check
 
 summary signoff

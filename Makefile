@@ -461,6 +461,12 @@ eco-views-check: $(ECO_VIEWS)/pol_tracker.lef $(ECO_VIEWS)/pol_tracker_pins.csv 
 	exit $$status
 .PHONY: eco-flat-timing eco-views eco-views-update eco-views-check
 
+# the centre of the 1.1 top with the ECO's cells highlighted, signal wires hidden
+runs/pictures/pol_tracker_eco1_centre.png: $(ECO)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=0 RESOLUTION=0.06 \
+	HIGHLIGHT="eco1_*" AREA="255 15 305 75" OUT_PNG=$@ openroad -gui -no_splash -exit flow/picture.tcl > $(ECO)/picture.log 2>&1
+eco-picture: runs/pictures/pol_tracker_eco1_centre.png
+
 # both levels to GDS, the sign-off command on each, and the project's own target checks
 signoff:
 	scripts/signoff_steps.sh

@@ -14,7 +14,10 @@ set options {}
 if {!$::env(SHOW_POWER)} {
   lappend options -display_option [list Nets/Power false] -display_option [list Nets/Ground false]
 }
-# optional: cells to highlight by name pattern, and a window in microns
+if {[info exists ::env(SHOW_SIGNALS)] && !$::env(SHOW_SIGNALS)} {
+  lappend options -display_option [list Nets/Signal false] -display_option [list Nets/Clock false]
+}
+# optional: cells to highlight by name pattern (needs the viewer's -gui mode), and a window in microns
 if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
   foreach pattern $::env(HIGHLIGHT) {
     select -type Inst -name $pattern -highlight 0

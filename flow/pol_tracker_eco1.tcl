@@ -39,11 +39,6 @@ proc driven_net {inst_name pin} {
   return $net
 }
 
-proc driven_pin {inst_name pin} {
-  set iterm [iterm_of $inst_name $pin]
-  return [get_pins [[$iterm getInst] getName]/$pin]
-}
-
 # worst setup slack through the loads of a net that are not new
 proc load_slack {net new_names} {
   set worst 1e9

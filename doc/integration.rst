@@ -365,28 +365,57 @@ timing view only and no layout. Every figure that rests on them is an estimate:
 Sign-off state
 --------------
 
-Run 26 is ``make signoff`` from a clean checkout of commit 6a740e5. It builds both levels to GDS,
-runs the sign-off command on each and then the project's own checks, and nothing in it fails.
+Run 28 is ``make signoff`` from a clean checkout of commit 9a1d201. It builds both levels of release
+1.0 to GDS and the ECO of release 1.1 on the routed top, proves the routed netlists of all three equal
+to their RTL, runs the sign-off command on each and then the project's own checks, and nothing in it
+fails. The 1.0 databases are those of run 26.
 
-.. list-table:: Sign-off, run 26
+.. list-table:: Sign-off, run 28
    :header-rows: 1
    :widths: 44 56
 
    * - run
      - verdict
    * - sign-off command, ``lane_tile``
-     - SIGNOFF PASS, 27 checks passed, 7 not applicable
+     - SIGNOFF PASS, 28 checks passed, 6 not applicable
    * - sign-off command, ``pol_tracker``
-     - SIGNOFF PASS, 29 checks passed, 5 not applicable
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable
+   * - sign-off command, ``pol_tracker_eco1``
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable
    * - ``make signoff``
-     - 17 steps passed, 0 failed
-   * - release runs (run 27, ``signoff run --release``, commit 26080ee)
+     - 32 steps passed, 0 failed
+   * - release runs of 1.0 (run 27, ``signoff run --release``, commit 26080ee)
      - SIGNOFF PASS at both levels, 28 and 30 checks passed
 
 The project's own steps include the drop of both levels, the SLVT share (21.99% of the tile's
-routed cells and 13.83% of the top's, against 25%), flat timing (worst setup slack +15.6 ps at SS,
-worst hold slack +10.8 ps at FF), the views' checks and a scan shift through every chain of both
-levels. A check is not applicable where it has nothing to judge (the kit has no antenna rules,
-for example). The DRC deck of the sign-off command runs on a sample of windows, 36 of the tile's 54
-and 103 of the top's 513 in run 26. The figures that rest on the register-file abstracts remain
-estimates (see Estimates).
+routed cells, 13.83% of the 1.0 top's and 13.73% of the 1.1 top's, against 25%), flat timing (worst
+setup slack +15.6 ps at SS and worst hold slack +10.8 ps at FF for 1.0, +15.4 ps and +10.8 ps for 1.1),
+the views' checks and a scan shift through every chain of both levels and of the 1.1 top. A check is
+not applicable where it has nothing to judge (the kit has no antenna rules, for example). The DRC deck
+of the sign-off command runs on a sample of windows, 36 of the tile's 54 and 103 of the top's 513. The
+figures that rest on the register-file abstracts remain estimates (see Estimates).
+
+Release 1.1
+-----------
+
+Release 1.1 is placed exactly as release 1.0. Its outline, pins, pin order, LEF abstract, power grid,
+bump sites and clock structure are those of 1.0, and the tiles are the same hardened blocks. Software
+sees STATUS bit 2 (``tap_limit``) and ID 0x5054_0203 (interface document, Register map). In shift mode
+chain 17 holds one more flop, so a pattern for that chain is one shift longer, and the 1.1 pattern set
+must be made from the 1.1 netlist. The views of 1.1 are built by ``make eco-views`` into
+``build/eco1/views``, and its Liberty models and SDC are committed in ``views/eco1``. The clock
+insertion and the port timing of 1.1 differ from 1.0 by no more than the models' own tolerance, and the
+top must be timed with the models of the release it places.
+
+.. list-table:: Sign-off of release 1.1, run 28
+   :header-rows: 1
+   :widths: 44 56
+
+   * - run
+     - verdict
+   * - sign-off command, ``pol_tracker_eco1``
+     - SIGNOFF PASS, 31 checks passed
+   * - release run (run 29, ``signoff run --release``)
+     - PASS, 32 checks, every figure within the record
+   * - equivalence of the routed 1.1 netlist with the patched RTL
+     - proved, 3,937 of 3,937 compare points

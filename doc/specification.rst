@@ -882,7 +882,7 @@ Routed results
 --------------
 
 Both levels give SIGNOFF PASS in one ``make signoff`` from a clean checkout (run 26). The figures
-below come from that run. Power, the static drop and the paths through the register files rest on the
+below come from that run, and run 28 rebuilt the same databases. Power, the static drop and the paths through the register files rest on the
 abstract register-file model and are estimates.
 
 .. list-table::

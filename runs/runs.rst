@@ -275,6 +275,26 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 4,872 (own cells)
      - closure.rst
 
+   * - 28
+     - both and the 1.1 ECO, make signoff at 9a1d201
+     - +26.2 (1.1), +26.8 (1.0)
+     - 0
+     - +10.4
+     - not recorded
+     - 0 router, 0 deck rules
+     - 4,899 (1.1 own cells)
+     - eco1.rst
+
+   * - 29
+     - 1.1 ECO, release run at 9a1d201
+     - +26.2
+     - 0
+     - +10.4
+     - not recorded
+     - 0 router, 0 deck rules
+     - 4,899 (own cells)
+     - eco1.rst
+
 Runs 21 and 24 to 26 give the sign-off command's figures for the top (the tile's in run 21). Run 22
 ran the ir check alone, which left out the workload's activity and the tiles' own power, and read
 1.35% and 1.20% of drop, where the whole run of the next layout (run 24) read 2.76% and 1.93%. Runs 24 and 25 failed
@@ -284,3 +304,8 @@ is the release run on that layout (``signoff run --release`` on each level, with
 60 stack points a net): SIGNOFF PASS at both levels, and every figure within the record. The
 early sign-off runs on the placed levels (``signoff run --early``) pass at both levels; see
 early_signoff.rst. Runs 22 to 26 also have their own records: regfile_model.rst and reset_cases.rst.
+
+Run 28 rebuilt both 1.0 levels from a clean checkout, identical to run 26, and the release 1.1 ECO on
+the routed top, and gave SIGNOFF PASS for ``lane_tile``, ``pol_tracker`` and ``pol_tracker_eco1`` with
+all 32 steps of make signoff passing. Run 29 is the release run of ``pol_tracker_eco1`` on that layout.
+The trial runs of the ECO that decided its method are described in eco1.rst.

@@ -28,3 +28,18 @@ pol_tracker,setup_slack_ns,0.026752
 pol_tracker,synth_cells,14877
 pol_tracker,timed_endpoints,21938
 pol_tracker,wire_length_um,535013
+pol_tracker_eco1,bench_symbols_per_clock,8
+pol_tracker_eco1,bench_tap_loop_cycles,14
+pol_tracker_eco1,cell_area_um2,4899.04
+pol_tracker_eco1,core_area_um2,49478.3
+pol_tracker_eco1,die_area_um2,50280.5
+pol_tracker_eco1,excepted_endpoints,28
+pol_tracker_eco1,exceptions,7
+pol_tracker_eco1,hold_slack_ns,0.010391
+pol_tracker_eco1,max_delays_ns,0.6
+pol_tracker_eco1,period_ns,0.8889
+pol_tracker_eco1,power_mw,141.982
+pol_tracker_eco1,setup_slack_ns,0.026243
+pol_tracker_eco1,synth_cells,15163
+pol_tracker_eco1,timed_endpoints,21942
+pol_tracker_eco1,wire_length_um,539828

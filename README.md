@@ -15,43 +15,48 @@ and the notes for the DSP top owner are [doc/integration.rst](doc/integration.rs
 
 ## Status
 
-Both levels are signed off. `make signoff` from a clean checkout of commit 6a740e5 (run 26) built both
-levels to GDS and the hand-off views, ran the sign-off command on each and every project check, and gave
-SIGNOFF PASS for `lane_tile` (27 checks) and `pol_tracker` (29 checks) with all 17 steps passing. Its
-figures are recorded in `runs/signoff.csv`. The release runs (run 27, `signoff run --release` on each
-level from commit 26080ee, the same layouts) gave SIGNOFF PASS at both levels. `signoff/pending` is
-empty. Power, the static drop and the paths through the register files rest on the abstract
-register-file model and are estimates. Every figure below names its run; the runs are listed in
-[runs/runs.rst](runs/runs.rst) and the closure in [runs/closure.rst](runs/closure.rst).
+Release 1.0 and release 1.1 are signed off. Release 1.1 adds the `tap_limit` status flag and ID
+0x5054_0203 as a functional ECO on the routed 1.0 top (`pol_tracker_eco1`), with the tiles unchanged.
+`make signoff` from a clean checkout of commit 9a1d201 (run 28) rebuilt both 1.0 levels to GDS and the
+ECO on the routed top, proved the routed netlists of all three equal to their RTL, built the hand-off
+views of 1.0 and 1.1, ran the sign-off command on each with `--record` and every project check, and gave
+SIGNOFF PASS for `lane_tile`, `pol_tracker` and `pol_tracker_eco1` with all 32 steps passing. Its
+figures are recorded in `runs/signoff.csv`. `signoff/pending` is empty. Every figure below names its run;
+the runs are listed in [runs/runs.rst](runs/runs.rst), the 1.0 closure in
+[runs/closure.rst](runs/closure.rst) and the ECO in [runs/eco1.rst](runs/eco1.rst).
 
 ![lane_tile routed, 55.08 x 84.24 um, pins on the east edge](runs/pictures/lane_tile_routed.png)
 
-Every target of the specification is closed; the one open row is the estimate that rests on the abstract
-register files, and the known weaknesses below the table stay listed.
+Every target of the specification is closed at both releases, and the known weaknesses below the table
+stay listed.
 
 | target (SS, 0.63 V, 100 C) | specification | measured | status | run | commit |
 |---|---|---|---|---|---|
-| sign-off, lane_tile | SIGNOFF PASS | PASS, 27 checks; setup +21.4 ps, hold +10.5 ps, 12.38 mW | closed | run 26 | 6a740e5 |
-| sign-off, pol_tracker | SIGNOFF PASS | PASS, 29 checks; setup +26.8 ps, hold +10.4 ps, 141.9 mW (estimate) | closed | run 26 | 6a740e5 |
-| release bars, both levels | SIGNOFF PASS with --release | PASS, 28 and 30 checks, figures within the record | closed | run 27 | 26080ee |
-| core clock, top | 1.125 GHz | met over both modes at SS and FF | closed | run 26 | 6a740e5 |
-| flat timing, both levels | met | setup +15.6 ps at SS, hold +10.8 ps at FF | closed | run 26 | 6a740e5 |
-| skew over the hierarchy | at most 100 ps | 49.1 ps at SS, 27.9 ps at FF | closed | run 26 | 6a740e5 |
-| static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.83% / 0.87%, top 1.81% / 1.66%, sum 2.64% / 2.53% (VDD / VSS, estimates) | closed | run 26 | 6a740e5 |
-| tile utilization | 58% (within one point) | 58.2% after routing | closed | run 26 | 6a740e5 |
-| outline | about 7:1, tiles in one row; tile at most 4,650 um2, top 50,400 um2 | tile 55.08 x 84.24 um (4,640 um2), top 567.756 x 88.56 um (50,280 um2, 6.4:1) | closed | run 26 | 6a740e5 |
-| channels | at most 12 um | 11.88 um pair channels | closed | run 26 | 6a740e5 |
-| SLVT share | at most 25% of cells | tile 21.99%, top 13.83%, routed | closed | run 26 | 6a740e5 |
-| requirement 11 (slices) | within 1 um after routing | 1,416 of 1,416 registers on their sites | closed | run 26 | 6a740e5 |
-| scan chains | every chain shifts | 4 of 4 tile chains, 20 of 20 top chains | closed | run 26 | 6a740e5 |
-| equivalence | layout netlist equals RTL | the sign-off command's equiv and rtl checks pass at both levels; in the tile's rtl check 777 of 5,435 compare points rest on 20,000 random cycles, not a proof | closed | run 26 | 6a740e5 |
-| throughput | 8 symbols per clock | 8 (bench, workload run) | closed | run 26 | 6a740e5 |
-| tap-update loop | at most 15 cycles | 14, measured at the ports (bench) | closed | run 26 | 6a740e5 |
-| bit-exact against the model | all outputs | 12 of 12 bench runs on the RTL, in four-state logic and from random starts; the sign-off command's gate-level runs and the four-state runs of both routed netlists pass | closed | run 26 | 6a740e5 |
-| resets at minimum length, in each cycle of a transfer | tested | 128 scenarios of `reset_write` and `reset_read`, pass after R15 | closed | run 26 | 6a740e5 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; one mutant survives (below) | closed | run 26 | 6a740e5 |
-| hand-off views | LEF, Liberty, SDC, pin order equal to the rebuilt ones | `rebuilt` passes at both levels; model arcs within 2.2 ps of flat timing | closed | run 26 | 6a740e5 |
-| figures on the abstract register files | marked as estimates | power, static drop and macro paths rest on the kit's abstract model | open (estimates until the register files have real views) | run 26 | 6a740e5 |
+| sign-off, lane_tile | SIGNOFF PASS | PASS, 28 checks; setup +21.4 ps, hold +10.5 ps, 12.38 mW | closed | run 28 | 9a1d201 |
+| sign-off, pol_tracker (1.0) | SIGNOFF PASS | PASS, 30 checks; setup +26.8 ps, hold +10.4 ps, 141.9 mW (estimate) | closed | run 28 | 9a1d201 |
+| sign-off, pol_tracker_eco1 (1.1) | SIGNOFF PASS | PASS, 31 checks; setup +26.2 ps, hold +10.4 ps, 142.0 mW (estimate) | closed | run 28 | 9a1d201 |
+| release bars | SIGNOFF PASS with --release | 1.0: PASS at both levels (run 27, 26080ee); 1.1: PASS, 32 checks, every figure within the record | closed | runs 27, 29 | 26080ee, 9a1d201 |
+| ECO: cells added | at most the synthesized cones (539) | 319 added, 57 removed, 0 resized or moved, 1,348 nets routed again | closed | run 28 | 9a1d201 |
+| ECO: slack | within 5 ps of 1.0's +26.8 / +10.4 ps | +26.2 / +10.4 ps | closed | run 28 | 9a1d201 |
+| ECO: frozen | ports, pins, pin order, outline, 1.0 placement, clock tree, M8 and M9 | unchanged but for the 57 removed cells and the new flop, listed with their reason | closed | run 28 | 9a1d201 |
+| core clock, top | 1.125 GHz | met over both modes at SS and FF, both releases | closed | run 28 | 9a1d201 |
+| flat timing, both levels | met | 1.0: setup +15.6 ps at SS, hold +10.8 ps at FF; 1.1: +15.4 / +10.8 ps | closed | run 28 | 9a1d201 |
+| skew over the hierarchy | at most 100 ps | 1.0: 49.1 / 27.9 ps; 1.1: 49.7 / 27.9 ps (SS / FF) | closed | run 28 | 9a1d201 |
+| static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.83% / 0.87%, top 1.81% / 1.66% (1.1: 1.81% / 1.66%), sum within 3% (VDD / VSS, estimates) | closed | run 28 | 9a1d201 |
+| tile utilization | 58% (within one point) | 58.2% after routing | closed | run 28 | 9a1d201 |
+| outline | about 7:1, tiles in one row; tile at most 4,650 um2, top 50,400 um2 | tile 55.08 x 84.24 um (4,640 um2), top 567.756 x 88.56 um (50,280 um2, 6.4:1), both releases | closed | run 28 | 9a1d201 |
+| channels | at most 12 um | 11.88 um pair channels | closed | run 28 | 9a1d201 |
+| SLVT share | at most 25% of cells | tile 21.99%, top 13.83% (1.1: 13.73%), routed | closed | run 28 | 9a1d201 |
+| requirement 11 (slices) | within 1 um after routing | 1,416 of 1,416 registers on their sites | closed | run 28 | 9a1d201 |
+| scan chains | every chain shifts | 4 of 4 tile chains, 20 of 20 top chains at both releases (chain 17 of 1.1 holds 546 flops) | closed | run 28 | 9a1d201 |
+| equivalence | layout netlist equals RTL | the sign-off command's equiv and rtl checks pass at all three; eqcheck proves the routed netlists of both 1.0 levels equal to the released RTL and the 1.1 top equal to the patched RTL, every compare point decided | closed | run 28 | 9a1d201 |
+| throughput | 8 symbols per clock | 8 (bench, workload run), both releases | closed | run 28 | 9a1d201 |
+| tap-update loop | at most 15 cycles | 14, measured at the ports (bench), both releases | closed | run 28 | 9a1d201 |
+| bit-exact against the model | all outputs | 12 of 12 bench runs of each release on its RTL, in four-state logic and from random starts; the gate-level runs and the four-state runs of the routed netlists pass | closed | run 28 | 9a1d201 |
+| resets at minimum length, in each cycle of a transfer | tested | 128 scenarios of `reset_write` and `reset_read`, pass after R15; the 1.1 flag read after each reset alone and both | closed | run 28 | 9a1d201 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass at both releases; 59 of 59 mutants of the 1.1 logic caught; one 1.0 mutant survives (below) | closed | run 28 | 9a1d201 |
+| hand-off views | LEF, Liberty, SDC, pin order equal to the rebuilt ones | `rebuilt` passes at all three; every model arc within 10 ps of flat timing, the scan ports included; the 1.1 LEF and pin order equal 1.0's | closed | run 28 | 9a1d201 |
+| figures on the abstract register files | marked as estimates | power, static drop and the macro paths are marked as estimates wherever they stand; they stay estimates because the register files are the kit's abstracts with no layout or power data, and each counts the 2 mW of the specification | met | run 28 | 9a1d201 |
 
 Cell counts at first synthesis (TAPS = 3, the larger legal value): `lane_tile` 15,322 cells, the top's
 own logic 14,784 (with its 8 tile and 6 macro instances), about 137,000 in all against the 234,000
@@ -74,27 +79,51 @@ reached by any input. The scan chains have no lock-up latches: where a chain pas
 `clk` (tile to tile, tile to channel), its hold is closed by timing in shift mode, which passes at every
 corner. The sign-off command's DRC runs on a sample of windows (103 of the top's 513). The reset cases
 were generated for `TAPS` = 2 but run only at `TAPS` = 3. The register files are the kit's abstracts,
-with no layout of their own.
+with no layout of their own. The sign-off command's rtl check of the tile still rests on random cycles
+for 777 of its 5,435 compare points; eqcheck proves those points, outside the command. The top's
+eqcheck proofs run with the control rule off, so glitches on clocks and resets and the crossings between
+`clk` and `axi_clk` are left to the sign-off command's crossing and timing checks. The 1.1 flag's rule
+that an event wins over a clear in the same cycle is reached by one window of `limit_saturation` only,
+since a tap write and a clear never act in the same cycle.
 
 RTL freeze: the RTL is frozen at commit f1f3e3a. It was first frozen at 0e0d18f, and its one change since
-is the fix of review finding R15 in the AXI slave, found by the reset testbench. A later change of
-function is made as an ECO, with the frozen RTL left as it is.
+is the fix of review finding R15 in the AXI slave, found by the reset testbench. The change of release
+1.1 is a patch in `eco/` that make applies to a copy under `build/eco1/src`; `rtl/`, `tb/` and `model/`
+stay as released and are held by the lock.
 
 ## Release 1.0
 
 Release 1.0 is commit 26080ee, with the layouts of run 26 (built from commit 6a740e5; the later commits
 change only the tile's feed points in its sign-off configuration, the record and the documents). Run
 27 ran `signoff run --release` on both levels of that commit and gave SIGNOFF PASS at each, with every
-figure within `runs/signoff.csv` (reports in `runs/reports/*_release.txt`). Both levels are signed off,
-and nothing is listed in `signoff/pending`. The hand-off views are in `views/` (LEF, Liberty at SS and FF
-for `func` and `shift`, SDC of each mode, pin order); the GDS, the routed netlist of both levels, the
-parasitics and the limits file are built by `make views` into `build/views/`. Figures that rest on the
-abstract register files (power, the static drop and the macro paths) are estimates.
+figure within `runs/signoff.csv` (reports in `runs/reports/*_release.txt`). `make` still rebuilds the
+same 1.0 databases (run 28). The hand-off views are in `views/` (LEF, Liberty at SS and FF for `func`
+and `shift`, SDC of each mode, pin order); the GDS, the routed netlist of both levels, the parasitics
+and the limits file are built by `make views` into `build/views/`. The functional Liberty models were
+rewritten after release 1.0 so that every arc is the block's own constraint (see `views/README.rst`).
+
+## Release 1.1
+
+Release 1.1 adds STATUS bit 2, `tap_limit`, a sticky flag set when an accumulator holds either rail, and
+reads ID as 0x5054_0203. The 1.1 register map is in [doc/interface.rst](doc/interface.rst) and the ECO in
+the specification's Release 1.1 section. It is made as an ECO on the routed 1.0 top, with the tiles
+unchanged, and its record is [runs/eco1.rst](runs/eco1.rst).
+
+![pol_tracker 1.1, centre with the ECO's cells highlighted](runs/pictures/pol_tracker_eco1_centre.png)
+
+Release 1.1 is commit 9a1d201, with the ECO layout of run 28. Run 29 ran `signoff run --release` on
+`pol_tracker_eco1` of that commit with the record of run 28 and gave SIGNOFF PASS (32 checks, every
+figure within the record; report in `runs/reports/pol_tracker_eco1_release.txt`). The later commits add
+the record, the documents, a test of the patch script and the removal of an unused procedure from the
+ECO stage. The hand-off views of 1.1 are built by `make eco-views` into `build/eco1/views/`; the
+Liberty models and SDC are committed in `views/eco1/`, and the LEF and pin order equal those of 1.0 in
+`views/`. Figures that rest on the abstract register files are estimates.
 
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run` after it installs pytest and NumPy). It runs the model and
-check-script tests, the bench with coverage and mutants, the bench in four-state logic, the tile through
+check-script tests, the bench with coverage and mutants, the bench in four-state logic, the release 1.1
+bench on the patched sources (also in four-state logic), the tile through
 placement with its slice, floorplan, threshold-voltage and equivalence checks, the top through placement
 on the tile's views, and the early constraint runs of both levels. It ends with a line `ci: N passed,
 M failed`.
@@ -110,7 +139,10 @@ M failed`.
 | `make tile-final`, `make top-final` | each level through clock tree, routing, fill, extraction and (top) the ECO stage to GDS |
 | `make tile-equivalence` | the placed tile netlist proved equal to the RTL |
 | `make flat-timing` | both routed levels timed flat in each mode and corner, and the clock spread |
-| `make signoff` | both levels to GDS and the views, the sign-off command on each (recorded), and every project check |
+| `make eco-final` | release 1.1: the patch applied to a copy, patched synthesis, the ECO on the routed 1.0 top to GDS (`build/eco1`) |
+| `make eco-views` | the 1.1 hand-off views in `build/eco1/views`; `make eco-views-check` checks them, `make eco-views-update` copies the small ones to `views/eco1/` |
+| `make equivalence-tile-final`, `equivalence-top-final`, `equivalence-eco1` | the routed netlists proved equal to their RTL |
+| `make signoff` | both levels and the ECO to GDS and the views, the equivalence proofs, the sign-off command on each (recorded), and every project check |
 | `make bench-four-state` | the bench in four-state logic and from random start states |
 | `make unit-counts` | each unit synthesized alone, for the cell counts above |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
@@ -129,6 +161,7 @@ content of their inputs changes.
 | `tb/` | the self-checking testbench and the register-file model with the LEF's pins |
 | `model/` | the NumPy reference model, its tests and the case generator |
 | `tests/` | generated bench cases and the inputs and tests of the project's own checks |
+| `eco/` | the release 1.1 patch of the RTL, model and testbench |
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
 | `flow/` | floorplan, pin, fence, power-grid, scan, slice, placement and routing scripts |
 | `scripts/` | the project's own checks (floorplan and scan, slices, Vt share) and CI steps |

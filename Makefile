@@ -13,10 +13,17 @@ MACRO_LEF := $(PLATFORM_DIR)/lef/$(MACRO).lef
 KIT_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/$(MACRO).lib
 MACRO_LIB := $(BUILD)/macros/$(MACRO).lib
 
-TILE_RTL := rtl/pol_tracker_config.sv rtl/round_sat.sv rtl/clock_gate.sv rtl/tap_filter.sv rtl/error_unit.sv rtl/gradient_unit.sv rtl/lane_tile.sv
-TOP_RTL := $(TILE_RTL) rtl/sync_2ff.sv rtl/reset_control.sv rtl/regfile_64x192.sv rtl/input_feeder.sv \
-  rtl/delay_line.sv rtl/reduce_pair.sv rtl/reduce_quad.sv rtl/reduce_eight.sv rtl/tap_accumulators.sv \
-  rtl/gradient_reduce.sv rtl/axi_regfile.sv rtl/pol_tracker.sv
+# a grade builds from its own copy of the sources, with its own constraints and configurations
+GRADE ?=
+RTL_DIR ?= rtl
+TILE_RTL := $(addprefix $(RTL_DIR)/,pol_tracker_config.sv round_sat.sv clock_gate.sv tap_filter.sv error_unit.sv \
+  gradient_unit.sv lane_tile.sv)
+TOP_RTL := $(TILE_RTL) $(addprefix $(RTL_DIR)/,sync_2ff.sv reset_control.sv regfile_64x192.sv input_feeder.sv \
+  delay_line.sv reduce_pair.sv reduce_quad.sv reduce_eight.sv tap_accumulators.sv gradient_reduce.sv axi_regfile.sv \
+  pol_tracker.sv)
+TILE_SDC := constraints/lane_tile$(GRADE)_func.sdc
+TOP_SDC := constraints/pol_tracker$(GRADE)_func.sdc
+TOP_SHIFT_SDC := constraints/pol_tracker$(GRADE)_shift.sdc
 
 TILE_SIGNAL_LAYERS := M2-M5
 TOP_SIGNAL_LAYERS := M2-M7
@@ -44,22 +51,22 @@ macro-model: $(MACRO_LIB)
 
 # lane tile
 TILE := $(BUILD)/lane_tile
-$(TILE)/rtl.stamp: $(TILE_RTL) constraints/lane_tile_func.sdc tools/synth.tcl FORCE
+$(TILE)/rtl.stamp: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl FORCE
 	@$(STAMP)
 $(TILE)/synth/synth.v: $(TILE)/rtl.stamp
-	$(call synthesize,lane_tile,$(TILE)/synth,$(TILE_RTL),constraints/lane_tile_func.sdc,,,)
+	$(call synthesize,lane_tile,$(TILE)/synth,$(TILE_RTL),$(TILE_SDC),,,)
 
 $(TILE)/floorplan.stamp: $(TILE)/synth/synth.v flow/setup.tcl flow/lane_tile_floorplan.tcl flow/lane_tile_pins.tcl flow/scan_swap.tcl FORCE
 	@$(STAMP)
 $(TILE)/2_floorplan.def: $(TILE)/floorplan.stamp
-	LEVEL=lane_tile NETLIST=$(TILE)/synth/synth.v FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	LEVEL=lane_tile NETLIST=$(TILE)/synth/synth.v FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
 	TILE_WIDTH=$(TILE_WIDTH) TILE_HEIGHT=$(TILE_HEIGHT) OUT_DB=$(TILE)/2_floorplan.odb OUT_DEF=$@ \
 	$(call layout,flow/lane_tile_floorplan.tcl,$(TILE)/2_floorplan.log)
 
 $(TILE)/scan.stamp: $(TILE)/2_floorplan.def flow/scan.tcl flow/scan_swap.tcl FORCE
 	@$(STAMP)
 $(TILE)/3_scan.def: $(TILE)/scan.stamp
-	LEVEL=lane_tile IN_DB=$(TILE)/2_floorplan.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	LEVEL=lane_tile IN_DB=$(TILE)/2_floorplan.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
 	OUT_DB=$(TILE)/3_scan.odb OUT_DEF=$@ \
 	$(call layout,flow/scan.tcl,$(TILE)/3_scan.log)
 
@@ -73,24 +80,24 @@ $(TILE)/4_slices.def: $(TILE)/slices.stamp
 $(TILE)/place.stamp: $(TILE)/4_slices.def flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/lane_tile_scan_stitch.tcl flow/scan_procs.tcl FORCE
 	@$(STAMP)
 $(TILE)/5_place.def: $(TILE)/place.stamp
-	LEVEL=lane_tile IN_DEF=$(TILE)/4_slices.def FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	LEVEL=lane_tile IN_DEF=$(TILE)/4_slices.def FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
 	SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PLACE_DENSITY=0.60 PRE_PLACE= SCAN_STITCH=lane_tile_scan_stitch.tcl OUT_DB=$(TILE)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TILE)/5_place.v \
 	$(call layout,flow/place.tcl,$(TILE)/5_place.log)
 
 # tile views for the top: the LEF abstract and one timing model a corner
-$(TILE)/views.stamp: $(TILE)/final.def flow/abstract.tcl constraints/lane_tile_func.sdc FORCE
+$(TILE)/views.stamp: $(TILE)/final.def flow/abstract.tcl $(TILE_SDC) FORCE
 	@$(STAMP)
 $(TILE)/lane_tile.lef $(TILE)/lane_tile_SS.lib: $(TILE)/views.stamp
-	LEVEL=lane_tile IN_DB=$(TILE)/final.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	LEVEL=lane_tile IN_DB=$(TILE)/final.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
 	CORNER=SS PARASITICS=$(TILE)/final.spef OUT_LIB=$(TILE)/lane_tile_SS.lib OUT_LEF=$(TILE)/lane_tile.lef \
 	$(call layout,flow/abstract.tcl,$(TILE)/views_SS.log)
 $(TILE)/lane_tile_FF.lib: $(TILE)/views.stamp
-	LEVEL=lane_tile IN_DB=$(TILE)/final.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	LEVEL=lane_tile IN_DB=$(TILE)/final.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
 	CORNER=FF PARASITICS=$(TILE)/final.spef OUT_LIB=$@ \
 	$(call layout,flow/abstract.tcl,$(TILE)/views_FF.log)
 
 $(TILE)/lane_tile_TT.lib: $(TILE)/views.stamp
-	LEVEL=lane_tile IN_DB=$(TILE)/final.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	LEVEL=lane_tile IN_DB=$(TILE)/final.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
 	CORNER=TT PARASITICS=$(TILE)/final.spef OUT_LIB=$@ \
 	$(call layout,flow/abstract.tcl,$(TILE)/views_TT.log)
 
@@ -98,7 +105,7 @@ $(TILE)/lane_tile_TT.lib: $(TILE)/views.stamp
 $(TILE)/cts.stamp: $(TILE)/5_place.def flow/cts.tcl flow/setup.tcl FORCE
 	@$(STAMP)
 $(TILE)/6_cts.def: $(TILE)/cts.stamp
-	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
 	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=0 HOLD_MARGIN=10 \
 	OUT_DB=$(TILE)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/cts.tcl,$(TILE)/6_cts.log)
@@ -107,7 +114,7 @@ $(TILE)/6_cts.def: $(TILE)/cts.stamp
 $(TILE)/route.stamp: $(TILE)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
 	@$(STAMP)
 $(TILE)/7_route.def: $(TILE)/route.stamp
-	LEVEL=lane_tile IN_DB=$(TILE)/6_cts.odb FLOW_SDC=constraints/lane_tile_func.sdc MACRO_LEFS= MACRO_LIBS= \
+	LEVEL=lane_tile IN_DB=$(TILE)/6_cts.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
 	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) LAYER_ADJUSTMENTS= HOLD_MARGIN=10 THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TILE)/7_congestion.rpt OUT_DRC=$(TILE)/7_route_drc.rpt OUT_DB=$(TILE)/7_route.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TILE)/7_route.v \
@@ -140,23 +147,23 @@ synth: $(TILE)/synth/synth.v
 TOP := $(BUILD)/pol_tracker
 TOP_MACRO_LIBS := $(MACRO_LIB) $(TILE)/lane_tile_SS.lib
 TOP_MACRO_LEFS := $(MACRO_LEF) $(TILE)/lane_tile.lef
-$(TOP)/rtl.stamp: $(TOP_RTL) constraints/pol_tracker_func.sdc tools/synth.tcl $(TILE)/lane_tile_SS.lib $(MACRO_LIB) FORCE
+$(TOP)/rtl.stamp: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/lane_tile_SS.lib $(MACRO_LIB) FORCE
 	@$(STAMP)
 $(TOP)/synth/synth.v: $(TOP)/rtl.stamp
-	$(call synthesize,pol_tracker,$(TOP)/synth,$(TOP_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_SYNTH_MARGIN))
+	$(call synthesize,pol_tracker,$(TOP)/synth,$(TOP_RTL),$(TOP_SDC),lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_SYNTH_MARGIN))
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/synth.v flow/setup.tcl flow/pol_tracker_floorplan.tcl flow/pol_tracker_pins.tcl \
   flow/pol_tracker_pdn.tcl flow/channel_taps.tcl FORCE
 	@$(STAMP)
 $(TOP)/2_floorplan.def: $(TOP)/floorplan.stamp
-	LEVEL=pol_tracker NETLIST=$(TOP)/synth/synth.v FLOW_SDC=constraints/pol_tracker_func.sdc \
+	LEVEL=pol_tracker NETLIST=$(TOP)/synth/synth.v FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_DB=$(TOP)/2_floorplan.odb OUT_DEF=$@ \
 	$(call layout,flow/pol_tracker_floorplan.tcl,$(TOP)/2_floorplan.log)
 
 $(TOP)/scan.stamp: $(TOP)/2_floorplan.def flow/scan.tcl flow/scan_swap.tcl FORCE
 	@$(STAMP)
 $(TOP)/3_scan.def: $(TOP)/scan.stamp
-	LEVEL=pol_tracker IN_DB=$(TOP)/2_floorplan.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
+	LEVEL=pol_tracker IN_DB=$(TOP)/2_floorplan.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_DB=$(TOP)/3_scan.odb OUT_DEF=$@ \
 	$(call layout,flow/scan.tcl,$(TOP)/3_scan.log)
 
@@ -164,7 +171,7 @@ $(TOP)/place.stamp: $(TOP)/3_scan.def flow/place.tcl flow/vt_recovery.tcl flow/c
   flow/pol_tracker_fences.tcl flow/pol_tracker_spans.tcl FORCE
 	@$(STAMP)
 $(TOP)/5_place.def: $(TOP)/place.stamp
-	LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=constraints/pol_tracker_func.sdc \
+	LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=0.55 \
 	PRE_PLACE=pol_tracker_fences.tcl SCAN_STITCH=pol_tracker_scan_stitch.tcl OUT_DB=$(TOP)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TOP)/5_place.v \
 	$(call layout,flow/place.tcl,$(TOP)/5_place.log)
@@ -172,7 +179,7 @@ $(TOP)/5_place.def: $(TOP)/place.stamp
 $(TOP)/groute.stamp: $(TOP)/5_place.def flow/groute.tcl FORCE
 	@$(STAMP)
 $(TOP)/6_groute.odb: $(TOP)/groute.stamp
-	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
+	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
 	OUT_CONGESTION=$(TOP)/6_congestion.rpt OUT_DB=$@ \
 	$(call layout,flow/groute.tcl,$(TOP)/6_groute.log)
@@ -181,7 +188,7 @@ $(TOP)/cts.stamp: $(TOP)/5_place.def flow/pol_tracker_tree.tcl flow/pol_tracker_
   flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
 $(TOP)/6_cts.def: $(TOP)/cts.stamp
-	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
+	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
 	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/pol_tracker_tree.tcl,$(TOP)/6_cts.log)
@@ -189,7 +196,7 @@ $(TOP)/6_cts.def: $(TOP)/cts.stamp
 $(TOP)/route.stamp: $(TOP)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
 	@$(STAMP)
 $(TOP)/7_route.def: $(TOP)/route.stamp
-	LEVEL=pol_tracker IN_DB=$(TOP)/6_cts.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
+	LEVEL=pol_tracker IN_DB=$(TOP)/6_cts.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
 	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" HOLD_MARGIN=10 THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TOP)/7_congestion.rpt OUT_DRC=$(TOP)/7_route_drc.rpt OUT_DB=$(TOP)/7_route.odb \
@@ -201,7 +208,7 @@ $(TOP)/eco.stamp: $(TOP)/7_route.def flow/pol_tracker_eco.tcl flow/pol_tracker_c
   flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
 $(TOP)/8_eco.def: $(TOP)/eco.stamp
-	LEVEL=pol_tracker IN_DB=$(TOP)/7_route.odb FLOW_SDC=constraints/pol_tracker_func.sdc \
+	LEVEL=pol_tracker IN_DB=$(TOP)/7_route.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
 	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=8 THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TOP)/8_congestion.rpt OUT_DRC=$(TOP)/8_eco_drc.rpt OUT_DB=$(TOP)/8_eco.odb \
@@ -229,7 +236,7 @@ top-groute: $(TOP)/6_groute.odb
 ECO := $(BUILD)/eco1
 ECO_PATCH := eco/tap_limit.patch
 ECO_RTL := $(addprefix $(ECO)/src/,$(TOP_RTL))
-$(ECO)/src.stamp: $(ECO_PATCH) $(TOP_RTL) $(wildcard tb/* model/*) FORCE
+$(ECO)/src.stamp: $(ECO_PATCH) $(TOP_RTL) $(filter-out tb/pending,$(wildcard tb/* model/*)) FORCE
 	@$(STAMP)
 $(ECO)/src/patched: $(ECO)/src.stamp
 	rm -rf $(ECO)/src
@@ -239,10 +246,10 @@ $(ECO)/src/patched: $(ECO)/src.stamp
 	touch $@
 eco-src: $(ECO)/src/patched
 
-$(ECO)/rtl.stamp: $(ECO)/src/patched $(ECO_RTL) constraints/pol_tracker_func.sdc tools/synth.tcl $(TILE)/lane_tile_SS.lib $(MACRO_LIB) FORCE
+$(ECO)/rtl.stamp: $(ECO)/src/patched $(ECO_RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/lane_tile_SS.lib $(MACRO_LIB) FORCE
 	@$(STAMP)
 $(ECO)/synth/synth.v: $(ECO)/rtl.stamp
-	$(call synthesize,pol_tracker,$(ECO)/synth,$(ECO_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_SYNTH_MARGIN))
+	$(call synthesize,pol_tracker,$(ECO)/synth,$(ECO_RTL),$(TOP_SDC),lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_SYNTH_MARGIN))
 eco-synth: $(ECO)/synth/synth.v
 
 # the changed cones of the patched netlist as cells and connections on the routed 1.0 netlist; the
@@ -261,7 +268,7 @@ $(ECO)/patch.tsv: $(ECO)/synth/synth.v $(TOP)/final.def scripts/eco_patch.py
 $(ECO)/layout.stamp: $(ECO)/patch.tsv $(TOP)/final.def flow/pol_tracker_eco1.tcl flow/setup.tcl FORCE
 	@$(STAMP)
 $(ECO)/final.def: $(ECO)/layout.stamp
-	LEVEL=pol_tracker IN_DB=$(TOP)/final.odb FLOW_SDC=constraints/pol_tracker_func.sdc ECO_PATCH=$(ECO)/patch.tsv \
+	LEVEL=pol_tracker IN_DB=$(TOP)/final.odb FLOW_SDC=$(TOP_SDC) ECO_PATCH=$(ECO)/patch.tsv \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
 	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) SETUP_MARGIN=25 HOLD_MARGIN=8 ISOLATE_BELOW=40 THREADS=$(THREADS) \
 	OUT_CONGESTION=$(ECO)/congestion.rpt OUT_DRC=$(ECO)/route_drc.rpt OUT_DB=$(ECO)/final.odb \
@@ -275,9 +282,9 @@ eco-final: $(ECO)/final.def $(ECO)/final.gds
 TILE_UNITS := tap_filter error_unit gradient_unit
 TOP_UNITS := input_feeder delay_line gradient_reduce axi_regfile reset_control
 $(BUILD)/units/lane_tile/%/synth.v: $(TILE_RTL)
-	$(call synthesize,$*,$(BUILD)/units/lane_tile/$*,$(TILE_RTL),constraints/lane_tile_func.sdc,,,)
+	$(call synthesize,$*,$(BUILD)/units/lane_tile/$*,$(TILE_RTL),$(TILE_SDC),,,)
 $(BUILD)/units/pol_tracker/%/synth.v: $(TOP_RTL) $(TILE)/lane_tile_SS.lib $(MACRO_LIB)
-	$(call synthesize,$*,$(BUILD)/units/pol_tracker/$*,$(TOP_RTL),constraints/pol_tracker_func.sdc,lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
+	$(call synthesize,$*,$(BUILD)/units/pol_tracker/$*,$(TOP_RTL),$(TOP_SDC),lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
 unit-counts: $(foreach unit,$(TILE_UNITS),$(BUILD)/units/lane_tile/$(unit)/synth.v) \
   $(foreach unit,$(TOP_UNITS),$(BUILD)/units/pol_tracker/$(unit)/synth.v)
 	$(PYTHON) scripts/unit_counts.py $(BUILD)/units $(TILE_UNITS) -- $(TOP_UNITS)
@@ -289,9 +296,9 @@ eco-bench-four-state: $(ECO)/src/patched
 
 # flat timing of the whole hierarchy in each mode and corner, and the clock spread over all registers
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
-$(BUILD)/flat/%.summary: $(TOP)/final.def $(TILE)/final.def flow/flat_timing.tcl $(MACRO_LIB)
+$(BUILD)/flat/%.summary: $(TOP)/final.def $(TILE)/final.def flow/flat_timing.tcl $(MACRO_LIB) $(TOP_SDC) $(TOP_SHIFT_SDC)
 	mkdir -p $(BUILD)/flat
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT_DIR=$(BUILD)/flat MACRO_LIB=$(MACRO_LIB) \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) GRADE=$(GRADE) OUT_DIR=$(BUILD)/flat MACRO_LIB=$(MACRO_LIB) \
 	TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef \
 	$(call layout,flow/flat_timing.tcl,$(BUILD)/flat/$*.log)
 flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat/$(run).summary)
@@ -308,23 +315,23 @@ TOP_VIEWS := pol_tracker.lef $(foreach run,$(VIEW_RUNS),pol_tracker_$(run).lib) 
 BUILT_VIEWS := pol_tracker.gds pol_tracker.v pol_tracker.spef lane_tile.spef pol_tracker.limits.toml
 .PHONY: views views-update views-check views-check-lef views-check-liberty
 
-$(VIEWS)/pol_tracker.lef: $(TOP)/final.def flow/views_lef.tcl signoff/pol_tracker.toml
+$(VIEWS)/pol_tracker.lef: $(TOP)/final.def flow/views_lef.tcl signoff/pol_tracker$(GRADE).toml
 	mkdir -p $(VIEWS)/work
 	LEVEL=pol_tracker IN_DB=$(TOP)/final.odb MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) POWER_SOURCES=signoff/pol_tracker.toml OUT_LEF=$@ \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) POWER_SOURCES=signoff/pol_tracker$(GRADE).toml OUT_LEF=$@ \
 	$(call layout,flow/views_lef.tcl,$(VIEWS)/work/pol_tracker_lef.log)
 
 # one session for each mode and corner, on the tile's own timing models
 $(VIEWS)/pol_tracker_%.lib: $(TOP)/final.def $(TILE)/lane_tile_SS.lib $(TILE)/lane_tile_FF.lib flow/views_liberty.tcl \
-  flow/setup.tcl constraints/pol_tracker_func.sdc constraints/pol_tracker_shift.sdc
+  flow/setup.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 	mkdir -p $(VIEWS)/work
 	LEVEL=pol_tracker MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) IN_DB=$(TOP)/final.odb \
-	FLOW_SDC=constraints/pol_tracker_$(word 1,$(subst _, ,$*)).sdc PARASITICS=$(TOP)/final.spef \
+	FLOW_SDC=constraints/pol_tracker$(GRADE)_$(word 1,$(subst _, ,$*)).sdc PARASITICS=$(TOP)/final.spef \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_LIB=$@ \
 	$(call layout,flow/views_liberty.tcl,$(VIEWS)/work/pol_tracker_$*.log)
 
 # port budgets at the pins take the block's mean clock insertion from the flat timing of each corner
-$(VIEWS)/pol_tracker_%.sdc: constraints/pol_tracker_%.sdc scripts/owner_sdc.py $(BUILD)/flat/%_SS.summary $(BUILD)/flat/%_FF.summary
+$(VIEWS)/pol_tracker_%.sdc: constraints/pol_tracker$(GRADE)_%.sdc scripts/owner_sdc.py $(BUILD)/flat/%_SS.summary $(BUILD)/flat/%_FF.summary
 	mkdir -p $(VIEWS)
 	$(PYTHON) scripts/owner_sdc.py $< $(BUILD)/flat/$*_SS.clock_latency.tsv $(BUILD)/flat/$*_FF.clock_latency.tsv --out $@
 
@@ -355,7 +362,7 @@ $(VIEWS)/pol_tracker.spef: $(TOP)/final.def
 $(VIEWS)/lane_tile.spef: $(TILE)/final.def
 	mkdir -p $(VIEWS)
 	cp $(TILE)/final.spef $@
-$(VIEWS)/pol_tracker.limits.toml: signoff/pol_tracker.limits.toml
+$(VIEWS)/pol_tracker.limits.toml: signoff/pol_tracker$(GRADE).limits.toml
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -368,14 +375,14 @@ views-update: views
 views-check: views-check-lef views-check-liberty
 views-check-lef: $(VIEWS)/pol_tracker.lef $(VIEWS)/lane_tile.lef
 	status=0; \
-	$(PYTHON) scripts/check_views.py lef $(VIEWS)/lane_tile.lef $(TILE)/final.def --sources signoff/lane_tile.toml || status=1; \
-	$(PYTHON) scripts/check_views.py lef $(VIEWS)/pol_tracker.lef $(TOP)/final.def --sources signoff/pol_tracker.toml || status=1; \
+	$(PYTHON) scripts/check_views.py lef $(VIEWS)/lane_tile.lef $(TILE)/final.def --sources signoff/lane_tile$(GRADE).toml || status=1; \
+	$(PYTHON) scripts/check_views.py lef $(VIEWS)/pol_tracker.lef $(TOP)/final.def --sources signoff/pol_tracker$(GRADE).toml || status=1; \
 	exit $$status
 # every port of every model, against the flat timing and the cuts of its own mode
 views-check-liberty: $(foreach run,$(VIEW_RUNS),$(VIEWS)/pol_tracker_$(run).lib $(BUILD)/flat/$(run).summary)
 	status=0; \
 	$(foreach run,$(VIEW_RUNS),$(PYTHON) scripts/check_views.py liberty $(VIEWS)/pol_tracker_$(run).lib \
-	  $(BUILD)/flat/$(run).ports.tsv --sdc constraints/pol_tracker_$(word 1,$(subst _, ,$(run))).sdc \
+	  $(BUILD)/flat/$(run).ports.tsv --sdc constraints/pol_tracker$(GRADE)_$(word 1,$(subst _, ,$(run))).sdc \
 	  --title "$(subst _, ,$(run))" --interfaces core_in core_out axi_in axi_out scan_in scan_out || status=1;) \
 	exit $$status
 
@@ -402,7 +409,7 @@ ECO_VIEWS := $(ECO)/views
 ECO_FLAT := $(ECO)/flat
 $(ECO_FLAT)/%.summary: $(ECO)/final.def $(TILE)/final.def flow/flat_timing.tcl $(MACRO_LIB)
 	mkdir -p $(ECO_FLAT)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT_DIR=$(ECO_FLAT) MACRO_LIB=$(MACRO_LIB) \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) GRADE= OUT_DIR=$(ECO_FLAT) MACRO_LIB=$(MACRO_LIB) \
 	TOP_NETLIST=$(ECO)/final.v TOP_SPEF=$(ECO)/final.spef TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef \
 	$(call layout,flow/flat_timing.tcl,$(ECO_FLAT)/$*.log)
 eco-flat-timing: $(foreach run,$(FLAT_RUNS),$(ECO_FLAT)/$(run).summary)
@@ -415,13 +422,13 @@ $(ECO_VIEWS)/pol_tracker.lef: $(ECO)/final.def flow/views_lef.tcl signoff/pol_tr
 	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) POWER_SOURCES=signoff/pol_tracker_eco1.toml OUT_LEF=$@ \
 	$(call layout,flow/views_lef.tcl,$(ECO_VIEWS)/work/pol_tracker_lef.log)
 $(ECO_VIEWS)/pol_tracker_%.lib: $(ECO)/final.def $(TILE)/lane_tile_SS.lib $(TILE)/lane_tile_FF.lib flow/views_liberty.tcl \
-  flow/setup.tcl constraints/pol_tracker_func.sdc constraints/pol_tracker_shift.sdc
+  flow/setup.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 	mkdir -p $(ECO_VIEWS)/work
 	LEVEL=pol_tracker MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) IN_DB=$(ECO)/final.odb \
-	FLOW_SDC=constraints/pol_tracker_$(word 1,$(subst _, ,$*)).sdc PARASITICS=$(ECO)/final.spef \
+	FLOW_SDC=constraints/pol_tracker$(GRADE)_$(word 1,$(subst _, ,$*)).sdc PARASITICS=$(ECO)/final.spef \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_LIB=$@ \
 	$(call layout,flow/views_liberty.tcl,$(ECO_VIEWS)/work/pol_tracker_$*.log)
-$(ECO_VIEWS)/pol_tracker_%.sdc: constraints/pol_tracker_%.sdc scripts/owner_sdc.py $(ECO_FLAT)/%_SS.summary $(ECO_FLAT)/%_FF.summary
+$(ECO_VIEWS)/pol_tracker_%.sdc: constraints/pol_tracker$(GRADE)_%.sdc scripts/owner_sdc.py $(ECO_FLAT)/%_SS.summary $(ECO_FLAT)/%_FF.summary
 	mkdir -p $(ECO_VIEWS)
 	$(PYTHON) scripts/owner_sdc.py $< $(ECO_FLAT)/$*_SS.clock_latency.tsv $(ECO_FLAT)/$*_FF.clock_latency.tsv --out $@
 $(ECO_VIEWS)/pol_tracker_pins.csv: $(ECO)/final.def scripts/pin_order.py
@@ -439,7 +446,7 @@ $(ECO_VIEWS)/pol_tracker.spef: $(ECO)/final.def
 $(ECO_VIEWS)/lane_tile.spef: $(TILE)/final.def
 	mkdir -p $(ECO_VIEWS)
 	cp $(TILE)/final.spef $@
-$(ECO_VIEWS)/pol_tracker.limits.toml: signoff/pol_tracker.limits.toml
+$(ECO_VIEWS)/pol_tracker.limits.toml: signoff/pol_tracker$(GRADE).limits.toml
 	mkdir -p $(ECO_VIEWS)
 	cp $< $@
 ECO_COMMITTED_VIEWS := $(foreach run,$(VIEW_RUNS),pol_tracker_$(run).lib) pol_tracker_func.sdc pol_tracker_shift.sdc
@@ -456,7 +463,7 @@ eco-views-check: $(ECO_VIEWS)/pol_tracker.lef $(ECO_VIEWS)/pol_tracker_pins.csv 
 	cmp $(ECO_VIEWS)/pol_tracker_pins.csv $(VIEWS)/pol_tracker_pins.csv || status=1; \
 	$(PYTHON) scripts/check_views.py lef $(ECO_VIEWS)/pol_tracker.lef $(ECO)/final.def --sources signoff/pol_tracker_eco1.toml || status=1; \
 	$(foreach run,$(VIEW_RUNS),$(PYTHON) scripts/check_views.py liberty $(ECO_VIEWS)/pol_tracker_$(run).lib \
-	  $(ECO_FLAT)/$(run).ports.tsv --sdc constraints/pol_tracker_$(word 1,$(subst _, ,$(run))).sdc \
+	  $(ECO_FLAT)/$(run).ports.tsv --sdc constraints/pol_tracker$(GRADE)_$(word 1,$(subst _, ,$(run))).sdc \
 	  --title "1.1 $(subst _, ,$(run))" --interfaces core_in core_out axi_in axi_out scan_in scan_out || status=1;) \
 	exit $$status
 .PHONY: eco-flat-timing eco-views eco-views-update eco-views-check
@@ -466,6 +473,25 @@ runs/pictures/pol_tracker_eco1_centre.png: $(ECO)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=0 RESOLUTION=0.06 \
 	HIGHLIGHT="eco1_*" AREA="255 15 305 75" OUT_PNG=$@ openroad -gui -no_splash -exit flow/picture.tcl > $(ECO)/picture.log 2>&1
 eco-picture: runs/pictures/pol_tracker_eco1_centre.png
+
+# release 2.0, the 1200 MHz grade of 1.1: both levels built anew under build/g1200 by the same rules, from
+# a copy of the released sources with the 1.1 patch and the grade's own, and with the grade's constraints
+GRADE_BUILD := build/g1200
+GRADE_SRC := $(GRADE_BUILD)/src
+GRADE_PATCHES := $(ECO_PATCH) $(wildcard eco/grade_1200.patch)
+$(GRADE_BUILD)/src.stamp: STAMP_VARS = $(GRADE_PATCHES)
+$(GRADE_BUILD)/src.stamp: $(GRADE_PATCHES) $(filter-out tb/pending,$(wildcard rtl/* tb/* model/*)) FORCE
+	@$(STAMP)
+$(GRADE_SRC)/patched: $(GRADE_BUILD)/src.stamp
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb model $(GRADE_SRC)/
+	for file in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$file || exit 1; done
+	touch $@
+grade-src: $(GRADE_SRC)/patched
+grade-%: $(GRADE_SRC)/patched
+	$(MAKE) BUILD=$(GRADE_BUILD) GRADE=_1200 RTL_DIR=$(GRADE_SRC)/rtl $*
+.PHONY: grade-src
 
 # both levels to GDS, the sign-off command on each, and the project's own target checks
 signoff:

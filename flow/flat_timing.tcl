@@ -75,7 +75,7 @@ if {$top_wires eq "extracted"} {
 # the axi_clk window of 50 ps either side is the early and late source latency of the SDC, so both ends
 # of it are in this one analysis
 set ::clock_tree_built 1
-read_sdc $root/constraints/pol_tracker_$mode.sdc
+read_sdc $root/constraints/pol_tracker$::env(GRADE)_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # slack

@@ -21,7 +21,7 @@ Release 1.0 and release 1.1 are signed off. Release 1.1 adds the `tap_limit` sta
 ECO on the routed top, proved the routed netlists of all three equal to their RTL, built the hand-off
 views of 1.0 and 1.1, ran the sign-off command on each with `--record` and every project check, and gave
 SIGNOFF PASS for `lane_tile`, `pol_tracker` and `pol_tracker_eco1` with all 32 steps passing. Its
-figures are recorded in `runs/signoff.csv`. `signoff/pending` is empty. Every figure below names its run;
+figures are recorded in `runs/signoff.csv`. `tb/pending` is empty. Every figure below names its run;
 the runs are listed in [runs/runs.rst](runs/runs.rst), the 1.0 closure in
 [runs/closure.rst](runs/closure.rst) and the ECO in [runs/eco1.rst](runs/eco1.rst).
 

@@ -28,6 +28,10 @@ TOP_SHIFT_SDC := constraints/pol_tracker$(GRADE)_shift.sdc
 TILE_SIGNAL_LAYERS := M2-M5
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_SYNTH_MARGIN := 60
+ifeq ($(GRADE),_1200)
+# the reduction's sums cross up to 150 um of the strip after synthesis, which the estimate does not see
+TOP_SYNTH_MARGIN := 150
+endif
 TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
 

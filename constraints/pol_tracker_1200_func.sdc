@@ -2,7 +2,8 @@
 source /opt/signoff/sdc.tcl
 
 set core_period 833.3
-set axi_period 1666.7
+# the axi period is held at exactly twice the core period, so that the timer finds the common edge
+set axi_period 1666.6
 
 # clk
 create_clock -name clk -period $core_period [get_ports clk]

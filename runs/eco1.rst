@@ -124,7 +124,7 @@ the goal, so only nets whose 1.0 loads come within 40 ps of the period get a buf
 Checks
 ------
 
-In run 28 the sign-off command gave SIGNOFF PASS for ``pol_tracker_eco1``, eqcheck proved the routed
+In run 28 the sign-off command gave SIGNOFF PASS for ``pol_tracker_eco1``, the equivalence checker (tools/README.rst) proved the routed
 1.1 netlist equal to the patched RTL (3,937 of 3,937 compare points, the tiles and register files at
 their pins), the 1.1 bench passed on the RTL and the routed netlist in four-state logic, all 59
 mutants of the new logic were caught, the scan shift passed through all 20 chains, and the 1.1 views

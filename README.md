@@ -49,7 +49,7 @@ stay listed.
 | SLVT share | at most 25% of cells | tile 21.99%, top 13.83% (1.1: 13.73%), routed | closed | run 28 | 9a1d201 |
 | requirement 11 (slices) | within 1 um after routing | 1,416 of 1,416 registers on their sites | closed | run 28 | 9a1d201 |
 | scan chains | every chain shifts | 4 of 4 tile chains, 20 of 20 top chains at both releases (chain 17 of 1.1 holds 546 flops) | closed | run 28 | 9a1d201 |
-| equivalence | layout netlist equals RTL | the sign-off command's equiv and rtl checks pass at all three; eqcheck proves the routed netlists of both 1.0 levels equal to the released RTL and the 1.1 top equal to the patched RTL, every compare point decided | closed | run 28 | 9a1d201 |
+| equivalence | layout netlist equals RTL | the sign-off command's equiv and rtl checks pass at all three; the equivalence checker (tools/README.rst) proves the routed netlists of both 1.0 levels equal to the released RTL and the 1.1 top equal to the patched RTL, every compare point decided | closed | run 28 | 9a1d201 |
 | throughput | 8 symbols per clock | 8 (bench, workload run), both releases | closed | run 28 | 9a1d201 |
 | tap-update loop | at most 15 cycles | 14, measured at the ports (bench), both releases | closed | run 28 | 9a1d201 |
 | bit-exact against the model | all outputs | 12 of 12 bench runs of each release on its RTL, in four-state logic and from random starts; the gate-level runs and the four-state runs of the routed netlists pass | closed | run 28 | 9a1d201 |
@@ -80,8 +80,8 @@ reached by any input. The scan chains have no lock-up latches: where a chain pas
 corner. The sign-off command's DRC runs on a sample of windows (103 of the top's 513). The reset cases
 were generated for `TAPS` = 2 but run only at `TAPS` = 3. The register files are the kit's abstracts,
 with no layout of their own. The sign-off command's rtl check of the tile still rests on random cycles
-for 777 of its 5,435 compare points; eqcheck proves those points, outside the command. The top's
-eqcheck proofs run with the control rule off, so glitches on clocks and resets and the crossings between
+for 777 of its 5,435 compare points; the equivalence checker proves those points, outside the command. The top's
+equivalence proofs run with the control rule off, so glitches on clocks and resets and the crossings between
 `clk` and `axi_clk` are left to the sign-off command's crossing and timing checks. The 1.1 flag's rule
 that an event wins over a clear in the same cycle is reached by one window of `limit_saturation` only,
 since a tap write and a clear never act in the same cycle.

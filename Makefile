@@ -28,9 +28,14 @@ TOP_SHIFT_SDC := constraints/pol_tracker$(GRADE)_shift.sdc
 TILE_SIGNAL_LAYERS := M2-M5
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_SYNTH_MARGIN := 60
+# setup slack in ps that the SLVT recovery after routing keeps, by the router's own extraction
+VT_MARGIN := 10
 ifeq ($(GRADE),_1200)
 # the reduction's sums cross up to 150 um of the strip after synthesis, which the estimate does not see
 TOP_SYNTH_MARGIN := 150
+# the grade tile's repairs take it over the SLVT share, and sign-off read 22 ps more setup slack than
+# the router's extraction on the first routed tile
+VT_MARGIN := 0
 endif
 TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
@@ -41,7 +46,7 @@ all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
 STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)") | sha256sum > $@.new && (cmp -s $@.new $@ && rm $@.new || mv $@.new $@)
-STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS)
+STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS) VT=$(VT_MARGIN)
 
 # register-file timing model
 # the kit's view carries its own internal and leakage power, which sign-off would count on top of the
@@ -119,7 +124,7 @@ $(TILE)/route.stamp: $(TILE)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
 	@$(STAMP)
 $(TILE)/7_route.def: $(TILE)/route.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/6_cts.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) LAYER_ADJUSTMENTS= HOLD_MARGIN=10 THREADS=$(THREADS) \
+	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) LAYER_ADJUSTMENTS= HOLD_MARGIN=10 VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TILE)/7_congestion.rpt OUT_DRC=$(TILE)/7_route_drc.rpt OUT_DB=$(TILE)/7_route.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TILE)/7_route.v \
 	$(call layout,flow/route.tcl,$(TILE)/7_route.log)
@@ -202,7 +207,7 @@ $(TOP)/route.stamp: $(TOP)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
 $(TOP)/7_route.def: $(TOP)/route.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/6_cts.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" HOLD_MARGIN=10 THREADS=$(THREADS) \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" HOLD_MARGIN=10 VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TOP)/7_congestion.rpt OUT_DRC=$(TOP)/7_route_drc.rpt OUT_DB=$(TOP)/7_route.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TOP)/7_route.v \
 	$(call layout,flow/route.tcl,$(TOP)/7_route.log)
@@ -226,6 +231,20 @@ $(TOP)/final.def: $(TOP)/8_eco.def
 	cp $(TOP)/8_eco.v $(TOP)/final.v
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/gds.sh
 	flow/gds.sh pol_tracker $< $@ "$(TOP_MACRO_LEFS)" "$(TILE)/final.gds"
+
+# failing endpoints of the placed levels, by pipeline stage and cause
+PATH_SLACK ?= 0
+$(TILE)/5_place_paths.tsv: $(TILE)/5_place.def flow/path_table.tcl
+	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
+	SLACK_LIMIT=$(PATH_SLACK) OUT_TSV=$@ $(call layout,flow/path_table.tcl,$(TILE)/5_place_paths.log)
+$(TOP)/5_place_paths.tsv: $(TOP)/5_place.def flow/path_table.tcl
+	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=$(TOP_SDC) \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	SLACK_LIMIT=$(PATH_SLACK) OUT_TSV=$@ $(call layout,flow/path_table.tcl,$(TOP)/5_place_paths.log)
+path-table: $(TILE)/5_place_paths.tsv $(TOP)/5_place_paths.tsv
+	$(PYTHON) scripts/path_table.py $(TILE)/5_place_paths.tsv --level lane_tile --failing-below $(PATH_SLACK)
+	$(PYTHON) scripts/path_table.py $(TOP)/5_place_paths.tsv --level pol_tracker --failing-below $(PATH_SLACK)
+.PHONY: path-table
 
 top-synth: $(TOP)/synth/synth.v
 top-cts: $(TOP)/6_cts.def
@@ -294,7 +313,7 @@ unit-counts: $(foreach unit,$(TILE_UNITS),$(BUILD)/units/lane_tile/$(unit)/synth
 	$(PYTHON) scripts/unit_counts.py $(BUILD)/units $(TILE_UNITS) -- $(TOP_UNITS)
 
 bench-four-state:
-	$(call bench_four_state,$(BUILD)/four_state)
+	$(call bench_four_state,$(BUILD)/four_state,designs/pol_tracker$(GRADE).json)
 eco-bench-four-state: $(ECO)/src/patched
 	$(call bench_four_state,$(ECO)/four_state,designs/pol_tracker_eco1.json)
 
@@ -317,7 +336,7 @@ TILE_VIEWS := lane_tile.lef lane_tile_SS.lib lane_tile_TT.lib lane_tile_FF.lib
 TOP_VIEWS := pol_tracker.lef $(foreach run,$(VIEW_RUNS),pol_tracker_$(run).lib) pol_tracker_func.sdc pol_tracker_shift.sdc \
   pol_tracker_pins.csv
 BUILT_VIEWS := pol_tracker.gds pol_tracker.v pol_tracker.spef lane_tile.spef pol_tracker.limits.toml
-.PHONY: views views-update views-check views-check-lef views-check-liberty
+.PHONY: views views-update views-check views-check-lef views-check-liberty views-check-drop-in
 
 $(VIEWS)/pol_tracker.lef: $(TOP)/final.def flow/views_lef.tcl signoff/pol_tracker$(GRADE).toml
 	mkdir -p $(VIEWS)/work
@@ -372,11 +391,22 @@ $(VIEWS)/pol_tracker.limits.toml: signoff/pol_tracker$(GRADE).limits.toml
 
 views: $(foreach view,$(TOP_VIEWS) $(TILE_VIEWS) $(BUILT_VIEWS),$(VIEWS)/$(view))
 
+# a grade's views go to a folder of their own, but for the top's LEF and pin order, which are those of 1.0
+COMMITTED_VIEWS := views
+UPDATED_VIEWS := $(TOP_VIEWS) $(TILE_VIEWS)
+ifeq ($(GRADE),_1200)
+COMMITTED_VIEWS := views/g1200
+UPDATED_VIEWS := $(filter-out pol_tracker.lef pol_tracker_pins.csv,$(TOP_VIEWS)) $(TILE_VIEWS)
+endif
 views-update: views
-	mkdir -p views
-	cp $(foreach view,$(TOP_VIEWS) $(TILE_VIEWS),$(VIEWS)/$(view)) views/
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(foreach view,$(UPDATED_VIEWS),$(VIEWS)/$(view)) $(COMMITTED_VIEWS)/
 
-views-check: views-check-lef views-check-liberty
+views-check: views-check-lef views-check-liberty views-check-drop-in
+# every grade of the top keeps the outline, pins and pin order of 1.0
+views-check-drop-in: $(VIEWS)/pol_tracker.lef $(VIEWS)/pol_tracker_pins.csv
+	cmp $(VIEWS)/pol_tracker.lef views/pol_tracker.lef
+	cmp $(VIEWS)/pol_tracker_pins.csv views/pol_tracker_pins.csv
 views-check-lef: $(VIEWS)/pol_tracker.lef $(VIEWS)/lane_tile.lef
 	status=0; \
 	$(PYTHON) scripts/check_views.py lef $(VIEWS)/lane_tile.lef $(TILE)/final.def --sources signoff/lane_tile$(GRADE).toml || status=1; \

@@ -45,7 +45,7 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 
 # the specification's SLVT share, on extracted wires, after the repairs have taken what they need
 source $::env(FLOW_DIR)/vt_recovery.tcl
-recover_slvt 22 10
+recover_slvt 22 $::env(VT_MARGIN)
 report_stage
 
 write_db $::env(OUT_DB)

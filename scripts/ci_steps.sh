@@ -39,4 +39,25 @@ step top_floorplan python3 scripts/check_floorplan.py --level pol_tracker build/
   --signal-layers "$(make -s print-TOP_SIGNAL_LAYERS)" --limits signoff/pol_tracker.limits.toml
 step top_vt_share python3 scripts/vt_share.py build/pol_tracker/5_place.def
 
+# release 2.0, the 1200 MHz grade: its sources and bench, and both levels through placement
+step g1200_sources make grade-src
+step function_g1200 signoff run signoff/pol_tracker_1200.toml --only lock,design,bench -j 8 \
+  --out build/signoff/ci_function_g1200
+step function_g1200_tile signoff run signoff/lane_tile_1200.toml --only lock,design,bench -j 8 \
+  --out build/signoff/ci_function_g1200_tile
+step g1200_bench_four_state make grade-bench-four-state
+step g1200_tile_placement make grade-tile
+step g1200_tile_routed make grade-tile-final grade-tile-views
+step g1200_tile_early signoff run signoff/lane_tile_1200.toml --early build/g1200/lane_tile/5_place.def -j 8 \
+  --out build/signoff/ci_early_lane_tile_1200
+step g1200_tile_floorplan python3 scripts/check_floorplan.py --level lane_tile build/g1200/lane_tile/5_place.def \
+  --signal-layers "$(make -s print-TILE_SIGNAL_LAYERS)" --limits signoff/lane_tile_1200.limits.toml
+step g1200_top_placement make grade-top
+step g1200_top_early signoff run signoff/pol_tracker_1200.toml --early build/g1200/pol_tracker/5_place.def -j 8 \
+  --out build/signoff/ci_early_pol_tracker_1200
+step g1200_top_floorplan python3 scripts/check_floorplan.py --level pol_tracker build/g1200/pol_tracker/5_place.def \
+  --lef build/g1200/lane_tile/lane_tile.lef "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef" \
+  --signal-layers "$(make -s print-TOP_SIGNAL_LAYERS)" --limits signoff/pol_tracker_1200.limits.toml
+step g1200_vt_share python3 scripts/vt_share.py build/g1200/pol_tracker/5_place.def
+
 summary ci

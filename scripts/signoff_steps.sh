@@ -1,11 +1,14 @@
 #!/bin/bash
-# sign-off of both levels and of the release 1.1 ECO from a clean build: each level to GDS, the ECO on the
-# routed top, the sign-off command on each, and the project's own checks of the targets that the command
-# does not measure; every step runs, and the last line counts them
+# sign-off of both levels, of the release 1.1 ECO and of the 1200 MHz grade from a clean build: each level
+# to GDS, the ECO on the routed top, the sign-off command on each, and the project's own checks of the
+# targets that the command does not measure; every step runs, and the last line counts them
 cd "$(dirname "$0")/.." || exit 2
 step_logs=build/signoff_steps
 mkdir -p $step_logs
 source scripts/steps.sh
+
+# the 1200 MHz grade's layouts build beside those of 1.0
+background build_g1200 make grade-tile-final grade-tile-views grade-top-final
 
 # both levels to GDS
 step build_lane_tile make tile-final tile-views
@@ -59,5 +62,31 @@ step eco1_vt_share python3 scripts/vt_share.py build/eco1/final.def
 step eco1_ir_total python3 scripts/ir_total.py build/signoff/lane_tile/report.json build/signoff/pol_tracker_eco1/report.json
 step eco1_flat_timing make eco-flat-timing
 step eco1_views make eco-views-check
+
+# release 2.0, the 1200 MHz grade: both levels anew, their equivalence with the grade's rtl, views, the
+# sign-off command on each and the same checks as for 1.0
+collect
+step equivalence_g1200_lane_tile make grade-equivalence-tile-final
+step equivalence_g1200_pol_tracker make grade-equivalence-top-final
+step views_g1200 make grade-views
+step signoff_lane_tile_1200 signoff run signoff/lane_tile_1200.toml -j 8 --record --out build/signoff/lane_tile_1200
+step signoff_pol_tracker_1200 signoff run signoff/pol_tracker_1200.toml -j 12 --record --out build/signoff/pol_tracker_1200
+step g1200_bench_four_state make grade-bench-four-state
+step g1200_gates_four_state env GATES_BENCH=build/g1200/src/tb/pol_tracker_tb.sv \
+  tools/gates_four_state.sh build/g1200 core_reset workload limit_reset_min limit_regs limit_saturation
+step g1200_slices python3 scripts/check_slices.py build/g1200/lane_tile/final.def build/g1200/lane_tile/slice_sites.csv
+step g1200_tile_floorplan python3 scripts/check_floorplan.py --level lane_tile build/g1200/lane_tile/final.def \
+  --signal-layers "$(make -s print-TILE_SIGNAL_LAYERS)" --limits signoff/lane_tile_1200.limits.toml --final
+step g1200_top_floorplan python3 scripts/check_floorplan.py --level pol_tracker build/g1200/pol_tracker/final.def \
+  --lef build/g1200/lane_tile/lane_tile.lef "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef" \
+  --signal-layers "$(make -s print-TOP_SIGNAL_LAYERS)" --limits signoff/pol_tracker_1200.limits.toml
+step g1200_tile_vt_share python3 scripts/vt_share.py build/g1200/lane_tile/final.def
+step g1200_top_vt_share python3 scripts/vt_share.py build/g1200/pol_tracker/final.def
+step g1200_ir_total python3 scripts/ir_total.py build/signoff/lane_tile_1200/report.json \
+  build/signoff/pol_tracker_1200/report.json
+step g1200_flat_timing make grade-flat-timing
+step g1200_views make grade-views-check
+step g1200_scan_shift_lane_tile tools/scan_shift.sh lane_tile build/g1200
+step g1200_scan_shift_pol_tracker tools/scan_shift.sh pol_tracker build/g1200
 
 summary signoff

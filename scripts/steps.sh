@@ -19,6 +19,31 @@ step() {
   fi
 }
 
+# a step in the background, beside the next ones; collect waits for each and counts it
+background_jobs=()
+background() {
+  local name=$1
+  shift
+  (step "$name" "$@" > "$step_logs/$name.result") &
+  background_jobs+=("$!:$name")
+}
+
+collect() {
+  local job name
+  for job in "${background_jobs[@]}"; do
+    wait "${job%%:*}"
+    name=${job#*:}
+    cat "$step_logs/$name.result"
+    if grep -q "^PASS $name " "$step_logs/$name.result"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+  background_jobs=()
+}
+
 summary() {
   if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

@@ -49,7 +49,7 @@ input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "grad_out*"
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "out_data*"

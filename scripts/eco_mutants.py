@@ -165,6 +165,7 @@ def main():
     parser.add_argument("--add", nargs=3, action="append", default=[], metavar=("NAME", "TEXT", "REPLACEMENT"),
                         help="one more mutant")
     parser.add_argument("--list", action="store_true", help="print the mutants and stop")
+    parser.add_argument("--jobs", type=int, default=JOBS, help="mutants built and run at once")
     arguments = parser.parse_args()
 
     mutants = MUTANTS + [tuple(mutant) for mutant in arguments.add]
@@ -194,7 +195,7 @@ def main():
 
     jobs = [("unmutated", None, None)] + mutants
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = [pool.submit(evaluate, name, old, new, base, work, files, top, runs, cells)
                    for name, old, new in jobs]
         for future in concurrent.futures.as_completed(futures):

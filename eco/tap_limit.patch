@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 55f524f..27ad137 100755
+index 55f524f..d2b4a87 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -8,7 +8,7 @@ import numpy as np
@@ -70,8 +70,8 @@ index 55f524f..27ad137 100755
      case.read(1180, case.tap_address(0))
 -    case.simulate()
 +    return case
-+
  
++
 +def check_saturation(case):
      high, low, tap_clamped = saturation_counts(case)
      loaded = case.trace["tile_valid"][:, 2] == 1
@@ -141,14 +141,14 @@ index 55f524f..27ad137 100755
 -    case.check(start < case.cycles - 20, "regs case too short")
 -    case.simulate()
 +    return plan, values, start
-+
  
++
 +def check_regs(case, plan, values):
 +    count = case.tap_count
      errors = {transaction.address: transaction.resp for transaction in plan
                if transaction.resp != OKAY}
      case.check(errors.get(0x14) == DECERR and errors.get(ADDR_ID) == SLVERR, "error responses")
-@@ -804,13 +835,312 @@ def case_regs(taps):
+@@ -804,13 +835,412 @@ def case_regs(taps):
          value &= 0x3FFFF
          expected.append((value - (1 << 18) if value >> 17 else value) & 0xFFFF_FFFF)
      case.check(tap_reads == expected, "tap read back")
@@ -193,6 +193,26 @@ index 55f524f..27ad137 100755
 +    return arrived
 +
 +
++def rail_arrival(case, cycle):
++    # the cycle in which each accumulator on a rail in this cycle reached it, and what put it there
++    trace = case.trace
++    acc = trace["acc"]
++    arrivals = {}
++    for index in np.nonzero((acc[cycle] == ACC_MAX) | (acc[cycle] == ACC_MIN))[0]:
++        first = cycle
++        while first > 1 and acc[first - 1][index] == acc[cycle][index]:
++            first -= 1
++        before = first - 1
++        update = acc[before][index] - (trace["sum8"][before][index] >> trace["step_core"][before])
++        cause = "other"
++        if trace["tap_write"][before] == index:
++            cause = "write"
++        elif trace["adapt_core"][before] and not ACC_MIN <= update <= ACC_MAX:
++            cause = "update"
++        arrivals[int(index)] = (first, cause)
++    return arrivals
++
++
 +def tap_place(index, taps):
 +    part = index % 2
 +    filter_index, tap = divmod(index // 2, taps)
@@ -218,11 +238,19 @@ index 55f524f..27ad137 100755
 +                    yield act, handshake
 +                    break
 +
++    def last(rails=None):
++        for act in even:
++            if events[act] and not np.any(events[act + 1:act + 11]):
++                if rails is None or rails_held(case, act, act) == rails:
++                    yield act, act + 10
++
 +    searches = [
-+        ("last", ((act, act + 10) for act in even if events[act] and not np.any(events[act + 1:act + 11]))),
++        ("last", last()),
 +        ("stays", ((act, act + 10) for act in even if np.all(events[act:act + 4] == 1))),
 +        ("high", only("high")),
 +        ("low", only("low")),
++        ("last high", last({"high"})),
++        ("last low", last({"low"})),
 +    ]
 +    chosen = list(reserved)
 +    windows = []
@@ -235,6 +263,10 @@ index 55f524f..27ad137 100755
 +            if free(act - 4, handshake + 4):
 +                break
 +        else:
++            # the two-tap stimulus leaves no room for some of these, and its coverage is only reported
++            if case.taps != 3 and kind.startswith("last "):
++                case.note(f"no place for a {kind} window")
++                continue
 +            raise AssertionError(f"{case.name}: no place for a {kind} window")
 +        chosen.append((act - 4, handshake + 4))
 +        windows.append((kind, act, handshake))
@@ -249,7 +281,9 @@ index 55f524f..27ad137 100755
 +
 +
 +def case_limit_saturation(taps):
++    # the last updates of the stimulus reach the high rail after its 1200 lines, so idle lines follow
 +    case = saturation_stimulus("limit_saturation", taps, "1.1")
++    case.extend(1280)
 +    case.simulate()
 +    reserved = [(transaction.start, transaction.start + 8) for transaction in case.transactions]
 +    plan = []
@@ -267,16 +301,19 @@ index 55f524f..27ad137 100755
 +        case.check(clear.handshake == act and trace["clear"][act][2] == 1, f"{label}: clear not acting")
 +        case.check(read.handshake == read.start + 4, f"{label}: read delayed")
 +        held = rails_held(case, act, read.handshake)
-+        wanted = {"high": {"high"}, "low": {"low"}, "none": set()}.get(kind, held)
++        wanted = {"high": {"high"}, "low": {"low"}, "last high": {"high"}, "last low": {"low"}, "none": set()}
++        wanted = wanted.get(kind, held)
 +        case.check(held == wanted and bool(held) == (kind != "none"), f"{label}: rails {sorted(held)}")
 +        case.check(limit_bit(read) == int(bool(held)), f"{label}: tap_limit reads {limit_bit(read)}")
 +        if kind == "none":
 +            case.check(trace["flags"][act][2] == 1, f"{label}: the flag is already clear")
 +        if kind == "stays":
 +            case.check(np.all(events[act:act + 4] == 1), f"{label}: the rail is left as the clear acts")
-+        if kind == "last":
++        if kind.startswith("last"):
 +            case.check(events[act] == 1 and not np.any(events[act + 1:read.handshake + 1]),
 +                       f"{label}: the clear does not meet the last cycle on the rail")
++            causes = {cause for _, cause in rail_arrival(case, act).values()}
++            case.check(causes == {"update"}, f"{label}: rail reached by {sorted(causes)}")
 +        kinds.append(f"{kind} {act}")
 +
 +    # the stimulus reaches fewer accumulators in the two-tap build, whose coverage is only reported
@@ -297,6 +334,10 @@ index 55f524f..27ad137 100755
 +    low = [(0, 0xFFFE_0000, ACC_MIN + 1), (count - 1, 0x0002_0000, -1000), (4, 0x7FFE_0000, 5),
 +           (9, 0xFFFA_0000, ACC_MIN + 2), (14, 0x0006_0000, 0), (19 % count, 0xFFFE_0000, 70000)]
 +    return [("high", *write) for write in high] + [("low", *write) for write in low]
++
++
++RAIL_STREAM = 64
++RAIL_DRAIN = 100
 +
 +
 +def case_limit_regs(taps):
@@ -388,6 +429,43 @@ index 55f524f..27ad137 100755
 +    access(True, ADDR_CTRL, 0x1)
 +    access(True, ADDR_START, 0x20)
 +    access(False, ADDR_ID, expect=case.ident)
++
++    # a clear in the last cycle on a rail that a tap write reached, then one with no rail held
++    line = start + 2
++    case.reset_core(line, CORE_RESET_MIN)
++    start = allowed_edge("core", line) + 8
++    windows = []
++    for rail, index in (("high", 4), ("low", 9)):
++        value = ACC_MAX if rail == "high" else ACC_MIN
++        write = access(True, case.tap_address(index), value)
++
++        # adaptation is on and no word is in flight, so the accumulator stays on the rail until the
++        # first update of the stream takes it off; the stream moves by one line to make that cycle even
++        words = source.words(RAIL_STREAM)
++        for shift in (0, 1):
++            case.in_valid[start:start + RAIL_STREAM + 1] = 0
++            stream = np.arange(start + shift, start + shift + RAIL_STREAM)
++            case.send(stream, words)
++            case.simulate()
++            held = case.trace["acc"][:, index] == value
++            leave = next((cycle for cycle in range(start, case.cycles - 1) if held[cycle] and not held[cycle + 1]),
++                         None)
++            case.check(leave is not None, f"accumulator {index} stays on the {rail} rail")
++            if leave % 2 == 0:
++                break
++        case.check(leave % 2 == 0, f"accumulator {index} leaves the {rail} rail in an odd cycle")
++
++        start = leave - 4
++        clear = access(True, ADDR_STATUS, LIMIT)
++        kept = status(LIMIT)
++        again = access(True, ADDR_STATUS, LIMIT)
++        cleared = status(0)
++        windows.append((rail, index, write, leave, clear, kept, again, cleared))
++
++        # the stream ends in an underflow
++        start = max(start, int(stream[-1]) + RAIL_DRAIN)
++        access(True, ADDR_STATUS, 0x2)
++
 +    case.check(start < case.cycles - 20, "limit_regs case too short")
 +    case.simulate()
 +    check_regs(case, plan, values)
@@ -398,8 +476,30 @@ index 55f524f..27ad137 100755
 +             if transaction.rdata != expect or transaction.resp != OKAY]
 +    case.check(not wrong, f"reads (start, read, expected): {wrong[:4]}")
 +    case.check(case.trace["flags"].shape[1] == 3, "model without tap_limit")
++
++    trace = case.trace
++    events = trace["events"][:, 2]
++    kinds = []
++    for rail, index, write, leave, clear, kept, again, cleared in windows:
++        label = f"{rail} rail window at {leave}"
++        acc = trace["acc"][:, index]
++        value = ACC_MAX if rail == "high" else ACC_MIN
++        case.check(rail_arrival(case, leave).get(index) == (write.handshake + 1, "write"),
++                   f"{label}: rail not reached by the tap write")
++        case.check(rails_held(case, leave, leave) == {rail} and acc[leave + 1] != value,
++                   f"{label}: accumulator {index} not leaving the rail alone")
++        case.check(clear.handshake == leave and trace["clear"][leave][2] == 1, f"{label}: clear not acting")
++        case.check(kept.handshake == leave + 10 and not np.any(events[leave + 1:again.handshake]),
++                   f"{label}: a rail held after the last cycle")
++        case.check(limit_bit(kept) == 1 and trace["flags"][leave + 1][2] == 1, f"{label}: the clear wins")
++        act = again.handshake
++        case.check(trace["clear"][act][2] == 1 and trace["flags"][act][2] == 1 and
++                   not np.any(events[act:cleared.handshake + 1]), f"{label}: second clear at {act}")
++        case.check(limit_bit(cleared) == 0, f"{label}: tap_limit reads 1 after the second clear")
++        kinds.append(f"{rail} {index} {leave}")
 +    case.note(f"{len(reads)} checked reads, {len(rail_writes(count))} single-rail tap writes, "
 +              f"ID 0x{case.ident:08x}")
++    case.note("clears in the last cycle on a written rail (rail, accumulator, cycle): " + ", ".join(kinds))
 +    return case
 +
 +
@@ -461,7 +561,7 @@ index 55f524f..27ad137 100755
  
  def main():
      parser = argparse.ArgumentParser(description="write the bench's test cases from the model")
-@@ -818,10 +1148,13 @@ def main():
+@@ -818,10 +1248,13 @@ def main():
      parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
      parser.add_argument("--only", nargs="*", default=None)
      parser.add_argument("--list", action="store_true", help="print the scenarios of the transfer-reset cases")
@@ -579,7 +679,7 @@ index 57e0cbd..8b42e69 100644
              next_state.update(in_valid_q=int(bool(in_valid)),
                         fill=fill + int(wr) - int(rd_en),
 diff --git a/model/test_model.py b/model/test_model.py
-index e2a4c0f..d26ce52 100644
+index e2a4c0f..3f82a4d 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -9,8 +9,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -613,7 +713,7 @@ index e2a4c0f..d26ce52 100644
      responses = [t.resp for t in transactions]
      assert responses == [OKAY, OKAY, OKAY, OKAY, OKAY, SLVERR, SLVERR, SLVERR, OKAY, DECERR, DECERR, OKAY,
                           OKAY, OKAY]
-@@ -456,7 +456,89 @@ def test_transfer_outcome_rule_matches_the_model(kind, master, ready_delay):
+@@ -456,7 +456,115 @@ def test_transfer_outcome_rule_matches_the_model(kind, master, ready_delay):
  def test_two_tap_block_registers():
      transactions = [read(20, ADDR_ID), read(40, ADDR_TAP + 4 * 15), read(60, ADDR_TAP + 4 * 16)]
      _, _, trace = run(2, stimulus(100), transactions)
@@ -682,6 +782,32 @@ index e2a4c0f..d26ce52 100644
 +        assert trace["clear"][act][2] == 1
 +        assert trace["flags"][act + 1][2] == flag
 +        assert (transactions[-1].rdata >> 2) & 1 == flag
++
++
++@pytest.mark.parametrize("index, rail", [(4, ACC_MAX), (9, ACC_MIN)])
++def test_event_wins_over_a_clear_on_a_written_rail(index, rail):
++    # with no words in flight the written accumulator stays on the rail until the first update of a
++    # stream takes it off, which the stream's start line puts in an even cycle
++    words = random_words(np.random.default_rng(7), 80)
++    for first in (100, 101):
++        stim = stimulus(400)
++        stim[0][first:first + 80] = 1
++        stim[1][first:first + 80] = words
++        _, _, reference = run(3, stim, [write(20, ADDR_TAP + 4 * index, rail)])
++        held = reference["acc"][:, index] == rail
++        leave = next(cycle for cycle in range(first, 399) if held[cycle] and not held[cycle + 1])
++        if leave % 2 == 0:
++            break
++    assert leave % 2 == 0 and np.all(held[25:leave + 1])
++    assert not np.any(reference["events"][leave + 1:leave + 12, 2])
++
++    for act, flag in ((leave, 1), (leave + 2, 0)):
++        transactions = [write(20, ADDR_TAP + 4 * index, rail), write(act - 4, ADDR_STATUS, 0x4),
++                        read(act + 6, ADDR_STATUS)]
++        _, _, trace = run(3, stim, transactions)
++        assert trace["clear"][act][2] == 1 and trace["events"][act][2] == flag
++        assert trace["flags"][act + 1][2] == flag
++        assert transactions[-1].rdata == flag << 2
 +
 +
 +def test_core_reset_clears_the_flag_and_axi_reset_keeps_it():

@@ -130,3 +130,54 @@ their pins), the 1.1 bench passed on the RTL and the routed netlist in four-stat
 mutants of the new logic were caught, the scan shift passed through all 20 chains, and the 1.1 views
 passed their checks with the LEF and pin order of 1.0. The sign-off DRC runs on a sample of windows,
 as for 1.0. Power and the static drop rest on the abstract register-file model and are estimates.
+
+Windows of the clear rule
+-------------------------
+
+The rule that an event wins over a clear in the same cycle was reached by one window of
+``limit_saturation``, on the low rail. Four more windows now reach it, within the twelve runs of the
+bench of release 1.1. ``limit_saturation`` is 80 idle lines longer, because the last updates of its
+stimulus take three accumulators onto the high rail after line 1200. It holds a clear in the last
+cycle on the high rail (cycle 1204, accumulators 19, 21 and 23) and one on the low rail with a single
+accumulator (cycle 1056, accumulator 21). After a core reset, ``limit_regs`` writes the high rail at
+accumulator 4 and the low rail at accumulator 9, and the first update of a stream takes each off its
+rail in the cycle in which the clear acts (cycles 2556 and 2740). A tap write cannot do this, because
+a tap write and a clear never act in the same cycle. Every such window is followed by a clear with no
+accumulator on a rail, which must read 0. The generator stopped when the expected flag of the new
+window at cycle 2556 was flipped, and when its clear was placed one AXI cycle late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - before
+     - after
+   * - windows in which the event wins over a clear
+     - 1
+     - 5
+   * - failing reads of the mutant in which the clear wins
+     - 1, ``limit_saturation``
+     - 5, ``limit_saturation`` and ``limit_regs``
+   * - mutants of the 1.1 logic caught
+     - 59 of 59
+     - 59 of 59
+   * - cycles of ``limit_saturation``, ``limit_regs``
+     - 1200, 3400
+     - 1280, 3400
+   * - transactions of ``limit_saturation``, ``limit_regs``
+     - 18, 229
+     - 26, 241
+
+With the new cases, the sign-off command gave SIGNOFF PARTIAL on lock, design and bench (2 of 2, 14 of
+14 and 16 of 16 items, the bench in 14 s), and the bench passed all 27 runs in four-state logic. The
+model tests passed (159 in ``model`` and ``tests``, 70 in the patched model). The scan shift test was
+skipped because the routed tile was not built, and the 1.0 case files came out unchanged.
+
+Report lines::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 14 s
+   four-state: 27 passed, 0 failed
+   unmutated bench passes; mutants: 59 caught

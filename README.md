@@ -83,8 +83,10 @@ with no layout of their own. The sign-off command's rtl check of the tile still 
 for 777 of its 5,435 compare points; eqcheck proves those points, outside the command. The top's
 eqcheck proofs run with the control rule off, so glitches on clocks and resets and the crossings between
 `clk` and `axi_clk` are left to the sign-off command's crossing and timing checks. The 1.1 flag's rule
-that an event wins over a clear in the same cycle is reached by one window of `limit_saturation` only,
-since a tap write and a clear never act in the same cycle.
+that an event wins over a clear in the same cycle is reached by five windows, three in `limit_saturation`
+on rails reached by updates and two in `limit_regs` on rails reached by tap writes. A tap write and a
+clear never act in the same cycle, so no case has a tap write take an accumulator off its rail as a
+clear acts.
 
 RTL freeze: the RTL is frozen at commit f1f3e3a. It was first frozen at 0e0d18f, and its one change since
 is the fix of review finding R15 in the AXI slave, found by the reset testbench. The change of release

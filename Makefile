@@ -28,14 +28,25 @@ TOP_SHIFT_SDC := constraints/pol_tracker$(GRADE)_shift.sdc
 TILE_SIGNAL_LAYERS := M2-M5
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_SYNTH_MARGIN := 60
-# setup slack in ps that the SLVT recovery after routing keeps, by the router's own extraction
+# the SLVT share in percent that the recovery after routing aims at, and the setup slack in ps that it
+# keeps, by the router's own extraction
+VT_TARGET := 22
 VT_MARGIN := 10
+# setup margin in ps of the tile's repair at global route, ahead of detailed routing and extraction
+TILE_ROUTE_MARGIN := 0
+# hold margin in ps of the tile's repairs after the clock tree and at global route
+TILE_HOLD_MARGIN := 10
 ifeq ($(GRADE),_1200)
 # the reduction's sums cross up to 150 um of the strip after synthesis, which the estimate does not see
 TOP_SYNTH_MARGIN := 150
 # the grade tile's repairs take it over the SLVT share, and sign-off read 22 ps more setup slack than
-# the router's extraction on the first routed tile
+# the router's extraction on the first routed tile; recovery stops a point inside the share's limit
+VT_TARGET := 24
 VT_MARGIN := 0
+# the grade tile lost 30 ps from global route to extraction on its multipliers; its repairs then fill
+# the core beyond 59%, and most of the hold buffers after the clock tree pad ends that already meet
+TILE_ROUTE_MARGIN := 15
+TILE_HOLD_MARGIN := 6
 endif
 TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
@@ -46,7 +57,7 @@ all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
 STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)") | sha256sum > $@.new && (cmp -s $@.new $@ && rm $@.new || mv $@.new $@)
-STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS) VT=$(VT_MARGIN)
+STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS) VT=$(VT_TARGET),$(VT_MARGIN) ROUTE=$(TILE_ROUTE_MARGIN),$(TILE_HOLD_MARGIN)
 
 # register-file timing model
 # the kit's view carries its own internal and leakage power, which sign-off would count on top of the
@@ -115,7 +126,7 @@ $(TILE)/cts.stamp: $(TILE)/5_place.def flow/cts.tcl flow/setup.tcl FORCE
 	@$(STAMP)
 $(TILE)/6_cts.def: $(TILE)/cts.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=0 HOLD_MARGIN=10 \
+	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=0 HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
 	OUT_DB=$(TILE)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/cts.tcl,$(TILE)/6_cts.log)
 
@@ -124,7 +135,7 @@ $(TILE)/route.stamp: $(TILE)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
 	@$(STAMP)
 $(TILE)/7_route.def: $(TILE)/route.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/6_cts.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) LAYER_ADJUSTMENTS= HOLD_MARGIN=10 VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
+	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) LAYER_ADJUSTMENTS= HOLD_MARGIN=$(TILE_HOLD_MARGIN) SETUP_MARGIN=$(TILE_ROUTE_MARGIN) VT_TARGET=$(VT_TARGET) VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TILE)/7_congestion.rpt OUT_DRC=$(TILE)/7_route_drc.rpt OUT_DB=$(TILE)/7_route.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TILE)/7_route.v \
 	$(call layout,flow/route.tcl,$(TILE)/7_route.log)
@@ -207,7 +218,7 @@ $(TOP)/route.stamp: $(TOP)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
 $(TOP)/7_route.def: $(TOP)/route.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/6_cts.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" HOLD_MARGIN=10 VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" HOLD_MARGIN=10 SETUP_MARGIN=0 VT_TARGET=$(VT_TARGET) VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TOP)/7_congestion.rpt OUT_DRC=$(TOP)/7_route_drc.rpt OUT_DB=$(TOP)/7_route.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TOP)/7_route.v \
 	$(call layout,flow/route.tcl,$(TOP)/7_route.log)

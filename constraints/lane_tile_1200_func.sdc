@@ -27,8 +27,6 @@ if {![info exists ::view_without_drivers] || !$::view_without_drivers} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
-# the gradient and symbol outputs drive the top's wire to its first buffer, up to 20 fF at the placed top
-set_load 20 [get_ports {grad_out* out_data*}]
 
 # inputs from the top
 # the top's launching registers sit at the tile's own clock arrival, so these budgets are clock-to-output

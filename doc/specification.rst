@@ -962,3 +962,101 @@ the clock tree apart from the new flop, and the M8 and M9 grid, to the 1.0 datab
 are no more cells than the synthesized cones of the changed registers hold (539) and setup and hold
 slack within 5 ps of the 1.0 top's sign-off margins (+26.8 ps and +10.4 ps). The run record
 ``runs/eco1.rst`` gives the figures.
+
+Release 2.0, the 1200 MHz grade
+-------------------------------
+
+Release 2.0 is a speed grade of release 1.1 for a DSP that runs each subcarrier at 9.6 GBd, which at
+eight symbols per clock is a core clock of 1.2 GHz. Its function is that of release 1.1 (register map,
+ID 0x5054_0203, the outputs, the 14-cycle loop and eight symbols per clock), and its outline, pins,
+pin order and supply points are those of release 1.0, so either grade can be placed in the same slot.
+Both levels are implemented anew with their own constraints and settings, under the level names
+``lane_tile_1200`` and ``pol_tracker_1200``; the modules keep their names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - clock
+     - release 1.0 and 1.1
+     - release 2.0
+   * - ``clk``
+     - 888.9 ps (1.125 GHz)
+     - 833.3 ps (1.2 GHz)
+   * - ``axi_clk``
+     - 1,777.8 ps
+     - 1,666.6 ps
+   * - scan shift, both clocks
+     - 10 ns
+     - 10 ns
+
+The AXI period in the grade's constraints is exactly twice the core period. At 1,666.7 ps the timer
+finds no common edge of the two clocks within reach and times each crossing against the 0.1 ps
+between their edges. Uncertainty, derates, the port budgets of the neighbours and every other target
+are those of 1.0, in the same units.
+
+Budgets at 833.3 ps
+~~~~~~~~~~~~~~~~~~~
+
+Less 27 ps of uncertainty and about 130 ps for the clock-to-output and setup of the kit's flop at SS,
+a stage leaves about 676 ps for logic and wire, 56 ps less than at 1.125 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - path
+     - outside
+     - left inside the block
+   * - ``in_*`` to input register
+     - 400 ps
+     - 833.3 - 400 - 27 = 406.3 ps, setup included
+   * - ``out_*`` from the tiles' output registers
+     - 355 ps
+     - 833.3 - 355 - 27 = 451.3 ps from the register's clock
+   * - ``s_axi_*`` in and out, on ``axi_clk``
+     - 890 ps
+     - 1,666.6 - 890 - 27 = 749.6 ps each way
+   * - ``clk`` to ``axi_clk`` and back
+     - none
+     - 833.3 - 27 - 50 = 756.3 ps setup, hold against 50 + 8 ps
+   * - top to tile inputs (``tap_in``, symbols, ``dly_in``, ``cfg_mode``, ``rst_n``)
+     - 450 ps in the top
+     - 833.3 - 450 - 27 = 356.3 ps in the tile
+   * - tile ``grad_out`` to the pair sums (stage 11)
+     - 600 ps in the top
+     - 833.3 - 600 - 27 = 206.3 ps in the tile
+   * - tile ``out_data`` to the die pin
+     - 400 ps in the top
+     - 833.3 - 400 - 27 = 406.3 ps in the tile
+
+The tile's ``grad_out`` budget is set from the placed top, whose pair adders need the gradient about
+160 ps after the tile's clock. At 1.0's 450 ps the tile could have used 150 ps more than the top can
+give without failing its own check.
+
+Pipeline and settings copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage table of 1.0 stands, and the loop is 14 cycles. The grade's first placement failed in the
+output path, the pair, quad and eight-way sums and the accumulators, on adder form, wire and fanout
+rather than on logic that another stage would split better (``runs/grade_1200.rst``). The spare cycle
+and the three-input saturating add are kept in reserve. One change is made in the RTL, as the grade's
+own patch (``eco/grade_1200.patch``) on top of the 1.1 patch. The core copies of ``adapt`` and
+``step`` become ``SETTING_COPIES`` = 8 copies each, loaded from ``adapt_q`` and ``step_q`` in the same
+cycle as the single copy of 1.0. Accumulator i reads copy i x 8 / (8 x ``TAPS``), so each copy drives
+the shifters of three accumulators, and the accumulators' clock gate takes copy 0. All copies hold the
+same value in every cycle, so the model, the cases and the bench of release 1.1 serve the grade
+unchanged. Each copy is a scan flop, so chains 16 to 18 of the top hold more flops than in 1.1 and
+deliver their data correspondingly later (integration notes, Scan chains).
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade reuses the 1.0 floorplan, pins, power grid, fences, register slices and clock structure
+scripts, driven by the grade's constraints, and builds under ``build/g1200`` (``make grade-TARGET``
+runs any target of the Makefile for the grade). Its settings differ from 1.0 in three places. The
+top is synthesized with a setup margin of 150 ps instead of 60 ps, because the reduction's sums cross
+up to 150 um of the strip after synthesis, which the estimate does not see. The tile's SLVT recovery
+after routing aims at 24% instead of 22%, with no setup margin by the router's own extraction, which
+read about 20 ps less slack than sign-off on the grade tile. The tile's ``grad_out`` budget is the one
+above.

@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -start_incremental
@@ -45,7 +45,7 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 
 # the specification's SLVT share, on extracted wires, after the repairs have taken what they need
 source $::env(FLOW_DIR)/vt_recovery.tcl
-recover_slvt 22 $::env(VT_MARGIN)
+recover_slvt $::env(VT_TARGET) $::env(VT_MARGIN)
 report_stage
 
 write_db $::env(OUT_DB)

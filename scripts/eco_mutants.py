@@ -1,20 +1,14 @@
 #!/usr/bin/env python3
 import argparse
-import concurrent.futures
-import json
-import os
 import pathlib
 import shutil
 import subprocess
 import sys
-import time
 
-ROOT = pathlib.Path(__file__).resolve().parents[1]
+from mutant_bench import ROOT, bench_plan, fail, kit_cells, run_all
+
 TARGET = "rtl/axi_regfile.sv"
 SOURCE_PREFIX = "build/eco1/src/"
-JOBS = 8
-RUN_SECONDS = 60
-BUILD_SECONDS = 900
 
 HIGH_RAIL = 0x1FFFF
 LOW_RAIL = 0x20000
@@ -59,23 +53,6 @@ MUTANTS = rail_mutants() + [
 ]
 
 
-def fail(message):
-    print(f"eco_mutants: {message}", file=sys.stderr)
-    sys.exit(1)
-
-
-def bench_plan(design_path):
-    design = json.loads(design_path.read_text())
-    files = design["files"] + design["bench"]["files"]
-    outside = [name for name in files if not name.startswith(SOURCE_PREFIX)]
-    if outside:
-        fail(f"{design_path} names files outside {SOURCE_PREFIX}: {outside[:3]}")
-    runs = [argument.split("=", 1)[1] for argument in design["bench"]["plusargs"] if argument.startswith("+test=")]
-    if len(runs) != len(design["bench"]["plusargs"]):
-        fail(f"{design_path} has plusargs other than +test=NAME")
-    return [name[len(SOURCE_PREFIX):] for name in files], design["bench"]["top"], runs
-
-
 def patched_sources(work, source, patch):
     if source is not None:
         if not (source / TARGET).is_file():
@@ -93,63 +70,6 @@ def patched_sources(work, source, patch):
     if result.returncode != 0:
         fail(f"{patch} does not apply: {result.stdout}{result.stderr}")
     return base
-
-
-def build(folder, files, top, cells):
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--build-jobs", "1", "--verilate-jobs", "1",
-               "--top-module", top, "-Mdir", str(folder / "obj"), "-o", "../bench"]
-    command += [str(folder / "src" / name) for name in files] + [str(cells)]
-    with (folder / "build.log").open("w") as log:
-        try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=BUILD_SECONDS)
-        except subprocess.TimeoutExpired:
-            return False
-    return result.returncode == 0 and (folder / "bench").is_file()
-
-
-def run(folder, test):
-    # the bench reads its case files from tests/cases under the project root
-    log = folder / f"{test}.log"
-    try:
-        result = subprocess.run([str(folder / "bench"), f"+test={test}"], cwd=ROOT, capture_output=True, text=True,
-                                timeout=RUN_SECONDS)
-    except subprocess.TimeoutExpired:
-        log.write_text("hung\n")
-        return "hangs"
-    log.write_text(result.stdout + result.stderr)
-    lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
-    passed = (result.returncode == 0 and lines and lines[-1] == "BENCH PASS"
-              and "BENCH FAIL" not in result.stdout and "%Error" not in result.stdout + result.stderr)
-    return "passes" if passed else "fails"
-
-
-def evaluate(name, old, new, base, work, files, top, runs, cells):
-    folder = work / name
-    shutil.rmtree(folder, ignore_errors=True)
-    (folder / "src").mkdir(parents=True)
-    for part in ("rtl", "tb"):
-        shutil.copytree(base / part, folder / "src" / part)
-    if old is not None:
-        target = folder / "src" / TARGET
-        text = target.read_text()
-        if text.count(old) != 1:
-            return name, "does not apply", [], 0.0
-        target.write_text(text.replace(old, new))
-
-    start = time.monotonic()
-    if not build(folder, files, top, cells):
-        return name, "build failed", [], time.monotonic() - start
-    outcomes = [(test, run(folder, test)) for test in runs]
-    seconds = time.monotonic() - start
-
-    # only the logs are kept
-    shutil.rmtree(folder / "obj", ignore_errors=True)
-    shutil.rmtree(folder / "src", ignore_errors=True)
-    (folder / "bench").unlink(missing_ok=True)
-    failing = [f"{test} {outcome}" for test, outcome in outcomes if outcome != "passes"]
-    if old is None:
-        return name, "passes" if not failing else "fails", failing, seconds
-    return name, "caught" if failing else "survived", failing, seconds
 
 
 def main():
@@ -178,13 +98,10 @@ def main():
             print(f"{name:24s} {' '.join(old.split())}  ->  {' '.join(new.split())}")
         return 0
 
-    cells = pathlib.Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7/verilog/stdcell" \
-        / "asap7sc7p5t_SEQ_RVT_TT_220101.v"
-    if not cells.is_file():
-        fail(f"kit cell models not found at {cells}")
+    cells = kit_cells()
     if not arguments.design.is_file():
         fail(f"{arguments.design} not found")
-    files, top, runs = bench_plan(arguments.design)
+    files, top, runs, _ = bench_plan(arguments.design, SOURCE_PREFIX)
     if arguments.runs:
         runs = arguments.runs
     work = arguments.work.resolve()
@@ -192,16 +109,8 @@ def main():
     base = patched_sources(work, arguments.source, arguments.patch)
     print(f"{len(mutants)} mutants of {TARGET}, {len(runs)} runs each: {' '.join(runs)}")
 
-    jobs = [("unmutated", None, None)] + mutants
-    results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
-        futures = [pool.submit(evaluate, name, old, new, base, work, files, top, runs, cells)
-                   for name, old, new in jobs]
-        for future in concurrent.futures.as_completed(futures):
-            name, verdict, failing, seconds = future.result()
-            results[name] = verdict
-            detail = ", ".join(failing) if verdict in ("caught", "fails") else ""
-            print(f"{name:24s} {verdict:14s} {seconds:6.1f} s  {detail}", flush=True)
+    jobs = [("unmutated", TARGET, None, None)] + [(name, TARGET, old, new) for name, old, new in mutants]
+    results = run_all(jobs, base, work, files, top, runs, cells)
 
     counts = {}
     for name, _, _ in mutants:

@@ -64,7 +64,7 @@ step eco1_flat_timing make eco-flat-timing
 step eco1_views make eco-views-check
 
 # release 2.0, the 1200 MHz grade: both levels anew, their equivalence with the grade's rtl, views, the
-# sign-off command on each and the same checks as for 1.0
+# sign-off command on each, the same checks as for 1.0 and mutants of the copies of adapt and step
 collect
 step equivalence_g1200_lane_tile make grade-equivalence-tile-final
 step equivalence_g1200_pol_tracker make grade-equivalence-top-final
@@ -88,5 +88,6 @@ step g1200_flat_timing make grade-flat-timing
 step g1200_views make grade-views-check
 step g1200_scan_shift_lane_tile tools/scan_shift.sh lane_tile build/g1200
 step g1200_scan_shift_pol_tracker tools/scan_shift.sh pol_tracker build/g1200
+step g1200_mutants python3 scripts/grade_mutants.py
 
 summary signoff

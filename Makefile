@@ -45,7 +45,7 @@ VT_TARGET := 24
 VT_MARGIN := 0
 # the grade tile lost 30 ps from global route to extraction on its multipliers; its repairs then fill
 # the core beyond 59%, and most of the hold buffers after the clock tree pad ends that already meet
-TILE_ROUTE_MARGIN := 15
+TILE_ROUTE_MARGIN := 5
 TILE_HOLD_MARGIN := 6
 endif
 TILE_WIDTH ?= 55.08

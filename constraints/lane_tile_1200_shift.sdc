@@ -37,9 +37,10 @@ set_input_delay {*}$core_outside -max 450 $from_centre
 set_input_delay {*}$core_outside -min 0 $from_centre
 
 # outputs to the channel and the die edge
-# grad_out feeds the pair adder in the neighbouring channel; out_data runs straight up to the die pin,
-# whose own budget is 355 ps
-set_output_delay {*}$core_outside -max 450 [get_ports grad_out*]
+# grad_out feeds the pair adder in the neighbouring channel, which needs it about 160 ps after the
+# tile's clock at the placed top, so the tile keeps 206 ps of the period; out_data runs straight up to
+# the die pin, whose own budget is 355 ps
+set_output_delay {*}$core_outside -max 600 [get_ports grad_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports grad_out*]
 set_output_delay {*}$core_outside -max 400 [get_ports out_data*]
 set_output_delay {*}$core_outside -min 0 [get_ports out_data*]

@@ -223,3 +223,72 @@ the plan above is the fixed one.
      - The rule stands once with the register map, the count is 8 x ``TAPS``, and the 1.1 stage
        has its own name (``pol_tracker_eco1``).
      - reading of the documents
+
+Release 2.0
+-----------
+
+The plan of the 1200 MHz grade (specification, Release 2.0) was reviewed after the first two
+placements at 833.3 ps and before the settings were fixed, against the requirements, the
+specification and the placed and routed grade. The settings copies held in every case worked through:
+all copies load the same value at every edge, reads return the AXI-side registers, and the loop stays
+at 14 cycles. The 150 ps synthesis margin grows the top's own logic by 8% and fills no channel beyond
+62%. The AXI period of 1,666.6 ps is exactly twice the core period and inside the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R24
+     - ``out_data[225]`` missed by 24.3 ps at the placed top. The tile's pin is reached at 294.8 ps
+       (its 449.6 ps arc at 22.7 fF), and five buffers in ch56 and 122 um of wire back to the die pin
+       add 180.8 ps, because the port buffers stand in the channels, far from their pins. The
+       tile's 20 fF output load changed its arc by 3 ps, since the tile met its own budget with
+       111 ps to spare.
+     - high
+     - The 20 fF load was withdrawn. The clock tree and routing closed the output paths, so no
+       buffer row was built in the north margin.
+     - slack of ``pol_tracker_1200`` at ``out_data`` in both modes at SS and FF, flat timing
+   * - R25
+     - The tile's ``grad_out`` budget of 450 ps let the tile deliver up to 356 ps after its clock,
+       where the placed top's pair adders need the gradient about 160 ps after it. A tile that used
+       its budget would fail the top while passing its own check.
+     - medium
+     - ``grad_out`` gets an output delay of 600 ps in the grade tile, so the tile keeps 206 ps.
+     - slack of ``lane_tile_1200`` at ``grad_out``, stage-11 paths of ``pol_tracker_1200``
+   * - R26
+     - The routed grade tile held 6,068 SLVT cells of 20,995 (28.9%, limit 25%) and 59.9% of its
+       core (target 58% within a point). The recovery after routing keeps 10 ps of slack and swapped
+       nothing at +5.6 ps.
+     - high
+     - Recovery after routing aims at 24% with no margin. A setup margin at global route covers
+       what the multipliers lose to extraction, and the hold margin after the clock tree is 6 ps.
+     - ``scripts/vt_share.py`` and ``scripts/check_floorplan.py --final`` on the routed grade tile
+   * - R27
+     - The plan booked no clock OCV. Between ch23 and the centre only the trunk from the pin to the
+       centre's root is common, and each side carries 330 to 420 ps of its own latency, which costs
+       33 to 42 ps at 5% either way, where placement left +8.8 ps on stage 13.
+     - medium
+     - Repair after the clock tree and at global route runs on propagated clocks with
+       reconvergence credit, as in 1.0. The trunk was not changed, since the routed top met with
+       this tree.
+     - slack of ``pol_tracker_1200`` at SS and FF, flat timing and the clock spread of the grade
+   * - R28
+     - The power grid is kept with no estimate. Dynamic power grows by 1,200 / 1,125 = 1.067, which
+       takes the 1.1 drops to about 1.93% at the top (limit 2%), 0.93% in the tile (limit 1%) and
+       2.82% for both (limit 3%).
+     - medium
+     - The drop is measured by the sign-off command on both grade levels, with the tile's recorded
+       power in the top's run, and summed by ``scripts/ir_total.py``.
+     - ir of ``lane_tile_1200`` and ``pol_tracker_1200``, ``g1200_ir_total`` in make signoff
+   * - R29
+     - The 40 settings copies replace 5 flops, so chains 16 to 18 grow by about 12 to 15 flops and
+       their ``scan_out`` data arrives that many shift cycles later than in 1.1. The plan did not
+       say so.
+     - low
+     - Stated in the specification and in the scan table of the integration notes.
+     - scan shift through every chain of both grade levels

@@ -419,3 +419,40 @@ top must be timed with the models of the release it places.
      - PASS, 32 checks, every figure within the record
    * - equivalence of the routed 1.1 netlist with the patched RTL
      - proved, 3,937 of 3,937 compare points
+
+Release 2.0, the 1200 MHz grade
+-------------------------------
+
+Release 2.0 runs the core clock at 1.2 GHz (833.3 ps) and the AXI clock at its synchronous half, for
+a DSP that runs each subcarrier at 9.6 GBd. It has the function and register map of release 1.1 (ID
+0x5054_0203). It goes into the same slot as release 1.0. The outline, pins, pin order, LEF abstract,
+bump sites and supply points are those of 1.0, and ``make grade-views-check`` compares the grade's LEF
+and pin order with the committed ones byte for byte. The neighbours' budgets stay in picoseconds (400 ps
+on ``in_*``, 355 ps on ``out_*``, 890 ps on AXI), so the compensator and carrier recovery see the same
+port timing at the faster clock. The tiles of the grade are hardened anew, and a grade's top must be
+placed with its own tiles.
+
+.. list-table:: Views by release
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - view
+     - releases 1.0 and 1.1
+     - release 2.0
+   * - LEF abstract and pin order of the top
+     - ``views/pol_tracker.lef``, ``views/pol_tracker_pins.csv``
+     - the same files
+   * - Liberty at SS and FF, ``func`` and ``shift``, and SDC
+     - ``views/`` (1.0), ``views/eco1/`` (1.1)
+     - ``views/g1200/``
+   * - tile LEF and Liberty (SS, TT, FF)
+     - ``views/``
+     - ``views/g1200/`` (the LEF equals 1.0's)
+   * - GDS, netlist, parasitics of both levels, limits
+     - ``build/views/``, ``build/eco1/views/``
+     - ``build/g1200/views/`` (``make grade-views``)
+
+The Liberty models of a grade carry that grade's clock-to-output and setup figures at its own period,
+and the top must be timed with the models of the grade it places. In shift mode chains 16 to 18 hold
+the settings copies of the grade and are longer than in 1.1 (Scan chains), so the grade's pattern set
+must be made from its own netlist.

@@ -100,10 +100,40 @@ proc repair_round {pins places} {
 }
 repair_round $pins $places
 
+# a register that still misses setup behind a hold chain that other loads share takes its clock one
+# buffer later, where its hold and the paths that it launches leave room; repair cannot shorten such a
+# path without breaking hold at the other loads
+proc delay_late_captures {} {
+  global block
+  set delayed 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+    set data_pin [get_property [lindex [get_property $path_end points] end] pin]
+    set register [get_cells -of_objects $data_pin]
+    if {[get_full_name $register] eq "" || ![get_property $register is_sequential]} continue
+    set clock_pin [get_pins -of_objects $register -filter "is_clock == 1"]
+    set hold [get_property $data_pin slack_min]
+    set launched 1e9
+    foreach pin [get_pins -of_objects $register -filter "direction == output"] {
+      set launched [expr {min($launched, [get_property $pin slack_max])}]
+    }
+    if {$hold < 15 || $launched < 40} continue
+    set inst [$block findInst [get_full_name $register]]
+    lassign [$inst getLocation] x y
+    set name clk_skew_[incr delayed]
+    insert_buffer -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -net_name $name \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "eco: [get_full_name $register] clocked later, setup [format %.1f [get_property $path_end slack]] ps, hold [format %.1f $hold] ps"
+  }
+  return $delayed
+}
+
 # a second round on extracted wires: the first saw the rebalanced clock nets without wires
 extracted_timing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+if {[sta::worst_slack_cmd max] < 0} {
+  delay_late_captures
+}
 set pins [net_pins]
 set places [cell_places]
 global_route -start_incremental

@@ -538,6 +538,16 @@ grade-%: $(GRADE_SRC)/patched
 	$(MAKE) BUILD=$(GRADE_BUILD) GRADE=_1200 RTL_DIR=$(GRADE_SRC)/rtl $*
 .PHONY: grade-src
 
+# pictures of a grade's routed levels, signal wires shown, supplies hidden
+runs/pictures/lane_tile$(GRADE)_routed.png: $(TILE)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS= SHOW_POWER=0 SHOW_SIGNALS=1 RESOLUTION=0.085 \
+	OUT_PNG=$@ openroad -no_splash -exit flow/picture.tcl > $(TILE)/picture.log 2>&1
+runs/pictures/pol_tracker$(GRADE)_routed.png: $(TOP)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=1 RESOLUTION=0.57 \
+	OUT_PNG=$@ openroad -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
+pictures: runs/pictures/lane_tile$(GRADE)_routed.png runs/pictures/pol_tracker$(GRADE)_routed.png
+.PHONY: pictures
+
 # both levels to GDS, the sign-off command on each, and the project's own target checks
 signoff:
 	scripts/signoff_steps.sh

@@ -262,10 +262,10 @@ edge. The chains shift at 100 MHz. In shift mode both clock pins run at 10 ns in
    * - 0 to 15
      - chain c enters tile 2p on its chain j, continues through chain j of tile 2p+1 and ends in
        the flops of the pair's channel (p = c/4, j = c mod 4)
-     - 924 to 1,020
+     - 924 to 1,020 (925 to 1,018 in release 2.0)
    * - 16 to 18
      - core-domain flops of the centre
-     - 543 to 545 (chain 17 holds 546 in release 1.1)
+     - 543 to 545 (chain 17 holds 546 in release 1.1, chains 16 to 18 hold 554 to 556 in release 2.0)
    * - 19
      - AXI-domain flops, on ``axi_clk``
      - 87

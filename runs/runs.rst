@@ -295,6 +295,77 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 4,899 (own cells)
      - eco1.rst
 
+   * - 30
+     - grade tile, routed; grade top, placed (833.3 ps)
+     - +1.4 tile, -83.9 top
+     - 0, -1,522
+     - +10.2 tile
+     - not recorded
+     - 0 router (tile)
+     - 2,583 tile, not recorded top
+     - grade_1200.rst
+
+   * - 31
+     - grade, both routed (copies, margin)
+     - +5.6 tile, +19.9 top
+     - 0
+     - +9.3
+     - not recorded
+     - 0 router
+     - 2,675 tile
+     - grade_1200.rst
+
+   * - 32
+     - grade, both routed (tile SLVT recovery)
+     - +0.7 tile (sign-off +10.7), +19.6 top
+     - 0
+     - +8.8 tile (sign-off)
+     - not recorded
+     - 0 router
+     - 2,635 tile
+     - grade_1200.rst
+
+   * - 33
+     - grade, both routed (tile outputs at 4 fF)
+     - -21.1 tile, +20.4 top
+     - -84.1 tile
+     - +9.6
+     - not recorded
+     - 0 router
+     - not recorded
+     - grade_1200.rst
+
+   * - 34, 35
+     - grade tile, routed (margins at global route)
+     - +21.4, +23.5
+     - 0
+     - not recorded
+     - not recorded
+     - 0 router
+     - 2,660, 2,640
+     - grade_1200.rst
+
+   * - 36
+     - grade, both routed (tile margins 5 and 6 ps)
+     - +13.6 tile, -5.4 top (sign-off -1.3)
+     - -5.4 top
+     - +10.5
+     - not recorded
+     - 0 router
+     - 2,629 tile
+     - grade_1200.rst
+
+   * - 37
+     - grade top, ECO stage with a clock buffer
+     - +4.3 (sign-off +7.3)
+     - 0
+     - +10.5 (sign-off +10.4)
+     - not recorded
+     - 0 router
+     - not recorded
+     - grade_1200.rst
+
+
 Runs 21 and 24 to 26 give the sign-off command's figures for the top (the tile's in run 21). Run 22
 ran the ir check alone, which left out the workload's activity and the tiles' own power, and read
 1.35% and 1.20% of drop, where the whole run of the next layout (run 24) read 2.76% and 1.93%. Runs 24 and 25 failed

@@ -63,7 +63,7 @@
       "+test=limit_saturation",
       "+test=gaps_s1",
       "+test=gaps_s63",
-      "+test=settings",
+      "+test=settings_copies",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=limit_reset_min",

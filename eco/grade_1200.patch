@@ -1,3 +1,117 @@
+diff -ru a/model/gen_cases.py b/model/gen_cases.py
+--- a/model/gen_cases.py	2026-12-24 18:36:08.777853130 +0000
++++ b/model/gen_cases.py	2026-12-24 18:45:58.785670635 +0000
+@@ -366,8 +366,8 @@
+     return case
+ 
+ 
+-def case_settings(taps):
+-    case = Case("settings", 2600, taps, 106)
++def case_settings(taps, name="settings", release="1.0"):
++    case = Case(name, 2600, taps, 106, release)
+     source = Source(case.rng, angle=0.2)
+     case.write(FIRST_ACCESS, ADDR_STEP, 5)
+     pauses = [899, 1599, 2299]
+@@ -1235,12 +1235,81 @@
+     return case
+ 
+ 
++# release 2.0: the core's adapt and step in eight copies, accumulator i on copy i * 8 / count
++
++SETTING_COPIES = 8
++COPIES_WRITE = 610
++COPIES_WRITTEN = 0
++
++
++def case_settings_copies(taps):
++    # adapt is 0 from 605 to 705 in settings, and the accumulators' gate then opens only for a tap write,
++    # so a copy stuck at 1 moves its accumulators in that cycle alone
++    settings = case_settings(taps)
++    case = case_settings(taps, "settings_copies", "1.1")
++    count = case.tap_count
++    trace = case.trace
++    act = COPIES_WRITE + 4
++
++    # the write puts back the value the accumulator holds, so the rest of the case stays that of settings
++    write = case.write(COPIES_WRITE, case.tap_address(COPIES_WRITTEN), int(trace["acc"][act][COPIES_WRITTEN]))
++    update = trace["sum8"][act] >> trace["step_core"][act]
++    moved = np.clip(trace["acc"][act] - update, ACC_MIN, ACC_MAX) != trace["acc"][act]
++    reads = []
++    for copy in range(SETTING_COPIES):
++        group = [index for index in range(count)
++                 if index * SETTING_COPIES // count == copy and index != COPIES_WRITTEN and moved[index]]
++        case.check(group, f"no accumulator of copy {copy} moves by an update at {act}")
++        reads.append(case.read(COPIES_WRITE + 10 * (copy + 1), case.tap_address(group[0])))
++    case.simulate()
++
++    trace = case.trace
++    acc = trace["acc"]
++    last = reads[-1].done
++    case.check(write.handshake == act and trace["tap_write"][act] == COPIES_WRITTEN,
++               f"tap write acts at {write.handshake}")
++    case.check(not np.any(trace["adapt_core"][act:last + 1]), f"adapt returns before the last read at {last}")
++    case.check(np.all(trace["tap_write"][act + 1:last + 1] < 0), "another tap write before the last read")
++    indices = []
++    for read in reads:
++        index = (read.address - ADDR_TAP) // 4
++        shifted = int(trace["sum8"][act][index] >> trace["step_core"][act])
++        stuck = int(np.clip(acc[act][index] - shifted, ACC_MIN, ACC_MAX))
++        case.check(shifted != 0 and stuck != acc[act][index],
++                   f"accumulator {index} does not move under a stuck copy (sum8 >>> step is {shifted} at {act})")
++        case.check(read.resp == OKAY and read.rdata == int(acc[act][index]) & 0xFFFF_FFFF,
++                   f"accumulator {index} reads {read.rdata:#x}")
++        indices.append(index)
++    copies = sorted({index * SETTING_COPIES // count for index in indices})
++    case.check(copies == list(range(SETTING_COPIES)), f"reads cover copies {copies}")
++
++    # everything of settings, with the same outputs, accumulators and responses
++    added = {id(transaction) for transaction in [write] + reads}
++    kept = [transaction for transaction in case.transactions if id(transaction) not in added]
++
++    def fields(transactions):
++        return [(transaction.start, transaction.write, transaction.address, transaction.wdata, transaction.handshake,
++                 transaction.resp, transaction.rdata) for transaction in transactions]
++
++    case.check(np.array_equal(case.out_valid, settings.out_valid), "output valids differ from those of settings")
++    case.check(np.array_equal(case.out_data, settings.out_data), "outputs differ from those of settings")
++    case.check(np.array_equal(acc, settings.trace["acc"]), "accumulators differ from those of settings")
++    case.check(fields(kept) == fields(settings.transactions), "transactions of settings differ")
++    case.note(f"tap write to {COPIES_WRITTEN} at {act} with adapt 0, accumulators {indices} read by {last}")
++    return case
++
++
+ CASES = [case_workload, case_shaped, case_saturation, case_gaps_s1, case_gaps_s63, case_settings,
+          case_core_reset, case_axi_reset, case_reset_min, case_reset_write, case_reset_read, case_regs]
+ 
+ # the cases of release 1.1 that differ from those of release 1.0
+ LIMIT_CASES = [case_limit_saturation, case_limit_reset_min, case_limit_regs]
+ 
++# the cases of release 2.0 that test its setting copies
++GRADE_CASES = [case_settings_copies]
++
++RELEASE_CASES = {"1.0": CASES, "1.1": LIMIT_CASES, "2.0": GRADE_CASES}
++
+ 
+ def main():
+     parser = argparse.ArgumentParser(description="write the bench's test cases from the model")
+@@ -1248,13 +1317,13 @@
+     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+     parser.add_argument("--only", nargs="*", default=None)
+     parser.add_argument("--list", action="store_true", help="print the scenarios of the transfer-reset cases")
+-    parser.add_argument("--release", choices=sorted(RELEASES), default=None,
+-                        help="write only the cases of this release (1.0 the released cases, 1.1 the limit_ cases)")
++    parser.add_argument("--release", choices=sorted(RELEASE_CASES), default=None,
++                        help="write only the cases of this release (1.0 the released cases, 1.1 the limit_ cases, "
++                             "2.0 the grade's cases)")
+     arguments = parser.parse_args()
+ 
+-    makers = {"1.0": CASES, "1.1": LIMIT_CASES}
+     total = 0
+-    for make in makers.get(arguments.release, CASES + LIMIT_CASES):
++    for make in RELEASE_CASES.get(arguments.release, CASES + LIMIT_CASES + GRADE_CASES):
+         name = make.__name__[len("case_"):]
+         if arguments.only and name not in arguments.only:
+             continue
 diff -ru a/rtl/axi_regfile.sv b/rtl/axi_regfile.sv
 --- a/rtl/axi_regfile.sv	2026-12-24 17:14:46.281116415 +0000
 +++ b/rtl/axi_regfile.sv	2026-12-24 17:14:51.854568855 +0000

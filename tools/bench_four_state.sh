@@ -21,14 +21,19 @@ with open(f"{sys.argv[2]}/sources.f", "w") as listing:
 runs = [plusarg.split("=", 1)[1] for plusarg in bench["plusargs"]]
 open(f"{sys.argv[2]}/runs.txt", "w").write(" ".join(runs) + "\n")
 open(f"{sys.argv[2]}/top.txt", "w").write(bench["top"] + "\n")
+open(f"{sys.argv[2]}/period.txt", "w").write(f"{design['clocks'][0]['period_ns']}\n")
 PYTHON
 read -r -a runs < "$out/runs.txt"
 top=$(cat "$out/top.txt")
+period=$(cat "$out/period.txt")
 
 run() {
   local name=$1
   shift
-  if poppy sim -f "$out/sources.f" "$cells" --top "$top" "$@" > "$out/$name.log" 2>&1 \
+  # one thread a run, so that callers can run several side by side; the period goes last, as the
+  # sign-off command gives it
+  if poppy sim --threads 1 --build-threads 1 -f "$out/sources.f" "$cells" --top "$top" "$@" "+period_ns=$period" \
+       > "$out/$name.log" 2>&1 \
      && [ "$(grep -v '^- ' "$out/$name.log" | grep -c 'BENCH PASS')" -eq 1 ] \
      && ! grep -q 'BENCH FAIL' "$out/$name.log"; then
     passed=$((passed + 1))

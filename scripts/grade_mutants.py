@@ -1,10 +1,17 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
+import json
+import os
 import pathlib
+import re
+import shutil
+import signal
 import subprocess
 import sys
+import time
 
-from mutant_bench import ROOT, bench_plan, fail, kit_cells, run_all
+from mutant_bench import JOBS, ROOT, bench_plan, fail, kit_cells, mutant_sources, run_all
 
 SOURCE_PREFIX = "build/g1200/src/"
 REGFILE = "rtl/axi_regfile.sv"
@@ -16,6 +23,10 @@ LOOP = "for (int copy = 0; copy < COPIES; copy++)"
 INDEX = "localparam int COPY = i * COPIES / COUNT;"
 STEP_SELECT = "step[4*COPY +: 4]"
 GATE = "(adapt[0] | tap_write | ~rst_n)"
+
+FOUR_STATE_BENCH = ROOT / "tools" / "bench_four_state.sh"
+FOUR_STATE_SECONDS = 1800
+FOUR_STATE_SUMMARY = re.compile(r"four-state: (\d+) passed, (\d+) failed")
 
 # the copies have no reset and load adapt_q and step_q at every core edge, so they can differ only before
 # the first edge. The core reset reaches the accumulators at least five edges later, so picking another
@@ -60,7 +71,8 @@ def index_mutants():
         return (name, ACCUMULATORS, INDEX, f"localparam int COPY = {value};", reason)
 
     # the two-state simulator reads a copy outside 0 to COPIES-1 modulo the width, which makes the first two
-    # look like the wrapped ones there. They read a copy that does not exist, so they are not equivalent.
+    # look like the wrapped ones there. They read a copy that does not exist, which is X in four-state logic,
+    # so they are not equivalent.
     return [
         index("copy_index_plus_one", "i * COPIES / COUNT + 1"),
         index("copy_index_minus_one", "i * COPIES / COUNT - 1"),
@@ -116,6 +128,54 @@ def grade_sources(source):
     return source
 
 
+def four_state_design(design, folder, runs):
+    # the grade's design file with its sources in the mutant's folder
+    plan = json.loads(design.read_text())
+    for files in (plan["files"], plan["bench"]["files"]):
+        files[:] = [str(folder / "src" / name[len(SOURCE_PREFIX):]) for name in files]
+    plan["bench"]["plusargs"] = [f"+test={run}" for run in runs]
+    path = folder / "design.json"
+    path.write_text(json.dumps(plan, indent=2) + "\n")
+    return path
+
+
+def four_state(name, target, old, new, base, work, design, runs):
+    folder = work / name / "four_state"
+    start = time.monotonic()
+    if not mutant_sources(folder / "src", base, target, old, new):
+        return name, "does not apply", [], 0.0
+    logs = folder / "runs"
+    command = [str(FOUR_STATE_BENCH), str(logs), str(four_state_design(design, folder, runs))]
+    process = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=FOUR_STATE_SECONDS)
+    except subprocess.TimeoutExpired:
+        # the bench's watchdog ends every run, so a bench still going is stuck; its whole group is ended
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        return name, "timed out", [], time.monotonic() - start
+    seconds = time.monotonic() - start
+    (folder / "bench.log").write_text(output)
+    shutil.rmtree(folder / "src", ignore_errors=True)
+
+    lines = output.splitlines()
+    passed = [line.split()[1] for line in lines if line.startswith("PASS ")]
+    failed = [line.split()[1].rstrip(":") for line in lines if line.startswith("FAIL ")]
+    summary = FOUR_STATE_SUMMARY.fullmatch(lines[-1]) if lines else None
+    if not summary or (int(summary[1]), int(summary[2])) != (len(passed), len(failed)) or not passed + failed:
+        return name, "not run", [], seconds
+    if not failed:
+        return name, "passes" if process.returncode == 0 else "not run", [], seconds
+
+    # a failure counts only where the bench gave its own verdict, so a simulator that breaks catches nothing
+    judged = [run for run in failed if (logs / f"{run}.log").is_file()
+              and "BENCH FAIL" in (logs / f"{run}.log").read_text()]
+    if process.returncode == 0 or judged != failed:
+        return name, "not run", failed, seconds
+    return name, "fails", failed, seconds
+
+
 def main():
     parser = argparse.ArgumentParser(description="mutants of the 1200 MHz grade's copies of adapt and step "
                                                  "against the grade's testbench")
@@ -128,6 +188,7 @@ def main():
     parser.add_argument("--add", nargs=4, action="append", default=[],
                         metavar=("NAME", "FILE", "TEXT", "REPLACEMENT"), help="one more mutant")
     parser.add_argument("--list", action="store_true", help="print the mutants and stop")
+    parser.add_argument("--jobs", type=int, default=JOBS, help="mutants built and run at once")
     arguments = parser.parse_args()
 
     mutants = MUTANTS + [(*mutant, None) for mutant in arguments.add]
@@ -171,7 +232,32 @@ def main():
 
     # the sign-off command runs the bench with the first clock's period added last, so these runs do too
     jobs = [("unmutated", REGFILE, None, None)] + [mutant[:4] for mutant in mutants]
-    results = run_all(jobs, base, work, files, top, runs, cells, (f"+period_ns={period}",), width=30)
+    results = run_all(jobs, base, work, files, top, runs, cells, (f"+period_ns={period}",), width=30,
+                      parallel=arguments.jobs)
+
+    # survivors run again in four-state logic, where a select outside the copies reads X; a failure there
+    # counts only while the unmutated bench passes in four-state logic too
+    survivors = [mutant for mutant in mutants if results[mutant[0]] == "survived"]
+    four_state_results = {}
+    caught_four_state = []
+    if survivors:
+        print(f"{len(survivors)} survivors again in four-state logic, with the unmutated bench")
+        jobs = [("unmutated", REGFILE, None, None)] + [mutant[:4] for mutant in survivors]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            futures = [pool.submit(four_state, *job, base, work, arguments.design, runs) for job in jobs]
+            for future in concurrent.futures.as_completed(futures):
+                name, verdict, failing, seconds = future.result()
+                four_state_results[name] = verdict
+                print(f"{name:30s} four-state {verdict:10s} {seconds:6.1f} s  {', '.join(failing)}", flush=True)
+        for name, *_ in survivors:
+            verdict = four_state_results[name]
+            if four_state_results["unmutated"] != "passes":
+                results[name] = "four-state unchecked"
+            elif verdict == "fails":
+                results[name] = "caught"
+                caught_four_state.append(name)
+            elif verdict != "passes":
+                results[name] = f"four-state {verdict}"
 
     verdicts = {}
     for name, _, _, _, reason in mutants:
@@ -182,15 +268,19 @@ def main():
     counts = {}
     for verdict in verdicts.values():
         counts[verdict] = counts.get(verdict, 0) + 1
-    print(f"unmutated bench {results['unmutated']}; mutants: "
+    four_state_base = four_state_results.get("unmutated", "not needed")
+    print(f"unmutated bench {results['unmutated']}, in four-state logic {four_state_base}; mutants: "
           + ", ".join(f"{count} {verdict}" for verdict, count in sorted(counts.items())))
+    if caught_four_state:
+        print("caught in four-state logic only: " + " ".join(sorted(caught_four_state)))
     for name, _, _, _, reason in mutants:
         if verdicts[name] == "equivalent":
             print(f"equivalent: {name} ({reason})")
     unexpected = [name for name in verdicts if verdicts[name] not in ("caught", "equivalent")]
     if unexpected:
         print("not as expected: " + " ".join(f"{name} ({verdicts[name]})" for name in unexpected))
-    return 0 if results["unmutated"] == "passes" and not unexpected else 1
+    bases = results["unmutated"] == "passes" and four_state_base in ("passes", "not needed")
+    return 0 if bases and not unexpected else 1
 
 
 if __name__ == "__main__":

@@ -66,18 +66,26 @@ def run(folder, test, plusargs):
     return "passes" if passed else "fails"
 
 
+def mutant_sources(folder, base, target, old, new):
+    # rtl/ and tb/ of base in folder, with old replaced by new in target unless old is None
+    shutil.rmtree(folder, ignore_errors=True)
+    for part in ("rtl", "tb"):
+        shutil.copytree(base / part, folder / part)
+    if old is None:
+        return True
+    path = folder / target
+    text = path.read_text()
+    if text.count(old) != 1:
+        return False
+    path.write_text(text.replace(old, new))
+    return True
+
+
 def evaluate(name, target, old, new, base, work, files, top, runs, cells, plusargs):
     folder = work / name
     shutil.rmtree(folder, ignore_errors=True)
-    (folder / "src").mkdir(parents=True)
-    for part in ("rtl", "tb"):
-        shutil.copytree(base / part, folder / "src" / part)
-    if old is not None:
-        path = folder / "src" / target
-        text = path.read_text()
-        if text.count(old) != 1:
-            return name, "does not apply", [], 0.0
-        path.write_text(text.replace(old, new))
+    if not mutant_sources(folder / "src", base, target, old, new):
+        return name, "does not apply", [], 0.0
 
     start = time.monotonic()
     if not build(folder, files, top, cells):

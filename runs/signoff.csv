@@ -13,6 +13,20 @@ lane_tile,setup_slack_ns,0.021435
 lane_tile,synth_cells,15322
 lane_tile,timed_endpoints,7462
 lane_tile,wire_length_um,111715
+lane_tile_1200,bench_symbols_per_clock,8
+lane_tile_1200,bench_tap_loop_cycles,14
+lane_tile_1200,cell_area_um2,2604.25
+lane_tile_1200,core_area_um2,4463.7
+lane_tile_1200,die_area_um2,4639.94
+lane_tile_1200,excepted_endpoints,0
+lane_tile_1200,exceptions,2
+lane_tile_1200,hold_slack_ns,0.00561
+lane_tile_1200,period_ns,0.8333
+lane_tile_1200,power_mw,13.5132
+lane_tile_1200,setup_slack_ns,0.019983
+lane_tile_1200,synth_cells,15789
+lane_tile_1200,timed_endpoints,7462
+lane_tile_1200,wire_length_um,110178
 pol_tracker,bench_symbols_per_clock,8
 pol_tracker,bench_tap_loop_cycles,14
 pol_tracker,cell_area_um2,4871.98

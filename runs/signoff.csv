@@ -42,6 +42,21 @@ pol_tracker,setup_slack_ns,0.026752
 pol_tracker,synth_cells,14877
 pol_tracker,timed_endpoints,21938
 pol_tracker,wire_length_um,535013
+pol_tracker_1200,bench_symbols_per_clock,8
+pol_tracker_1200,bench_tap_loop_cycles,14
+pol_tracker_1200,cell_area_um2,4931.26
+pol_tracker_1200,core_area_um2,49478.3
+pol_tracker_1200,die_area_um2,50280.5
+pol_tracker_1200,excepted_endpoints,28
+pol_tracker_1200,exceptions,7
+pol_tracker_1200,hold_slack_ns,0.010379
+pol_tracker_1200,max_delays_ns,0.6
+pol_tracker_1200,period_ns,0.8333
+pol_tracker_1200,power_mw,153.565
+pol_tracker_1200,setup_slack_ns,0.007264
+pol_tracker_1200,synth_cells,16061
+pol_tracker_1200,timed_endpoints,22082
+pol_tracker_1200,wire_length_um,531149
 pol_tracker_eco1,bench_symbols_per_clock,8
 pol_tracker_eco1,bench_tap_loop_cycles,14
 pol_tracker_eco1,cell_area_um2,4899.04

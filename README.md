@@ -15,20 +15,23 @@ and the notes for the DSP top owner are [doc/integration.rst](doc/integration.rs
 
 ## Status
 
-Release 1.0 and release 1.1 are signed off. Release 1.1 adds the `tap_limit` status flag and ID
+Releases 1.0 and 1.1 are signed off, and release 2.0, a 1.2 GHz grade of release 1.1 in the same slot,
+gives SIGNOFF PASS at both of its levels. Release 1.1 adds the `tap_limit` status flag and ID
 0x5054_0203 as a functional ECO on the routed 1.0 top (`pol_tracker_eco1`), with the tiles unchanged.
-`make signoff` from a clean checkout of commit 9a1d201 (run 28) rebuilt both 1.0 levels to GDS and the
-ECO on the routed top, proved the routed netlists of all three equal to their RTL, built the hand-off
-views of 1.0 and 1.1, ran the sign-off command on each with `--record` and every project check, and gave
-SIGNOFF PASS for `lane_tile`, `pol_tracker` and `pol_tracker_eco1` with all 32 steps passing. Its
-figures are recorded in `runs/signoff.csv`. `tb/pending` is empty. Every figure below names its run;
-the runs are listed in [runs/runs.rst](runs/runs.rst), the 1.0 closure in
-[runs/closure.rst](runs/closure.rst) and the ECO in [runs/eco1.rst](runs/eco1.rst).
+Release 2.0 builds both levels anew at 833.3 ps (`lane_tile_1200`, `pol_tracker_1200`) with the
+function of 1.1 and the outline, pins and pin order of 1.0. `make signoff` from a clean checkout of commit
+3e845d6 (run 39) rebuilds both 1.0 levels, the 1.1 ECO and both grade levels to GDS, proves every routed
+netlist equal to its RTL, builds the hand-off views of all three releases, runs the sign-off command on
+each level with `--record` and every project check. The grade's figures below are those of run 38 on
+the same layouts. The figures are recorded in `runs/signoff.csv`. `tb/pending` is empty. Every figure
+below names its run; the runs are listed in [runs/runs.rst](runs/runs.rst), the 1.0 closure in
+[runs/closure.rst](runs/closure.rst), the ECO in [runs/eco1.rst](runs/eco1.rst) and the grade in
+[runs/grade_1200.rst](runs/grade_1200.rst).
 
 ![lane_tile routed, 55.08 x 84.24 um, pins on the east edge](runs/pictures/lane_tile_routed.png)
 
-Every target of the specification is closed at both releases, and the known weaknesses below the table
-stay listed.
+Every target of the specification is closed at all three releases, and the known weaknesses below the
+table stay listed.
 
 | target (SS, 0.63 V, 100 C) | specification | measured | status | run | commit |
 |---|---|---|---|---|---|
@@ -36,6 +39,13 @@ stay listed.
 | sign-off, pol_tracker (1.0) | SIGNOFF PASS | PASS, 30 checks; setup +26.8 ps, hold +10.4 ps, 141.9 mW (estimate) | closed | run 28 | 9a1d201 |
 | sign-off, pol_tracker_eco1 (1.1) | SIGNOFF PASS | PASS, 31 checks; setup +26.2 ps, hold +10.4 ps, 142.0 mW (estimate) | closed | run 28 | 9a1d201 |
 | release bars | SIGNOFF PASS with --release | 1.0: PASS at both levels (run 27, 26080ee); 1.1: PASS, 32 checks, every figure within the record | closed | runs 27, 29 | 26080ee, 9a1d201 |
+| sign-off, lane_tile_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 28 checks; setup +20.0 ps, hold +5.6 ps, 13.51 mW | closed | run 38 | 3e845d6 |
+| sign-off, pol_tracker_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 30 checks; setup +7.3 ps, hold +10.4 ps, 153.6 mW (estimate) | closed | run 38 | 3e845d6 |
+| 2.0: flat timing and skew | met; at most 100 ps | setup +4.3 ps at SS, hold +5.8 ps at FF; spread 59.5 / 29.7 ps (SS / FF) | closed | run 38 | 3e845d6 |
+| 2.0: static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.89% / 0.95%, top 1.96% / 1.80%, sum 2.85% / 2.75% (VDD / VSS, estimates) | closed | run 38 | 3e845d6 |
+| 2.0: SLVT share, tile utilization | at most 25%; 58% within a point | tile 23.99%, top 20.94%; tile 58.9% | closed | run 38 | 3e845d6 |
+| 2.0: drop-in | outline, pins and pin order of 1.0 | LEF and pin order byte-equal to 1.0's; requirement 11 holds (1,416 of 1,416 registers on their sites) | closed | run 38 | 3e845d6 |
+| 2.0: loop, throughput, function | at most 15 cycles; 8; bit-exact | 14 cycles, 8 symbols per clock; 12 of 12 runs on the RTL and both routed netlists, in four-state logic too; equivalence proved at both levels; 57 of 65 mutants of the settings copies caught, 8 equivalent | closed | run 38 | 3e845d6 |
 | ECO: cells added | at most the synthesized cones (539) | 319 added, 57 removed, 0 resized or moved, 1,348 nets routed again | closed | run 28 | 9a1d201 |
 | ECO: slack | within 5 ps of 1.0's +26.8 / +10.4 ps | +26.2 / +10.4 ps | closed | run 28 | 9a1d201 |
 | ECO: frozen | ports, pins, pin order, outline, 1.0 placement, clock tree, M8 and M9 | unchanged but for the 57 removed cells and the new flop, listed with their reason | closed | run 28 | 9a1d201 |
@@ -88,10 +98,19 @@ on rails reached by updates and two in `limit_regs` on rails reached by tap writ
 clear never act in the same cycle, so no case has a tap write take an accumulator off its rail as a
 clear acts.
 
+The 1200 MHz grade keeps less in hand than 1.0: its top's setup slack at sign-off is 7.3 ps on AXI
+inputs that carry the whole clock insertion, its flat setup slack 4.3 ps, its tile's hold slack 5.6 ps,
+and its top's VDD drop 1.96% of the 2% share (an estimate). Its clock trunk is that of 1.0, with about
+715 ps of insertion at SS, and its `out_data` port buffers stand in the channels up to 122 um from their
+pins (review finding R24); both were left as they are because the routed grade met its targets with
+them. The 8 equivalent mutants of the settings copies rest on reasoning (the copies have no reset and
+load the same value at every edge), not on a proof.
+
 RTL freeze: the RTL is frozen at commit f1f3e3a. It was first frozen at 0e0d18f, and its one change since
 is the fix of review finding R15 in the AXI slave, found by the reset testbench. The change of release
-1.1 is a patch in `eco/` that make applies to a copy under `build/eco1/src`; `rtl/`, `tb/` and `model/`
-stay as released and are held by the lock.
+1.1 is a patch in `eco/` that make applies to a copy under `build/eco1/src`, and release 2.0 adds its own
+patch on top of it in a copy under `build/g1200/src`; `rtl/`, `tb/` and `model/` stay as released and
+are held by the lock.
 
 ## Release 1.0
 
@@ -121,11 +140,31 @@ ECO stage. The hand-off views of 1.1 are built by `make eco-views` into `build/e
 Liberty models and SDC are committed in `views/eco1/`, and the LEF and pin order equal those of 1.0 in
 `views/`. Figures that rest on the abstract register files are estimates.
 
+## Release 2.0
+
+Release 2.0 is a 1.2 GHz grade of release 1.1 for a DSP that runs each subcarrier at 9.6 GBd: core clock
+833.3 ps, AXI clock at its synchronous half, with the function and register map of 1.1 and the outline,
+pins, pin order and supply points of 1.0, so that either grade goes into the same slot. Both levels are
+built anew under `build/g1200` (`make grade-TARGET` runs any target for the grade) from a copy of the
+sources with the 1.1 patch and the grade's own patch, `eco/grade_1200.patch`, which gives the core's
+`adapt` and `step` registers eight copies each. The loop stays at 14 cycles. The grade's settings, its
+budgets at 833.3 ps and its changes are in the specification's Release 2.0 section, and its runs from
+the first placement (WNS -83.9 ps at 68 endpoints) to sign-off in [runs/grade_1200.rst](runs/grade_1200.rst).
+
+![pol_tracker_1200 routed, 568 x 89 um](runs/pictures/pol_tracker_1200_routed.png)
+
+The grade's Liberty models and SDC, and the tile's LEF and models, are committed in `views/g1200/`; the
+top's LEF and pin order are those of 1.0 in `views/`. `make grade-views` builds the GDS, netlists and
+parasitics into `build/g1200/views/`. Figures that rest on the abstract register files are estimates.
+The top's setup margin at sign-off is 7.3 ps, on AXI inputs that carry the whole clock insertion of about
+715 ps with its 5% OCV and the 100 ps window of `axi_clk`; its VDD drop is 1.96% of the 2% share.
+
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run` after it installs pytest and NumPy). It runs the model and
 check-script tests, the bench with coverage and mutants, the bench in four-state logic, the release 1.1
-bench on the patched sources (also in four-state logic), the tile through
+bench on the patched sources (also in four-state logic), the 2.0 grade's bench (also in four-state logic)
+and both grade levels through placement with their early constraint runs, the tile through
 placement with its slice, floorplan, threshold-voltage and equivalence checks, the top through placement
 on the tile's views, and the early constraint runs of both levels. It ends with a line `ci: N passed,
 M failed`.
@@ -144,7 +183,8 @@ M failed`.
 | `make eco-final` | release 1.1: the patch applied to a copy, patched synthesis, the ECO on the routed 1.0 top to GDS (`build/eco1`) |
 | `make eco-views` | the 1.1 hand-off views in `build/eco1/views`; `make eco-views-check` checks them, `make eco-views-update` copies the small ones to `views/eco1/` |
 | `make equivalence-tile-final`, `equivalence-top-final`, `equivalence-eco1` | the routed netlists proved equal to their RTL |
-| `make signoff` | both levels and the ECO to GDS and the views, the equivalence proofs, the sign-off command on each (recorded), and every project check |
+| `make grade-TARGET` | any target above for the 1200 MHz grade, under `build/g1200` with the grade's sources, constraints and settings (`make grade-top-final`, `make grade-views`, `make grade-pictures`, `make grade-path-table`) |
+| `make signoff` | both levels, the ECO and both grade levels to GDS and the views, the equivalence proofs, the sign-off command on each (recorded), and every project check |
 | `make bench-four-state` | the bench in four-state logic and from random start states |
 | `make unit-counts` | each unit synthesized alone, for the cell counts above |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
@@ -163,13 +203,13 @@ content of their inputs changes.
 | `tb/` | the self-checking testbench and the register-file model with the LEF's pins |
 | `model/` | the NumPy reference model, its tests and the case generator |
 | `tests/` | generated bench cases and the inputs and tests of the project's own checks |
-| `eco/` | the release 1.1 patch of the RTL, model and testbench |
+| `eco/` | the release 1.1 patch of the RTL, model and testbench, and the 2.0 grade's patch on top of it |
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
 | `flow/` | floorplan, pin, fence, power-grid, scan, slice, placement and routing scripts |
 | `scripts/` | the project's own checks (floorplan and scan, slices, Vt share) and CI steps |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions of both levels for the sign-off command |
 | `runs/` | the run table, run records and layout pictures |
-| `views/` | the committed hand-off views, generated by `make views` |
+| `views/` | the committed hand-off views, generated by `make views` (1.1 in `views/eco1`, 2.0 in `views/g1200`) |
 | `doc/` | specification, interface, review table and integration notes |
 | `tools/` | everything that names a tool |

@@ -252,6 +252,55 @@ The top's clock insertion of about 715 ps costs these port paths about 70 ps of 
 repeater in every channel, considered as the next attempt, would shorten the 130 um segment from ch01
 to ch23 (142 ps) by about 40 ps and give back about 4 ps of OCV, so it was not built.
 
+Runs 38 and 39: sign-off of both grade levels
+----------------------------------------------
+
+Run 38 ran the sign-off command with ``--record`` on both routed grade levels of run 37, the tile
+first so that the top counts the tile's own power and drop. Run 39 is ``make signoff`` from a clean
+checkout of commit 3e845d6, which rebuilt 1.0, the 1.1 ECO and both grade levels and gave SIGNOFF
+PASS at all five levels with 51 of 51 steps passing (``runs/reports/make_signoff.txt``); its grade
+databases are byte-equal to those of run 38, and its figures equal them. Run 40 ran ``signoff run
+--release`` on both grade levels of that commit with the record of run 38 and gave SIGNOFF PASS, 29
+checks for the tile and 31 for the top, every figure within the record
+(``runs/reports/*_1200_release.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``lane_tile_1200``
+     - ``pol_tracker_1200``
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup slack at SS, hold slack (worst corner)
+     - +20.0 ps, +5.6 ps
+     - +7.3 ps, +10.4 ps
+   * - power (workload run)
+     - 13.51 mW
+     - 153.6 mW, estimate
+   * - static drop VDD / VSS
+     - 0.89% / 0.95% (share 1%)
+     - 1.96% / 1.80% (share 2%), estimate
+   * - synthesized cells, cell area
+     - 15,789, 2,604 um2
+     - 16,061 of its own, 4,931 um2
+   * - SLVT share (``scripts/vt_share.py``)
+     - 23.99%
+     - 20.94%
+   * - bench: loop, symbols per clock
+     - 14 cycles, 8
+     - 14 cycles, 8
+
+The drops of the two levels add to 2.85% on VDD and 2.75% on VSS (``scripts/ir_total.py``), within 3%.
+Flat timing of the grade's hierarchy read +4.3 ps setup at SS and +5.8 ps hold at FF in ``func`` and
++524.1 ps and +5.8 ps in ``shift``, with a clock spread of 59.5 ps at SS and 29.7 ps at FF over all
+17,314 registers of ``clk``. The equivalence checker proved both routed grade netlists equal to the
+grade's RTL (the top with 3,937 of 3,937 compare points). All 4 tile chains and 20 top chains shift;
+chains 16 to 18 hold 554 to 556 flops. The grade's LEF and pin order are byte-equal to those of 1.0,
+and every model arc of the grade's Liberty views lies within 10 ps of flat timing.
+
 Mutants of the setting copies
 -----------------------------
 

@@ -366,7 +366,40 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - grade_1200.rst
 
 
-Runs 21 and 24 to 26 give the sign-off command's figures for the top (the tile's in run 21). Run 22
+   * - 38
+     - grade, both levels, sign-off with --record
+     - +20.0 tile, +7.3 top
+     - 0
+     - +5.6 tile, +10.4 top
+     - not recorded
+     - 0 router, 0 deck rules
+     - 2,604 tile, 4,931 top (own cells)
+     - grade_1200.rst
+
+   * - 39
+     - all levels, make signoff at 3e845d6, 51 of 51 steps
+     - as runs 28 and 38
+     - 0
+     - as runs 28 and 38
+     - not recorded
+     - 0 router, 0 deck rules
+     - as runs 28 and 38
+     - grade_1200.rst
+
+   * - 40
+     - grade, release runs at 3e845d6
+     - +20.0 tile, +7.3 top
+     - 0
+     - +5.6 tile, +10.4 top
+     - not recorded
+     - 0 router, 0 deck rules
+     - as run 38
+     - grade_1200.rst
+
+
+Runs 30 to 37 build the 1200 MHz grade (release 2.0), whose figures are the router's own where no
+sign-off figure is named; run 38 signs it off, run 39 rebuilds every level of all three releases in one
+make signoff, and run 40 is the release run of both grade levels. Runs 21 and 24 to 26 give the sign-off command's figures for the top (the tile's in run 21). Run 22
 ran the ir check alone, which left out the workload's activity and the tiles' own power, and read
 1.35% and 1.20% of drop, where the whole run of the next layout (run 24) read 2.76% and 1.93%. Runs 24 and 25 failed
 on the top's drop (2.76% and 2.30% on VDD), run 24 also on the tile's SLVT share (26.55%). Run 26 is

@@ -22,8 +22,11 @@ Release 2.0 builds both levels anew at 833.3 ps (`lane_tile_1200`, `pol_tracker_
 function of 1.1 and the outline, pins and pin order of 1.0. `make signoff` from a clean checkout of commit
 3e845d6 (run 39) rebuilds both 1.0 levels, the 1.1 ECO and both grade levels to GDS, proves every routed
 netlist equal to its RTL, builds the hand-off views of all three releases, runs the sign-off command on
-each level with `--record` and every project check. The grade's figures below are those of run 38 on
-the same layouts. The figures are recorded in `runs/signoff.csv`. `tb/pending` is empty. Every figure
+each level with `--record` and every project check: SIGNOFF PASS for `lane_tile`, `pol_tracker`,
+`pol_tracker_eco1`, `lane_tile_1200` and `pol_tracker_1200`, with all 51 steps passing
+(`runs/reports/make_signoff.txt`). Its databases of 1.0 and 1.1 are those of run 28 and its grade
+databases those of run 38, byte for byte, and the grade's figures below are those of runs 38 and 39.
+Run 40 ran `signoff run --release` on both grade levels and gave SIGNOFF PASS. The figures are recorded in `runs/signoff.csv`. `tb/pending` is empty. Every figure
 below names its run; the runs are listed in [runs/runs.rst](runs/runs.rst), the 1.0 closure in
 [runs/closure.rst](runs/closure.rst), the ECO in [runs/eco1.rst](runs/eco1.rst) and the grade in
 [runs/grade_1200.rst](runs/grade_1200.rst).
@@ -38,7 +41,7 @@ table stay listed.
 | sign-off, lane_tile | SIGNOFF PASS | PASS, 28 checks; setup +21.4 ps, hold +10.5 ps, 12.38 mW | closed | run 28 | 9a1d201 |
 | sign-off, pol_tracker (1.0) | SIGNOFF PASS | PASS, 30 checks; setup +26.8 ps, hold +10.4 ps, 141.9 mW (estimate) | closed | run 28 | 9a1d201 |
 | sign-off, pol_tracker_eco1 (1.1) | SIGNOFF PASS | PASS, 31 checks; setup +26.2 ps, hold +10.4 ps, 142.0 mW (estimate) | closed | run 28 | 9a1d201 |
-| release bars | SIGNOFF PASS with --release | 1.0: PASS at both levels (run 27, 26080ee); 1.1: PASS, 32 checks, every figure within the record | closed | runs 27, 29 | 26080ee, 9a1d201 |
+| release bars | SIGNOFF PASS with --release | 1.0: PASS at both levels (run 27, 26080ee); 1.1: PASS, 32 checks, every figure within the record; 2.0: PASS, 29 checks (tile) and 31 (top), every figure within the record (run 40) | closed | runs 27, 29, 40 | 26080ee, 9a1d201, 3e845d6 |
 | sign-off, lane_tile_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 28 checks; setup +20.0 ps, hold +5.6 ps, 13.51 mW | closed | run 38 | 3e845d6 |
 | sign-off, pol_tracker_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 30 checks; setup +7.3 ps, hold +10.4 ps, 153.6 mW (estimate) | closed | run 38 | 3e845d6 |
 | 2.0: flat timing and skew | met; at most 100 ps | setup +4.3 ps at SS, hold +5.8 ps at FF; spread 59.5 / 29.7 ps (SS / FF) | closed | run 38 | 3e845d6 |

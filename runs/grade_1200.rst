@@ -8,6 +8,14 @@ constraints (``constraints/*_1200_*.sdc``). Figures are at SS with scan flops, c
 the specification's uncertainty. Placed figures are under ideal clocks, after the placement step's
 repair and its SLVT recovery.
 
+.. figure:: pictures/pol_tracker_1200_routed.png
+
+   The routed grade top of run 37, 567.756 x 88.56 um, tiles 0 to 7 west to east.
+
+.. figure:: pictures/lane_tile_1200_routed.png
+
+   The routed grade tile of run 36, 55.08 x 84.24 um.
+
 Run 30: the 1.0 scripts at 833.3 ps
 -----------------------------------
 

@@ -5,7 +5,8 @@ takes eight 6-bit complex symbols per clock for each polarization from the chrom
 compensator, filters them with four adaptive complex 3-tap filters and hands eight 8-bit equalized symbols
 per polarization to carrier-phase recovery. The taps adapt in a 14-cycle loop, per rail against fixed
 radii for uniform 64-QAM or against nine ring radii for shaped 64-QAM. It is built in ASAP7 at 1.125 GHz
-as a top, `pol_tracker`, with eight hardened lane tiles, `lane_tile`, and six register-file macros.
+as a top, `pol_tracker`, with eight hardened lane tiles, `lane_tile`, and six register-file macros, and
+as a 1.2 GHz grade of the same block (release 2.0).
 
 ![pol_tracker routed strip, 568 x 89 um, tiles 0 to 7 west to east](runs/pictures/pol_tracker_routed.png)
 

@@ -43,13 +43,13 @@ table stay listed.
 | sign-off, pol_tracker (1.0) | SIGNOFF PASS | PASS, 30 checks; setup +26.8 ps, hold +10.4 ps, 141.9 mW (estimate) | closed | run 28 | 9a1d201 |
 | sign-off, pol_tracker_eco1 (1.1) | SIGNOFF PASS | PASS, 31 checks; setup +26.2 ps, hold +10.4 ps, 142.0 mW (estimate) | closed | run 28 | 9a1d201 |
 | release bars | SIGNOFF PASS with --release | 1.0: PASS at both levels (run 27, 26080ee); 1.1: PASS, 32 checks, every figure within the record; 2.0: PASS, 29 checks (tile) and 31 (top), every figure within the record (run 40) | closed | runs 27, 29, 40 | 26080ee, 9a1d201, 3e845d6 |
-| sign-off, lane_tile_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 28 checks; setup +20.0 ps, hold +5.6 ps, 13.51 mW | closed | run 38 | 3e845d6 |
-| sign-off, pol_tracker_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 30 checks; setup +7.3 ps, hold +10.4 ps, 153.6 mW (estimate) | closed | run 38 | 3e845d6 |
-| 2.0: flat timing and skew | met; at most 100 ps | setup +4.3 ps at SS, hold +5.8 ps at FF; spread 59.5 / 29.7 ps (SS / FF) | closed | run 38 | 3e845d6 |
-| 2.0: static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.89% / 0.95%, top 1.96% / 1.80%, sum 2.85% / 2.75% (VDD / VSS, estimates) | closed | run 38 | 3e845d6 |
-| 2.0: SLVT share, tile utilization | at most 25%; 58% within a point | tile 23.99%, top 20.94%; tile 58.9% | closed | run 38 | 3e845d6 |
-| 2.0: drop-in | outline, pins and pin order of 1.0 | LEF and pin order byte-equal to 1.0's; requirement 11 holds (1,416 of 1,416 registers on their sites) | closed | run 38 | 3e845d6 |
-| 2.0: loop, throughput, function | at most 15 cycles; 8; bit-exact | 14 cycles, 8 symbols per clock; 12 of 12 runs on the RTL and both routed netlists, in four-state logic too; equivalence proved at both levels; 57 of 65 mutants of the settings copies caught, 8 equivalent | closed | run 38 | 3e845d6 |
+| sign-off, lane_tile_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 28 checks; setup +20.0 ps, hold +5.6 ps, 13.51 mW | closed | runs 38, 39 | 3e845d6 |
+| sign-off, pol_tracker_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 30 checks; setup +7.3 ps, hold +10.4 ps, 153.6 mW (estimate) | closed | runs 38, 39 | 3e845d6 |
+| 2.0: flat timing and skew | met; at most 100 ps | setup +4.3 ps at SS, hold +5.8 ps at FF; spread 59.5 / 29.7 ps (SS / FF) | closed | runs 38, 39 | 3e845d6 |
+| 2.0: static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.89% / 0.95%, top 1.96% / 1.80%, sum 2.85% / 2.75% (VDD / VSS, estimates) | closed | runs 38, 39 | 3e845d6 |
+| 2.0: SLVT share, tile utilization | at most 25%; 58% within a point | tile 23.99%, top 20.94%; tile 58.9% | closed | runs 38, 39 | 3e845d6 |
+| 2.0: drop-in | outline, pins and pin order of 1.0 | LEF and pin order byte-equal to 1.0's; requirement 11 holds (1,416 of 1,416 registers on their sites) | closed | runs 38, 39 | 3e845d6 |
+| 2.0: loop, throughput, function | at most 15 cycles; 8; bit-exact | 14 cycles, 8 symbols per clock; 12 of 12 runs on the RTL and both routed netlists, in four-state logic too; equivalence proved at both levels; 57 of 65 mutants of the settings copies caught, 8 equivalent | closed | runs 38, 39 | 3e845d6 |
 | ECO: cells added | at most the synthesized cones (539) | 319 added, 57 removed, 0 resized or moved, 1,348 nets routed again | closed | run 28 | 9a1d201 |
 | ECO: slack | within 5 ps of 1.0's +26.8 / +10.4 ps | +26.2 / +10.4 ps | closed | run 28 | 9a1d201 |
 | ECO: frozen | ports, pins, pin order, outline, 1.0 placement, clock tree, M8 and M9 | unchanged but for the 57 removed cells and the new flop, listed with their reason | closed | run 28 | 9a1d201 |

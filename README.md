@@ -210,7 +210,7 @@ content of their inputs changes.
 | `eco/` | the release 1.1 patch of the RTL, model and testbench, and the 2.0 grade's patch on top of it |
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
 | `flow/` | floorplan, pin, fence, power-grid, scan, slice, placement and routing scripts |
-| `scripts/` | the project's own checks (floorplan and scan, slices, Vt share) and CI steps |
+| `scripts/` | the project's own checks (floorplan and scan, slices, spare cells, Vt share) and CI steps |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions of both levels for the sign-off command |
 | `runs/` | the run table, run records and layout pictures |

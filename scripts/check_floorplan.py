@@ -7,6 +7,9 @@ import sys
 import tomllib
 from collections import Counter
 
+# spare flops stand off the chains until a metal-only change joins one
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+$")
+
 # the specification's targets
 TARGETS = {
     # tile utilization after global placement, percent
@@ -620,14 +623,21 @@ def scan_ports(design):
 
 
 def coverage_check(report, design, on_chain):
-    flops = sorted(name for name, component in design.components.items() if component.master.name.startswith("SDFH"))
+    scan_flops = sorted(name for name, component in design.components.items() if component.master.name.startswith("SDFH"))
+    spares = [name for name in scan_flops if SPARE_FLOP.match(name)]
+    flops = [name for name in scan_flops if not SPARE_FLOP.match(name)]
     single = [name for name in flops if on_chain[name] == 1]
     figure = f"{len(single)} of {len(flops)} scan flops on exactly one chain"
+    if spares:
+        figure += f", {len(spares)} spare flops off the chains"
     missing = [name for name in flops if on_chain[name] != 1]
+    chained_spares = [name for name in spares if on_chain[name]]
     if not flops:
         report.fail("scan_coverage", "no SDFH flops", "every SDFH flop on one chain")
     elif missing:
         report.fail("scan_coverage", f"{figure} (first other: {missing[0]})", "all")
+    elif chained_spares:
+        report.fail("scan_coverage", f"{figure}, but spare {chained_spares[0]} is on a chain", "spares off the chains")
     else:
         report.passed("scan_coverage", figure)
 

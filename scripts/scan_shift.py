@@ -22,6 +22,8 @@ PASSING = (
     (re.compile(r"D[HL]Lx\d_ASAP7_75t_(R|L|SL)$"), "D", "Q", False, True),
 )
 SCAN_FLOP = re.compile(r"SDFH\w*_ASAP7_75t_(R|L|SL)$")
+# spare flops stand off the chains until a metal-only change joins one
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+$")
 CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_(R|L|SL)$")
 TILE = "lane_tile"
 
@@ -295,9 +297,13 @@ def findings(level, layout, chains):
     on_chain = set()
     for chain in chains.values():
         on_chain.update(element["sink"][1] for element in chain.elements if element["sink"][0] == "flop")
-    loose = sorted(name for name, master in layout.masters.items() if SCAN_FLOP.match(master) and name not in on_chain)
+    loose = sorted(name for name, master in layout.masters.items()
+                   if SCAN_FLOP.match(master) and name not in on_chain and not SPARE_FLOP.match(name))
     if loose:
-        notes.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
+        raise ReadError(f"{len(loose)} scan flops on no chain, first {loose[0]}")
+    chained_spares = sorted(name for name in on_chain if SPARE_FLOP.match(name))
+    if chained_spares:
+        raise ReadError(f"spare flop {chained_spares[0]} is on a chain")
     return notes
 
 

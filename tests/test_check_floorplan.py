@@ -108,6 +108,26 @@ TILE_VARIANTS = {
 }
 
 
+# spare flops stand off the chains: one off a chain passes, one on a chain fails
+SPARE_OFF_CHAIN = [("COMPONENTS 26 ;", "COMPONENTS 27 ;"),
+                   ("END COMPONENTS", "    - spare_0_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 3000 1890 ) FS ;\n"
+                                      "END COMPONENTS")]
+
+
+def test_spare_flop_off_chain_passes(tmp_path):
+    code, lines = run("lane_tile", variant(tmp_path, TILE_DEF, SPARE_OFF_CHAIN, "lane_tile.def"))
+    assert code == 0, lines
+    assert any(line.startswith("PASS scan_coverage") and "1 spare flops off the chains" in line for line in lines)
+
+
+def test_spare_flop_on_chain_fails(tmp_path):
+    text = TILE_DEF.read_text()
+    count = text.count(flop(1))
+    code, lines = run("lane_tile", variant(tmp_path, TILE_DEF, [(flop(1), "spare_0_flop_0", count)], "lane_tile.def"))
+    assert code == 1, lines
+    assert {check for check, verdict in verdicts(lines).items() if verdict == "FAIL"} == {"scan_coverage"}, lines
+
+
 @pytest.mark.parametrize("name", sorted(TILE_VARIANTS))
 def test_tile_variant(tmp_path, name):
     edits, failing = TILE_VARIANTS[name]

@@ -111,3 +111,37 @@ def test_cut_chain_fails(chains):
     result, verdicts = run("cut", rewire(netlist(), {flop(chains, 2, 100): "1'b0"}))
     assert result.returncode != 0
     assert verdicts == {0: "PASS", 1: "PASS", 2: "FAIL", 3: "PASS"}
+
+
+# flops off the chains: a spare passes, any other flop fails, and so does a spare on a chain
+def with_component(text, line):
+    count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
+    text = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count + 1} ;", text, count=1, flags=re.M)
+    return text.replace("END COMPONENTS", line + "\nEND COMPONENTS", 1)
+
+
+def findings_of(tmp_path, text):
+    path = tmp_path / "lane_tile.def"
+    path.write_text(text)
+    layout = scan_shift.read_def(str(path))
+    return scan_shift.findings("lane_tile", layout, scan_shift.chains_of(layout))
+
+
+def test_spare_flop_off_chain_passes(tmp_path):
+    text = open(TILE_DEF).read()
+    findings_of(tmp_path, with_component(text, "- spare_99_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 3000 1890 ) FS ;"))
+
+
+def test_other_flop_off_chain_fails(tmp_path):
+    text = open(TILE_DEF).read()
+    with pytest.raises(scan_shift.ReadError, match="on no chain"):
+        findings_of(tmp_path, with_component(text, "- loose_flop SDFHx1_ASAP7_75t_R + PLACED ( 3000 1890 ) FS ;"))
+
+
+def test_spare_flop_on_chain_fails(tmp_path, chains):
+    text = open(TILE_DEF).read()
+    name = flop(chains, 0, 3)
+    escaped = name.replace("[", "\\[").replace("]", "\\]")
+    assert escaped in text
+    with pytest.raises(scan_shift.ReadError, match="is on a chain"):
+        findings_of(tmp_path, text.replace(escaped + " ", "spare_99_flop_0 "))

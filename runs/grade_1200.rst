@@ -452,9 +452,89 @@ them, with the gate open. No input sequence that starts with the reset can there
 mutants from the design. All eight survived the two-state bench and passed all 27 four-state runs,
 as they must.
 
+Sequential checks of the equivalent mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the eight was given to the equivalence checker as a sequential check from reset
+(``tools/mutant_equivalence.py``). The grade's top is synthesized with the mutant, with the tiles and
+register files as boxes, and the netlist is compared with the unmutated grade RTL at the outputs and the
+box pins, after both pin resets and with ``scan_en`` at 0. Each check ran on two threads with 180 s of
+wall time. As controls, the unmutated netlist was proved in 6 s (3,937 of 3,937 compare points) and
+``adapt_copy_0_stuck_0`` was found not equal in 22 s, at ``s_axi_rdata[0]``. None of the eight was
+decided. The checker takes the golden copies 1 to 7 as merged with copy 0, but finds no relation between
+the registers of the two designs within its time. Runs of ``copy_index_all_first`` for 300 s on four
+threads, and for 240 s with unset registers powering up alike in both designs, ended the same way.
+
+Each mutant was then checked with the open formal tools (``scripts/grade_mutant_proofs.py``). Yosys
+builds a miter of the unmutated and the mutated grade RTL of the top, in which the tile and the
+register-file macro are boxes whose inputs are compared and whose outputs are shared, and merges the
+registers that both designs hold with the same inputs. The kit's clock gate is modelled as a latch that
+is open while the clock is low. Both designs run on ``clk`` and on ``axi_clk`` at half its rate with
+coincident rising edges, both pin resets are held for the first eight core edges, and from then on every
+output and box pin must agree. A bounded search (ABC's ``bmc3``) and an unbounded proof (ABC's ``pdr``)
+run side by side for 150 s each, two mutants at a time. As the control, ``step_copy_0_bit_3_inverted``
+(shift 0 instead of 8 for accumulators 0 to 2) was found not equal by the bounded search at step 29, the
+15th core edge, in 31 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 8 34 8
+
+   * - mutant
+     - equivalence checker
+     - s
+     - open tools
+     - s
+   * - ``copy_index_wrapped_up``
+     - undecided
+     - 162
+     - undecided, no difference in 36 steps
+     - 155
+   * - ``copy_index_wrapped_down``
+     - undecided
+     - 163
+     - undecided, no difference in 36 steps
+     - 154
+   * - ``copy_index_all_first``
+     - undecided
+     - 170
+     - undecided, no difference in 36 steps
+     - 156
+   * - ``copy_index_all_last``
+     - undecided
+     - 168
+     - undecided, no difference in 36 steps
+     - 156
+   * - ``copy_index_interleaved``
+     - undecided
+     - 165
+     - undecided, no difference in 35 steps
+     - 155
+   * - ``gate_from_copy_4``
+     - undecided
+     - 165
+     - undecided, no difference in 36 steps
+     - 155
+   * - ``gate_from_last_copy``
+     - undecided
+     - 163
+     - undecided, no difference in 36 steps
+     - 155
+   * - ``gate_from_any_copy``
+     - undecided
+     - 165
+     - undecided, no difference in 35 steps
+     - 155
+
+Neither tool decided any of the eight. The bounded search reached 35 or 36 steps, which is the 17th or
+18th core edge and nine or ten edges after the reset, and the unbounded proof did not close within 150 s.
+The eight therefore still rest on the argument above, and no difference was found in their first nine
+core cycles after the reset.
+
 Not checked
 ~~~~~~~~~~~
 
-The eight equivalent mutants are argued above and were not given to the equivalence checker. Mutants
-of the copies on the synthesized or routed netlists were not run, and only the survivors of the
-two-state bench were run in four-state logic.
+None of the eight equivalent mutants was proved equivalent by either tool, and the open tools tried
+only the one phase of ``axi_clk`` that the constraints give. Mutants of the copies on the synthesized or
+routed netlists were not run, and only the survivors of the two-state bench were run in four-state
+logic.

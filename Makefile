@@ -22,8 +22,8 @@ TOP_RTL := $(TILE_RTL) $(addprefix $(RTL_DIR)/,sync_2ff.sv reset_control.sv regf
   delay_line.sv reduce_pair.sv reduce_quad.sv reduce_eight.sv tap_accumulators.sv gradient_reduce.sv axi_regfile.sv \
   pol_tracker.sv)
 TILE_SDC := constraints/lane_tile$(GRADE)_func.sdc
-TOP_SDC := constraints/pol_tracker$(GRADE)_func.sdc
-TOP_SHIFT_SDC := constraints/pol_tracker$(GRADE)_shift.sdc
+TOP_SDC = constraints/pol_tracker$(TOP_SDC_GRADE)_func.sdc
+TOP_SHIFT_SDC = constraints/pol_tracker$(TOP_SDC_GRADE)_shift.sdc
 
 TILE_SIGNAL_LAYERS := M2-M5
 TOP_SIGNAL_LAYERS := M2-M7
@@ -36,7 +36,7 @@ VT_MARGIN := 10
 TILE_ROUTE_MARGIN := 0
 # hold margin in ps of the tile's repairs after the clock tree and at global route
 TILE_HOLD_MARGIN := 10
-ifeq ($(GRADE),_1200)
+ifneq ($(filter _1200 _1200_spare,$(GRADE)),)
 # the reduction's sums cross up to 150 um of the strip after synthesis, which the estimate does not see
 TOP_SYNTH_MARGIN := 150
 # the grade tile's repairs take it over the SLVT share, and sign-off read 22 ps more setup slack than
@@ -48,6 +48,24 @@ VT_MARGIN := 0
 TILE_ROUTE_MARGIN := 5
 TILE_HOLD_MARGIN := 6
 endif
+# the spare groups, the hold cells, the tile's placement density, the register files' clock and the
+# scan output buffers, which 2.1 alone sets (specification, Release 2.1)
+TOP_SDC_GRADE := $(GRADE)
+TILE_PLACE_DENSITY := 0.60
+REGFILE_ON_ROOT := 0
+SCAN_OUTPUT_BUFFERS := 0
+SPARE_SHARE :=
+TILE_SPARE_GRID :=
+HOLD_CELLS :=
+ifeq ($(GRADE),_1200_spare)
+TOP_SDC_GRADE := _1200
+TILE_PLACE_DENSITY := 0.58
+REGFILE_ON_ROOT := 1
+SCAN_OUTPUT_BUFFERS := 1
+SPARE_SHARE := 1.2
+TILE_SPARE_GRID := 2 8
+HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+endif
 TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
 
@@ -57,7 +75,8 @@ all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
 STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)") | sha256sum > $@.new && (cmp -s $@.new $@ && rm $@.new || mv $@.new $@)
-STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS) VT=$(VT_TARGET),$(VT_MARGIN) ROUTE=$(TILE_ROUTE_MARGIN),$(TILE_HOLD_MARGIN)
+STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS) VT=$(VT_TARGET),$(VT_MARGIN) ROUTE=$(TILE_ROUTE_MARGIN),$(TILE_HOLD_MARGIN) \
+  SPARES=$(SPARE_SHARE),$(TILE_SPARE_GRID) HOLD=$(HOLD_CELLS) DENSITY=$(TILE_PLACE_DENSITY) REGFILE=$(REGFILE_ON_ROOT) SCAN_BUFFERS=$(SCAN_OUTPUT_BUFFERS)
 
 # register-file timing model
 # the kit's view carries its own internal and leakage power, which sign-off would count on top of the
@@ -97,11 +116,13 @@ $(TILE)/4_slices.def: $(TILE)/slices.stamp
 	IN_DEF=$(TILE)/3_scan.def OUT_DEF=$@ SITES=$(TILE)/slice_sites.csv \
 	openroad -python -no_splash -exit flow/register_slices.py > $(TILE)/4_slices.log 2>&1 || (tail -20 $(TILE)/4_slices.log; exit 1)
 
-$(TILE)/place.stamp: $(TILE)/4_slices.def flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/lane_tile_scan_stitch.tcl flow/scan_procs.tcl FORCE
+$(TILE)/place.stamp: $(TILE)/4_slices.def flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/lane_tile_scan_stitch.tcl flow/scan_procs.tcl \
+  flow/spares.tcl flow/spare_group.csv FORCE
 	@$(STAMP)
 $(TILE)/5_place.def: $(TILE)/place.stamp
 	LEVEL=lane_tile IN_DEF=$(TILE)/4_slices.def FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PLACE_DENSITY=0.60 PRE_PLACE= SCAN_STITCH=lane_tile_scan_stitch.tcl OUT_DB=$(TILE)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TILE)/5_place.v \
+	SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PLACE_DENSITY=$(TILE_PLACE_DENSITY) PRE_PLACE= SCAN_STITCH=lane_tile_scan_stitch.tcl \
+	SPARE_SHARE=$(SPARE_SHARE) SPARE_GRID="$(TILE_SPARE_GRID)" SCAN_OUTPUT_BUFFERS=$(SCAN_OUTPUT_BUFFERS) OUT_DB=$(TILE)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TILE)/5_place.v \
 	$(call layout,flow/place.tcl,$(TILE)/5_place.log)
 
 # tile views for the top: the LEF abstract and one timing model a corner
@@ -126,7 +147,7 @@ $(TILE)/cts.stamp: $(TILE)/5_place.def flow/cts.tcl flow/setup.tcl FORCE
 	@$(STAMP)
 $(TILE)/6_cts.def: $(TILE)/cts.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=0 HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=0 HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" \
 	OUT_DB=$(TILE)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/cts.tcl,$(TILE)/6_cts.log)
 
@@ -135,7 +156,7 @@ $(TILE)/route.stamp: $(TILE)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
 	@$(STAMP)
 $(TILE)/7_route.def: $(TILE)/route.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/6_cts.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) LAYER_ADJUSTMENTS= HOLD_MARGIN=$(TILE_HOLD_MARGIN) SETUP_MARGIN=$(TILE_ROUTE_MARGIN) VT_TARGET=$(VT_TARGET) VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
+	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) LAYER_ADJUSTMENTS= HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" SETUP_MARGIN=$(TILE_ROUTE_MARGIN) VT_TARGET=$(VT_TARGET) VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TILE)/7_congestion.rpt OUT_DRC=$(TILE)/7_route_drc.rpt OUT_DB=$(TILE)/7_route.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TILE)/7_route.v \
 	$(call layout,flow/route.tcl,$(TILE)/7_route.log)
@@ -188,12 +209,13 @@ $(TOP)/3_scan.def: $(TOP)/scan.stamp
 	$(call layout,flow/scan.tcl,$(TOP)/3_scan.log)
 
 $(TOP)/place.stamp: $(TOP)/3_scan.def flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/pol_tracker_scan_stitch.tcl flow/scan_procs.tcl \
-  flow/pol_tracker_fences.tcl flow/pol_tracker_spans.tcl FORCE
+  flow/pol_tracker_fences.tcl flow/pol_tracker_spans.tcl flow/spares.tcl flow/spare_group.csv FORCE
 	@$(STAMP)
 $(TOP)/5_place.def: $(TOP)/place.stamp
 	LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=0.55 \
-	PRE_PLACE=pol_tracker_fences.tcl SCAN_STITCH=pol_tracker_scan_stitch.tcl OUT_DB=$(TOP)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TOP)/5_place.v \
+	PRE_PLACE=pol_tracker_fences.tcl SCAN_STITCH=pol_tracker_scan_stitch.tcl SPARE_SHARE=$(SPARE_SHARE) SPARE_GRID= SPARE_STEP=3 SPARE_REACH=24 SCAN_OUTPUT_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
+	OUT_DB=$(TOP)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TOP)/5_place.v \
 	$(call layout,flow/place.tcl,$(TOP)/5_place.log)
 
 $(TOP)/groute.stamp: $(TOP)/5_place.def flow/groute.tcl FORCE
@@ -209,7 +231,7 @@ $(TOP)/cts.stamp: $(TOP)/5_place.def flow/pol_tracker_tree.tcl flow/pol_tracker_
 	@$(STAMP)
 $(TOP)/6_cts.def: $(TOP)/cts.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=$(TOP_SDC) \
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) REGFILE_ON_ROOT=$(REGFILE_ON_ROOT) \
 	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/pol_tracker_tree.tcl,$(TOP)/6_cts.log)
 
@@ -218,7 +240,7 @@ $(TOP)/route.stamp: $(TOP)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
 $(TOP)/7_route.def: $(TOP)/route.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/6_cts.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" HOLD_MARGIN=10 SETUP_MARGIN=0 VT_TARGET=$(VT_TARGET) VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" HOLD_MARGIN=10 HOLD_CELLS="$(HOLD_CELLS)" SETUP_MARGIN=0 VT_TARGET=$(VT_TARGET) VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TOP)/7_congestion.rpt OUT_DRC=$(TOP)/7_route_drc.rpt OUT_DB=$(TOP)/7_route.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TOP)/7_route.v \
 	$(call layout,flow/route.tcl,$(TOP)/7_route.log)
@@ -230,7 +252,7 @@ $(TOP)/eco.stamp: $(TOP)/7_route.def flow/pol_tracker_eco.tcl flow/pol_tracker_c
 $(TOP)/8_eco.def: $(TOP)/eco.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/7_route.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=8 THREADS=$(THREADS) \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=8 THREADS=$(THREADS) HOLD_CELLS="$(HOLD_CELLS)" \
 	OUT_CONGESTION=$(TOP)/8_congestion.rpt OUT_DRC=$(TOP)/8_eco_drc.rpt OUT_DB=$(TOP)/8_eco.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TOP)/8_eco.v \
 	$(call layout,flow/pol_tracker_eco.tcl,$(TOP)/8_eco.log)
@@ -332,11 +354,11 @@ eco-bench-four-state: $(ECO)/src/patched
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 $(BUILD)/flat/%.summary: $(TOP)/final.def $(TILE)/final.def flow/flat_timing.tcl $(MACRO_LIB) $(TOP_SDC) $(TOP_SHIFT_SDC)
 	mkdir -p $(BUILD)/flat
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) GRADE=$(GRADE) OUT_DIR=$(BUILD)/flat MACRO_LIB=$(MACRO_LIB) \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) GRADE=$(TOP_SDC_GRADE) OUT_DIR=$(BUILD)/flat MACRO_LIB=$(MACRO_LIB) \
 	TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef \
 	$(call layout,flow/flat_timing.tcl,$(BUILD)/flat/$*.log)
 flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat/$(run).summary)
-	cat $(BUILD)/flat/summary.txt
+	$(PYTHON) scripts/flat_slack.py $(BUILD)/flat/summary.txt
 	$(PYTHON) scripts/clock_spread.py $(BUILD)/flat/*.clock_latency.tsv
 
 # hand-off views of the block for the DSP top, built in build/views from the routed layouts
@@ -347,6 +369,7 @@ TILE_VIEWS := lane_tile.lef lane_tile_SS.lib lane_tile_TT.lib lane_tile_FF.lib
 TOP_VIEWS := pol_tracker.lef $(foreach run,$(VIEW_RUNS),pol_tracker_$(run).lib) pol_tracker_func.sdc pol_tracker_shift.sdc \
   pol_tracker_pins.csv
 BUILT_VIEWS := pol_tracker.gds pol_tracker.v pol_tracker.spef lane_tile.spef pol_tracker.limits.toml
+SPARE_VIEWS := $(if $(SPARE_SHARE),lane_tile_spares.csv pol_tracker_spares.csv)
 .PHONY: views views-update views-check views-check-lef views-check-liberty views-check-drop-in
 
 $(VIEWS)/pol_tracker.lef: $(TOP)/final.def flow/views_lef.tcl signoff/pol_tracker$(GRADE).toml
@@ -360,12 +383,12 @@ $(VIEWS)/pol_tracker_%.lib: $(TOP)/final.def $(TILE)/lane_tile_SS.lib $(TILE)/la
   flow/setup.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 	mkdir -p $(VIEWS)/work
 	LEVEL=pol_tracker MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) IN_DB=$(TOP)/final.odb \
-	FLOW_SDC=constraints/pol_tracker$(GRADE)_$(word 1,$(subst _, ,$*)).sdc PARASITICS=$(TOP)/final.spef \
+	FLOW_SDC=constraints/pol_tracker$(TOP_SDC_GRADE)_$(word 1,$(subst _, ,$*)).sdc PARASITICS=$(TOP)/final.spef \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_LIB=$@ \
 	$(call layout,flow/views_liberty.tcl,$(VIEWS)/work/pol_tracker_$*.log)
 
 # port budgets at the pins take the block's mean clock insertion from the flat timing of each corner
-$(VIEWS)/pol_tracker_%.sdc: constraints/pol_tracker$(GRADE)_%.sdc scripts/owner_sdc.py $(BUILD)/flat/%_SS.summary $(BUILD)/flat/%_FF.summary
+$(VIEWS)/pol_tracker_%.sdc: constraints/pol_tracker$(TOP_SDC_GRADE)_%.sdc scripts/owner_sdc.py $(BUILD)/flat/%_SS.summary $(BUILD)/flat/%_FF.summary
 	mkdir -p $(VIEWS)
 	$(PYTHON) scripts/owner_sdc.py $< $(BUILD)/flat/$*_SS.clock_latency.tsv $(BUILD)/flat/$*_FF.clock_latency.tsv --out $@
 
@@ -400,7 +423,21 @@ $(VIEWS)/pol_tracker.limits.toml: signoff/pol_tracker$(GRADE).limits.toml
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-views: $(foreach view,$(TOP_VIEWS) $(TILE_VIEWS) $(BUILT_VIEWS),$(VIEWS)/$(view))
+# the spare map of each level, for metal-only changes: every spare with its cell, place and group
+SPARE_LEFS := $(TILE)/lane_tile.lef $(MACRO_LEF)
+$(VIEWS)/lane_tile_spares.csv: $(TILE)/final.def scripts/check_spares.py flow/spare_group.csv
+	mkdir -p $(VIEWS)
+	$(PYTHON) scripts/check_spares.py $< --routed --map $@
+$(VIEWS)/pol_tracker_spares.csv: $(TOP)/final.def scripts/check_spares.py flow/spare_group.csv
+	mkdir -p $(VIEWS)
+	$(PYTHON) scripts/check_spares.py $< --lef $(SPARE_LEFS) --routed --map $@
+spare-check:
+	$(PYTHON) scripts/check_spares.py $(TILE)/5_place.def
+	$(PYTHON) scripts/check_spares.py $(TOP)/5_place.def --lef $(SPARE_LEFS)
+spare-check-final: $(VIEWS)/lane_tile_spares.csv $(VIEWS)/pol_tracker_spares.csv
+.PHONY: spare-check spare-check-final
+
+views: $(foreach view,$(TOP_VIEWS) $(TILE_VIEWS) $(BUILT_VIEWS) $(SPARE_VIEWS),$(VIEWS)/$(view))
 
 # a grade's views go to a folder of their own, but for the top's LEF and pin order, which are those of 1.0
 COMMITTED_VIEWS := views
@@ -408,6 +445,10 @@ UPDATED_VIEWS := $(TOP_VIEWS) $(TILE_VIEWS)
 ifeq ($(GRADE),_1200)
 COMMITTED_VIEWS := views/g1200
 UPDATED_VIEWS := $(filter-out pol_tracker.lef pol_tracker_pins.csv,$(TOP_VIEWS)) $(TILE_VIEWS)
+endif
+ifeq ($(GRADE),_1200_spare)
+COMMITTED_VIEWS := views/g1200_spare
+UPDATED_VIEWS := $(filter-out pol_tracker.lef pol_tracker_pins.csv,$(TOP_VIEWS)) $(TILE_VIEWS) $(SPARE_VIEWS)
 endif
 views-update: views
 	mkdir -p $(COMMITTED_VIEWS)
@@ -427,7 +468,7 @@ views-check-lef: $(VIEWS)/pol_tracker.lef $(VIEWS)/lane_tile.lef
 views-check-liberty: $(foreach run,$(VIEW_RUNS),$(VIEWS)/pol_tracker_$(run).lib $(BUILD)/flat/$(run).summary)
 	status=0; \
 	$(foreach run,$(VIEW_RUNS),$(PYTHON) scripts/check_views.py liberty $(VIEWS)/pol_tracker_$(run).lib \
-	  $(BUILD)/flat/$(run).ports.tsv --sdc constraints/pol_tracker$(GRADE)_$(word 1,$(subst _, ,$(run))).sdc \
+	  $(BUILD)/flat/$(run).ports.tsv --sdc constraints/pol_tracker$(TOP_SDC_GRADE)_$(word 1,$(subst _, ,$(run))).sdc \
 	  --title "$(subst _, ,$(run))" --interfaces core_in core_out axi_in axi_out scan_in scan_out || status=1;) \
 	exit $$status
 
@@ -458,7 +499,7 @@ $(ECO_FLAT)/%.summary: $(ECO)/final.def $(TILE)/final.def flow/flat_timing.tcl $
 	TOP_NETLIST=$(ECO)/final.v TOP_SPEF=$(ECO)/final.spef TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef \
 	$(call layout,flow/flat_timing.tcl,$(ECO_FLAT)/$*.log)
 eco-flat-timing: $(foreach run,$(FLAT_RUNS),$(ECO_FLAT)/$(run).summary)
-	cat $(ECO_FLAT)/summary.txt
+	$(PYTHON) scripts/flat_slack.py $(ECO_FLAT)/summary.txt
 	$(PYTHON) scripts/clock_spread.py $(ECO_FLAT)/*.clock_latency.tsv
 
 $(ECO_VIEWS)/pol_tracker.lef: $(ECO)/final.def flow/views_lef.tcl signoff/pol_tracker_eco1.toml
@@ -470,10 +511,10 @@ $(ECO_VIEWS)/pol_tracker_%.lib: $(ECO)/final.def $(TILE)/lane_tile_SS.lib $(TILE
   flow/setup.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 	mkdir -p $(ECO_VIEWS)/work
 	LEVEL=pol_tracker MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) IN_DB=$(ECO)/final.odb \
-	FLOW_SDC=constraints/pol_tracker$(GRADE)_$(word 1,$(subst _, ,$*)).sdc PARASITICS=$(ECO)/final.spef \
+	FLOW_SDC=constraints/pol_tracker$(TOP_SDC_GRADE)_$(word 1,$(subst _, ,$*)).sdc PARASITICS=$(ECO)/final.spef \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_LIB=$@ \
 	$(call layout,flow/views_liberty.tcl,$(ECO_VIEWS)/work/pol_tracker_$*.log)
-$(ECO_VIEWS)/pol_tracker_%.sdc: constraints/pol_tracker$(GRADE)_%.sdc scripts/owner_sdc.py $(ECO_FLAT)/%_SS.summary $(ECO_FLAT)/%_FF.summary
+$(ECO_VIEWS)/pol_tracker_%.sdc: constraints/pol_tracker$(TOP_SDC_GRADE)_%.sdc scripts/owner_sdc.py $(ECO_FLAT)/%_SS.summary $(ECO_FLAT)/%_FF.summary
 	mkdir -p $(ECO_VIEWS)
 	$(PYTHON) scripts/owner_sdc.py $< $(ECO_FLAT)/$*_SS.clock_latency.tsv $(ECO_FLAT)/$*_FF.clock_latency.tsv --out $@
 $(ECO_VIEWS)/pol_tracker_pins.csv: $(ECO)/final.def scripts/pin_order.py
@@ -508,7 +549,7 @@ eco-views-check: $(ECO_VIEWS)/pol_tracker.lef $(ECO_VIEWS)/pol_tracker_pins.csv 
 	cmp $(ECO_VIEWS)/pol_tracker_pins.csv $(VIEWS)/pol_tracker_pins.csv || status=1; \
 	$(PYTHON) scripts/check_views.py lef $(ECO_VIEWS)/pol_tracker.lef $(ECO)/final.def --sources signoff/pol_tracker_eco1.toml || status=1; \
 	$(foreach run,$(VIEW_RUNS),$(PYTHON) scripts/check_views.py liberty $(ECO_VIEWS)/pol_tracker_$(run).lib \
-	  $(ECO_FLAT)/$(run).ports.tsv --sdc constraints/pol_tracker$(GRADE)_$(word 1,$(subst _, ,$(run))).sdc \
+	  $(ECO_FLAT)/$(run).ports.tsv --sdc constraints/pol_tracker$(TOP_SDC_GRADE)_$(word 1,$(subst _, ,$(run))).sdc \
 	  --title "1.1 $(subst _, ,$(run))" --interfaces core_in core_out axi_in axi_out scan_in scan_out || status=1;) \
 	exit $$status
 .PHONY: eco-flat-timing eco-views eco-views-update eco-views-check
@@ -533,6 +574,10 @@ $(GRADE_SRC)/patched: $(GRADE_BUILD)/src.stamp
 	cp -r rtl tb model $(GRADE_SRC)/
 	for file in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$file || exit 1; done
 	touch $@
+# release 2.1, the grade with spare cells: the 2.0 sources, built under build/g1200_spare
+SPARE_BUILD := build/g1200_spare
+spare-%: $(GRADE_SRC)/patched
+	$(MAKE) BUILD=$(SPARE_BUILD) GRADE=_1200_spare RTL_DIR=$(GRADE_SRC)/rtl $*
 grade-src: $(GRADE_SRC)/patched
 grade-%: $(GRADE_SRC)/patched
 	$(MAKE) BUILD=$(GRADE_BUILD) GRADE=_1200 RTL_DIR=$(GRADE_SRC)/rtl $*

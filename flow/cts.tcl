@@ -28,7 +28,7 @@ if {$::env(POST_CTS) ne ""} {
 # setup and hold at both corners, then legal places
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -17,6 +17,11 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/$::env(SCAN_STITCH)
 
+# spare groups for metal-only changes
+if {$::env(SPARE_SHARE) ne ""} {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 # repair on placement wires, ideal clocks; long late wires may take wider routes
 set_opt_config -wide_late_nets 1
 estimate_parasitics -placement

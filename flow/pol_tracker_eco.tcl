@@ -82,7 +82,7 @@ proc repair_round {pins places} {
   set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
   set_output_delay {*}[at_mean_arrival axi_clk] -min -100 $axi_outputs
   repair_timing -setup -setup_margin 20 -skip_last_gasp
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_hold $::env(HOLD_MARGIN)
   detailed_placement
   check_placement
 
@@ -103,8 +103,10 @@ repair_round $pins $places
 # a register that still misses setup behind a hold chain that other loads share takes its clock one
 # buffer later, where its hold and the paths that it launches leave room; repair cannot shorten such a
 # path without breaking hold at the other loads
+set skew_buffers 0
 proc delay_late_captures {} {
   global block
+  global skew_buffers
   set delayed 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
     set data_pin [get_property [lindex [get_property $path_end points] end] pin]
@@ -119,7 +121,8 @@ proc delay_late_captures {} {
     if {$hold < 15 || $launched < 40} continue
     set inst [$block findInst [get_full_name $register]]
     lassign [$inst getLocation] x y
-    set name clk_skew_[incr delayed]
+    incr delayed
+    set name clk_skew_[incr skew_buffers]
     insert_buffer -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -net_name $name \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     puts "eco: [get_full_name $register] clocked later, setup [format %.1f [get_property $path_end slack]] ps, hold [format %.1f $hold] ps"
@@ -138,6 +141,18 @@ set pins [net_pins]
 set places [cell_places]
 global_route -start_incremental
 repair_round $pins $places
+
+# up to two more rounds while setup still misses: the hold repair of a round can pad a shared net
+# again after its setup repair, so the captures that miss are delayed once more
+for {set round 3} {$round <= 4} {incr round} {
+  extracted_timing
+  if {[sta::worst_slack_cmd max] >= 0 || ![delay_late_captures]} break
+  puts "eco: round $round"
+  set pins [net_pins]
+  set places [cell_places]
+  global_route -start_incremental
+  repair_round $pins $places
+}
 
 # fill and supplies as after routing
 set fillers {}

@@ -77,6 +77,40 @@ dict for {group root} $local_roots {
   }
 }
 clock_tree_synthesis {*}$tree_options -clk_nets [concat $local_nets axi_clk]
+
+# the register files hang on their group's local root, ahead of the leaves: their inputs need 50 ps of
+# hold, which the leaves' later arrival left to hold buffers, and their reads start earlier
+if {$::env(REGFILE_ON_ROOT)} {
+  set register_files {}
+  foreach inst [$block getInsts] {
+    if {[string match fakeregfile* [[$inst getMaster] getName]]} { lappend register_files $inst }
+  }
+  foreach inst $register_files {
+    set root_net [$block findNet [get_full_name [output_net [dict get $local_roots [group_of $inst]]]]]
+    set iterms {}
+    foreach pin {wclk rclk} {
+      set iterm [$inst findITerm $pin]
+      set leaf [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $root_net
+      lappend iterms $iterm
+      if {[llength [$leaf getITerms]] == 1 && ![llength [$leaf getBTerms]]} {
+        set driver [[lindex [$leaf getITerms] 0] getInst]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf
+      }
+    }
+
+    # a buffer beside each file's clock pins keeps the root's slew and wire
+    set box [[lindex $iterms 0] getBBox]
+    set outline [$inst getBBox]
+    set x [expr {[$box xMin] - [$outline xMin] < [$outline xMax] - [$box xMax] ? [$outline xMin] - 1500 : [$outline xMax] + 1500}]
+    set name clk_regfile_[string map {. _} [$inst getName]]
+    insert_buffer -load_pins [lmap pin {wclk rclk} { get_pins [$inst getName]/$pin }] -buffer_cell BUFx12f_ASAP7_75t_R \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name $name -net_name $name
+  }
+}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

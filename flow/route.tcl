@@ -18,7 +18,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $::env(OUT_CONGESTION) -allow_congestion

@@ -37,6 +37,23 @@ proc drive_output {block name net} {
   set output [$block findBTerm $name]
   set tied [$output getNet]
   $output disconnect
+
+  # the scan outputs were tied when the ports got their buffers, so the last flop would drive its port
+  # and its own loads on one net
+  if {[info exists ::env(SCAN_OUTPUT_BUFFERS)] && $::env(SCAN_OUTPUT_BUFFERS)} {
+    set base [regsub -all {[][]} $name _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${base}buffer]
+    set port_net [odb::dbNet_create $block ${base}buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$output getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $port_net
+  }
   $output connect $net
   if {[llength [$tied getBTerms]] == 0} {
     foreach iterm [$tied getITerms] {

@@ -47,4 +47,20 @@ proc read_constraints {} {
 }
 
 # fractional drives break pin access, DFFHQx4 has no scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set ::dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set_dont_use $::dont_use_cells
+
+# hold repair, with only the cells of HOLD_CELLS as its buffers where that is set
+proc repair_hold {margin} {
+  set hold_cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : ""}]
+  if {$hold_cells eq ""} {
+    repair_timing -hold -hold_margin $margin
+    return
+  }
+  set buffers [get_lib_cells {*/BUF* */HB*}]
+  set_dont_use $buffers
+  unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $buffers
+  set_dont_use $::dont_use_cells
+}

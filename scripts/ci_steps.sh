@@ -60,4 +60,21 @@ step g1200_top_floorplan python3 scripts/check_floorplan.py --level pol_tracker 
   --signal-layers "$(make -s print-TOP_SIGNAL_LAYERS)" --limits signoff/pol_tracker_1200.limits.toml
 step g1200_vt_share python3 scripts/vt_share.py build/g1200/pol_tracker/5_place.def
 
+# release 2.1, the grade with spare cells: both levels through placement, with the spare check
+step spare_lock signoff run signoff/pol_tracker_1200_spare.toml --only lock -j 2 --out build/signoff/ci_lock_spare
+step spare_tile_placement make spare-tile
+step spare_tile_routed make spare-tile-final spare-tile-views
+step spare_tile_early signoff run signoff/lane_tile_1200_spare.toml --early build/g1200_spare/lane_tile/5_place.def \
+  -j 8 --out build/signoff/ci_early_lane_tile_1200_spare
+step spare_tile_floorplan python3 scripts/check_floorplan.py --level lane_tile build/g1200_spare/lane_tile/5_place.def \
+  --signal-layers "$(make -s print-TILE_SIGNAL_LAYERS)" --limits signoff/lane_tile_1200_spare.limits.toml
+step spare_top_placement make spare-top
+step spare_top_early signoff run signoff/pol_tracker_1200_spare.toml --early build/g1200_spare/pol_tracker/5_place.def \
+  -j 8 --out build/signoff/ci_early_pol_tracker_1200_spare
+step spare_top_floorplan python3 scripts/check_floorplan.py --level pol_tracker build/g1200_spare/pol_tracker/5_place.def \
+  --lef build/g1200_spare/lane_tile/lane_tile.lef "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef" \
+  --signal-layers "$(make -s print-TOP_SIGNAL_LAYERS)" --limits signoff/pol_tracker_1200_spare.limits.toml
+step spare_check make spare-spare-check
+step spare_vt_share python3 scripts/vt_share.py build/g1200_spare/pol_tracker/5_place.def
+
 summary ci

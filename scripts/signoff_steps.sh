@@ -1,5 +1,6 @@
 #!/bin/bash
-# sign-off of both levels, of the release 1.1 ECO and of the 1200 MHz grade from a clean build: each level
+# sign-off of both levels, of the release 1.1 ECO and of the 1200 MHz grade without and with spare cells
+# from a clean build: each level
 # to GDS, the ECO on the routed top, the sign-off command on each, and the project's own checks of the
 # targets that the command does not measure; every step runs, and the last line counts them
 cd "$(dirname "$0")/.." || exit 2
@@ -66,6 +67,7 @@ step eco1_views make eco-views-check
 # release 2.0, the 1200 MHz grade: both levels anew, their equivalence with the grade's rtl, views, the
 # sign-off command on each, the same checks as for 1.0 and mutants of the copies of adapt and step
 collect
+background build_g1200_spare make spare-tile-final spare-tile-views spare-top-final
 step equivalence_g1200_lane_tile make grade-equivalence-tile-final
 step equivalence_g1200_pol_tracker make grade-equivalence-top-final
 step views_g1200 make grade-views
@@ -89,5 +91,35 @@ step g1200_views make grade-views-check
 step g1200_scan_shift_lane_tile tools/scan_shift.sh lane_tile build/g1200
 step g1200_scan_shift_pol_tracker tools/scan_shift.sh pol_tracker build/g1200
 step g1200_mutants python3 scripts/grade_mutants.py
+
+# release 2.1, the grade with spare cells: both levels anew, the spare check and map, and the checks of 2.0
+collect
+step equivalence_g1200_spare_lane_tile make spare-equivalence-tile-final
+step equivalence_g1200_spare_pol_tracker make spare-equivalence-top-final
+step views_g1200_spare make spare-views
+step signoff_lane_tile_1200_spare signoff run signoff/lane_tile_1200_spare.toml -j 8 --record \
+  --out build/signoff/lane_tile_1200_spare
+step signoff_pol_tracker_1200_spare signoff run signoff/pol_tracker_1200_spare.toml -j 12 --record \
+  --out build/signoff/pol_tracker_1200_spare
+step g1200_spare_spares make spare-spare-check spare-spare-check-final
+step g1200_spare_gates_four_state env GATES_BENCH=build/g1200/src/tb/pol_tracker_tb.sv \
+  tools/gates_four_state.sh build/g1200_spare core_reset workload limit_reset_min limit_regs limit_saturation
+step g1200_spare_slices python3 scripts/check_slices.py build/g1200_spare/lane_tile/final.def \
+  build/g1200_spare/lane_tile/slice_sites.csv
+step g1200_spare_tile_floorplan python3 scripts/check_floorplan.py --level lane_tile \
+  build/g1200_spare/lane_tile/final.def --signal-layers "$(make -s print-TILE_SIGNAL_LAYERS)" \
+  --limits signoff/lane_tile_1200_spare.limits.toml --final
+step g1200_spare_top_floorplan python3 scripts/check_floorplan.py --level pol_tracker \
+  build/g1200_spare/pol_tracker/final.def --lef build/g1200_spare/lane_tile/lane_tile.lef \
+  "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef" --signal-layers "$(make -s print-TOP_SIGNAL_LAYERS)" \
+  --limits signoff/pol_tracker_1200_spare.limits.toml
+step g1200_spare_tile_vt_share python3 scripts/vt_share.py build/g1200_spare/lane_tile/final.def
+step g1200_spare_top_vt_share python3 scripts/vt_share.py build/g1200_spare/pol_tracker/final.def
+step g1200_spare_ir_total python3 scripts/ir_total.py build/signoff/lane_tile_1200_spare/report.json \
+  build/signoff/pol_tracker_1200_spare/report.json
+step g1200_spare_flat_timing make spare-flat-timing
+step g1200_spare_views make spare-views-check
+step g1200_spare_scan_shift_lane_tile tools/scan_shift.sh lane_tile build/g1200_spare
+step g1200_spare_scan_shift_pol_tracker tools/scan_shift.sh pol_tracker build/g1200_spare
 
 summary signoff

@@ -59,7 +59,7 @@ TILE_SPARE_GRID :=
 HOLD_CELLS :=
 ifeq ($(GRADE),_1200_spare)
 TOP_SDC_GRADE := _1200
-TILE_PLACE_DENSITY := 0.58
+TILE_PLACE_DENSITY := 0.52
 REGFILE_ON_ROOT := 1
 SCAN_OUTPUT_BUFFERS := 1
 SPARE_SHARE := 1.2
@@ -584,12 +584,16 @@ grade-%: $(GRADE_SRC)/patched
 .PHONY: grade-src
 
 # pictures of a grade's routed levels, signal wires shown, supplies hidden
+# spares highlighted where a grade has them, which needs the viewer's window and hides the signal wires
+PICTURE_HIGHLIGHT := $(if $(SPARE_SHARE),spare_*)
+PICTURE_SIGNALS := $(if $(SPARE_SHARE),0,1)
+PICTURE_VIEWER := openroad $(if $(SPARE_SHARE),-gui) -no_splash -exit
 runs/pictures/lane_tile$(GRADE)_routed.png: $(TILE)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS= SHOW_POWER=0 SHOW_SIGNALS=1 RESOLUTION=0.085 \
-	OUT_PNG=$@ openroad -no_splash -exit flow/picture.tcl > $(TILE)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS= SHOW_POWER=0 SHOW_SIGNALS=$(PICTURE_SIGNALS) RESOLUTION=0.085 HIGHLIGHT="$(PICTURE_HIGHLIGHT)" \
+	OUT_PNG=$@ $(PICTURE_VIEWER) flow/picture.tcl > $(TILE)/picture.log 2>&1
 runs/pictures/pol_tracker$(GRADE)_routed.png: $(TOP)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=1 RESOLUTION=0.57 \
-	OUT_PNG=$@ openroad -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=$(PICTURE_SIGNALS) RESOLUTION=0.57 HIGHLIGHT="$(PICTURE_HIGHLIGHT)" \
+	OUT_PNG=$@ $(PICTURE_VIEWER) flow/picture.tcl > $(TOP)/picture.log 2>&1
 pictures: runs/pictures/lane_tile$(GRADE)_routed.png runs/pictures/pol_tracker$(GRADE)_routed.png
 .PHONY: pictures
 

@@ -118,7 +118,7 @@ def main():
         while frontier:
             current = frontier.pop()
             output_net = outputs.get(current)
-            if output_net in ports:
+            if output_net is not None and re.sub(r"\[\d+\]$", "", output_net) in ports:
                 sinks.add("output port")
             for load, _ in loads.get(output_net, []):
                 if is_hold(load):

@@ -81,3 +81,7 @@ built = "build/g1200_spare/views/lane_tile.lef"
 [[rebuilt]]
 committed = "views/g1200_spare/lane_tile_*.lib"
 built = "build/g1200_spare/views/lane_tile_*.lib"
+
+[[rebuilt]]
+committed = "views/g1200_spare/lane_tile_spares.csv"
+built = "build/g1200_spare/views/lane_tile_spares.csv"

@@ -95,3 +95,7 @@ built = "build/g1200_spare/views/pol_tracker_*.sdc"
 [[rebuilt]]
 committed = "views/pol_tracker_pins.csv"
 built = "build/g1200_spare/views/pol_tracker_pins.csv"
+
+[[rebuilt]]
+committed = "views/g1200_spare/pol_tracker_spares.csv"
+built = "build/g1200_spare/views/pol_tracker_spares.csv"

@@ -592,11 +592,14 @@ grade-%: $(GRADE_SRC)/patched
 PICTURE_HIGHLIGHT := $(if $(SPARE_SHARE),spare_*)
 PICTURE_SIGNALS := $(if $(SPARE_SHARE),0,1)
 PICTURE_VIEWER := openroad $(if $(SPARE_SHARE),-gui) -no_splash -exit
+# the window's picture needs its area given: the die of each level
+TILE_PICTURE_AREA := $(if $(SPARE_SHARE),0 0 $(TILE_WIDTH) $(TILE_HEIGHT))
+TOP_PICTURE_AREA := $(if $(SPARE_SHARE),0 0 567.756 88.56)
 runs/pictures/lane_tile$(GRADE)_routed.png: $(TILE)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS= SHOW_POWER=0 SHOW_SIGNALS=$(PICTURE_SIGNALS) RESOLUTION=0.085 HIGHLIGHT="$(PICTURE_HIGHLIGHT)" \
+	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS= SHOW_POWER=0 SHOW_SIGNALS=$(PICTURE_SIGNALS) RESOLUTION=0.085 HIGHLIGHT="$(PICTURE_HIGHLIGHT)" AREA="$(TILE_PICTURE_AREA)" \
 	OUT_PNG=$@ $(PICTURE_VIEWER) flow/picture.tcl > $(TILE)/picture.log 2>&1
 runs/pictures/pol_tracker$(GRADE)_routed.png: $(TOP)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=$(PICTURE_SIGNALS) RESOLUTION=0.57 HIGHLIGHT="$(PICTURE_HIGHLIGHT)" \
+	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=$(PICTURE_SIGNALS) RESOLUTION=0.57 HIGHLIGHT="$(PICTURE_HIGHLIGHT)" AREA="$(TOP_PICTURE_AREA)" \
 	OUT_PNG=$@ $(PICTURE_VIEWER) flow/picture.tcl > $(TOP)/picture.log 2>&1
 pictures: runs/pictures/lane_tile$(GRADE)_routed.png runs/pictures/pol_tracker$(GRADE)_routed.png
 .PHONY: pictures

@@ -292,3 +292,142 @@ at 14 cycles. The 150 ps synthesis margin grows the top's own logic by 8% and fi
      - low
      - Stated in the specification and in the scan table of the integration notes.
      - scan shift through every chain of both grade levels
+
+Release 2.1
+-----------
+
+The spare plan, the tile's input budgets and the hold measures of release 2.1 (specification,
+Release 2.1) were reviewed before the first 2.1 layout was judged, by a reviewer with no part in the
+plan, against the requirements, the specification, the plan and the routed 2.0 databases. The review
+found the electrical load of a group's tie net (29 inputs, about 27 fF) and the spares' power (about
+0.3% of the tile) harmless, and found no risk to the structure, equivalence and RTL checks from flops
+whose D is tied low, which 2.0 already had. R46 was found by the sign-off command on the first 2.1
+tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R30
+     - 61 top registers (the AXI address, data and state registers, the reset synchronizers and four
+       ``dprev`` bits) sit at x = 1.2 to 2.6 um in the 3.9 um margin west of tile 0, and the first
+       free candidate was 61 um away in ch01, so the spare step stopped.
+     - high
+     - Candidate points also stand 1 um inside each core edge, and blocks keep a margin of 1 um
+       across and 0.3 um along the rows, so the strips around the tiles take groups.
+     - spare check (distance) on the placed and routed top
+   * - R31
+     - A cover by the nearest register gives every top group a flop on ``clk``: the 33 AXI registers
+       of the centre lie among about 1,666 ``clk`` registers. A new settings bit would need the base
+       layers.
+     - high
+     - The second flop of a group is on ``axi_clk`` wherever an AXI register lies within 30 um.
+     - spare map of the top (clock of each spare flop)
+   * - R32
+     - The plan gave a status flag an ``axi_clk`` flop, where the architecture keeps flags sticky in
+       the core domain and reads them as levels.
+     - medium
+     - The change table has a row for a settings bit (``axi_clk``) and one for a status flag
+       (``clk``).
+     - reading of the specification
+   * - R33
+     - The floorplan check required every scan flop on one chain, so the 32 tile spares failed it
+       (1,705 of 1,737), and the scan shift test only noted flops off the chains, so it would have
+       hidden a functional flop left off.
+     - high
+     - Both leave out exactly the spare flops by name and fail on any other flop off the chains and
+       on a spare flop on one.
+     - ``tests/test_check_floorplan.py``, ``tests/test_scan_shift.py``, both levels in make signoff
+   * - R34
+     - The share was stated on the synthesized count (15,789), the flow counted the placement, and a
+       2 by 6 grid gives 0.92% of the routed tile's own cells.
+     - medium
+     - The share is counted on the routed level's own cells by the spare check. The tile takes a
+       2 by 8 grid and the flow sizes the groups at 1.2% of the placed cells.
+     - spare check (count) on both routed levels
+   * - R35
+     - Flat timing wrote its summary and never failed, so a negative hold at a tile pin after the
+       30 ps budget would have passed.
+     - high
+     - ``scripts/flat_slack.py`` fails the flat timing target on any negative setup or hold slack or
+       a missing run.
+     - ``tests/test_flat_slack.py``, flat timing of 1.0, 1.1, 2.0 and 2.1 in make signoff
+   * - R36
+     - The 2.0 tile configuration bounds the minimum input delay at 0, so the 30 ps budget would fail
+       the sign-off's constraint check.
+     - medium
+     - The 2.1 tile configuration states 0.03 ns for the functional inputs.
+     - sdc of ``lane_tile_1200_spare``
+   * - R37
+     - A skew bound of 30 ps does not remove the centre's offset between gated and free registers:
+       the tile's tree builder reports clock gates reached about 56 ps before their last register
+       within a bound of 30 ps.
+     - medium
+     - Confirmed by layout: the bound left 347 ``clk`` endpoints under 10 ps at FF against 348 and
+       was withdrawn. The register files, the larger share of that class, take their clock from the
+       local root instead.
+     - ``runs/spare_1200.rst``, runs 41 to 45
+   * - R38
+     - Hold cells on the crossings cost setup at SS where the same pins have long paths, and a later
+       ``axi_clk`` costs the AXI side about 50 ps.
+     - medium
+     - A later ``axi_clk`` (gap of -50 ps) cut the crossing endpoints from 447 to 105 but lengthened
+       the root chain by ten buffers, whose derate took 13 ps from the AXI inputs at sign-off, so it
+       was withdrawn. Hold repair checks setup at both corners before it pads.
+     - slack of ``pol_tracker_1200_spare``
+   * - R39
+     - Hold cells reach the 160 ps slew limit at about 7 fF at SS, so a spare hold cell 30 um from
+       its net breaks the limit.
+     - medium
+     - The plan limits a spare hold cell to a detour of 15 um and names BUFx2 for longer ones.
+     - electrical check after a metal change
+   * - R40
+     - The only late change so far (the 1.1 flag) took 539 cells, more than a level's pool, and the
+       plan had no way to map a change to spares.
+     - medium
+     - The specification states the change served, and the integration notes give the mapping: the
+       fix is synthesized with only the spare cells allowed, and spares are taken by distance.
+     - integration notes, Spare cells
+   * - R41
+     - A used spare keeps its name, which the frozen and equivalence checks pair by, and a chain cut
+       through a spare on another clock leaf changes shift-mode hold.
+     - low
+     - The integration notes give the renaming and frozen-check rules and prefer a spare on the
+       chain neighbours' leaf, with shift hold timed again.
+     - integration notes, Spare cells
+   * - R42
+     - A group has no TIEHI, and the router warns once a tie about its fanout (RSZ-9918).
+     - low
+     - A constant 1 costs the group's inverter, stated in the plan. The warning stands for the
+       spare ties, which are dont_touch.
+     - reading of the route logs
+   * - R43
+     - Spares count in the SLVT share's denominator (24.0% with, 24.3% without in the trial tile),
+       and their clock pins add about 40 uW to the tile.
+     - low
+     - The share and power are measured with the spares, as the specification counts cells, and
+       both stay within their limits.
+     - ``scripts/vt_share.py``, power of both 2.1 levels
+   * - R44
+     - Utilization was quoted two ways (58.2% and 58.95% for the same 2.0 tile).
+     - low
+     - The specification quotes the floorplan check's figure, cell area with taps over the core.
+     - ``scripts/check_floorplan.py --final``
+   * - R45
+     - The hold cells are fractional drives, which the platform bars for pin access, and only the
+       router had passed them.
+     - low
+     - The sign-off DRC and LVS of both 2.1 levels pass with them.
+     - drc and lvs of both 2.1 levels
+   * - R46
+     - ``scan_out[1]`` of the trial tile was driven by the last flop of its chain on the same net as
+       the flop's functional loads, which the port-buffer rule fails. In 2.0 a buffer from repair had
+       happened to stand there.
+     - medium
+     - The stitch puts a BUFx2 ahead of each ``scan_out`` port in 2.1.
+     - electrical of both 2.1 levels

@@ -456,3 +456,66 @@ The Liberty models of a grade carry that grade's clock-to-output and setup figur
 and the top must be timed with the models of the grade it places. In shift mode chains 16 to 18 hold
 the settings copies of the grade and are longer than in 1.1 (Scan chains), so the grade's pattern set
 must be made from its own netlist.
+
+Release 2.1, spare cells
+------------------------
+
+Release 2.1 is release 2.0 with spare cells at both levels, as the base for changes in the metal
+layers alone. Its function, register map (ID 0x5054_0203), clocks, outline, pins, pin order, LEF
+abstract and supply points are those of 2.0, and ``make spare-views-check`` compares the LEF and pin
+order with the committed 1.0 files byte for byte. Its tiles are hardened anew, and its top must be
+placed with its own tiles. The tiles' minimum input delay is 30 ps, which the top meets by its own
+paths and, where it does not, by its own hold cells, so a 2.1 tile must not be placed under another
+top.
+
+.. list-table:: Views of release 2.1
+   :header-rows: 1
+   :widths: 40 60
+
+   * - view
+     - where
+   * - LEF abstract and pin order of the top
+     - ``views/pol_tracker.lef``, ``views/pol_tracker_pins.csv`` (those of 1.0)
+   * - Liberty at SS and FF, ``func`` and ``shift``, and SDC
+     - ``views/g1200_spare/``
+   * - tile LEF and Liberty (SS, TT, FF)
+     - ``views/g1200_spare/``
+   * - spare maps of both levels
+     - ``views/g1200_spare/lane_tile_spares.csv``, ``views/g1200_spare/pol_tracker_spares.csv``
+   * - GDS, netlist, parasitics of both levels, limits
+     - ``build/g1200_spare/views/`` (``make spare-views``)
+
+The chains of 2.1 have the ports and order of 1.0, and their lengths come from its own stitch, so its
+pattern set must be made from its own netlist. The scan shift test of run 48 gives 427, 427, 427 and
+424 flops for the tile's chains, and for the top's (tile chains included) 952 (chains 0 to 2), 944 (3),
+1,017 (4 to 6), 1,009 (7), 1,019 (8 to 10), 1,012 (11), 934 (12 to 14), 927 (15), 552 (16 to 18) and 87
+(19). The spare flops are on no chain.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds groups of 15 spare cells and a tie cell (specification, Release 2.1). The spare map
+lists every spare with its cell, kind, group, place (cell centre in um) and orientation, and the
+centre of its group. The tile's map is the same in all eight tiles, whose instance names are prefixed
+by the tile (``u_tile_3/spare_5_nand_0``). At the top, ``flop_1`` of a group within 30 um of an AXI
+register is on ``axi_clk``, and every other spare flop is on ``clk``.
+
+A change in the metal layers is made as follows:
+
+1. Synthesize the changed logic with only the spare cells' kinds allowed, and list its gates and
+   flops with the registers and nets that they join.
+2. Take spares from the groups nearest to those nets by the map, a group's flops only for registers
+   of their clock, and its hold cell only within 15 um of the net that it pads (BUFx2 beyond that).
+3. On the routed database, disconnect each used spare's inputs from its tie net and its output from
+   nothing, connect them as the change needs, and route only those nets and the ones that were cut.
+   Every cell keeps its place and master, so the base layers are those taped out. A used spare
+   keeps its instance name, and the frozen check of the change lists the used spares under its
+   exceptions for the netlist only.
+4. A used spare flop joins the nearest chain on its own clock leaf: the net between two neighbouring
+   chain flops is cut and routed through its SI and QN, and its SE goes to ``scan_en``. The scan
+   shift test, shift-mode hold and the chain lengths in the scan table are then rerun and restated.
+5. Run the spare check on the changed database. The used spares fail its tie and output rules by
+   design, and every spare that it names must be one of them.
+
+A group serves a change of about ten gates and two flops within its reach. A larger change, such as
+the release 1.1 flag (539 cells), needs the base layers.

@@ -1060,3 +1060,282 @@ up to 150 um of the strip after synthesis, which the estimate does not see. The 
 after routing aims at 24% instead of 22%, with no setup margin by the router's own extraction, which
 read about 20 ps less slack than sign-off on the grade tile. The tile's ``grad_out`` budget is the one
 above.
+
+Release 2.1, the 1200 MHz grade with spare cells
+------------------------------------------------
+
+Release 2.1 is release 2.0 with spare cells at both levels, so that a late fix can be made in the
+metal layers alone while every cell and its place stay as taped out. Its function, register map
+(ID 0x5054_0203), clocks, outline, pins, pin order and supply points are those of release 2.0, and
+its sources are the 2.0 sources unchanged. Both levels are implemented anew under the level names
+``lane_tile_1200_spare`` and ``pol_tracker_1200_spare``, with every target of 2.0, and build under
+``build/g1200_spare`` (``make spare-TARGET``). Releases 1.0, 1.1 and 2.0 are not changed.
+
+Changes that spares must serve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - late change
+     - cells it needs
+   * - a settings bit in the AXI register file
+     - a flop on ``axi_clk``, a NAND2 or AOI21 for its write enable, a NAND2 or NOR2 into the read
+       multiplexer
+   * - a status flag
+     - a flop on ``clk`` (flags are sticky in the core domain and read as levels), a NAND2 or AOI21
+       for the set and clear terms, a gate into the read multiplexer
+   * - a gating or enable term in the settings path to the accumulators
+     - a NAND2 or NOR2 with an inverter, or an AOI21 or OAI21, and a flop on ``clk`` where the term
+       must be registered to keep the loop's timing
+   * - a polarity or reset value
+     - an inverter, an XOR2 or XNOR2 to make the polarity programmable, a NAND2 or NOR2 for a reset
+       term
+   * - a term in a tile's error or gradient control
+     - an AOI21 or OAI21, an XOR2 and a flop on ``clk``
+   * - a hold or slew fix on a port path
+     - a hold cell for a short path, a BUFx2 or BUFx4 for a long or heavily loaded one
+
+A group serves a change of about ten gates and two flops within its reach. A change the size of the
+1.1 flag (539 cells) needs the base layers.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group holds the cells below, all in RVT, whose leakage is the lowest of the three flavours.
+A change in the metal layers cannot change a flavour, and the fixes above sit on paths with slack or
+are hold fixes, which want slow cells. The 15 cells of a group are counted as spares and the tie cell
+is not. The composition is defined once, in ``flow/spare_group.csv``, which both the layout and the
+check read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - kind
+     - cell
+     - use
+   * - ``flop_0``, ``flop_1``
+     - SDFHx1 (scan flop)
+     - a new register bit, flag or registered enable
+   * - ``inv_0``, ``inv_1``
+     - INVx1, INVx2
+     - polarity, a constant 1 from the tie, or a buffer pair with drive
+   * - ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``
+     - NAND2x1, NOR2x1
+     - enable, set, clear and reset terms
+   * - ``aoi``, ``oai``
+     - AOI21x1, OAI21x1
+     - a term and a select in one cell
+   * - ``xor``, ``xnor``
+     - XOR2x1, XNOR2x1
+     - programmable polarity, a compare bit
+   * - ``buf_0``, ``buf_1``
+     - BUFx2, BUFx4
+     - slew and load fixes
+   * - ``hold``
+     - HB2xp67
+     - about 24 ps at FF and 50 ps at SS on a detour of 15 um at most, since its slew reaches the
+       160 ps limit at about 7 fF at SS
+   * - ``tie``
+     - TIELOx1
+     - ties every input of the group
+
+The spare flops are scan flops, but they are not stitched into the chains. Their D, SI and SE inputs
+are tied low and QN is left open. Full scan still holds, because a spare's output drives nothing, so
+no fault of the functional logic needs the spare to be observed or controlled, and the chain lengths
+of 2.0 stand. The floorplan check and the scan shift test leave out exactly the spare flops (names
+``spare_N_flop_K``) and fail on any other flop off the chains and on a spare flop on one. A spare
+that a fix uses is joined to its nearest chain in the same metal change: the chain net between two
+neighbouring flops on the same clock leaf is cut and routed through SI and QN, and SE goes to the
+scan enable, which needs no base-layer change because the spare is already a scan flop. The scan
+shift test and the shift-mode hold check then run on the new chain.
+
+Ties, clocks and the optimizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is on its group's tie net, which carries nothing else, and every spare output is
+left open. The combinational spares, the tie cells and the tie nets are marked dont_touch as soon as
+they are created, so that no repair sizes, buffers or removes them. A tie net carries 29 inputs
+within about 4 by 2 um, some 27 fF. The spare flops are not marked, because the tree builder does not
+accept a dont_touch sink. Their clock pins are connected to the clock root before the tree is built,
+so the tree includes them, and a fix in the metal layers never changes the tree. In the tile both
+flops are on ``clk``. At the top the first flop of a group takes the clock of the register nearest to
+the group centre, and the second takes ``axi_clk`` wherever an AXI register lies within 30 um, so
+that a settings bit has a spare flop on its clock next to the register file.
+
+Number and spread
+~~~~~~~~~~~~~~~~~
+
+Each level carries spares of at least 1% of its own logic cells, and every register of its own logic
+lies within 30 um, Manhattan, from its cell centre to the centre of a group (the mean of the group's
+spare cell centres). Own logic cells are the routed level's standard cells without spares, fill,
+decaps, taps and ties, which is how the spare check counts them. The routed 2.0 levels had 20,288 in
+the tile and 35,243 at the top. The flow sizes the groups at 1.2% of the cells at placement, which
+leaves room for the buffers that repair adds later.
+
+The tile takes a designed grid of 2 by 8 groups over its core, one group at the centre of each cell
+of the grid. The grid cells are 26.5 by 10.3 um, so no point of the core is more than 18.4 um from a
+group centre, which leaves about 10 um for legalization and covers every corner of the core whether
+logic is placed there or not. The 16 groups hold 240 spares.
+
+At the top the logic lies in the centre, in channels of up to 12 um between the tiles and in strips a
+few rows wide around them, so the groups follow the registers instead of a grid. After global
+placement, candidate points are taken on a 3 um grid over the core and 1 um inside each core edge,
+outside every tile and register file with a margin of 1 um across and 0.3 um along the rows. The
+point that brings the most uncovered registers within 24 um of it takes a group, until every
+register is covered, and further groups go to the points with the most registers within 24 um until
+the share is reached. The 6 um between 24 and 30 um is left for legalization.
+
+Groups are created after global placement and the scan stitch, ahead of the first repair, so that
+repair and the tree see them. Each cell is put at its group's point and detailed placement makes it
+legal with the rest, so spares keep out of the register slices of requirement 11, which are fixed
+before global placement, and out of the macro halos, which are placement blockages.
+
+The spare check (``scripts/check_spares.py``) runs on the placed and the routed database of each
+level: the composition of every group, the count against the share, every spare input on its tie
+net and every output open, the distance rule, and on the routed database that no spare input is
+driven by functional logic. It writes the spare map (instance, cell, place and group), which is a
+hand-off view.
+
+Minimum input budgets of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.0 to 2.0 the tile's inputs had a minimum delay of 0 at the mean clock arrival of the tile's
+registers. Every functional tile input is launched by a register of the top on the same tree, and
+crosses the top's wire, so the top guarantees more. For each tile input the guarantee is the
+earliest data arrival at the pin at FF, less the mean clock arrival of that tile's registers, in the
+flat timing of the routed 2.0 hierarchy. That difference holds the top's shortest clock-to-output and
+wire and the spread of the clock between the launching register and the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - inputs
+     - pins
+     - least guarantee (ps)
+     - median (ps)
+   * - ``tap_in``
+     - 1,536
+     - 48.8
+     - 112.5
+   * - ``dly_in``
+     - 576
+     - 52.9
+     - 132.4
+   * - ``rst_n``
+     - 8
+     - 56.2
+     - 64.8
+   * - ``sym_in``
+     - 576
+     - 63.3
+     - 128.2
+   * - ``cfg_mode``, ``sym_valid``
+     - 16
+     - 74.5
+     - 136.8
+
+The tile of 2.1 takes a minimum input delay of 30 ps on all of these inputs in both modes, 18.8 ps
+below the least guarantee, which leaves room for the rebuilt top's tree and placement. The scan
+inputs keep 0, since in shift mode they come from the previous chain through no logic. Two checks hold
+the top to the budget: the top's timing against the tile's models, whose hold figures at the tile pins
+now carry the budget, so the top pads any pin that it reaches too early, and the flat timing of the
+hierarchy at FF, which fails on any negative slack.
+
+Hold cells
+~~~~~~~~~~
+
+Hold repair in 2.0 took BUFx4 and BUFx2, the only buffers that the platform's rules leave for it. The
+kit's hold cells give more delay per area and leak far less, at FF and at a load of 1 fF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - cell (RVT)
+     - area (um2)
+     - delay at FF (ps)
+     - ps per um2
+     - leakage (rel.)
+   * - BUFx2
+     - 0.073
+     - 14.7
+     - 202
+     - 3.1
+   * - BUFx4
+     - 0.102
+     - 20.0
+     - 196
+     - 5.4
+   * - HB1xp67
+     - 0.058
+     - 16.2
+     - 278
+     - 1.2
+   * - HB2xp67
+     - 0.073
+     - 24.2
+     - 333
+     - 1.0
+   * - HB3xp67
+     - 0.087
+     - 33.2
+     - 380
+     - 1.0
+   * - HB4xp67
+     - 0.102
+     - 43.2
+     - 423
+     - 1.0
+
+Hold repair in 2.1 may use only HB1xp67 to HB4xp67 in RVT. At SS they are about twice as slow as at
+FF, which the repair sees, since it checks setup at both corners before it pads a path, and setup
+repair may later size one up to a buffer. Their slew limits them to short nets, which is where hold
+repair puts them. The platform bars fractional drives for pin access, and these four routed with no
+violation at both levels.
+
+Hold at the top
+~~~~~~~~~~~~~~~
+
+At the 2.0 top, 1,249 hold buffers stand behind the input ports, whose minimum delay of 0 is the
+specification's and stays. Of the others, the clock tree stage at FF shows four causes:
+
+- crossings from ``axi_clk`` into ``clk`` registers (447 endpoints, down to -77 ps), from the AXI
+  clock window of 100 ps and the derate on two trees with no common path, both the specification's.
+  The balance of ``axi_clk`` is made at SS, where its root's buffer chain matches the ``clk`` trunk,
+  and at FF the chain is faster than the trunk's wires, so ``axi_clk`` leads there;
+- the register files' inputs, which need 50 ps of hold in the kit's model, while the files took
+  their clock from leaves about 57 ps after the feeder registers that write them;
+- the tiles' ``grad_out`` into the pair adders and the quads into the eight-way sum, between trees
+  whose only common part is the trunk, so the derate acts on 300 ps or more of latency on each side;
+- the centre's other registers, where registers behind clock gates come out about 50 ps after the
+  free ones under a skew bound of 70 ps.
+
+In 2.1 the register files hang on their group's local root, each through one BUFx12f beside its
+clock pins, ahead of the leaves, which removes the second cause and starts the reads earlier. The
+crossings, the tree-to-tree paths and the gated registers keep hold repair, now with hold cells. A
+skew bound of 30 ps and a later ``axi_clk`` were tried and withdrawn (``runs/spare_1200.rst``).
+
+Scan outputs
+~~~~~~~~~~~~
+
+The scan outputs are tied when the ports get their buffers, so the chain's last flop drove its
+``scan_out`` port and its own loads on one net, and only a buffer from repair kept 2.0 within the
+port-buffer rule. In 2.1 the stitch puts a BUFx2 between the last flop and each ``scan_out`` port.
+
+Tile placement
+~~~~~~~~~~~~~~
+
+The routed 2.0 tile leaves a corner of about 13 by 23 um in the south-west with no logic, and the
+west edge is thin elsewhere too. Global placement runs before repair, when the movable cells need a
+density of only 0.50 over the free rows (the placer's minimum feasible density), and its target of
+0.60 is an upper bound, so about a sixth of the free rows may stay empty. The empty part gathers where
+nothing pulls: the pins are on the north and east edges and the register slices stand in columns at
+15 to 55 um. Repair then grows the cells to 57% of the core where they already are. A target of 0.58
+with a tighter overflow (0.05 instead of 0.10) left the corner empty. The 2.1 tile is placed at a
+target of 0.52, just above the minimum feasible density, which spreads the logic over the whole core
+ahead of repair, and the spare grid covers the corner either way. Utilization is the floorplan
+check's figure, cell area with taps over the core.

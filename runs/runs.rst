@@ -210,7 +210,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +26.7
      - 0
      - +10.3
-     - not recorded
+     - not kept
      - 0 router, 0 deck rules
      - 2,570
      - closure.rst
@@ -220,7 +220,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - not run
      - not run
      - not run
-     - not recorded
+     - not kept
      - 0 router
      - not recorded
      - closure.rst
@@ -230,7 +230,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +13.5
      - 0
      - +10.2
-     - not recorded
+     - not kept
      - 0 router
      - not recorded
      - closure.rst
@@ -240,7 +240,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +22.9
      - 0
      - +9.8
-     - not recorded
+     - not kept
      - 0 router, 0 deck rules
      - 4,694 (own cells)
      - closure.rst
@@ -250,7 +250,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +28.0
      - 0
      - +10.3
-     - not recorded
+     - not kept
      - 0 router, 0 deck rules
      - 4,865 (own cells)
      - closure.rst
@@ -260,7 +260,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +26.8
      - 0
      - +10.4
-     - not recorded
+     - tile 339 gcells, 1,169 over; top 1, 1 over
      - 0 router, 0 deck rules
      - 4,872 (own cells)
      - closure.rst
@@ -270,7 +270,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +26.8
      - 0
      - +10.4
-     - not recorded
+     - as run 26
      - 0 router, 0 deck rules
      - 4,872 (own cells)
      - closure.rst
@@ -280,7 +280,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +26.2 (1.1), +26.8 (1.0)
      - 0
      - +10.4
-     - not recorded
+     - as run 26; 1.1 top 1, 1 over
      - 0 router, 0 deck rules
      - 4,899 (1.1 own cells)
      - eco1.rst
@@ -290,7 +290,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +26.2
      - 0
      - +10.4
-     - not recorded
+     - as run 28
      - 0 router, 0 deck rules
      - 4,899 (own cells)
      - eco1.rst
@@ -300,7 +300,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +1.4 tile, -83.9 top
      - 0, -1,522
      - +10.2 tile
-     - not recorded
+     - not kept
      - 0 router (tile)
      - 2,583 tile, not recorded top
      - grade_1200.rst
@@ -310,7 +310,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +5.6 tile, +19.9 top
      - 0
      - +9.3
-     - not recorded
+     - not kept
      - 0 router
      - 2,675 tile
      - grade_1200.rst
@@ -320,7 +320,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +0.7 tile (sign-off +10.7), +19.6 top
      - 0
      - +8.8 tile (sign-off)
-     - not recorded
+     - not kept
      - 0 router
      - 2,635 tile
      - grade_1200.rst
@@ -330,7 +330,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - -21.1 tile, +20.4 top
      - -84.1 tile
      - +9.6
-     - not recorded
+     - not kept
      - 0 router
      - not recorded
      - grade_1200.rst
@@ -340,7 +340,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +21.4, +23.5
      - 0
      - not recorded
-     - not recorded
+     - not kept
      - 0 router
      - 2,660, 2,640
      - grade_1200.rst
@@ -350,7 +350,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +13.6 tile, -5.4 top (sign-off -1.3)
      - -5.4 top
      - +10.5
-     - not recorded
+     - not kept
      - 0 router
      - 2,629 tile
      - grade_1200.rst
@@ -360,7 +360,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +4.3 (sign-off +7.3)
      - 0
      - +10.5 (sign-off +10.4)
-     - not recorded
+     - not kept
      - 0 router
      - not recorded
      - grade_1200.rst
@@ -371,7 +371,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +20.0 tile, +7.3 top
      - 0
      - +5.6 tile, +10.4 top
-     - not recorded
+     - tile 385 gcells, 1,278 over; top 26, 26 over
      - 0 router, 0 deck rules
      - 2,604 tile, 4,931 top (own cells)
      - grade_1200.rst
@@ -381,7 +381,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - as runs 28 and 38
      - 0
      - as runs 28 and 38
-     - not recorded
+     - as runs 28 and 38
      - 0 router, 0 deck rules
      - as runs 28 and 38
      - grade_1200.rst
@@ -391,11 +391,56 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - +20.0 tile, +7.3 top
      - 0
      - +5.6 tile, +10.4 top
-     - not recorded
+     - as run 38
      - 0 router, 0 deck rules
      - as run 38
      - grade_1200.rst
 
+   * - 41
+     - 2.1, tile routed and sign-off; top placed and routed (skew bound 30 ps, later axi_clk)
+     - +18.8 tile, -12.7 top
+     - 0, -86.6 top
+     - +6.6 tile, -5.1 top
+     - tile 381 gcells, 1,009 over
+     - 0 router
+     - 2,560 tile
+     - spare_1200.rst
+
+   * - 42 to 45
+     - 2.1 top, register files' clock (root, leaves, one buffer, a buffer a file)
+     - run 42 and 45 pass at sign-off, run 43 -51.4 (router)
+     - not recorded
+     - pass (runs 42, 45)
+     - not kept
+     - 0 router
+     - not recorded
+     - spare_1200.rst
+
+   * - 46, 47
+     - 2.1 top, room for the groups and fences; ECO rounds 3 and 4
+     - -37.4 (46), +2.0 (47); flat -6.5 (47)
+     - -219.8 (46)
+     - +8.3 (46), +7.2 (47)
+     - not kept
+     - 0 router
+     - not recorded
+     - spare_1200.rst
+
+   * - 48
+     - 2.1, both levels at tile density 0.52, whole sign-off with --record
+     - +12.2 tile, +22.6 top; flat +3.3
+     - 0
+     - +7.5 tile, +10.2 top; flat +7.7
+     - tile 328 gcells, 820 over; top 21, 21 over
+     - 0 router, 0 deck rules
+     - 2,573 tile
+     - spare_1200.rst
+
+
+Overflow is the global router's count of congested gcells and the sum of their overflow in its last
+congestion report (``scripts/overflow.py``); detailed routing clears it in every routed run. The router's
+logs and reports of runs before 38 were not kept, but for the 1.0 and 1.1 layouts, which run 39 rebuilt
+byte for byte. Runs 41 to 48 build release 2.1 (spare_1200.rst).
 
 Runs 30 to 37 build the 1200 MHz grade (release 2.0), whose figures are the router's own where no
 sign-off figure is named; run 38 signs it off, run 39 rebuilds every level of all three releases in one

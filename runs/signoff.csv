@@ -27,6 +27,20 @@ lane_tile_1200,setup_slack_ns,0.019983
 lane_tile_1200,synth_cells,15789
 lane_tile_1200,timed_endpoints,7462
 lane_tile_1200,wire_length_um,110178
+lane_tile_1200_spare,bench_symbols_per_clock,8
+lane_tile_1200_spare,bench_tap_loop_cycles,14
+lane_tile_1200_spare,cell_area_um2,2572.66
+lane_tile_1200_spare,core_area_um2,4463.7
+lane_tile_1200_spare,die_area_um2,4639.94
+lane_tile_1200_spare,excepted_endpoints,0
+lane_tile_1200_spare,exceptions,2
+lane_tile_1200_spare,hold_slack_ns,0.007459
+lane_tile_1200_spare,period_ns,0.8333
+lane_tile_1200_spare,power_mw,13.4326
+lane_tile_1200_spare,setup_slack_ns,0.012216
+lane_tile_1200_spare,synth_cells,15789
+lane_tile_1200_spare,timed_endpoints,7462
+lane_tile_1200_spare,wire_length_um,114497
 pol_tracker,bench_symbols_per_clock,8
 pol_tracker,bench_tap_loop_cycles,14
 pol_tracker,cell_area_um2,4871.98
@@ -57,6 +71,21 @@ pol_tracker_1200,setup_slack_ns,0.007264
 pol_tracker_1200,synth_cells,16061
 pol_tracker_1200,timed_endpoints,22082
 pol_tracker_1200,wire_length_um,531149
+pol_tracker_1200_spare,bench_symbols_per_clock,8
+pol_tracker_1200_spare,bench_tap_loop_cycles,14
+pol_tracker_1200_spare,cell_area_um2,4792.91
+pol_tracker_1200_spare,core_area_um2,49478.3
+pol_tracker_1200_spare,die_area_um2,50280.5
+pol_tracker_1200_spare,excepted_endpoints,28
+pol_tracker_1200_spare,exceptions,7
+pol_tracker_1200_spare,hold_slack_ns,0.010172
+pol_tracker_1200_spare,max_delays_ns,0.6
+pol_tracker_1200_spare,period_ns,0.8333
+pol_tracker_1200_spare,power_mw,151.787
+pol_tracker_1200_spare,setup_slack_ns,0.022596
+pol_tracker_1200_spare,synth_cells,15999
+pol_tracker_1200_spare,timed_endpoints,22082
+pol_tracker_1200_spare,wire_length_um,531344
 pol_tracker_eco1,bench_symbols_per_clock,8
 pol_tracker_eco1,bench_tap_loop_cycles,14
 pol_tracker_eco1,cell_area_um2,4899.04

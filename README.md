@@ -6,7 +6,8 @@ compensator, filters them with four adaptive complex 3-tap filters and hands eig
 per polarization to carrier-phase recovery. The taps adapt in a 14-cycle loop, per rail against fixed
 radii for uniform 64-QAM or against nine ring radii for shaped 64-QAM. It is built in ASAP7 at 1.125 GHz
 as a top, `pol_tracker`, with eight hardened lane tiles, `lane_tile`, and six register-file macros, and
-as a 1.2 GHz grade of the same block (release 2.0).
+as a 1.2 GHz grade of the same block (release 2.0), which release 2.1 carries with spare cells for
+changes in the metal layers alone.
 
 ![pol_tracker routed strip, 568 x 89 um, tiles 0 to 7 west to east](runs/pictures/pol_tracker_routed.png)
 

@@ -17,25 +17,26 @@ and the notes for the DSP top owner are [doc/integration.rst](doc/integration.rs
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off, and release 2.0, a 1.2 GHz grade of release 1.1 in the same slot,
-gives SIGNOFF PASS at both of its levels. Release 1.1 adds the `tap_limit` status flag and ID
-0x5054_0203 as a functional ECO on the routed 1.0 top (`pol_tracker_eco1`), with the tiles unchanged.
-Release 2.0 builds both levels anew at 833.3 ps (`lane_tile_1200`, `pol_tracker_1200`) with the
-function of 1.1 and the outline, pins and pin order of 1.0. `make signoff` from a clean checkout of commit
-3e845d6 (run 39) rebuilds both 1.0 levels, the 1.1 ECO and both grade levels to GDS, proves every routed
-netlist equal to its RTL, builds the hand-off views of all three releases, runs the sign-off command on
-each level with `--record` and every project check: SIGNOFF PASS for `lane_tile`, `pol_tracker`,
-`pol_tracker_eco1`, `lane_tile_1200` and `pol_tracker_1200`, with all 51 steps passing
-(`runs/reports/make_signoff.txt`). Its databases of 1.0 and 1.1 are those of run 28 and its grade
-databases those of run 38, byte for byte, and the grade's figures below are those of runs 38 and 39.
-Run 40 ran `signoff run --release` on both grade levels and gave SIGNOFF PASS. The figures are recorded in `runs/signoff.csv`. `tb/pending` is empty. Every figure
+Releases 1.0 and 1.1 are signed off, release 2.0, a 1.2 GHz grade of release 1.1 in the same slot,
+gives SIGNOFF PASS at both of its levels, and release 2.1, the 2.0 grade with spare cells for changes
+in the metal layers alone, gives SIGNOFF PASS at both of its levels (run 48). Release 1.1 adds the
+`tap_limit` status flag and ID 0x5054_0203 as a functional ECO on the routed 1.0 top
+(`pol_tracker_eco1`), with the tiles unchanged. Release 2.0 builds both levels anew at 833.3 ps
+(`lane_tile_1200`, `pol_tracker_1200`) with the function of 1.1 and the outline, pins and pin order of
+1.0. Release 2.1 builds them anew again (`lane_tile_1200_spare`, `pol_tracker_1200_spare`) with 240
+spares in 16 groups in each tile and 390 in 26 groups at the top, hold cells in place of hold buffers
+and a tile input budget set from what the top guarantees. `make signoff` from a clean checkout of
+commit 3e845d6 (run 39) rebuilt 1.0, 1.1 and 2.0 and gave SIGNOFF PASS for all five of their levels
+(51 of 51 steps); the 2.1 figures below are those of run 48 at commit 4118d5b, whose make signoff is
+run 49 (below). The figures are recorded in `runs/signoff.csv`. `tb/pending` is empty. Every figure
 below names its run; the runs are listed in [runs/runs.rst](runs/runs.rst), the 1.0 closure in
-[runs/closure.rst](runs/closure.rst), the ECO in [runs/eco1.rst](runs/eco1.rst) and the grade in
-[runs/grade_1200.rst](runs/grade_1200.rst).
+[runs/closure.rst](runs/closure.rst), the ECO in [runs/eco1.rst](runs/eco1.rst), the grade in
+[runs/grade_1200.rst](runs/grade_1200.rst) and the grade with spares in
+[runs/spare_1200.rst](runs/spare_1200.rst).
 
 ![lane_tile routed, 55.08 x 84.24 um, pins on the east edge](runs/pictures/lane_tile_routed.png)
 
-Every target of the specification is closed at all three releases, and the known weaknesses below the
+Every target of the specification is closed at all four releases, and the known weaknesses below the
 table stay listed.
 
 | target (SS, 0.63 V, 100 C) | specification | measured | status | run | commit |
@@ -51,6 +52,14 @@ table stay listed.
 | 2.0: SLVT share, tile utilization | at most 25%; 58% within a point | tile 23.99%, top 20.94%; tile 58.9% | closed | runs 38, 39 | 3e845d6 |
 | 2.0: drop-in | outline, pins and pin order of 1.0 | LEF and pin order byte-equal to 1.0's; requirement 11 holds (1,416 of 1,416 registers on their sites) | closed | runs 38, 39 | 3e845d6 |
 | 2.0: loop, throughput, function | at most 15 cycles; 8; bit-exact | 14 cycles, 8 symbols per clock; 12 of 12 runs on the RTL and both routed netlists, in four-state logic too; equivalence proved at both levels; 57 of 65 mutants of the settings copies caught, 8 equivalent | closed | runs 38, 39 | 3e845d6 |
+| sign-off, lane_tile_1200_spare (2.1) | SIGNOFF PASS at 833.3 ps | PASS, 28 checks; setup +12.2 ps, hold +7.5 ps, 13.43 mW (2.0: 13.51) | closed | run 48 | 4118d5b |
+| sign-off, pol_tracker_1200_spare (2.1) | SIGNOFF PASS at 833.3 ps | PASS, 30 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW (estimate; 2.0: 153.6) | closed | run 48 | 4118d5b |
+| 2.1: spares | at least 1% of own cells; every register within 30 um of a group | tile 240 in 16 groups (1.23% of 19,579), worst 18.1 um; top 390 in 26 groups (1.15% of 33,958), worst 23.5 um, 9 spare flops on `axi_clk`; every input tied, every output open, none driven by logic | closed | run 48 | 4118d5b |
+| 2.1: hold buffers | found at their cause; cells by delay per area and power | tile 729 to 73 (70.2 to 4.3 um2), top 3,306 to 2,253 (270.1 to 148.7 um2); hold repair takes HB1 to HB4 only; the register files clocked from the local root; tile inputs at 30 ps | closed | run 48 | 4118d5b |
+| 2.1: flat timing and skew | met; at most 100 ps | setup +3.3 ps at SS, hold +7.7 ps at FF; spread 36.3 / 30.9 ps (SS / FF) | closed | run 48 | 4118d5b |
+| 2.1: static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.88% / 0.94%, top 1.95% / 1.79%, sum 2.83% / 2.73% (VDD / VSS, estimates) | closed | run 48 | 4118d5b |
+| 2.1: SLVT share, tile utilization | at most 25%; 58% within a point | tile 23.97%, top 11.63%; tile 58.2%, its south-west corner now filled | closed | run 48 | 4118d5b |
+| 2.1: drop-in, function | outline, pins and pin order of 1.0; loop 15, 8 symbols | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 14 cycles, 8 symbols per clock; bench passes on both routed netlists in four-state logic; equivalence proved at both levels, spares included; 4 of 4 and 20 of 20 chains shift | closed | run 48 | 4118d5b |
 | ECO: cells added | at most the synthesized cones (539) | 319 added, 57 removed, 0 resized or moved, 1,348 nets routed again | closed | run 28 | 9a1d201 |
 | ECO: slack | within 5 ps of 1.0's +26.8 / +10.4 ps | +26.2 / +10.4 ps | closed | run 28 | 9a1d201 |
 | ECO: frozen | ports, pins, pin order, outline, 1.0 placement, clock tree, M8 and M9 | unchanged but for the 57 removed cells and the new flop, listed with their reason | closed | run 28 | 9a1d201 |
@@ -109,13 +118,22 @@ and its top's VDD drop 1.96% of the 2% share (an estimate). Its clock trunk is t
 715 ps of insertion at SS, and its `out_data` port buffers stand in the channels up to 122 um from their
 pins (review finding R24); both were left as they are because the routed grade met its targets with
 them. The 8 equivalent mutants of the settings copies rest on reasoning (the copies have no reset and
-load the same value at every edge), not on a proof.
+load the same value at every edge), not on a proof: the equivalence checker left all eight undecided,
+and so did a bounded search and an unbounded proof with open tools, which found no difference in the
+first 9 core cycles after reset (runs/grade_1200.rst).
+
+Release 2.1 keeps little in hand where 2.0 did: its flat setup slack is 3.3 ps on the AXI inputs, whose
+hold padding on shared control nets the ECO stage answers with later clocks at the captures, and its
+top's VDD drop is 1.95% of the 2% share (an estimate). Its tile's setup slack fell from 20.0 to 12.2 ps
+now that the tile is spread over its whole core. The top's hold buffer count varies with each run's
+placement (2,253 to 4,559 over runs 42 to 48). No metal-only change has been tried on the spares; the
+integration notes give the method only.
 
 RTL freeze: the RTL is frozen at commit f1f3e3a. It was first frozen at 0e0d18f, and its one change since
 is the fix of review finding R15 in the AXI slave, found by the reset testbench. The change of release
 1.1 is a patch in `eco/` that make applies to a copy under `build/eco1/src`, and release 2.0 adds its own
 patch on top of it in a copy under `build/g1200/src`; `rtl/`, `tb/` and `model/` stay as released and
-are held by the lock.
+are held by the lock. Release 2.1 uses the 2.0 sources unchanged.
 
 ## Release 1.0
 
@@ -164,12 +182,32 @@ parasitics into `build/g1200/views/`. Figures that rest on the abstract register
 The top's setup margin at sign-off is 7.3 ps, on AXI inputs that carry the whole clock insertion of about
 715 ps with its 5% OCV and the 100 ps window of `axi_clk`; its VDD drop is 1.96% of the 2% share.
 
+## Release 2.1
+
+Release 2.1 is the 2.0 grade with spare cells at both levels, as the base for changes in the metal
+layers alone: the function, register map (ID 0x5054_0203), clocks, outline, pins, pin order and supply
+points of 2.0. Both levels are built anew under `build/g1200_spare` (`make spare-TARGET`). A spare
+group holds two scan flops off the chains, inverters, NAND2, NOR2, AOI21, OAI21, XOR2, XNOR2, two
+buffers and a hold cell, tied to one TIELO, placed after global placement on a 2 by 8 grid in the tile
+and on a cover of the registers at the top. The plan, the tile's 30 ps input budget and the choice of
+hold cells are in the specification's Release 2.1 section, the runs in
+[runs/spare_1200.rst](runs/spare_1200.rst), and the spare maps and the method of a metal change in the
+integration notes.
+
+![pol_tracker_1200_spare routed, spare groups highlighted](runs/pictures/pol_tracker_1200_spare_routed.png)
+
+The Liberty models, SDC, the tile's LEF and models and both spare maps are committed in
+`views/g1200_spare/`; the top's LEF and pin order are those of 1.0 in `views/`. `make spare-views`
+builds the GDS, netlists and parasitics into `build/g1200_spare/views/`. Figures that rest on the
+abstract register files are estimates.
+
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run` after it installs pytest and NumPy). It runs the model and
 check-script tests, the bench with coverage and mutants, the bench in four-state logic, the release 1.1
 bench on the patched sources (also in four-state logic), the 2.0 grade's bench (also in four-state logic)
-and both grade levels through placement with their early constraint runs, the tile through
+and both grade levels through placement with their early constraint runs, both 2.1 levels through
+placement with their early runs and the spare check, the tile through
 placement with its slice, floorplan, threshold-voltage and equivalence checks, the top through placement
 on the tile's views, and the early constraint runs of both levels. It ends with a line `ci: N passed,
 M failed`.
@@ -189,7 +227,8 @@ M failed`.
 | `make eco-views` | the 1.1 hand-off views in `build/eco1/views`; `make eco-views-check` checks them, `make eco-views-update` copies the small ones to `views/eco1/` |
 | `make equivalence-tile-final`, `equivalence-top-final`, `equivalence-eco1` | the routed netlists proved equal to their RTL |
 | `make grade-TARGET` | any target above for the 1200 MHz grade, under `build/g1200` with the grade's sources, constraints and settings (`make grade-top-final`, `make grade-views`, `make grade-pictures`, `make grade-path-table`) |
-| `make signoff` | both levels, the ECO and both grade levels to GDS and the views, the equivalence proofs, the sign-off command on each (recorded), and every project check |
+| `make spare-TARGET` | any target above for release 2.1, under `build/g1200_spare` (`make spare-top-final`, `make spare-views`, `make spare-spare-check`, `make spare-pictures`) |
+| `make signoff` | both levels, the ECO, both grade levels and both 2.1 levels to GDS and the views, the equivalence proofs, the sign-off command on each (recorded), and every project check |
 | `make bench-four-state` | the bench in four-state logic and from random start states |
 | `make unit-counts` | each unit synthesized alone, for the cell counts above |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
@@ -215,6 +254,6 @@ content of their inputs changes.
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions of both levels for the sign-off command |
 | `runs/` | the run table, run records and layout pictures |
-| `views/` | the committed hand-off views, generated by `make views` (1.1 in `views/eco1`, 2.0 in `views/g1200`) |
+| `views/` | the committed hand-off views, generated by `make views` (1.1 in `views/eco1`, 2.0 in `views/g1200`, 2.1 in `views/g1200_spare`) |
 | `doc/` | specification, interface, review table and integration notes |
 | `tools/` | everything that names a tool |

@@ -1,5 +1,5 @@
 include = "signoff/lane_tile_1200_spare.limits.toml"
-design = "designs/lane_tile_1200.json"
+design = "designs/lane_tile_1200_spare.json"
 
 [files]
 synth = "build/g1200_spare/lane_tile/synth/synth.v"

@@ -74,7 +74,9 @@ TILE_HEIGHT ?= 84.24
 all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
-STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)") | sha256sum > $@.new && (cmp -s $@.new $@ && rm $@.new || mv $@.new $@)
+# the temporary file is the shell's own, since the release builds of make signoff share the grade's source stamp
+STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)") | sha256sum > $@.$$$$.new && \
+  (cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@)
 STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS) VT=$(VT_TARGET),$(VT_MARGIN) ROUTE=$(TILE_ROUTE_MARGIN),$(TILE_HOLD_MARGIN) \
   SPARES=$(SPARE_SHARE),$(TILE_SPARE_GRID) HOLD=$(HOLD_CELLS) DENSITY=$(TILE_PLACE_DENSITY) REGFILE=$(REGFILE_ON_ROOT) SCAN_BUFFERS=$(SCAN_OUTPUT_BUFFERS)
 

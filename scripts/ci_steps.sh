@@ -61,7 +61,9 @@ step g1200_top_floorplan python3 scripts/check_floorplan.py --level pol_tracker 
 step g1200_vt_share python3 scripts/vt_share.py build/g1200/pol_tracker/5_place.def
 
 # release 2.1, the grade with spare cells: both levels through placement, with the spare check
-step spare_lock signoff run signoff/pol_tracker_1200_spare.toml --only lock -j 2 --out build/signoff/ci_lock_spare
+step spare_design signoff run signoff/pol_tracker_1200_spare.toml --only lock,design -j 2 --out build/signoff/ci_design_spare
+step spare_tile_design signoff run signoff/lane_tile_1200_spare.toml --only lock,design -j 2 \
+  --out build/signoff/ci_design_spare_tile
 step spare_tile_placement make spare-tile
 step spare_tile_routed make spare-tile-final spare-tile-views
 step spare_tile_early signoff run signoff/lane_tile_1200_spare.toml --early build/g1200_spare/lane_tile/5_place.def \

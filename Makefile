@@ -54,6 +54,7 @@ TOP_SDC_GRADE := $(GRADE)
 TILE_PLACE_DENSITY := 0.60
 REGFILE_ON_ROOT := 0
 SCAN_OUTPUT_BUFFERS := 0
+TOP_ECO_ROUNDS := 2
 SPARE_SHARE :=
 TILE_SPARE_GRID :=
 HOLD_CELLS :=
@@ -62,6 +63,7 @@ TOP_SDC_GRADE := _1200
 TILE_PLACE_DENSITY := 0.52
 REGFILE_ON_ROOT := 1
 SCAN_OUTPUT_BUFFERS := 1
+TOP_ECO_ROUNDS := 4
 SPARE_SHARE := 1.2
 TILE_SPARE_GRID := 2 8
 HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
@@ -248,13 +250,14 @@ $(TOP)/7_route.def: $(TOP)/route.stamp
 	$(call layout,flow/route.tcl,$(TOP)/7_route.log)
 
 # the last hold misses and the clock groups' balance, mended on the routed database
+$(TOP)/eco.stamp: STAMP_VARS += ROUNDS=$(TOP_ECO_ROUNDS)
 $(TOP)/eco.stamp: $(TOP)/7_route.def flow/pol_tracker_eco.tcl flow/pol_tracker_clock_groups.tcl \
   flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
 $(TOP)/8_eco.def: $(TOP)/eco.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/7_route.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=8 THREADS=$(THREADS) HOLD_CELLS="$(HOLD_CELLS)" \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=8 THREADS=$(THREADS) HOLD_CELLS="$(HOLD_CELLS)" ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 	OUT_CONGESTION=$(TOP)/8_congestion.rpt OUT_DRC=$(TOP)/8_eco_drc.rpt OUT_DB=$(TOP)/8_eco.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TOP)/8_eco.v \
 	$(call layout,flow/pol_tracker_eco.tcl,$(TOP)/8_eco.log)

@@ -142,9 +142,11 @@ set places [cell_places]
 global_route -start_incremental
 repair_round $pins $places
 
-# up to two more rounds while setup still misses: the hold repair of a round can pad a shared net
-# again after its setup repair, so the captures that miss are delayed once more
-for {set round 3} {$round <= 4} {incr round} {
+# more rounds, up to ECO_ROUNDS, while setup still misses: the hold repair of a round can pad a shared
+# net again after its setup repair, so the captures that miss are delayed once more. Each check of a
+# round extracts the wires again, which moves the parasitics of a layout by a little, so releases
+# before 2.1 keep two rounds.
+for {set round 3} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   extracted_timing
   if {[sta::worst_slack_cmd max] >= 0 || ![delay_late_captures]} break
   puts "eco: round $round"

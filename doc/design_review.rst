@@ -297,8 +297,8 @@ Release 2.1
 -----------
 
 The spare plan, the tile's input budgets and the hold measures of release 2.1 (specification,
-Release 2.1) were reviewed before the first 2.1 layout was judged, by a reviewer with no part in the
-plan, against the requirements, the specification, the plan and the routed 2.0 databases. The review
+Release 2.1) were reviewed independently of their making, before the first 2.1 layout was judged,
+against the requirements, the specification, the plan and the routed 2.0 databases. The review
 found the electrical load of a group's tie net (29 inputs, about 27 fF) and the spares' power (about
 0.3% of the tile) harmless, and found no risk to the structure, equivalence and RTL checks from flops
 whose D is tied low, which 2.0 already had. R46 was found by the sign-off command on the first 2.1

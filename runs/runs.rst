@@ -436,11 +436,51 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 2,573 tile
      - spare_1200.rst
 
+   * - 49
+     - all levels, make signoff at 4118d5b
+     - stopped after 7 steps, all passing, to give the 2.1 tile its own design description
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not run
+     - spare_1200.rst
+
+   * - 50
+     - all levels, make signoff at c009409
+     - stopped after the 2.0 tile's sign-off: equivalence_g1200_lane_tile failed on a race of two builds on the grade's source stamp
+     - not run
+     - not run
+     - not kept
+     - not run
+     - not run
+     - spare_1200.rst
+
+   * - 51
+     - all levels, make signoff at 484eb13, 68 of 69 steps
+     - as runs 28, 38 and 48; 2.1 databases byte-equal to run 48
+     - 0
+     - as runs 28, 38 and 48
+     - as runs 28, 38 and 48
+     - 0 router, 0 deck rules
+     - as runs 28, 38 and 48
+     - spare_1200.rst
+
+   * - 52
+     - 2.1 release runs; 2.0 top sign-off again at cd85440
+     - +12.2 tile, +22.6 top (2.1); +7.3 (2.0 top)
+     - 0
+     - +7.5 tile, +10.2 top (2.1); +10.4 (2.0 top)
+     - as runs 38 and 48
+     - 0 router, 0 deck rules
+     - as runs 38 and 48
+     - spare_1200.rst
+
 
 Overflow is the global router's count of congested gcells and the sum of their overflow in its last
 congestion report (``scripts/overflow.py``); detailed routing clears it in every routed run. The router's
 logs and reports of runs before 38 were not kept, but for the 1.0 and 1.1 layouts, which run 39 rebuilt
-byte for byte. Runs 41 to 48 build release 2.1 (spare_1200.rst).
+byte for byte. Runs 41 to 48 build release 2.1, and runs 49 to 52 sign off all levels (spare_1200.rst).
 
 Runs 30 to 37 build the 1200 MHz grade (release 2.0), whose figures are the router's own where no
 sign-off figure is named; run 38 signs it off, run 39 rebuilds every level of all three releases in one

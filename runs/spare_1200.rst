@@ -118,6 +118,47 @@ passes on both routed netlists in four-state logic (5 of 5 runs), and the LEF an
 The spare check passes on the placed and routed levels: 9 of the top's 52 spare flops are on
 ``axi_clk``. Reports: ``runs/reports/*_1200_spare_signoff.txt``, ``runs/reports/g1200_spare_flat_timing.txt``.
 
+Runs 49 to 52: make signoff of all levels
+-----------------------------------------
+
+Run 49 was stopped by hand after seven passing steps, to give the 2.1 tile its own design
+description (its flow constraints had named the 2.0 tile's file, which the sign-off command noted).
+Run 50 lost the step ``equivalence_g1200_lane_tile`` to a race: the 2.1 build in the background and a
+2.0 step wrote the grade's source stamp through the same temporary file (``mv: cannot stat
+'build/g1200/src.stamp.new'``). Each stamp now writes a temporary file of its own shell.
+
+Run 51, ``make signoff`` from a clean checkout of commit 484eb13 with the lock beside it, passed 68 of
+69 steps (``runs/reports/make_signoff_run51.txt`` lists them). It gave SIGNOFF PASS for ``lane_tile``,
+``pol_tracker``, ``pol_tracker_eco1``, ``lane_tile_1200``, ``lane_tile_1200_spare`` and
+``pol_tracker_1200_spare``, and rebuilt both 2.1 levels byte for byte equal to run 48, with every 2.1
+check passing. ``pol_tracker_1200`` failed only its rebuilt check:
+
+.. code-block:: text
+
+   fail views/g1200/pol_tracker_func_SS.lib: 1 entries differ from build/g1200/views/pol_tracker_func_SS.lib: (its groups)
+   fail views/g1200/pol_tracker_func.sdc: differs from build/g1200/views/pol_tracker_func.sdc
+
+The 2.0 top's DEF was the released one, but its parasitics differed by up to 0.3%, so a pin
+capacitance and the clock insertion in the owner's SDC moved by 0.1 ps. The cause was the ECO stage's
+further rounds: each check of a round extracts the wires again, and the 2.0 top, which meets in its
+second round, still ran one such check. The further rounds now run only where ``ECO_ROUNDS`` allows
+them (4 in 2.1, 2 before). At commit cd85440 the 1.0 top, the 1.1 ECO and the 2.0 top rebuild to the
+released DEF and parasitics byte for byte, and 2.1 to those of run 48.
+
+Run 52 ran ``signoff run --release`` on both 2.1 levels of run 48, and the whole sign-off of the 2.0
+tile and top again on their databases and views rebuilt at cd85440:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane_tile_1200_spare: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS pol_tracker_1200_spare: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS lane_tile_1200: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS pol_tracker_1200: 31 passed; not applicable: frozen, antenna, faults
+
+Both 2.0 runs compared every figure with the record and passed. No ``make signoff`` with every step
+passing was run at the final commit: run 51 is the last whole run, and its only failing level was run
+again alone after the fix.
+
 Figures beside release 2.0
 --------------------------
 

@@ -43,8 +43,9 @@ below names its run; the runs are listed in [runs/runs.rst](runs/runs.rst), the 
 
 ![lane_tile routed, 55.08 x 84.24 um, pins on the east edge](runs/pictures/lane_tile_routed.png)
 
-Every target of the specification is closed at all four releases, and the known weaknesses below the
-table stay listed.
+Every target of the specification is closed at all four releases. One whole `make signoff` with every
+step passing at the final commit is open (row below), and the known weaknesses below the table stay
+listed.
 
 | target (SS, 0.63 V, 100 C) | specification | measured | status | run | commit |
 |---|---|---|---|---|---|
@@ -52,21 +53,22 @@ table stay listed.
 | sign-off, pol_tracker (1.0) | SIGNOFF PASS | PASS, 30 checks; setup +26.8 ps, hold +10.4 ps, 141.9 mW (estimate) | closed | run 28 | 9a1d201 |
 | sign-off, pol_tracker_eco1 (1.1) | SIGNOFF PASS | PASS, 31 checks; setup +26.2 ps, hold +10.4 ps, 142.0 mW (estimate) | closed | run 28 | 9a1d201 |
 | release bars | SIGNOFF PASS with --release | 1.0: PASS at both levels (run 27, 26080ee); 1.1: PASS, 32 checks, every figure within the record; 2.0: PASS, 29 checks (tile) and 31 (top), every figure within the record (run 40); 2.1: PASS, 29 checks (tile) and 31 (top), every figure within the record (run 52) | closed | runs 27, 29, 40, 52 | 26080ee, 9a1d201, 3e845d6, cd85440 |
-| sign-off, lane_tile_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 28 checks; setup +20.0 ps, hold +5.6 ps, 13.51 mW | closed | runs 38, 39 | 3e845d6 |
-| sign-off, pol_tracker_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 30 checks; setup +7.3 ps, hold +10.4 ps, 153.6 mW (estimate) | closed | runs 38, 39 | 3e845d6 |
+| sign-off, lane_tile_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 28 checks; setup +20.0 ps, hold +5.6 ps, 13.51 mW | closed | runs 38, 39, 52 | 3e845d6, cd85440 |
+| sign-off, pol_tracker_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 30 checks; setup +7.3 ps, hold +10.4 ps, 153.6 mW (estimate) | closed | runs 38, 39, 52 | 3e845d6, cd85440 |
 | 2.0: flat timing and skew | met; at most 100 ps | setup +4.3 ps at SS, hold +5.8 ps at FF; spread 59.5 / 29.7 ps (SS / FF) | closed | runs 38, 39 | 3e845d6 |
 | 2.0: static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.89% / 0.95%, top 1.96% / 1.80%, sum 2.85% / 2.75% (VDD / VSS, estimates) | closed | runs 38, 39 | 3e845d6 |
 | 2.0: SLVT share, tile utilization | at most 25%; 58% within a point | tile 23.99%, top 20.94%; tile 58.9% | closed | runs 38, 39 | 3e845d6 |
 | 2.0: drop-in | outline, pins and pin order of 1.0 | LEF and pin order byte-equal to 1.0's; requirement 11 holds (1,416 of 1,416 registers on their sites) | closed | runs 38, 39 | 3e845d6 |
 | 2.0: loop, throughput, function | at most 15 cycles; 8; bit-exact | 14 cycles, 8 symbols per clock; 12 of 12 runs on the RTL and both routed netlists, in four-state logic too; equivalence proved at both levels; 57 of 65 mutants of the settings copies caught, 8 equivalent | closed | runs 38, 39 | 3e845d6 |
-| sign-off, lane_tile_1200_spare (2.1) | SIGNOFF PASS at 833.3 ps | PASS, 28 checks; setup +12.2 ps, hold +7.5 ps, 13.43 mW (2.0: 13.51) | closed | runs 48, 51 | 4118d5b |
-| sign-off, pol_tracker_1200_spare (2.1) | SIGNOFF PASS at 833.3 ps | PASS, 30 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW (estimate; 2.0: 153.6) | closed | runs 48, 51 | 4118d5b |
-| 2.1: spares | at least 1% of own cells; every register within 30 um of a group | tile 240 in 16 groups (1.23% of 19,579), worst 18.1 um; top 390 in 26 groups (1.15% of 33,958), worst 23.5 um, 9 spare flops on `axi_clk`; every input tied, every output open, none driven by logic | closed | runs 48, 51 | 4118d5b |
-| 2.1: hold buffers | found at their cause; cells by delay per area and power | tile 729 to 73 (70.2 to 4.3 um2), top 3,306 to 2,253 (270.1 to 148.7 um2); hold repair takes HB1 to HB4 only; the register files clocked from the local root; tile inputs at 30 ps | closed | runs 48, 51 | 4118d5b |
-| 2.1: flat timing and skew | met; at most 100 ps | setup +3.3 ps at SS, hold +7.7 ps at FF; spread 36.3 / 30.9 ps (SS / FF) | closed | runs 48, 51 | 4118d5b |
-| 2.1: static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.88% / 0.94%, top 1.95% / 1.79%, sum 2.83% / 2.73% (VDD / VSS, estimates) | closed | runs 48, 51 | 4118d5b |
-| 2.1: SLVT share, tile utilization | at most 25%; 58% within a point | tile 23.97%, top 11.63%; tile 58.2%, its south-west corner now filled | closed | runs 48, 51 | 4118d5b |
-| 2.1: drop-in, function | outline, pins and pin order of 1.0; loop 15, 8 symbols | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 14 cycles, 8 symbols per clock; bench passes on both routed netlists in four-state logic; equivalence proved at both levels, spares included; 4 of 4 and 20 of 20 chains shift | closed | runs 48, 51 | 4118d5b |
+| sign-off, lane_tile_1200_spare (2.1) | SIGNOFF PASS at 833.3 ps | PASS, 28 checks; setup +12.2 ps, hold +7.5 ps, 13.43 mW (2.0: 13.51) | closed | runs 48, 51 | 4118d5b, 484eb13 |
+| sign-off, pol_tracker_1200_spare (2.1) | SIGNOFF PASS at 833.3 ps | PASS, 30 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW (estimate; 2.0: 153.6) | closed | runs 48, 51 | 4118d5b, 484eb13 |
+| 2.1: spares | at least 1% of own cells; every register within 30 um of a group | tile 240 in 16 groups (1.23% of 19,579), worst 18.1 um; top 390 in 26 groups (1.15% of 33,958), worst 23.5 um, 9 spare flops on `axi_clk`; every input tied, every output open, none driven by logic | closed | runs 48, 51 | 4118d5b, 484eb13 |
+| 2.1: hold buffers | found at their cause; cells by delay per area and power | tile 729 to 73 (70.2 to 4.3 um2), top 3,306 to 2,253 (270.1 to 148.7 um2); hold repair takes HB1 to HB4 only; the register files clocked from the local root; tile inputs at 30 ps | closed | runs 48, 51 | 4118d5b, 484eb13 |
+| 2.1: flat timing and skew | met; at most 100 ps | setup +3.3 ps at SS, hold +7.7 ps at FF; spread 36.3 / 30.9 ps (SS / FF) | closed | runs 48, 51 | 4118d5b, 484eb13 |
+| 2.1: static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.88% / 0.94%, top 1.95% / 1.79%, sum 2.83% / 2.73% (VDD / VSS, estimates) | closed | runs 48, 51 | 4118d5b, 484eb13 |
+| 2.1: SLVT share, tile utilization | at most 25%; 58% within a point | tile 23.97%, top 11.63%; tile 58.2%, its south-west corner now filled | closed | runs 48, 51 | 4118d5b, 484eb13 |
+| 2.1: drop-in, function | outline, pins and pin order of 1.0; loop 15, 8 symbols | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 14 cycles, 8 symbols per clock; bench passes on both routed netlists in four-state logic; equivalence proved at both levels, spares included; 4 of 4 and 20 of 20 chains shift | closed | runs 48, 51 | 4118d5b, 484eb13 |
+| make signoff, all releases | every step passes from a clean checkout | run 51 at 484eb13: 68 of 69 steps, SIGNOFF PASS for six of seven configurations; `pol_tracker_1200` failed its rebuilt check by 0.1 ps in its views, fixed at cd85440 and passed alone in run 52; no whole run at the final commit | open | runs 51, 52 | 484eb13, cd85440 |
 | ECO: cells added | at most the synthesized cones (539) | 319 added, 57 removed, 0 resized or moved, 1,348 nets routed again | closed | run 28 | 9a1d201 |
 | ECO: slack | within 5 ps of 1.0's +26.8 / +10.4 ps | +26.2 / +10.4 ps | closed | run 28 | 9a1d201 |
 | ECO: frozen | ports, pins, pin order, outline, 1.0 placement, clock tree, M8 and M9 | unchanged but for the 57 removed cells and the new flop, listed with their reason | closed | run 28 | 9a1d201 |

@@ -1339,3 +1339,61 @@ with a tighter overflow (0.05 instead of 0.10) left the corner empty. The 2.1 ti
 target of 0.52, just above the minimum feasible density, which spreads the logic over the whole core
 ahead of repair, and the spare grid covers the corner either way. Utilization is the floorplan
 check's figure, cell area with taps over the core.
+
+Release 2.2, the limit hold
+---------------------------
+
+Release 2.2 lets adaptation stop by itself when an accumulator reaches a rail, so that a filter is not
+left running on a saturated tap until software next reads STATUS. CTRL bit 3, ``limit_hold``, is a
+read-write bit with reset value 0. While ``limit_hold`` and STATUS ``tap_limit`` are both 1, every
+core copy of adapt is 0, so no accumulator takes an update, exactly as if adapt were 0. Tap writes
+still act, the outputs keep flowing with the held taps, and the AXI register ``adapt`` keeps the value
+written to it and reads back so. Adaptation resumes when ``tap_limit`` is cleared with no accumulator
+left on a rail, or when ``limit_hold`` is written 0. ID reads 0x5054_0300 + ``TAPS`` (0x5054_0303),
+and with ``limit_hold`` at 0 the block behaves exactly as release 2.1. The outputs, the 14-cycle loop
+and the throughput of eight symbols a clock do not change.
+
+Stop and resumption
+~~~~~~~~~~~~~~~~~~~
+
+The core copies of adapt load every core cycle from the AXI registers and the flag::
+
+   adapt_c(n+1) = adapt(n) & ~(limit_hold(n) & tap_limit(n))
+
+Here ``adapt(n)`` and ``limit_hold(n)`` are the AXI registers as they stand in core cycle n,
+``tap_limit(n)`` is the flag held in cycle n, and stage 14 uses ``adapt_c(n)`` in place of the adapt
+copy of release 2.1. With the flag's rule ``tap_limit(n+1) = event(n) | (tap_limit(n) & ~clear(n))``
+this gives the cycles below, for ``limit_hold`` at 1 unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - cause
+     - effect on the updates
+   * - limit event in core cycle n (an accumulator on a rail)
+     - The updates of cycles n and n+1 still act, two after the event. The copies are 0 from cycle
+       n+2, and the accumulators hold from cycle n+3.
+   * - tap write of a rail value acting in cycle h
+     - The accumulator is on the rail in cycle h+1, which is the limit event, so the updates of h+1
+       and h+2 act and the copies are 0 from h+3.
+   * - clear of ``tap_limit`` acting in cycle h, no accumulator on a rail in cycle h
+     - ``tap_limit`` is 0 in cycle h+1 and the first update acts in cycle h+2.
+   * - clear of ``tap_limit`` acting in cycle h, an accumulator still on a rail in cycle h
+     - The event of cycle h sets the flag again, so the copies stay 0 and nothing resumes.
+   * - ``limit_hold`` written 0 at AXI edge H (core edge h)
+     - The first update acts in cycle h+1, as for a write of adapt.
+   * - ``limit_hold`` written 1 at AXI edge H while ``tap_limit`` is 1
+     - The update of cycle h still acts and the copies are 0 from cycle h+1.
+
+While held, the accumulators do not move, so an accumulator that was on a rail stays there and the
+limit event repeats every cycle. Software resumes by writing the taps off the rails, or by writing
+``limit_hold`` 0, and then clearing ``tap_limit``. A tap write acting in cycle h moves its accumulator
+from cycle h+1, so a clear acting in a later cycle finds it off the rail.
+
+A core reset clears ``tap_limit`` at edge e+5 and leaves ``limit_hold`` as written, so the copies
+follow adapt again from cycle e+6, while the accumulators hold their reset taps until the reset ends.
+An AXI reset returns ``limit_hold`` to 0 and adapt to 1 at AXI edge a+2, with the other CTRL fields,
+and the core adapts from core cycle 2(a+2)+1 while ``tap_limit`` keeps its value. A mode or step
+change while held takes effect as in release 2.1: the error units use the new mode from cycle h+2 and
+the outputs follow it, and the new step is used by the first update that acts after resumption.

@@ -344,6 +344,134 @@ Response codes are OKAY 2'b00, SLVERR 2'b10 and DECERR 2'b11. Every address from
 from 0x40 + 32 x ``TAPS`` to 0xFC is unmapped. Reads of CTRL, STEP and START return the AXI-domain
 registers, not the core copies.
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 adds the limit hold, which stops adaptation while an accumulator has reached a rail. Its
+map is that of release 1.1 with two registers changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 16 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x5054_0300 + ``TAPS``
+     - constant (0x5054_0303 for ``TAPS`` = 3)
+   * - 0x04
+     - CTRL
+     - RW
+     - 0x0000_0001
+     - [0] adapt, [1] mode, [2] hold, [3] limit_hold
+
+While ``limit_hold`` and tap_limit are both 1 the block is held, and no accumulator takes an update.
+The adapt bit keeps the value written to it and reads back so. Tap writes act while held and the
+outputs keep flowing on the held taps. With ``limit_hold`` at 0 the block behaves as release 2.1.
+
+The core copies of adapt load every core cycle from the AXI registers and the flag
+(``axi_regfile``)::
+
+   adapt_c(n+1) = adapt(n) & ~(limit_hold(n) & tap_limit(n))
+
+The update of stage 14 acts in cycle n when ``adapt_c(n)`` is 1. A CTRL write whose handshake is at
+AXI edge H holds its new fields in core cycle h, and a tap write or a status clear acts in cycle h.
+Successive handshakes are at least four AXI cycles apart, so two accesses never act in one cycle.
+
+The table gives the outcome of every case in which a limit event, a clear of tap_limit, a CTRL write
+and a tap write meet, with ``limit_hold`` at 1 and adapt at 1 unless a row says otherwise. A limit
+event is in cycle n, and tap_limit is 0 in n unless the row says it is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - requests
+     - outcome
+     - updates
+   * - limit event
+     - tap_limit is 1 from cycle n+1 and the copies are 0 from n+2. The accumulators then hold, so an
+       accumulator that an update put on a rail stays there.
+     - last in n+1
+   * - limit event with ``limit_hold`` at 0
+     - As release 2.1. tap_limit is 1 from cycle n+1 and adaptation goes on.
+     - none lost
+   * - tap write of a rail value acting in h
+     - The accumulator is on the rail from cycle h+1, which is a limit event. The updates of h+1 and
+       h+2 act on it too and can take it off the rail, which leaves tap_limit and the hold as they
+       are.
+     - last in h+2
+   * - ``limit_hold`` written 1 while tap_limit is 1
+     - The update of cycle h still acts.
+     - last in h
+   * - ``limit_hold`` written 1 while tap_limit is 0
+     - Nothing changes until the next limit event, which stops the updates as in the first row.
+     - none lost
+   * - ``limit_hold`` written 1 in cycle n or n+1 of a limit event
+     - tap_limit is still 0 in cycle n, so the stop is that of the event in both cases.
+     - last in n+1
+   * - ``limit_hold`` written 0 while held
+     - Adaptation resumes, and tap_limit keeps its value.
+     - first in h+1
+   * - ``limit_hold`` written 0 in cycle h, with a limit event in n and h at or after n
+     - For h = n or n+1 no update is lost. For a later h the updates of n+2 to h are lost.
+     - first in h+1 for h > n+1
+   * - adapt written 0 while held, alone or with ``limit_hold`` 0
+     - No update acts. Neither a clear nor ``limit_hold`` written 0 resumes adaptation until adapt is
+       written 1.
+     - none
+   * - adapt written 0 in cycle n of a limit event
+     - The adapt write ends the updates one cycle before the event would.
+     - last in h
+   * - adapt written 1 while held
+     - Nothing resumes until the hold ends by a clear or by ``limit_hold`` written 0.
+     - none
+   * - adapt written 1 with ``limit_hold`` 0 while held
+     - As ``limit_hold`` written 0.
+     - first in h+1
+   * - clear of tap_limit acting in h, no accumulator on a rail in h
+     - tap_limit is 0 from cycle h+1.
+     - first in h+2
+   * - clear of tap_limit acting in h, an accumulator on a rail in h
+     - The event of cycle h sets the flag again, so the clear has no effect. This includes a clear in
+       the first cycle of a limit event.
+     - as without the clear
+   * - tap write of a rail value acting in h while held
+     - The write acts and the other accumulators hold. The hold is unchanged.
+     - none
+   * - tap write off the rail acting in h while held, then a clear acting in a later cycle c
+     - The accumulator is off the rail from cycle h+1, and the event of cycle h keeps tap_limit at 1.
+       The hold lasts until the clear, which resumes adaptation unless another accumulator is on a
+       rail in cycle c. The earliest clear acts in h+8.
+     - first in c+2
+   * - any other tap write acting in h while held
+     - The accumulator takes ``wdata[17:0]`` in cycle h+1 and every other accumulator holds, as with
+       adapt at 0.
+     - none
+   * - mode written while held
+     - The error units use the new mode from cycle h+2 and the outputs keep the held taps. The first
+       updates after resumption carry gradients of the new mode once they reach stage 14.
+     - none
+   * - step written while held
+     - The core copy holds the new step from cycle h+1, and the first update after resumption uses it.
+     - none
+   * - core reset while held, ``rst_n`` first sampled low at core edge e and high at r
+     - tap_limit is 0 in cycle e+5 and ``limit_hold`` keeps its value, so the copies follow adapt from
+       e+6. The accumulators hold their reset taps until the top runs again at edge r+5.
+     - first in r+4
+   * - AXI reset while held, ``axi_rst_n`` first sampled low at AXI edge a
+     - ``limit_hold`` returns to 0 and adapt to 1 at AXI edge a+2, with the other CTRL fields, and
+       tap_limit keeps its value.
+     - first in 2(a+2)+1
+
+The updates column names the cycle of the last update that acts before the stop, or of the first
+that acts after it. An accumulator changed by an update in cycle c holds the new value from c+1.
+
 AXI timing
 ----------
 

@@ -27,6 +27,8 @@ TOP_SHIFT_SDC = constraints/pol_tracker$(TOP_SDC_GRADE)_shift.sdc
 
 TILE_SIGNAL_LAYERS := M2-M5
 TOP_SIGNAL_LAYERS := M2-M7
+# the layers that the 2.2 change may route on; the rest keep the 2.1 masks
+ECO2_SIGNAL_LAYERS := M2-M5
 TOP_SYNTH_MARGIN := 60
 # the SLVT share in percent that the recovery after routing aims at, and the setup slack in ps that it
 # keeps, by the router's own extraction
@@ -588,6 +590,58 @@ SPARE_BUILD := build/g1200_spare
 spare-%: $(GRADE_SRC)/patched
 	$(MAKE) BUILD=$(SPARE_BUILD) GRADE=_1200_spare RTL_DIR=$(GRADE_SRC)/rtl $*
 grade-src: $(GRADE_SRC)/patched
+
+# release 2.2, the limit hold as a metal-only change on the routed 2.1 top: the 2.1 sources with the
+# release's own patch, synthesized for the equivalence check and the change list alone; the layout
+# takes only the spare cells that the 2.1 top already holds
+ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(GRADE_PATCHES) eco/limit_hold.patch
+$(ECO2)/src.stamp: STAMP_VARS = $(ECO2_PATCHES)
+$(ECO2)/src.stamp: $(ECO2_PATCHES) $(filter-out tb/pending,$(wildcard rtl/* tb/* model/*)) FORCE
+	@$(STAMP)
+$(ECO2_SRC)/patched: $(ECO2)/src.stamp
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb model $(ECO2_SRC)/
+	for file in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$file || exit 1; done
+	touch $@
+eco2-src: $(ECO2_SRC)/patched
+eco2-%: $(GRADE_SRC)/patched $(ECO2_SRC)/patched
+	$(MAKE) BUILD=$(SPARE_BUILD) GRADE=_1200_spare RTL_DIR=$(GRADE_SRC)/rtl eco2stage-$*
+.PHONY: eco2-src
+
+ECO2_RTL := $(patsubst $(RTL_DIR)/%,$(ECO2_SRC)/rtl/%,$(TOP_RTL))
+$(ECO2)/rtl.stamp: $(ECO2_SRC)/patched $(ECO2_RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/lane_tile_SS.lib $(MACRO_LIB) FORCE
+	@$(STAMP)
+$(ECO2)/synth/synth.v: $(ECO2)/rtl.stamp
+	$(call synthesize,pol_tracker,$(ECO2)/synth,$(ECO2_RTL),$(TOP_SDC),lane_tile,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_SYNTH_MARGIN))
+eco2stage-synth: $(ECO2)/synth/synth.v
+
+# the gate-level change: registers whose next state the patch alters, the nets that carry the functions
+# it needs and the cut that takes the fewest spares, each spare the nearest unused one of the 2.1 map
+ECO2_REGISTERS := 'u_axi_regfile.limit_hold_q$$_DFF_P_' $(foreach copy,0 1 2 3 4 5 6 7,'u_axi_regfile.adapt[$(copy)]$$_DFF_P_') \
+  'u_axi_regfile.s_axi_rdata[3]$$_DFFE_PP_' 'u_axi_regfile.s_axi_rdata[8]$$_DFFE_PP_'
+$(ECO2)/change.tsv: $(ECO2)/synth/synth.v $(TOP)/final.def $(VIEWS)/pol_tracker_spares.csv scripts/eco_spares.py scripts/eco_patch.py
+	$(PYTHON) scripts/eco_spares.py --new $(ECO2)/synth/synth.v --routed $(TOP)/final.v --def $(TOP)/final.def \
+	  --spares $(VIEWS)/pol_tracker_spares.csv --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) --lib $(KIT_SLOW_LIBS) \
+	  --expect $(ECO2_REGISTERS) --out $@ > $(ECO2)/change.log || (cat $(ECO2)/change.log; exit 1)
+	cat $(ECO2)/change.log
+eco2stage-change: $(ECO2)/change.tsv
+
+# the change in the metal layers of the routed 2.1 top; no cell is added, removed or moved
+$(ECO2)/layout.stamp: $(ECO2)/change.tsv $(TOP)/final.def flow/pol_tracker_eco2.tcl flow/setup.tcl FORCE
+	@$(STAMP)
+$(ECO2)/final.def: $(ECO2)/layout.stamp
+	LEVEL=pol_tracker IN_DB=$(TOP)/final.odb FLOW_SDC=$(TOP_SDC) ECO_CHANGE=$(ECO2)/change.tsv \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
+	SIGNAL_LAYERS=$(ECO2_SIGNAL_LAYERS) THREADS=$(THREADS) \
+	OUT_CONGESTION=$(ECO2)/congestion.rpt OUT_DRC=$(ECO2)/route_drc.rpt OUT_DB=$(ECO2)/final.odb \
+	OUT_DEF=$@ OUT_NETLIST=$(ECO2)/final.v \
+	$(call layout,flow/pol_tracker_eco2.tcl,$(ECO2)/eco.log)
+$(ECO2)/final.gds: $(ECO2)/final.def $(TILE)/final.gds flow/gds.sh
+	flow/gds.sh pol_tracker $< $@ "$(TOP_MACRO_LEFS)" "$(TILE)/final.gds"
+eco2stage-final: $(ECO2)/final.def $(ECO2)/final.gds
 grade-%: $(GRADE_SRC)/patched
 	$(MAKE) BUILD=$(GRADE_BUILD) GRADE=_1200 RTL_DIR=$(GRADE_SRC)/rtl $*
 .PHONY: grade-src

@@ -27,8 +27,8 @@ TOP_SHIFT_SDC = constraints/pol_tracker$(TOP_SDC_GRADE)_shift.sdc
 
 TILE_SIGNAL_LAYERS := M2-M5
 TOP_SIGNAL_LAYERS := M2-M7
-# the layers that the 2.2 change may route on; the rest keep the 2.1 masks
-ECO2_SIGNAL_LAYERS := M2-M5
+# the layers that the 2.2 change may route on: those of the nets that it cuts in 2.1
+ECO2_SIGNAL_LAYERS := M2-M7
 TOP_SYNTH_MARGIN := 60
 # the SLVT share in percent that the recovery after routing aims at, and the setup slack in ps that it
 # keeps, by the router's own extraction
@@ -625,7 +625,7 @@ ECO2_REGISTERS := 'u_axi_regfile.limit_hold_q$$_DFF_P_' $(foreach copy,0 1 2 3 4
 $(ECO2)/change.tsv: $(ECO2)/synth/synth.v $(TOP)/final.def $(VIEWS)/pol_tracker_spares.csv scripts/eco_spares.py scripts/eco_patch.py
 	$(PYTHON) scripts/eco_spares.py --new $(ECO2)/synth/synth.v --routed $(TOP)/final.v --def $(TOP)/final.def \
 	  --spares $(VIEWS)/pol_tracker_spares.csv --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) --lib $(KIT_SLOW_LIBS) \
-	  --expect $(ECO2_REGISTERS) --out $@ > $(ECO2)/change.log || (cat $(ECO2)/change.log; exit 1)
+	  --expect $(ECO2_REGISTERS) --out $@ --list $(ECO2)/change.csv > $(ECO2)/change.log || (cat $(ECO2)/change.log; exit 1)
 	cat $(ECO2)/change.log
 eco2stage-change: $(ECO2)/change.tsv
 
@@ -642,6 +642,104 @@ $(ECO2)/final.def: $(ECO2)/layout.stamp
 $(ECO2)/final.gds: $(ECO2)/final.def $(TILE)/final.gds flow/gds.sh
 	flow/gds.sh pol_tracker $< $@ "$(TOP_MACRO_LEFS)" "$(TILE)/final.gds"
 eco2stage-final: $(ECO2)/final.def $(ECO2)/final.gds
+
+# the routed 2.2 netlist against the patched rtl, with the stages of both syntheses as hints
+$(ECO2)/equivalence_final.ok: $(ECO2)/final.def $(ECO2)/synth/synth.v $(TILE)/lane_tile_SS.lib $(MACRO_LIB) tools/equivalence.sh
+	$(call equivalence,pol_tracker,$(ECO2)/final.v,$(ECO2)/synth/stages $(TOP)/synth/stages,$(ECO2_RTL),$(MACRO_LIB) $(TILE)/lane_tile_SS.lib)
+	touch $@
+eco2stage-equivalence: $(ECO2)/equivalence_final.ok
+
+# flat timing and hand-off views of 2.2, built in build/eco2/views from the changed database and the
+# 2.1 tile; views-update copies the small ones to views/eco2
+ECO2_VIEWS := $(ECO2)/views
+ECO2_FLAT := $(ECO2)/flat
+$(ECO2_FLAT)/%.summary: $(ECO2)/final.def $(TILE)/final.def flow/flat_timing.tcl $(MACRO_LIB) $(TOP_SDC) $(TOP_SHIFT_SDC)
+	mkdir -p $(ECO2_FLAT)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) GRADE=$(TOP_SDC_GRADE) OUT_DIR=$(ECO2_FLAT) MACRO_LIB=$(MACRO_LIB) \
+	TOP_NETLIST=$(ECO2)/final.v TOP_SPEF=$(ECO2)/final.spef TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef \
+	$(call layout,flow/flat_timing.tcl,$(ECO2_FLAT)/$*.log)
+eco2stage-flat-timing: $(foreach run,$(FLAT_RUNS),$(ECO2_FLAT)/$(run).summary)
+	$(PYTHON) scripts/flat_slack.py $(ECO2_FLAT)/summary.txt
+	$(PYTHON) scripts/clock_spread.py $(ECO2_FLAT)/*.clock_latency.tsv
+
+$(ECO2_VIEWS)/pol_tracker.lef: $(ECO2)/final.def flow/views_lef.tcl signoff/pol_tracker_1200_eco2.toml
+	mkdir -p $(ECO2_VIEWS)/work
+	LEVEL=pol_tracker IN_DB=$(ECO2)/final.odb MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) POWER_SOURCES=signoff/pol_tracker_1200_eco2.toml OUT_LEF=$@ \
+	$(call layout,flow/views_lef.tcl,$(ECO2_VIEWS)/work/pol_tracker_lef.log)
+$(ECO2_VIEWS)/pol_tracker_%.lib: $(ECO2)/final.def $(TILE)/lane_tile_SS.lib $(TILE)/lane_tile_FF.lib flow/views_liberty.tcl \
+  flow/setup.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
+	mkdir -p $(ECO2_VIEWS)/work
+	LEVEL=pol_tracker MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) IN_DB=$(ECO2)/final.odb \
+	FLOW_SDC=constraints/pol_tracker$(TOP_SDC_GRADE)_$(word 1,$(subst _, ,$*)).sdc PARASITICS=$(ECO2)/final.spef \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_LIB=$@ \
+	$(call layout,flow/views_liberty.tcl,$(ECO2_VIEWS)/work/pol_tracker_$*.log)
+$(ECO2_VIEWS)/pol_tracker_%.sdc: constraints/pol_tracker$(TOP_SDC_GRADE)_%.sdc scripts/owner_sdc.py $(ECO2_FLAT)/%_SS.summary $(ECO2_FLAT)/%_FF.summary
+	mkdir -p $(ECO2_VIEWS)
+	$(PYTHON) scripts/owner_sdc.py $< $(ECO2_FLAT)/$*_SS.clock_latency.tsv $(ECO2_FLAT)/$*_FF.clock_latency.tsv --out $@
+$(ECO2_VIEWS)/pol_tracker_pins.csv: $(ECO2)/final.def scripts/pin_order.py
+	mkdir -p $(ECO2_VIEWS)
+	$(PYTHON) scripts/pin_order.py $< --out $@
+$(ECO2_VIEWS)/pol_tracker.gds: $(ECO2)/final.gds
+	mkdir -p $(ECO2_VIEWS)
+	cp $< $@
+$(ECO2_VIEWS)/pol_tracker.v: $(ECO2)/final.def $(TILE)/final.def
+	mkdir -p $(ECO2_VIEWS)
+	cat $(TILE)/final.v $(ECO2)/final.v > $@
+$(ECO2_VIEWS)/pol_tracker.spef: $(ECO2)/final.def
+	mkdir -p $(ECO2_VIEWS)
+	cp $(ECO2)/final.spef $@
+$(ECO2_VIEWS)/lane_tile.spef: $(TILE)/final.def
+	mkdir -p $(ECO2_VIEWS)
+	cp $(TILE)/final.spef $@
+$(ECO2_VIEWS)/pol_tracker.limits.toml: signoff/pol_tracker$(GRADE).limits.toml
+	mkdir -p $(ECO2_VIEWS)
+	cp $< $@
+# the spares left after the change, each held to every 2.1 rule, and the change list
+$(ECO2_VIEWS)/pol_tracker_spares.csv: $(ECO2)/final.def $(ECO2)/change.tsv scripts/check_spares.py flow/spare_group.csv
+	mkdir -p $(ECO2_VIEWS)
+	$(PYTHON) scripts/check_spares.py $< --lef $(SPARE_LEFS) --routed --used $(ECO2)/change.tsv --map $@.new
+	(echo "# generated by scripts/check_spares.py from the routed 2.2 pol_tracker (make eco2-views)"; cat $@.new) > $@
+	rm $@.new
+$(ECO2_VIEWS)/pol_tracker_change.csv: $(ECO2)/change.tsv
+	mkdir -p $(ECO2_VIEWS)
+	(echo "# generated by scripts/eco_spares.py from the patched synthesis and the routed 2.1 top (make eco2-views)"; \
+	  cat $(ECO2)/change.csv) > $@
+# the layers of the 2.2 GDS that differ from 2.1's: the masks that the change needs
+$(ECO2_VIEWS)/pol_tracker_masks.txt: $(ECO2)/final.gds $(TOP)/final.gds scripts/gds_layers.py
+	mkdir -p $(ECO2_VIEWS)
+	$(PYTHON_EXE) scripts/gds_layers.py $(TOP)/final.gds $(ECO2)/final.gds --names $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@
+ECO2_COMMITTED_VIEWS := $(foreach run,$(VIEW_RUNS),pol_tracker_$(run).lib) pol_tracker_func.sdc pol_tracker_shift.sdc \
+  pol_tracker_spares.csv pol_tracker_change.csv pol_tracker_masks.txt
+ECO2_ALL_VIEWS := $(TOP_VIEWS) $(BUILT_VIEWS) pol_tracker_spares.csv pol_tracker_change.csv pol_tracker_masks.txt
+eco2stage-views: $(foreach view,$(ECO2_ALL_VIEWS),$(ECO2_VIEWS)/$(view))
+eco2stage-views-update: eco2stage-views
+	mkdir -p views/eco2
+	cp $(foreach view,$(ECO2_COMMITTED_VIEWS),$(ECO2_VIEWS)/$(view)) views/eco2/
+# the 2.2 views against the changed layout and flat timing, with the LEF and pin order of 1.0
+eco2stage-views-check: $(ECO2_VIEWS)/pol_tracker.lef $(ECO2_VIEWS)/pol_tracker_pins.csv \
+  $(foreach run,$(VIEW_RUNS),$(ECO2_VIEWS)/pol_tracker_$(run).lib $(ECO2_FLAT)/$(run).summary)
+	status=0; \
+	cmp $(ECO2_VIEWS)/pol_tracker.lef views/pol_tracker.lef || status=1; \
+	cmp $(ECO2_VIEWS)/pol_tracker_pins.csv views/pol_tracker_pins.csv || status=1; \
+	$(PYTHON) scripts/check_views.py lef $(ECO2_VIEWS)/pol_tracker.lef $(ECO2)/final.def --sources signoff/pol_tracker_1200_eco2.toml || status=1; \
+	$(foreach run,$(VIEW_RUNS),$(PYTHON) scripts/check_views.py liberty $(ECO2_VIEWS)/pol_tracker_$(run).lib \
+	  $(ECO2_FLAT)/$(run).ports.tsv --sdc constraints/pol_tracker$(TOP_SDC_GRADE)_$(word 1,$(subst _, ,$(run))).sdc \
+	  --title "2.2 $(subst _, ,$(run))" --interfaces core_in core_out axi_in axi_out scan_in scan_out || status=1;) \
+	exit $$status
+
+# the centre of the 2.2 top with the spares that the change uses highlighted, signal wires hidden
+runs/pictures/pol_tracker_eco2_centre.png: $(ECO2)/final.def $(ECO2)/change.tsv flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=0 RESOLUTION=0.05 \
+	HIGHLIGHT="$$(awk -F'\t' '$$1 == "use" {printf "%s ", $$2}' $(ECO2)/change.tsv)" AREA="255 15 305 75" \
+	OUT_PNG=$@ openroad -gui -no_splash -exit flow/picture.tcl > $(ECO2)/picture.log 2>&1
+eco2stage-picture: runs/pictures/pol_tracker_eco2_centre.png
+
+# the 2.2 bench in four-state logic, and the spare check on the changed layout with the spares it used
+eco2stage-bench-four-state:
+	$(call bench_four_state,$(ECO2)/four_state,designs/pol_tracker_1200_eco2.json)
+eco2stage-spare-check: $(ECO2_VIEWS)/pol_tracker_spares.csv
+.PHONY: eco2stage-bench-four-state eco2stage-spare-check eco2stage-views eco2stage-views-update eco2stage-views-check
 grade-%: $(GRADE_SRC)/patched
 	$(MAKE) BUILD=$(GRADE_BUILD) GRADE=_1200 RTL_DIR=$(GRADE_SRC)/rtl $*
 .PHONY: grade-src

@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it an
 budgets. R14 was found while the design was built, and R15 by the reset testbench after RTL freeze. Every finding below was shown with a failing
 case. Its fix is part of the specification and the interface document, and the last column names
 the testbench run, the assertion or the layout result that covers it. A check marked still open has
-been run and does not meet its target yet.
+been run and does not meet its target yet. R47 to R54 come from a review of the release 2.2 change
+before its first layout, made apart from its plan, with each case worked on the routed 2.1 top and
+the change list applied.
 
 .. list-table::
    :header-rows: 1
@@ -431,3 +433,65 @@ tile.
      - medium
      - The stitch puts a BUFx2 ahead of each ``scan_out`` port in 2.1.
      - electrical of both 2.1 levels
+   * - R47
+     - The read multiplexer of CTRL bit 0 (``_21655_``, OA332) takes adapt twice, from the inverter
+       output ``_07527_`` and from ``net12254`` inside the hold chain to ``adapt[0..4]``. Once the
+       chain head moves to the new gate, a core-clock path from ``flag_q[2]`` through both new gates
+       and the chain reaches ``s_axi_rdata[0]`` in one core period, -73 ps at SS with pin loads
+       alone. The other branch masks it logically, but the timer still times it.
+     - high
+     - Every load behind a cut that leads to no changed register moves to a net that carries its old
+       pattern ahead of the cut, so ``_21655_/B2`` moves to ``_07527_`` in the same metal change.
+     - setup at SS in the 2.2 sign-off, and the change script's closing simulation
+   * - R48
+     - A NOR2x1 driving the four hold-chain heads, spread over about 19 by 14 um, reaches a slew of
+       about 154 ps at SS against the 160 ps limit, and setup to ``adapt[2]`` falls by about 110 ps.
+     - medium
+     - A spare gate drives two loads at most. More go behind the group's BUFx4, so the change takes
+       six spares.
+     - electrical and slack checks of the 2.2 sign-off
+   * - R49
+     - ``_07527_`` loses pins, so its wires are routed again, and in 2.1 they climb to M6 and M7. A
+       frozen V5 to M9 would fail on the removed shapes although nothing new is routed there.
+     - high
+     - V7 to M9 are frozen, the nets that the change touches are routed on M2 to M7, and the list of
+       layers that differ between the 2.1 and 2.2 GDS gives the masks. Removing only the stubs to
+       the lost pins, which would keep M6 and M7, is not done.
+     - frozen check of ``pol_tracker_1200_eco2``, ``views/eco2/pol_tracker_masks.txt``
+   * - R50
+     - The scan shift test and the floorplan check fail on any spare flop on a chain, but the used
+       flop must be on one. The AXI chain grows by one flop and one inversion.
+     - medium
+     - Both scripts take the change list and accept exactly its spare flops on a chain. make signoff
+       runs the shift test and the floorplan check of 2.2, and the integration notes give the chain.
+     - ``eco2_scan_shift`` and ``eco2_floorplan`` of make signoff
+   * - R51
+     - ``spare_17_flop_0`` sits on a core-clock leaf that also clocks 12 ``tap_q`` flops, so taking it
+       reroutes a functional clock net. ``spare_17_flop_1``, 1 um away, is on an AXI clock leaf
+       that clocks only spares.
+     - medium
+     - The change script takes the nearest spare flop whose clock has the same root as the new
+       register's clock, so ``spare_17_flop_1`` moves from its leaf to the CTRL registers' gated
+       clock. The frozen clock-tree check lists it as the one exception.
+     - frozen ``clock_tree``, flat hold at FF
+   * - R52
+     - The frozen start is the 2.1 top as make rebuilds it, and only the spare map ties it to the
+       released base layers. A rebuild that differed would pass the frozen check and still need new
+       base layers.
+     - low
+     - Open. The rebuilt checks of 2.1 compare its views, spare map and SPEF-derived models, not a
+       record of every instance.
+     - not covered
+   * - R53
+     - The OAI21 on the read path of ``s_axi_rdata[3]`` takes setup there from about +84 ps to about
+       +48 ps at SS with estimated wires.
+     - low
+     - The routed slack is read in the run record. The goal is met with margin, so no nearer spare
+       is needed.
+     - setup at SS in the 2.2 sign-off
+   * - R54
+     - The written plan named three NOR2 gates, and a group holds two. The change list uses the NAND2
+       for ID bit 8 and gives the OAI21 the term itself.
+     - low
+     - The specification and the run record describe the change as the change list makes it.
+     - ``views/eco2/pol_tracker_change.csv``

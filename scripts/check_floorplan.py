@@ -9,6 +9,24 @@ from collections import Counter
 
 # spare flops stand off the chains until a metal-only change joins one
 SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+$")
+# spares that a metal-only change took, from its change list: ordinary flops from then on
+USED_SPARES = set()
+
+
+def is_spare(name):
+    return bool(SPARE_FLOP.match(name)) and name not in USED_SPARES
+
+
+def read_used(path):
+    used = set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "use":
+                used.add(fields[1])
+    if not used:
+        raise ReadError(f"{path}: no spare is listed as used")
+    return used
 
 # the specification's targets
 TARGETS = {
@@ -624,8 +642,8 @@ def scan_ports(design):
 
 def coverage_check(report, design, on_chain):
     scan_flops = sorted(name for name, component in design.components.items() if component.master.name.startswith("SDFH"))
-    spares = [name for name in scan_flops if SPARE_FLOP.match(name)]
-    flops = [name for name in scan_flops if not SPARE_FLOP.match(name)]
+    spares = [name for name in scan_flops if is_spare(name)]
+    flops = [name for name in scan_flops if not is_spare(name)]
     single = [name for name in flops if on_chain[name] == 1]
     figure = f"{len(single)} of {len(flops)} scan flops on exactly one chain"
     if spares:
@@ -1010,6 +1028,7 @@ def main():
     parser.add_argument("--signal-layers", help="the flow's signal routing layers, as M2-M5")
     parser.add_argument("--final", action="store_true", help="a routed level: utilization against the final target")
     parser.add_argument("--limits", help="the level's limits file, whose [routing] top_layer binds")
+    parser.add_argument("--used", help="change list whose 'use' lines name the spares that a change took")
     args = parser.parse_args()
 
     global FINAL
@@ -1019,6 +1038,8 @@ def main():
         flow_home = os.environ.get("FLOW_HOME")
         if not flow_home:
             raise ReadError("FLOW_HOME is not set, so the standard-cell LEFs cannot be found")
+        if args.used:
+            USED_SPARES.update(read_used(args.used))
         masters, sites, vias = {}, {}, {}
         read_tech_vias(os.path.join(flow_home, TECH_LEF), vias)
         for path in [os.path.join(flow_home, KIT_LEF.format(flavour)) for flavour in KIT_FLAVOURS] + args.lef:

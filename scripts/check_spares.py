@@ -378,8 +378,8 @@ def check_composition(report, design, kinds, macros):
     return members
 
 
-def check_count(report, design, share):
-    spares = sum(1 for spare in design.spares.values() if spare.kind != "tie")
+def check_count(report, design, share, used=frozenset()):
+    spares = sum(1 for spare in design.spares.values() if spare.kind != "tie" and spare.name not in used)
     achieved = 100.0 * spares / design.logic if design.logic else 0.0
     offenders = []
     if design.logic == 0:
@@ -394,7 +394,7 @@ def clock_input(spare, pin, macros):
     return pin == "CLK" or pin in macros[spare.master].clock_pins
 
 
-def check_ties(report, design, members, macros):
+def check_ties(report, design, members, macros, used=frozenset()):
     offenders = []
     tie_nets = {}
     for group, kinds in members.items():
@@ -406,7 +406,7 @@ def check_ties(report, design, members, macros):
 
     inputs = 0
     for spare in design.spares.values():
-        if spare.kind == "tie":
+        if spare.kind == "tie" or spare.name in used:
             continue
         for pin in input_pins(macros[spare.master]):
             inputs += 1
@@ -434,10 +434,12 @@ def check_ties(report, design, members, macros):
     report.result("ties", offenders, f"{inputs} spare inputs on {len(tie_nets)} tie nets and the clock")
 
 
-def check_outputs(report, design, macros):
+def check_outputs(report, design, macros, used=frozenset()):
     offenders = []
     outputs = 0
     for spare in design.spares.values():
+        if spare.name in used:
+            continue
         macro = macros[spare.master]
         for pin in output_pins(macro):
             if spare.kind == "tie" and pin == "L":
@@ -453,6 +455,28 @@ def check_outputs(report, design, macros):
     if outputs == 0:
         offenders.append("no spare outputs")
     report.result("outputs", offenders, f"{outputs} spare outputs unloaded")
+
+
+def check_used(report, design, macros, used):
+    """Every spare that a change lists is in the layout and in use: an input off its tie or an output loaded."""
+    offenders = []
+    for name in sorted(used):
+        spare = design.spares.get(name)
+        if spare is None:
+            offenders.append(f"{name}: listed as used, but no such spare")
+            continue
+        tie = [other for other in design.spares.values() if other.group == spare.group and other.kind == "tie"]
+        tie_net = design.pin_net.get((tie[0].name, "L")) if tie else None
+        inputs = [design.pin_net.get((name, pin)) for pin in input_pins(macros[spare.master])
+                  if not clock_input(spare, pin, macros)]
+        loaded = False
+        for pin in output_pins(macros[spare.master]):
+            net = design.pin_net.get((name, pin))
+            if net is not None and any((instance, other) != (name, pin) for instance, other in design.nets[net]):
+                loaded = True
+        if all(net == tie_net for net in inputs) or not loaded:
+            offenders.append(f"{name}: listed as used, but its inputs are on the tie or its output drives nothing")
+    report.result("used", offenders, f"{len(used)} spares listed as used by the change, each in use")
 
 
 def group_centres(members):
@@ -518,11 +542,11 @@ def drivers(design, net, macros):
     return found
 
 
-def check_drivers(report, design, members, macros):
+def check_drivers(report, design, members, macros, used=frozenset()):
     offenders = []
     inputs = 0
     for spare in design.spares.values():
-        if spare.kind == "tie":
+        if spare.kind == "tie" or spare.name in used:
             continue
         tie = members[spare.group].get("tie")
         for pin in input_pins(macros[spare.master]):
@@ -549,7 +573,7 @@ def check_drivers(report, design, members, macros):
     report.result("drivers", offenders, f"{inputs} spare inputs driven by their tie or the clock tree only")
 
 
-def write_map(path, members, centres, kinds):
+def write_map(path, members, centres, kinds, used=frozenset()):
     where = {group: (x, y) for x, y, group in centres}
     rank = {kind: index for index, kind in enumerate(kinds)}
     with open(path, "w", newline="") as handle:
@@ -560,6 +584,8 @@ def write_map(path, members, centres, kinds):
             centre_x, centre_y = where.get(group, (None, None))
             ordered = sorted(members[group].values(), key=lambda spare: (rank.get(spare.kind, len(rank)), spare.kind))
             for spare in ordered:
+                if spare.name in used:
+                    continue
                 writer.writerow([spare.name, spare.master, spare.kind, group, number(spare.x), number(spare.y),
                                  spare.orientation or "", number(centre_x), number(centre_y)])
 
@@ -578,6 +604,7 @@ def main():
     parser.add_argument("--routed", action="store_true", help="also check the drivers of every spare input")
     parser.add_argument("--map", help="write the spare map to this CSV file")
     parser.add_argument("--show", type=int, default=10, help="offenders to print a check")
+    parser.add_argument("--used", help="change list whose 'use' lines name the spares that a change took")
     args = parser.parse_args()
 
     try:
@@ -592,22 +619,35 @@ def main():
             if master not in macros:
                 raise ReadError(f"{args.group}: master {master} of {kind} is in none of the LEFs")
         design = read_def(args.def_file, macros)
+        used = set()
+        if args.used:
+            with open(args.used) as handle:
+                for line in handle:
+                    fields = line.rstrip("\n").split("\t")
+                    if fields[0] == "use":
+                        if len(fields) < 2:
+                            raise ReadError(f"{args.used}: can't read line: {line.strip()}")
+                        used.add(fields[1])
+            if not used:
+                raise ReadError(f"{args.used}: no spare is listed as used")
     except (OSError, ReadError, ValueError, IndexError) as error:
         print(f"check_spares: {error}", file=sys.stderr)
         return 1
 
     report = Report(args.show)
     members = check_composition(report, design, kinds, macros)
-    check_count(report, design, args.share)
-    check_ties(report, design, members, macros)
-    check_outputs(report, design, macros)
+    check_count(report, design, args.share, used)
+    check_ties(report, design, members, macros, used)
+    check_outputs(report, design, macros, used)
+    if args.used:
+        check_used(report, design, macros, used)
     centres = group_centres(members)
     check_distance(report, design, centres, args.distance)
     if args.routed:
-        check_drivers(report, design, members, macros)
+        check_drivers(report, design, members, macros, used)
     if args.map:
         try:
-            write_map(args.map, members, centres, kinds)
+            write_map(args.map, members, centres, kinds, used)
         except OSError as error:
             print(f"check_spares: {error}", file=sys.stderr)
             return 1

@@ -32,6 +32,8 @@ GATES = {
 }
 FIRST_LEVEL = ("NAND2", "NOR2", "XOR2", "XNOR2")
 PLAIN_GATES = {"NAND2", "NOR2", "AOI21", "OAI21"}
+MAX_GATE_LOADS = 2
+STRONG_BUFFER = "BUFx4"
 # a required pattern is trusted only where at least this many patterns decide it
 MIN_CARE = 64
 # nets behind a group's sinks that are tried as cuts
@@ -171,6 +173,7 @@ class Search:
         self.functions = functions
         self.first_level = None
         self.gates = set(GATES)
+        self.excluded = set()
 
     @property
     def first(self):
@@ -179,8 +182,6 @@ class Search:
         self.first_level = []
         functions = self.functions
         for gate in FIRST_LEVEL:
-            if gate not in self.gates:
-                continue
             for (source_a, value_a), (source_b, value_b) in itertools.combinations(functions, 2):
                 self.first_level.append(((gate, source_a, source_b), GATES[gate][1](value_a, value_b)))
         for source, value in functions:
@@ -192,11 +193,11 @@ class Search:
         if bin(care).count("1") < MIN_CARE:
             return None
         for source, value in self.functions:
-            if matches(value, required, care):
+            if source not in self.excluded and matches(value, required, care):
                 return ("net", source), 0
         if level >= 2:
             for expression, value in self.first:
-                if matches(value, required, care):
+                if expression[0] in self.gates | {"INV"} and self.excluded.isdisjoint(expression[1:]) and matches(value, required, care):
                     return expression, 1
         return None
 
@@ -215,7 +216,8 @@ class Search:
                         others = [index for index in range(arity) if index != cut_index]
                         free_index = others[-1]
                         fixed_indices = others[:-1]
-                        for fixed_sources in itertools.product(self.functions, repeat=len(fixed_indices)):
+                        usable = [item for item in self.functions if item[0] not in self.excluded]
+                        for fixed_sources in itertools.product(usable, repeat=len(fixed_indices)):
                             given = dict(zip(fixed_indices, fixed_sources))
                             if cut_choice:
                                 given[cut_index] = cut_choice
@@ -348,22 +350,40 @@ def main():
         ys = sorted(point[1] for point in points)
         return xs[len(xs) // 2], ys[len(ys) // 2]
 
-    def nearest_spare(master_function, point):
+    def clock_root(net):
+        """The clock port behind a clock net, through buffers, inverters and clock gates."""
+        for _ in range(64):
+            if net in routed.inputs or net not in routed.driver:
+                return net
+            name, _ = routed.driver[net]
+            master, pins = routed.cells[name]
+            inputs = [pins[pin] for pin in ("CLK", "A") if pin in pins]
+            if not inputs:
+                return net
+            net = inputs[0]
+        return net
+
+    def nearest_spare(master_function, point, clock=None):
+        """The nearest unused spare; a flop on the wanted clock's root first, so no other tree loses a sink."""
         best = None
         for row in spares:
             if row["kind"] == "tie" or row["instance"] in used:
                 continue
-            if function(row["master"]) != master_function:
+            if function(row["master"]) != master_function and not row["master"].startswith(master_function + "_"):
                 continue
             x = float(row["x_um"]) * units
             y = float(row["y_um"]) * units
             distance = abs(x - point[0]) + abs(y - point[1])
-            if best is None or distance < best[0]:
-                best = (distance, row)
+            other_tree = 0
+            if clock is not None:
+                current = routed.cells.get(row["instance"], ("", {}))[1].get("CLK")
+                other_tree = 0 if current is not None and clock_root(current) == clock_root(clock) else 1
+            if best is None or (other_tree, distance) < best[0]:
+                best = ((other_tree, distance), row)
         if best is None:
             fail(f"no unused spare {master_function} left")
         used.add(best[1]["instance"])
-        return best[1], best[0] / units
+        return best[1], best[0][1] / units
 
     # new registers take spare flops, clocked as the register of the new netlist that shares their clock
     register_sources = {}
@@ -381,9 +401,9 @@ def main():
             for candidate in (value, ~value & MASK):
                 if candidate in by_value:
                     data_drivers.add(routed.driver[by_value[candidate][1]][0])
-        spare, distance = nearest_spare("SDFH", centre(set(mates) | data_drivers))
-        name = spare["instance"]
         routed_clock = routed.cells[mates[0]][1]["CLK"]
+        spare, distance = nearest_spare("SDFH", centre(set(mates) | data_drivers), routed_clock)
+        name = spare["instance"]
         output_pin = next(pin for pin in pins if pin in outputs[master])
         simulation.leaves[("leaf", name, "QN")] = simulation.leaf(("leaf", register, output_pin))
         register_sources[register] = name
@@ -413,7 +433,7 @@ def main():
         edge.add(value)
         listing.append({"spare": name, "master": spare["master"], "group": spare["group"],
                         "function": f"register {register}", "output": output_net,
-                        "inputs": f"CLK={routed_clock} SI={routed.cells[mate][1]['QN']}",
+                        "inputs": f"CLK={routed_clock} SI={routed.cells[mate][1]['QN']} SE={routed.cells[mate][1]['SE']}",
                         "loads": " ".join(f"{n}/{p}" for n, p in scan_loads), "distance_um": f"{distance:.1f}"})
         print(f"eco_spares: {register} on {name} (group {spare['group']}), clocked by {routed_clock} as {mates[0]}, "
               f"chained after {mate}")
@@ -438,11 +458,24 @@ def main():
         for pin, net in zip(pins, input_nets):
             lines.append(f"connect\t{name}\t{pin}\t{net}")
         lines.append(f"connect\t{name}\tY\t{output_net}")
-        for load_name, load_pin in loads:
-            lines.append(f"connect\t{load_name}\t{load_pin}\t{output_net}")
         listing.append({"spare": name, "master": spare["master"], "group": spare["group"], "function": gate,
                         "output": output_net, "inputs": " ".join(f"{p}={n}" for p, n in zip(pins, input_nets)),
-                        "loads": " ".join(f"{n}/{p}" for n, p in loads), "distance_um": f"{distance:.1f}"})
+                        "loads": "", "distance_um": f"{distance:.1f}"})
+        # a spare gate of drive 1 takes two loads at most; more go behind the group's strongest buffer,
+        # since the slew of a x1 gate over spread loads comes near the limit
+        if len(loads) > MAX_GATE_LOADS:
+            buffer, buffer_distance = nearest_spare(STRONG_BUFFER, point)
+            buffered_net = new_net()
+            lines.append(f"use\t{buffer['instance']}\t{buffer['master']}\tBUF")
+            lines.append(f"connect\t{buffer['instance']}\tA\t{output_net}")
+            lines.append(f"connect\t{buffer['instance']}\tY\t{buffered_net}")
+            listing.append({"spare": buffer["instance"], "master": buffer["master"], "group": buffer["group"],
+                            "function": "BUF", "output": buffered_net, "inputs": f"A={output_net}", "loads": "",
+                            "distance_um": f"{buffer_distance:.1f}"})
+            output_net = buffered_net
+        for load_name, load_pin in loads:
+            lines.append(f"connect\t{load_name}\t{load_pin}\t{output_net}")
+        listing[-1]["loads"] = " ".join(f"{n}/{p}" for n, p in loads)
         return output_net
 
     def normal(expression):
@@ -468,6 +501,9 @@ def main():
                            if row["instance"] == name)
         net = realize(expression, [], spare_point)
         lines.append(f"connect\t{name}\tD\t{net}")
+        for entry in listing:
+            if entry["spare"] == name:
+                entry["inputs"] = f"D={net} " + entry["inputs"]
         print(f"eco_spares: {register} input {expression} with {cells_of(expression)} spares")
 
     # each register group of changed sinks is cut where the fewest spares make it
@@ -520,22 +556,24 @@ def main():
             needed = requirement(model, loads, targets)
             if needed is None or bin(needed[1]).count("1") < MIN_CARE:
                 continue
+            # nothing behind the cut may feed the new cells, or the change would close a loop
+            downstream, _ = model.forward(loads)
             value = model.value[net]
             cut_inputs = [(net, value)]
             complement = ~value & MASK
-            if complement in by_value:
+            if complement in by_value and by_value[complement][1] not in downstream:
                 cut_inputs.append((by_value[complement][1], complement))
-            cuts.append((depth, net, loads, needed, cut_inputs))
+            cuts.append((depth, net, loads, needed, cut_inputs, downstream))
         # the fewest spares first, then the cut farthest from the sinks, so that the cells between it
         # and the registers, hold buffers among them, stay on the path
         # XOR2 and XNOR2 only where no other gate serves, since they pass a term that only the patterns
         # show to be exclusive
         for limit, gates in itertools.product(range(args.max_cells + 1), (PLAIN_GATES, set(GATES))):
-            search.gates = gates
-            search.first_level = None
-            for depth, net, loads, needed, cut_inputs in cuts:
+            for depth, net, loads, needed, cut_inputs, downstream in cuts:
                 if best is not None and depth <= best[4]:
                     continue
+                search.gates = gates
+                search.excluded = downstream
                 result = search.solve(*needed, cut_inputs, limit)
                 if result is not None:
                     best = (cells_of(normal(result[0])), net, loads, normal(result[0]), depth)
@@ -553,6 +591,24 @@ def main():
         realize(expression, loads, point)
         print(f"eco_spares: {group}: {len(members)} sinks, cut at {net} ({len(loads)} loads, {depth} cells from the sinks), "
               f"{expression} with {cells} spares")
+
+        # logic behind the cut that leads to no changed register keeps its old input: a net that carried the
+        # same pattern ahead of the cut, so that no unchanged path starts at the new cells
+        downstream, _ = model.forward(loads)
+        for changed_net in sorted(downstream):
+            old_value = model.value.get(changed_net)
+            for load in list(routed.loads.get(changed_net, [])):
+                if load[1] in ("CLK", "SE", "SI") or load[0] == "<port>":
+                    continue
+                _, reached = model.forward([load])
+                if reached & set(members) or old_value not in by_value:
+                    continue
+                source = by_value[old_value][1]
+                if source in downstream or source == changed_net:
+                    continue
+                lines.append(f"connect\t{load[0]}\t{load[1]}\t{source}")
+                print(f"eco_spares: {load[0]}/{load[1]} leads to no changed register and moves from {changed_net} "
+                      f"to {source}, which carries its old pattern")
 
     # the whole patched netlist simulated again
     apply(routed, lines, outputs, spares)
@@ -572,6 +628,7 @@ def main():
             mismatches.append(f"{sink[0]}/{sink[1]}")
     if mismatches:
         fail(f"{len(mismatches)} sinks differ from the new netlist after the change: " + " ".join(mismatches[:10]))
+    search.excluded = set()
     print(f"eco_spares: patched netlist matches the new one at every register input; {len(used)} spares used")
 
     with open(args.out, "w") as out:

@@ -24,6 +24,24 @@ PASSING = (
 SCAN_FLOP = re.compile(r"SDFH\w*_ASAP7_75t_(R|L|SL)$")
 # spare flops stand off the chains until a metal-only change joins one
 SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+$")
+# spares that a metal-only change took, from its change list: ordinary flops from then on
+USED_SPARES = set()
+
+
+def is_spare(name):
+    return bool(SPARE_FLOP.match(name)) and name not in USED_SPARES
+
+
+def read_used(path):
+    used = set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "use":
+                used.add(fields[1])
+    if not used:
+        raise ReadError(f"{path}: no spare is listed as used")
+    return used
 CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_(R|L|SL)$")
 TILE = "lane_tile"
 
@@ -298,10 +316,10 @@ def findings(level, layout, chains):
     for chain in chains.values():
         on_chain.update(element["sink"][1] for element in chain.elements if element["sink"][0] == "flop")
     loose = sorted(name for name, master in layout.masters.items()
-                   if SCAN_FLOP.match(master) and name not in on_chain and not SPARE_FLOP.match(name))
+                   if SCAN_FLOP.match(master) and name not in on_chain and not is_spare(name))
     if loose:
         raise ReadError(f"{len(loose)} scan flops on no chain, first {loose[0]}")
-    chained_spares = sorted(name for name in on_chain if SPARE_FLOP.match(name))
+    chained_spares = sorted(name for name in on_chain if is_spare(name))
     if chained_spares:
         raise ReadError(f"spare flop {chained_spares[0]} is on a chain")
     return notes
@@ -469,9 +487,12 @@ def main():
     parser.add_argument("--testbench", required=True, help="testbench to write")
     parser.add_argument("--cells", help="wrappers of the low and super-low threshold cells to write")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--used", help="change list whose 'use' lines name the spares that a change took")
     args = parser.parse_args()
 
     try:
+        if args.used:
+            USED_SPARES.update(read_used(args.used))
         layout = read_def(args.def_file)
         if layout.name != args.level:
             raise ReadError(f"{args.def_file} holds design {layout.name}, not {args.level}")

@@ -51,3 +51,34 @@ summary() {
   echo "$1: $passed passed, $failed failed"
   [ "$failed" -eq 0 ]
 }
+
+# a lane: a shell function whose steps run in order, beside other lanes; collect_lanes waits for each
+# and counts its steps
+lane_jobs=()
+lane() {
+  local name=$1
+  shift
+  ("$@" > "$step_logs/$name.lane" 2>&1) &
+  lane_jobs+=("$!:$name")
+}
+
+collect_lanes() {
+  local job name line
+  for job in "${lane_jobs[@]}"; do
+    wait "${job%%:*}"
+    name=${job#*:}
+    echo "lane $name"
+    cat "$step_logs/$name.lane"
+    while IFS= read -r line; do
+      case $line in
+        "PASS "*) passed=$((passed + 1)) ;;
+        "FAIL "*)
+          failed=$((failed + 1))
+          line=${line#FAIL }
+          failures+=("${line%% *}")
+          ;;
+      esac
+    done < "$step_logs/$name.lane"
+  done
+  lane_jobs=()
+}

@@ -1,11 +1,13 @@
 #!/bin/bash
 # scan shift through every chain of a routed level, in poppy with the kit's cell models
 # usage: tools/scan_shift.sh lane_tile|pol_tracker [build folder, default build] [layout folder, default build/LEVEL]
+#   [change list of a metal-only change, whose spares are on the chains]
 set -u
 cd "$(dirname "$0")/.." || exit 2
 level=${1:-}
 build=${2:-build}
 layout=${3:-$build/$level}
+used=${4:-}
 case $level in
   lane_tile) chains=4 ;;
   pol_tracker) chains=20 ;;
@@ -34,7 +36,7 @@ done
 
 mkdir -p "$out"
 start=$(date +%s)
-if ! python3 scripts/scan_shift.py --level "$level" "$def" "${tile[@]}" \
+if ! python3 scripts/scan_shift.py --level "$level" "$def" "${tile[@]}" ${used:+--used "$used"} \
     --testbench "$out/scan_shift_tb.sv" --cells "$out/flavours.v" > "$out/chains.log" 2>&1; then
   cat "$out/chains.log"
   echo "scan shift: $level FAILED, no testbench was written"

@@ -49,6 +49,7 @@ global_route -start_incremental
 # the change list: spares in use, new nets and connections
 # a spare must still be unused: every input on its group's tie or clock, its output open
 set used {}
+set untouchable {}
 set change [open $::env(ECO_CHANGE)]
 while {[gets $change line] >= 0} {
   set fields [split $line "\t"]
@@ -78,6 +79,14 @@ while {[gets $change line] >= 0} {
       if {$iterm eq "NULL" || $net eq "NULL"} {
         error "eco2: can't connect $name/$pin to $net_name"
       }
+      # the spares, their ties and tie nets are dont_touch since 2.1; the flag is lifted for the edit
+      # and set again after it
+      foreach object [list [$iterm getInst] [$iterm getNet] $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+          $object setDoNotTouch 0
+          lappend untouchable $object
+        }
+      }
       if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
       }
@@ -89,6 +98,9 @@ while {[gets $change line] >= 0} {
   }
 }
 close $change
+foreach object [lsort -unique $untouchable] {
+  $object setDoNotTouch 1
+}
 puts "eco2: [llength $used] spares used"
 
 # no cell is added, removed, moved or swapped

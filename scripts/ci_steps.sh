@@ -79,4 +79,10 @@ step spare_top_floorplan python3 scripts/check_floorplan.py --level pol_tracker 
 step spare_check make spare-spare-check
 step spare_vt_share python3 scripts/vt_share.py build/g1200_spare/pol_tracker/5_place.def
 
+# release 2.2, the limit hold: its patched sources, the bench on the patched rtl, in four-state logic too
+step eco2_sources make eco2-src
+step function_eco2 signoff run signoff/pol_tracker_1200_eco2.toml --only lock,design,bench -j 8 \
+  --out build/signoff/ci_function_eco2
+step eco2_bench_four_state make eco2-bench-four-state
+
 summary ci

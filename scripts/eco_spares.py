@@ -18,6 +18,8 @@ import re
 import sys
 from collections import defaultdict
 
+import numpy
+
 from eco_patch import (MASK, Netlist, Simulation, evaluator, function, is_kit_cell, is_register, logic_depth,
                        read_directions, read_functions, sinks, switching)
 
@@ -45,13 +47,15 @@ def fail(message):
 
 
 def read_places(def_path):
-    """Centre of every placed component, in database units."""
+    """Origin of every placed component, in database units; the spare map's centres lie within a cell of it."""
     places = {}
     text = open(def_path).read()
     section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
-    for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section):
-        name = match.group(1).replace("\\", "")
-        places[name] = (int(match.group(3)), int(match.group(4)))
+    for statement in section.split(";"):
+        name = re.match(r"\s*-\s+(\S+)", statement)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if name and place:
+            places[name.group(1).replace("\\", "")] = (int(place.group(1)), int(place.group(2)))
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     return places, units
 
@@ -165,6 +169,23 @@ def matches(value, required, care):
     return ((value ^ required) & care) == 0
 
 
+WORDS = (MASK.bit_length() + 63) // 64
+
+
+def words(value):
+    return numpy.frombuffer(value.to_bytes(WORDS * 8, "little"), dtype=numpy.uint64)
+
+
+def first_match(table, required, care):
+    """Index of the first row of a pattern table that meets the required pattern where care is set."""
+    if table.shape[0] == 0:
+        return None
+    care_words = words(care)
+    wrong = numpy.bitwise_and(numpy.bitwise_xor(table, words(required)), care_words)
+    hits = numpy.flatnonzero(~wrong.any(axis=1))
+    return int(hits[0]) if hits.size else None
+
+
 class Search:
     """Expressions of one or two spare gates over the allowed functions."""
 
@@ -174,6 +195,26 @@ class Search:
         self.first_level = None
         self.gates = set(GATES)
         self.excluded = set()
+        self.cache = {}
+        self.first_cache = {}
+
+    def table(self):
+        """Allowed functions outside the excluded nets, as a pattern table."""
+        key = frozenset(self.excluded)
+        if self.cache.get("key") != key:
+            functions = [item for item in self.functions if item[0] not in self.excluded]
+            table = numpy.array([words(value) for _, value in functions], dtype=numpy.uint64).reshape(-1, WORDS)
+            self.cache = {"key": key, "functions": (functions, table)}
+        return self.cache["functions"]
+
+    def first_table(self):
+        key = (frozenset(self.excluded), frozenset(self.gates))
+        if self.first_cache.get("key") != key:
+            chosen = [(expression, value) for expression, value in self.first
+                      if expression[0] in self.gates | {"INV"} and self.excluded.isdisjoint(expression[1:])]
+            table = numpy.array([words(value) for _, value in chosen], dtype=numpy.uint64).reshape(-1, WORDS)
+            self.first_cache = {"key": key, "table": ([expression for expression, _ in chosen], table)}
+        return self.first_cache["table"]
 
     @property
     def first(self):
@@ -192,13 +233,15 @@ class Search:
         """An allowed function, or at level 2 a first-level gate, that meets the pattern."""
         if bin(care).count("1") < MIN_CARE:
             return None
-        for source, value in self.functions:
-            if source not in self.excluded and matches(value, required, care):
-                return ("net", source), 0
+        functions, table = self.table()
+        index = first_match(table, required, care)
+        if index is not None:
+            return ("net", functions[index][0]), 0
         if level >= 2:
-            for expression, value in self.first:
-                if expression[0] in self.gates | {"INV"} and self.excluded.isdisjoint(expression[1:]) and matches(value, required, care):
-                    return expression, 1
+            expressions, table = self.first_table()
+            index = first_match(table, required, care)
+            if index is not None:
+                return expressions[index], 1
         return None
 
     def solve(self, required, care, cut_inputs, max_cells):

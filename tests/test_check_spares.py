@@ -246,3 +246,105 @@ def test_bad_group_file_fails(tmp_path):
         result = check(DESIGN, "--group", str(group))
         assert result.returncode == 1, group.name
         assert result.stderr.startswith("check_spares: "), group.name
+
+
+# spares taken by a metal-only change
+
+def change_list(tmp_path, *lines, name="change.tsv"):
+    path = tmp_path / name
+    path.write_text("".join("\t".join(fields) + "\n" for fields in lines))
+    return path
+
+
+NAND_TAKEN = [
+    ("use", "spare_0_nand_0", "NAND2x1_ASAP7_75t_R", "NAND2"),
+    ("net", "eco2_net_1"),
+    ("connect", "spare_0_nand_0", "A", "n1"),
+    ("connect", "spare_0_nand_0", "B", "rd_data"),
+    ("connect", "spare_0_nand_0", "Y", "eco2_net_1"),
+    ("connect", "u_core.count_q$_DFF_P_", "D", "eco2_net_1"),
+]
+
+# spare_0_nand_0 off its tie and driving count_q, as the change above leaves it
+NAND_IN_LOGIC = [
+    (" ( spare_0_nand_0 A ) ( spare_0_nand_0 B )", ""),
+    ("( u_core.state_q\\[3\\]$_DFF_P_ D ) + USE SIGNAL", "( u_core.state_q\\[3\\]$_DFF_P_ D ) ( spare_0_nand_0 A ) + USE SIGNAL"),
+    ("( u_regfile rd_out ) ( _102_ B ) + USE SIGNAL", "( u_regfile rd_out ) ( _102_ B ) ( spare_0_nand_0 B ) + USE SIGNAL"),
+    ("( u_core.count_q$_DFF_P_ D ) ( u_core.flag_q$_DFF_P_ D )", "( u_core.flag_q$_DFF_P_ D )"),
+    ("NETS 13 ;", "NETS 14 ;"),
+    ("END NETS", "    - eco2_net_1 ( spare_0_nand_0 Y ) ( u_core.count_q$_DFF_P_ D ) + USE SIGNAL ;\nEND NETS"),
+]
+
+
+def test_listed_spare_in_logic_passes(tmp_path):
+    design = edited(tmp_path, *NAND_IN_LOGIC)
+    changes = change_list(tmp_path, *NAND_TAKEN)
+    result = check(design, "--used", str(changes), "--routed")
+    assert result.returncode == 0, result.stdout + result.stderr
+    for name in ("composition", "count", "ties", "outputs", "used", "distance", "drivers"):
+        assert status(result, name) == "PASS", name
+    assert "29 spares, 9 logic cells" in result.stdout
+    assert "1 spares listed as used by the change, each in use" in result.stdout
+
+
+def test_unlisted_spare_in_logic_fails(tmp_path):
+    design = edited(tmp_path, *NAND_IN_LOGIC)
+    result = check(design, "--routed")
+    assert result.returncode == 1
+    assert "spare_0_nand_0/A: on n1, not on the tie net of group 0" in result.stdout
+    assert "spare_0_nand_0/B: on rd_data, not on the tie net of group 0" in result.stdout
+    assert "spare_0_nand_0/Y: eco2_net_1 loads u_core.count_q$_DFF_P_/D" in result.stdout
+    assert "spare_0_nand_0/A: on n1, neither its tie net nor a clock net" in result.stdout
+    assert result.stdout.splitlines()[-1] == "check_spares: FAIL ties outputs drivers"
+
+    # a change list that names another spare leaves this one under every rule
+    other = change_list(tmp_path, ("use", "spare_1_nand_0", "NAND2x1_ASAP7_75t_R", "NAND2"))
+    result = check(design, "--used", str(other))
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1] == "check_spares: FAIL ties outputs used"
+    assert "spare_1_nand_0: listed as used, but its inputs are on the tie" in result.stdout
+
+
+def test_listed_spare_not_in_use_fails(tmp_path):
+    changes = change_list(tmp_path, *NAND_TAKEN)
+    result = check(DESIGN, "--used", str(changes))
+    assert result.returncode == 1
+    assert "spare_0_nand_0: listed as used, but its inputs are on the tie or its output drives nothing" in result.stdout
+    assert result.stdout.splitlines()[-1] == "check_spares: FAIL used"
+
+    # inputs moved off the tie but the output left unloaded
+    design = edited(tmp_path, *NAND_IN_LOGIC[:3])
+    result = check(design, "--used", str(changes))
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1] == "check_spares: FAIL used"
+
+    absent = change_list(tmp_path, ("use", "spare_7_nand_0", "NAND2x1_ASAP7_75t_R", "NAND2"), name="absent.tsv")
+    result = check(DESIGN, "--used", str(absent))
+    assert result.returncode == 1
+    assert "spare_7_nand_0: listed as used, but no such spare" in result.stdout
+
+
+def test_change_list_without_use_fails(tmp_path):
+    changes = change_list(tmp_path, *[line for line in NAND_TAKEN if line[0] != "use"])
+    result = check(DESIGN, "--used", str(changes))
+    assert result.returncode == 1
+    assert "no spare is listed as used" in result.stderr
+    assert "check_spares: PASS" not in result.stdout
+
+    result = check(DESIGN, "--used", str(tmp_path / "absent.tsv"))
+    assert result.returncode == 1
+    assert result.stderr.startswith("check_spares: ")
+
+
+def test_map_leaves_used_spare_out(tmp_path):
+    design = edited(tmp_path, *NAND_IN_LOGIC)
+    changes = change_list(tmp_path, *NAND_TAKEN)
+    spare_map = tmp_path / "spares.csv"
+    result = check(design, "--used", str(changes), "--map", str(spare_map))
+    assert result.returncode == 0, result.stdout + result.stderr
+    with open(spare_map, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    instances = [row["instance"] for row in rows]
+    assert len(rows) == 31
+    assert "spare_0_nand_0" not in instances
+    assert "spare_0_nand_1" in instances and "spare_1_nand_0" in instances

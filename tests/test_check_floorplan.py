@@ -20,12 +20,12 @@ TOP_CHECKS = ["aspect", "placed", "tile_row", "tile_orientation", "channels", "m
               "power_layers", "scan_chains", "scan_coverage"]
 
 
-def run(level, design, lefs=(), flow_home=KIT):
+def run(level, design, lefs=(), flow_home=KIT, options=()):
     env = dict(os.environ)
     env.pop("FLOW_HOME", None)
     if flow_home is not None:
         env["FLOW_HOME"] = str(flow_home)
-    command = [sys.executable, str(SCRIPT), "--level", level, str(design)]
+    command = [sys.executable, str(SCRIPT), "--level", level, str(design), *options]
     if lefs:
         command += ["--lef"] + [str(path) for path in lefs]
     result = subprocess.run(command, capture_output=True, text=True, env=env, timeout=60)
@@ -126,6 +126,40 @@ def test_spare_flop_on_chain_fails(tmp_path):
     code, lines = run("lane_tile", variant(tmp_path, TILE_DEF, [(flop(1), "spare_0_flop_0", count)], "lane_tile.def"))
     assert code == 1, lines
     assert {check for check, verdict in verdicts(lines).items() if verdict == "FAIL"} == {"scan_coverage"}, lines
+
+
+# a spare flop that a metal-only change took joins a chain, and only the change list makes it a register
+
+def change_list(tmp_path, *spares):
+    path = tmp_path / "change.tsv"
+    path.write_text("".join(f"use\t{spare}\tSDFHx1_ASAP7_75t_R\tregister\n" for spare in spares))
+    return path
+
+
+def test_listed_spare_flop_on_chain_passes(tmp_path):
+    text = TILE_DEF.read_text()
+    design = variant(tmp_path, TILE_DEF, [(flop(1), "spare_0_flop_0", text.count(flop(1)))], "lane_tile.def")
+    code, lines = run("lane_tile", design, options=["--used", str(change_list(tmp_path, "spare_0_flop_0"))])
+    assert code == 0, lines
+    assert verdicts(lines) == {name: "PASS" for name in TILE_CHECKS}
+    assert "PASS scan_coverage: 8 of 8 scan flops on exactly one chain" in lines
+
+
+def test_listed_spare_flop_off_chain_fails(tmp_path):
+    design = variant(tmp_path, TILE_DEF, SPARE_OFF_CHAIN, "lane_tile.def")
+    code, lines = run("lane_tile", design, options=["--used", str(change_list(tmp_path, "spare_0_flop_0"))])
+    assert code == 1, lines
+    assert {check for check, verdict in verdicts(lines).items() if verdict == "FAIL"} == {"scan_coverage"}, lines
+    assert any(line.startswith("FAIL scan_coverage: 8 of 9") and "spare_0_flop_0" in line for line in lines), lines
+
+
+def test_unlisted_spare_flop_on_chain_fails_with_change_list(tmp_path):
+    text = TILE_DEF.read_text()
+    design = variant(tmp_path, TILE_DEF, [(flop(1), "spare_0_flop_0", text.count(flop(1)))], "lane_tile.def")
+    code, lines = run("lane_tile", design, options=["--used", str(change_list(tmp_path, "spare_0_flop_1"))])
+    assert code == 1, lines
+    assert {check for check, verdict in verdicts(lines).items() if verdict == "FAIL"} == {"scan_coverage"}, lines
+    assert any("but spare spare_0_flop_0 is on a chain" in line for line in lines), lines
 
 
 @pytest.mark.parametrize("name", sorted(TILE_VARIANTS))
@@ -275,6 +309,12 @@ def test_kit_lef_missing(tmp_path):
 
 def test_wrong_level():
     expect_read_failure(run("pol_tracker", TILE_DEF, TOP_LEFS), "holds design lane_tile, not pol_tracker")
+
+
+def test_change_list_without_use_fails(tmp_path):
+    empty = tmp_path / "change.tsv"
+    empty.write_text("net\teco2_net_1\n")
+    expect_read_failure(run("lane_tile", TILE_DEF, options=["--used", str(empty)]), "no spare is listed as used")
 
 
 # routing layers of the flow against the limits

@@ -145,3 +145,46 @@ def test_spare_flop_on_chain_fails(tmp_path, chains):
     assert escaped in text
     with pytest.raises(scan_shift.ReadError, match="is on a chain"):
         findings_of(tmp_path, text.replace(escaped + " ", "spare_99_flop_0 "))
+
+
+# a spare flop that a metal-only change took belongs on a chain, and only the change list makes it a register
+def renamed_flop(chains, text):
+    escaped = flop(chains, 0, 3).replace("[", "\\[").replace("]", "\\]")
+    assert escaped in text
+    return text.replace(escaped + " ", "spare_99_flop_0 ")
+
+
+def check_with_list(tmp_path, text, *spares):
+    design = tmp_path / "lane_tile.def"
+    design.write_text(text)
+    changes = tmp_path / "change.tsv"
+    changes.write_text("".join(f"use\t{spare}\tSDFHx1_ASAP7_75t_R\tregister\n" for spare in spares))
+    command = [sys.executable, os.path.join(ROOT, "scripts", "scan_shift.py"), "--level", "lane_tile", str(design),
+               "--testbench", str(tmp_path / "scan_shift_tb.sv"), "--used", str(changes)]
+    return subprocess.run(command, capture_output=True, text=True, timeout=120)
+
+
+def test_listed_spare_flop_on_chain_passes(tmp_path, chains):
+    result = check_with_list(tmp_path, renamed_flop(chains, open(TILE_DEF).read()), "spare_99_flop_0")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert f"chain 0: length {chains[0].length}," in result.stdout
+    assert (tmp_path / "scan_shift_tb.sv").is_file()
+
+
+def test_unlisted_spare_flop_on_chain_fails_with_list(tmp_path, chains):
+    result = check_with_list(tmp_path, renamed_flop(chains, open(TILE_DEF).read()), "spare_99_flop_1")
+    assert result.returncode == 1
+    assert "error: spare flop spare_99_flop_0 is on a chain" in result.stdout
+
+
+def test_listed_spare_flop_off_chain_fails(tmp_path):
+    text = with_component(open(TILE_DEF).read(), "- spare_99_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 3000 1890 ) FS ;")
+    result = check_with_list(tmp_path, text, "spare_99_flop_0")
+    assert result.returncode == 1
+    assert "error: 1 scan flops on no chain, first spare_99_flop_0" in result.stdout
+
+
+def test_change_list_without_use_fails(tmp_path):
+    result = check_with_list(tmp_path, open(TILE_DEF).read())
+    assert result.returncode == 1
+    assert "no spare is listed as used" in result.stdout

@@ -1,0 +1,24 @@
+module block(clk, a, b, scan_en, scan_in, scan_out, y);
+  input clk;
+  input a;
+  input b;
+  input scan_en;
+  input scan_in;
+  output scan_out;
+  output y;
+  wire _00_;
+  wire _01_;
+  wire _02_;
+  wire mode_q;
+  wire valid_q;
+  wire ready_q;
+  wire limit_q;
+  INVx1_ASAP7_75t_R _05_ (.A(b), .Y(_00_));
+  DFFHQNx1_ASAP7_75t_R \mode_q$_DFF_P_  (.CLK(clk), .D(a), .QN(mode_q));
+  DFFHQNx1_ASAP7_75t_R \valid_q$_DFF_P_  (.CLK(clk), .D(_00_), .QN(valid_q));
+  AOI21x1_ASAP7_75t_R _06_ (.A1(mode_q), .A2(valid_q), .B(limit_q), .Y(_01_));
+  DFFHQNx1_ASAP7_75t_R \ready_q$_DFF_P_  (.CLK(clk), .D(_01_), .QN(ready_q));
+  NOR2x1_ASAP7_75t_R _07_ (.A(valid_q), .B(ready_q), .Y(_02_));
+  DFFHQNx1_ASAP7_75t_R \limit_q$_DFF_P_  (.CLK(clk), .D(_02_), .QN(limit_q));
+  OAI21x1_ASAP7_75t_R _08_ (.A1(ready_q), .A2(limit_q), .B(mode_q), .Y(y));
+endmodule

@@ -730,7 +730,7 @@ eco2stage-views-check: $(ECO2_VIEWS)/pol_tracker.lef $(ECO2_VIEWS)/pol_tracker_p
 
 # the centre of the 2.2 top with the spares that the change uses highlighted, signal wires hidden
 runs/pictures/pol_tracker_eco2_centre.png: $(ECO2)/final.def $(ECO2)/change.tsv flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=0 RESOLUTION=0.05 \
+	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=0 RESOLUTION=0.08 \
 	HIGHLIGHT="$$(awk -F'\t' '$$1 == "use" {printf "%s ", $$2}' $(ECO2)/change.tsv)" AREA="255 15 305 75" \
 	OUT_PNG=$@ openroad -gui -no_splash -exit flow/picture.tcl > $(ECO2)/picture.log 2>&1
 eco2stage-picture: runs/pictures/pol_tracker_eco2_centre.png

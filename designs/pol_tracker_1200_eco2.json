@@ -61,14 +61,10 @@
       "+test=workload",
       "+test=shaped",
       "+test=limit_saturation",
-      "+test=gaps_s1",
-      "+test=gaps_s63",
       "+test=settings_copies",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=hold_reset_min",
-      "+test=reset_write",
-      "+test=reset_read",
       "+test=hold_regs",
       "+test=hold_adapt",
       "+test=hold_write",

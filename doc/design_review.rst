@@ -447,7 +447,7 @@ tile.
      - A NOR2x1 driving the four hold-chain heads, spread over about 19 by 14 um, reaches a slew of
        about 154 ps at SS against the 160 ps limit, and setup to ``adapt[2]`` falls by about 110 ps.
      - medium
-     - A spare gate drives two loads at most. More go behind the group's BUFx4, so the change takes
+     - A spare gate drives two loads at most. More go behind the nearest spare BUFx4, so the change takes
        six spares.
      - electrical and slack checks of the 2.2 sign-off
    * - R49

@@ -519,3 +519,46 @@ A change in the metal layers is made as follows:
 
 A group serves a change of about ten gates and two flops within its reach. A larger change, such as
 the release 1.1 flag (539 cells), needs the base layers.
+
+Release 2.2, the limit hold
+---------------------------
+
+Release 2.2 is the routed 2.1 top with a change in its metal layers, and it is placed exactly as 2.1,
+with the 2.1 tiles. Every cell, its master and its place, the fill, the outline, pins, pin order, LEF
+abstract, power grid and supply points are those of 2.1, so the base layers are the masks of 2.1.
+Software sees CTRL bit 3 (``limit_hold``) and ID 0x5054_0303 (interface document, Release 2.2). A
+2.2 top must be timed with the models of 2.2, since the CTRL read and the adapt copies have new
+paths, and a 2.2 top takes the tiles of 2.1.
+
+.. list-table:: Views of release 2.2
+   :header-rows: 1
+   :widths: 40 60
+
+   * - view
+     - where
+   * - LEF abstract and pin order of the top
+     - ``views/pol_tracker.lef``, ``views/pol_tracker_pins.csv`` (those of 1.0)
+   * - Liberty at SS and FF, ``func`` and ``shift``, and SDC
+     - ``views/eco2/``
+   * - tile LEF, Liberty and spare map
+     - those of 2.1 in ``views/g1200_spare/``
+   * - spare map of the top after the change, without the used spares
+     - ``views/eco2/pol_tracker_spares.csv``
+   * - change list: each used spare, its function, inputs, output and loads
+     - ``views/eco2/pol_tracker_change.csv``
+   * - layers that differ between the 2.1 and 2.2 GDS, the masks of the change
+     - ``views/eco2/pol_tracker_masks.txt``
+   * - GDS, netlist, parasitics and limits
+     - ``build/eco2/views/`` (``make eco2-views``)
+
+The change needs new masks for M1 to M7 and V1 to V6 and no others. M1 changes only by the landing
+pads of the new V1 vias. V7, M8, V8, M9 and every base layer are those of 2.1.
+
+The AXI chain (19) of the top holds 88 flops in 2.2, one more than in 2.1, because the new
+``limit_hold`` register is a used spare flop joined behind ``adapt_q``. The data of every flop ahead
+of it on that chain arrives one shift cycle later and inverted once more. The other chains are those
+of 2.1, and the 2.2 pattern set must be made from the 2.2 netlist.
+
+Six of the 390 spares of the 2.1 top are used, three in group 17 and three in group 1. The 384 that are
+left are listed in the 2.2 spare map and still meet every rule of 2.1 (specification, Release 2.1),
+1.13% of the top's logic cells. Groups 1 and 17 keep their other spares.

@@ -1397,3 +1397,78 @@ An AXI reset returns ``limit_hold`` to 0 and adapt to 1 at AXI edge a+2, with th
 and the core adapts from core cycle 2(a+2)+1 while ``tap_limit`` keeps its value. A mode or step
 change while held takes effect as in release 2.1: the error units use the new mode from cycle h+2 and
 the outputs follow it, and the new step is used by the first update that acts after resumption.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+Release 2.2 is made in the metal layers of the routed 2.1 top (``pol_tracker_1200_spare``) with its
+spare cells, and the tiles are those of 2.1. The sources of 2.1 stay as taped out, and the change is
+one patch of its own (``eco/limit_hold.patch``), which make applies on top of the 1.1 and 2.0 patches
+to a copy under ``build/eco2/src``. The patched RTL is synthesized with the 2.1 settings, for the
+equivalence check and to find the change. The layout takes only cells that the 2.1 top already holds.
+
+The change is found by ``scripts/eco_spares.py``. Both netlists are simulated on the same random
+patterns, with register outputs, ports and macro outputs as inputs. The registers whose next state
+differs are the new ``limit_hold_q``, the eight copies ``adapt[0..7]`` and ``s_axi_rdata[3]`` and
+``[8]``, and the stage stops if it finds any others. The functions that the change may use are the
+nets at the edge of the new netlist's changed cones that the routed netlist carries, in either
+polarity. Every net up to 16 cells behind a group of changed registers is tried as the cut, whose
+loads towards the group then take a new net. The pattern that the new net must carry follows from
+simulating the group's cone with the cut at 0 and at 1. The cut that the fewest spares can drive wins,
+and among those the one farthest from the registers, so the cells between the cut and the registers
+stay on the path, hold buffers included. XOR2 and XNOR2 are used only where no other gate serves,
+because they pass a term that only the patterns show to be exclusive. Each spare is the nearest unused
+one of the 2.1 spare map, and a flop is taken from the tree of its register's clock. A spare gate
+drives two loads at most, and more go behind the group's BUFx4. Logic behind a cut that leads to no
+changed register keeps its old input, from a net that carries the same pattern ahead of the cut. The
+whole patched netlist is then simulated again and must equal the synthesized one at every register
+input.
+
+.. list-table:: The change, in spare groups 17 and 1 at the centre
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - function
+     - spare
+     - connections
+   * - ``limit_hold`` register
+     - ``spare_17_flop_1`` (SDFHx1)
+     - D from the net that already carries ``data_q[3]`` and the AXI reset (the next state of
+       ``start_q[3]``). The clock moves from an AXI leaf that clocks only spares to the CTRL
+       registers' gated clock, as ``limit_hold_q`` is clocked in the RTL. QN carries the inverse.
+   * - stop, ``limit_hold & tap_limit``
+     - ``spare_1_nor_0`` (NOR2)
+     - the QN of ``flag_q[2]`` and of the new register
+   * - ``adapt & ~stop``
+     - ``spare_1_nor_1`` (NOR2) and ``spare_1_buf_1`` (BUFx4)
+     - the QN of ``adapt_q`` and the stop, driving the four hold chains to ``adapt[0..7]``, which are
+       cut from the inverter on ``adapt_q``. The CTRL read keeps that inverter on both of its inputs.
+   * - CTRL bit 3 read
+     - ``spare_17_oai`` (OAI21)
+     - the new register's QN, the inverse of the CTRL decode and the AND4 term of read data bit 3.
+       It replaces that term's inverter at the read multiplexer, giving ``read_value[3] |
+       (is_control & limit_hold)``.
+   * - ID bit 8
+     - ``spare_17_nand_0`` (NAND2)
+     - the AND5 term of read data bit 8 and the inverse of the ID term that bit 9 already uses, so
+       bit 8 reads that term too. It replaces an inverter at the head of the hold chain into
+       ``s_axi_rdata[8]``.
+
+The new flop joins scan chain 19 behind ``adapt_q``, ahead of ``clear_command``, in the same metal
+change. Its SE takes ``adapt_q``'s scan enable. The chain holds one flop more, and the data of every
+flop ahead of the new one arrives inverted once more, since the scan flop has only an inverted
+output. Two inverters lose their loads and stay in place, since they are in the base layers. Their
+inputs keep switching with the read path, so they add a few femtofarads and their leakage, and they
+do not join the spare map, because their inputs are functional nets.
+
+The stage (``flow/pol_tracker_eco2.tcl``) reads the routed 2.1 database, checks that each spare is
+unused, makes the connections of the change list, and stops if any cell is added, removed, moved or
+swapped. Every net whose pins changed is routed again by incremental global routing and detailed
+routing on M2 to M7, since two of the nets that the change cuts ran on M6 and M7 in 2.1. The supply
+grid on M8 and M9 and the vias V7 and V8 do not change. Fill stays as it is.
+
+The change has its own sign-off configuration, ``pol_tracker_1200_eco2``, which includes the limits of
+2.1 unchanged. Its frozen check holds the ports, pins, pin order, outline, placement, base layers and
+clock tree to the routed 2.1 top, except the clock of the used spare flop, and the layers V7 to M9.
+Its own goals are no cell added, removed, moved or resized, setup and hold within 5 ps of the 2.1 top's
+sign-off margins (at least +17.6 ps and +5.2 ps) and power within 1% of 2.1's 151.8 mW (153.3 mW).

@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 """Layers on which two GDS files differ: the masks that a change of the second over the first needs.
 
-Every cell of either file is compared by name, layer by layer, as the sorted list of its shapes and, for
-the layer-less part, of its instances. A layer differs if any cell's shapes on it differ, and a cell
-that only one file holds makes every layer of its shapes differ.
+Every cell of either file is compared by name, layer by layer, as the sorted list of its shapes, and
+its placements of other cells are compared one by one. A placement that only one file holds, a via or
+a standard cell, counts on every layer that the placed cell draws on, its children included.
 """
 import argparse
 import hashlib
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 import klayout.db as db
 
@@ -42,11 +42,19 @@ def digests(path):
             shapes = sorted(str(shape) for shape in cell.shapes(index).each())
             if shapes:
                 result[cell.name][key] = hashlib.sha256("\n".join(shapes).encode()).hexdigest()
-        instances = sorted(f"{layout.cell(inst.cell_index).name} {inst.trans} {inst.cplx_trans}"
-                           for inst in cell.each_inst())
+        instances = sorted(f"{layout.cell(inst.cell_index).name} {inst.cplx_trans}" for inst in cell.each_inst())
         if instances:
-            result[cell.name]["instances"] = hashlib.sha256("\n".join(instances).encode()).hexdigest()
-    return result
+            result[cell.name]["instances"] = instances
+    # the layers that each cell draws on, its children included, so that a placed via or cell that
+    # differs counts on its layers
+    drawn = {}
+    for cell in layout.each_cell():
+        keys = set()
+        for index, key in layers.items():
+            if not cell.begin_shapes_rec(index).at_end():
+                keys.add(key)
+        drawn[cell.name] = keys
+    return result, drawn
 
 
 def main():
@@ -58,21 +66,36 @@ def main():
     args = parser.parse_args()
 
     names = layer_names(args.names)
-    before = digests(args.before)
-    after = digests(args.after)
+    before, drawn_before = digests(args.before)
+    after, drawn_after = digests(args.after)
     if not before or not after:
         print("gds_layers: a file holds no cells", file=sys.stderr)
         return 1
+    drawn = dict(drawn_before)
+    drawn.update(drawn_after)
 
     differing = defaultdict(set)
     present = set()
+    placed = Counter()
     for cell in set(before) | set(after):
         old = before.get(cell, {})
         new = after.get(cell, {})
         for key in set(old) | set(new):
             present.add(key)
-            if old.get(key) != new.get(key):
+            if key == "instances":
+                changed = Counter(old.get(key, [])) - Counter(new.get(key, []))
+                changed += Counter(new.get(key, [])) - Counter(old.get(key, []))
+                for entry, count in changed.items():
+                    child = entry.split()[0]
+                    placed[child] += count
+                    for layer in drawn.get(child, ()):
+                        differing[layer].add(f"{cell}:{child}")
+                if changed:
+                    differing["instances"].add(cell)
+            elif old.get(key) != new.get(key):
                 differing[key].add(cell)
+    for cell in drawn:
+        present.update(drawn[cell])
 
     lines = [f"# layers of {args.after.split('/')[-1]} against {args.before.split('/')[-1]} (scripts/gds_layers.py)",
              "layer,name,differs,cells"]
@@ -80,13 +103,14 @@ def main():
         cells = differing.get(key, set())
         name = names.get(key, "")
         lines.append(f"{key[0]}/{key[1]},{name},{'yes' if cells else 'no'},{' '.join(sorted(cells)) if cells else ''}")
-    placed = differing.get("instances", set())
-    lines.append(f"instances,,{'yes' if placed else 'no'},{' '.join(sorted(placed))}")
+    lines.append("# placements added or removed, by the cell placed: " +
+                 (" ".join(f"{child} {count}" for child, count in sorted(placed.items())) or "none"))
     open(args.out, "w").write("\n".join(lines) + "\n")
     changed = [names.get(key, f"{key[0]}/{key[1]}") for key in sorted(k for k in differing if k != "instances")]
-    print(f"gds_layers: {len(changed)} of {len(present) - ('instances' in present)} layers differ: {' '.join(changed)}")
+    present.discard("instances")
+    print(f"gds_layers: {len(changed)} of {len(present)} layers differ: {' '.join(changed)}")
     if placed:
-        print(f"gds_layers: instances differ in {' '.join(sorted(placed))}")
+        print("gds_layers: placements added or removed: " + " ".join(f"{c} {n}" for c, n in sorted(placed.items())))
     return 0
 
 

@@ -46,6 +46,14 @@ min = 0.0052
 figure = "power_mw"
 max = 153.3
 
+# the 2.1 cases that the change does not reach, beside the twelve runs of the design description: the
+# feeder gaps and the reset cases of the AXI slave
+[[extra_bench]]
+top = "pol_tracker_tb"
+files = ["build/eco2/src/tb/fakeregfile_64x64.sv", "build/eco2/src/tb/pol_tracker_tb.sv"]
+plusargs = ["+test=gaps_s1", "+test=gaps_s63", "+test=reset_write", "+test=reset_read"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pol_tracker_1200_func.sdc"]

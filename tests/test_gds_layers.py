@@ -57,28 +57,29 @@ def rows(out):
     lines = out.read_text().splitlines()
     assert lines[0].startswith("# layers of ")
     assert lines[1] == "layer,name,differs,cells"
-    return {row["layer"]: (row["differs"], row["cells"]) for row in csv.DictReader(lines[1:])}
+    assert lines[-1].startswith("# placements added or removed, by the cell placed: ")
+    return {row["layer"]: (row["differs"], row["cells"]) for row in csv.DictReader(lines[1:-1])}
 
 
 def test_identical_files_differ_nowhere(tmp_path):
     result, out = compare(tmp_path, gds(tmp_path, "base"), gds(tmp_path, "same"))
     assert result.returncode == 0, result.stdout + result.stderr
-    assert rows(out) == {"10/0": ("no", ""), "11/0": ("no", ""), "12/0": ("no", ""), "instances": ("no", "")}
+    assert rows(out) == {"10/0": ("no", ""), "11/0": ("no", ""), "12/0": ("no", "")}
     assert "gds_layers: 0 of 3 layers differ" in result.stdout
 
 
 def test_added_shape_differs_on_its_layer(tmp_path):
     result, out = compare(tmp_path, gds(tmp_path, "base"), gds(tmp_path, "shape"))
     assert result.returncode == 0, result.stdout + result.stderr
-    assert rows(out) == {"10/0": ("no", ""), "11/0": ("yes", "block"), "12/0": ("no", ""), "instances": ("no", "")}
+    assert rows(out) == {"10/0": ("no", ""), "11/0": ("yes", "block"), "12/0": ("no", "")}
     assert "gds_layers: 1 of 3 layers differ: 11/0" in result.stdout
 
 
-def test_moved_instance_differs_in_instances(tmp_path):
+def test_moved_instance_differs_on_the_layers_it_draws(tmp_path):
     result, out = compare(tmp_path, gds(tmp_path, "base"), gds(tmp_path, "moved"))
     assert result.returncode == 0, result.stdout + result.stderr
-    assert rows(out) == {"10/0": ("no", ""), "11/0": ("no", ""), "12/0": ("no", ""), "instances": ("yes", "block")}
-    assert "gds_layers: instances differ in block" in result.stdout
+    assert rows(out) == {"10/0": ("yes", "block:leaf"), "11/0": ("yes", "block:leaf"), "12/0": ("no", "")}
+    assert "gds_layers: placements added or removed: leaf 2" in result.stdout
 
 
 @pytest.mark.parametrize("empty_side", ["before", "after"])

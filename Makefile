@@ -708,7 +708,7 @@ $(ECO2_VIEWS)/pol_tracker_change.csv: $(ECO2)/change.tsv
 # the layers of the 2.2 GDS that differ from 2.1's: the masks that the change needs
 $(ECO2_VIEWS)/pol_tracker_masks.txt: $(ECO2)/final.gds $(TOP)/final.gds scripts/gds_layers.py
 	mkdir -p $(ECO2_VIEWS)
-	$(PYTHON_EXE) scripts/gds_layers.py $(TOP)/final.gds $(ECO2)/final.gds --names $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@
+	$(PYTHON) scripts/gds_layers.py $(TOP)/final.gds $(ECO2)/final.gds --names $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@
 ECO2_COMMITTED_VIEWS := $(foreach run,$(VIEW_RUNS),pol_tracker_$(run).lib) pol_tracker_func.sdc pol_tracker_shift.sdc \
   pol_tracker_spares.csv pol_tracker_change.csv pol_tracker_masks.txt
 ECO2_ALL_VIEWS := $(TOP_VIEWS) $(BUILT_VIEWS) pol_tracker_spares.csv pol_tracker_change.csv pol_tracker_masks.txt

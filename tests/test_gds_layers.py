@@ -1,6 +1,6 @@
 import csv
-import os
 import subprocess
+import sys
 from pathlib import Path
 
 import pytest
@@ -32,10 +32,8 @@ layout.write(path)
 
 
 def python_exe():
-    # the script needs the klayout module, which only this interpreter is sure to have
-    executable = os.environ.get("PYTHON_EXE")
-    assert executable, "PYTHON_EXE is not set, so the layer comparison cannot run"
-    return executable
+    # the script needs the klayout module; an interpreter without it fails these tests
+    return sys.executable
 
 
 def gds(tmp_path, variant):

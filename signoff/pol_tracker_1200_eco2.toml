@@ -34,6 +34,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the 22 nets whose pins the change moves (6 new, 4 cut, 9 with a new load, the spare flop's old clock
+# leaf and the tie nets of groups 1 and 17) and the one whose wire blocks the access to a moved pin
+# (_07528_ on the CTRL read multiplexer, beside its B2)
+[[goal]]
+figure = "nets_rerouted"
+max = 23
+
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0176

@@ -475,6 +475,33 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 0 router, 0 deck rules
      - as runs 38 and 48
      - spare_1200.rst
+   * - 53
+     - all levels, make signoff at e0316de, 69 of 69 steps in 90 minutes
+     - as runs 28, 38 and 48
+     - 0
+     - as runs 28, 38 and 48
+     - as runs 28, 38 and 48
+     - 0 router, 0 deck rules
+     - as runs 28, 38 and 48
+     - eco2.rst
+   * - 54
+     - 2.2 top, change routed, six spares of group 17
+     - +15.8 (router)
+     - 0
+     - +10.5 (router)
+     - not kept
+     - 0 router
+     - as run 53
+     - eco2.rst
+   * - 55
+     - 2.2 top, change routed and signed off, spares of groups 17 and 1
+     - +22.6
+     - 0
+     - +10.2
+     - 21 gcells / 21, as 2.1
+     - 0 router, 0 deck rules
+     - as run 53
+     - eco2.rst
 
 
 Overflow is the global router's count of congested gcells and the sum of their overflow in its last

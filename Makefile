@@ -87,7 +87,7 @@ STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS
 # register-file timing model
 # the kit's view carries its own internal and leakage power, which sign-off would count on top of the
 # specification's figure for each macro, so the layout and sign-off read this model without it
-$(BUILD)/macros/$(MACRO).stamp: STAMP_VARS = $(MACRO)
+$(BUILD)/macros/$(MACRO).stamp: private STAMP_VARS = $(MACRO)
 $(BUILD)/macros/$(MACRO).stamp: scripts/regfile_liberty.py $(MACRO_LEF) $(KIT_MACRO_LIB) FORCE
 	@$(STAMP)
 $(MACRO_LIB): $(BUILD)/macros/$(MACRO).stamp
@@ -252,7 +252,9 @@ $(TOP)/7_route.def: $(TOP)/route.stamp
 	$(call layout,flow/route.tcl,$(TOP)/7_route.log)
 
 # the last hold misses and the clock groups' balance, mended on the routed database
-$(TOP)/eco.stamp: STAMP_VARS += ROUNDS=$(TOP_ECO_ROUNDS)
+# private, so that the tile and top stamps reached through this one keep their own content; inherited,
+# the rounds made them differ from the tile build and rebuilt the tile behind its sign-off run
+$(TOP)/eco.stamp: private STAMP_VARS += ROUNDS=$(TOP_ECO_ROUNDS)
 $(TOP)/eco.stamp: $(TOP)/7_route.def flow/pol_tracker_eco.tcl flow/pol_tracker_clock_groups.tcl \
   flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
@@ -576,7 +578,7 @@ eco-picture: runs/pictures/pol_tracker_eco1_centre.png
 GRADE_BUILD := build/g1200
 GRADE_SRC := $(GRADE_BUILD)/src
 GRADE_PATCHES := $(ECO_PATCH) $(wildcard eco/grade_1200.patch)
-$(GRADE_BUILD)/src.stamp: STAMP_VARS = $(GRADE_PATCHES)
+$(GRADE_BUILD)/src.stamp: private STAMP_VARS = $(GRADE_PATCHES)
 $(GRADE_BUILD)/src.stamp: $(GRADE_PATCHES) $(filter-out tb/pending,$(wildcard rtl/* tb/* model/*)) FORCE
 	@$(STAMP)
 $(GRADE_SRC)/patched: $(GRADE_BUILD)/src.stamp
@@ -597,7 +599,7 @@ grade-src: $(GRADE_SRC)/patched
 ECO2 := build/eco2
 ECO2_SRC := $(ECO2)/src
 ECO2_PATCHES := $(GRADE_PATCHES) eco/limit_hold.patch
-$(ECO2)/src.stamp: STAMP_VARS = $(ECO2_PATCHES)
+$(ECO2)/src.stamp: private STAMP_VARS = $(ECO2_PATCHES)
 $(ECO2)/src.stamp: $(ECO2_PATCHES) $(filter-out tb/pending,$(wildcard rtl/* tb/* model/*)) FORCE
 	@$(STAMP)
 $(ECO2_SRC)/patched: $(ECO2)/src.stamp

@@ -5,8 +5,8 @@ Release 2.2 adds the limit hold (CTRL bit 3) and ID 0x5054_0303 to the routed 2.
 its spare cells alone. ``make eco2-final`` applies ``eco/limit_hold.patch`` to a copy of the 2.1
 sources, synthesizes it with the 2.1 settings, finds the change with ``scripts/eco_spares.py`` and
 makes it with ``flow/pol_tracker_eco2.tcl`` on the 2.1 database. The tiles are those of 2.1. Run 54
-was the first layout, run 55 the layout that was kept and its first sign-off, and run 56 is
-``make signoff`` from a clean checkout, whose figures are given below.
+was the first layout, run 55 the layout that was kept and its first sign-off, and runs 56 and 57 are
+``make signoff`` from a clean checkout. The figures below are those of run 57.
 
 .. figure:: pictures/pol_tracker_eco2_centre.png
 
@@ -94,6 +94,18 @@ an unused spare added to the list it fails on that one:
      spare_3_nand_1: listed as used, but its inputs are on the tie or its output drives nothing
    used         FAIL  7 spares listed as used by the change, each in use
 
+Run 56 was ``make signoff`` from a clean checkout of a63b3c4, with the releases in three lanes side by
+side (1.0 and 1.1, 2.0, and 2.1 with 2.2). It rebuilt the 2.1 top byte for byte equal to run 53 and
+the 2.2 top equal to run 55, and 76 of the 77 steps it ran passed. The sign-off of
+``pol_tracker_1200_eco2`` passed 30 checks and failed the levels check, because the 2.2 build had
+rebuilt the 2.1 tile after the tile's own sign-off run, so that no run had judged the tile's new GDS.
+The top's ECO stage sets the number of its rounds as a target variable of its stamp, and make passes
+such a variable on to every prerequisite that the target reaches first. The 2.2 build reaches the
+tile's stamps through the top's ECO stage, where they took the rounds into their content and differed
+from the tile's own build. The variables are now private to their targets (7dabb26), and run 57 is the
+run again. The run was stopped there, after 80 minutes, with the nine checks of 2.2 that follow its
+sign-off not run.
+
 Before and after
 ----------------
 
@@ -103,10 +115,10 @@ Before and after
 
    * - figure
      - 2.1 (run 53)
-     - 2.2 (run 56)
+     - 2.2 (run 57)
    * - setup, hold at sign-off
      - +22.6 ps, +10.2 ps
-     - see run 56
+     - see run 57
    * - flat setup at SS, hold at FF
      - +3.3 ps, +7.7 ps
      - +3.3 ps, +7.7 ps (run 55)

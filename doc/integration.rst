@@ -509,13 +509,13 @@ A change in the metal layers is made as follows:
 3. On the routed database, disconnect each used spare's inputs from its tie net and its output from
    nothing, connect them as the change needs, and route only those nets and the ones that were cut.
    Every cell keeps its place and master, so the base layers are those taped out. A used spare
-   keeps its instance name, and the frozen check of the change lists the used spares under its
-   exceptions for the netlist only.
+   keeps its instance name. The frozen check of the change needs an exception only for a spare flop
+   whose clock moves to another branch.
 4. A used spare flop joins the nearest chain on its own clock leaf: the net between two neighbouring
    chain flops is cut and routed through its SI and QN, and its SE goes to ``scan_en``. The scan
    shift test, shift-mode hold and the chain lengths in the scan table are then rerun and restated.
-5. Run the spare check on the changed database. The used spares fail its tie and output rules by
-   design, and every spare that it names must be one of them.
+5. Run the spare check on the changed database with the change list (``--used``). The used spares
+   are then held to be in use, and every other spare to the rules of 2.1.
 
 A group serves a change of about ten gates and two flops within its reach. A larger change, such as
 the release 1.1 flag (539 cells), needs the base layers.

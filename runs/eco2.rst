@@ -106,6 +106,19 @@ from the tile's own build. The variables are now private to their targets (7dabb
 run again. The run was stopped there, after 80 minutes, with the nine checks of 2.2 that follow its
 sign-off not run.
 
+Run 57 was ``make signoff`` from a clean checkout of 7dabb26 in the same three lanes. It passed all
+84 steps in 88 minutes, with SIGNOFF PASS for all eight configurations, and the 2.2 databases equal to
+run 55. Run 58 is ``signoff run --release`` of ``pol_tracker_1200_eco2`` on that build.
+
+::
+
+   PASS  frozen       12 of 12 items passed, 185 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS pol_tracker_1200_eco2: 31 passed; not applicable: antenna, faults, record
+   PASS VDD: tile 0.883% + top 1.949% = 2.832% (at most 3%)
+   signoff: 84 passed, 0 failed
+
 Before and after
 ----------------
 
@@ -118,7 +131,13 @@ Before and after
      - 2.2 (run 57)
    * - setup, hold at sign-off
      - +22.6 ps, +10.2 ps
-     - see run 57
+     - +22.6 ps, +10.2 ps
+   * - power at the workload (estimate)
+     - 151.8 mW
+     - 151.8 mW
+   * - static drop at the top, sum with the tile (estimates)
+     - 1.95% / 1.79%, 2.83% / 2.73%
+     - 1.95% / 1.79%, 2.83% / 2.73%
    * - flat setup at SS, hold at FF
      - +3.3 ps, +7.7 ps
      - +3.3 ps, +7.7 ps (run 55)

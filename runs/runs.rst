@@ -511,6 +511,15 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 0 router, 0 deck rules
      - as runs 53 and 55
      - eco2.rst
+   * - 57
+     - all levels with 2.2, make signoff at 7dabb26 in three lanes, 84 of 84 steps in 88 minutes
+     - as runs 53 and 55
+     - 0
+     - as runs 53 and 55
+     - as runs 53 and 55
+     - 0 router, 0 deck rules
+     - as runs 53 and 55
+     - eco2.rst
 
 
 Overflow is the global router's count of congested gcells and the sum of their overflow in its last

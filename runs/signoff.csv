@@ -71,6 +71,21 @@ pol_tracker_1200,setup_slack_ns,0.007264
 pol_tracker_1200,synth_cells,16061
 pol_tracker_1200,timed_endpoints,22082
 pol_tracker_1200,wire_length_um,531149
+pol_tracker_1200_eco2,bench_symbols_per_clock,8
+pol_tracker_1200_eco2,bench_tap_loop_cycles,14
+pol_tracker_1200_eco2,cell_area_um2,4792.91
+pol_tracker_1200_eco2,core_area_um2,49478.3
+pol_tracker_1200_eco2,die_area_um2,50280.5
+pol_tracker_1200_eco2,excepted_endpoints,28
+pol_tracker_1200_eco2,exceptions,7
+pol_tracker_1200_eco2,hold_slack_ns,0.010172
+pol_tracker_1200_eco2,max_delays_ns,0.6
+pol_tracker_1200_eco2,period_ns,0.8333
+pol_tracker_1200_eco2,power_mw,151.786
+pol_tracker_1200_eco2,setup_slack_ns,0.022597
+pol_tracker_1200_eco2,synth_cells,16144
+pol_tracker_1200_eco2,timed_endpoints,22086
+pol_tracker_1200_eco2,wire_length_um,531480
 pol_tracker_1200_spare,bench_symbols_per_clock,8
 pol_tracker_1200_spare,bench_tap_loop_cycles,14
 pol_tracker_1200_spare,cell_area_um2,4792.91

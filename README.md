@@ -7,7 +7,9 @@ per polarization to carrier-phase recovery. The taps adapt in a 14-cycle loop, p
 radii for uniform 64-QAM or against nine ring radii for shaped 64-QAM. It is built in ASAP7 at 1.125 GHz
 as a top, `pol_tracker`, with eight hardened lane tiles, `lane_tile`, and six register-file macros, and
 as a 1.2 GHz grade of the same block (release 2.0), which release 2.1 carries with spare cells for
-changes in the metal layers alone.
+changes in the metal layers alone. Release 2.2 is the first such change: a limit-hold bit that stops
+adaptation by itself when a tap reaches a rail, made in the metal layers of the routed 2.1 top with six
+of its spares.
 
 ![pol_tracker routed strip, 568 x 89 um, tiles 0 to 7 west to east](runs/pictures/pol_tracker_routed.png)
 
@@ -16,6 +18,11 @@ in [doc/interface.rst](doc/interface.rst). The review table is [doc/design_revie
 and the notes for the DSP top owner are [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+Release 2.2, the limit hold (CTRL bit 3, ID 0x5054_0303), is a change in the metal layers of the routed
+2.1 top (`pol_tracker_1200_eco2`): no cell added, removed, moved or resized, six spares of groups 17 and
+1 used, 23 nets routed again, new masks for M1 to M7 and V1 to V6 only. It gives SIGNOFF PASS (run 57) and SIGNOFF PASS with `--release` (run 58), with setup +22.6 ps, hold +10.2 ps and 151.8 mW (estimate), as 2.1. Its figures are
+those of run 57 (make signoff at 7dabb26) and its record is [runs/eco2.rst](runs/eco2.rst).
 
 Releases 1.0 and 1.1 are signed off, release 2.0, a 1.2 GHz grade of release 1.1 in the same slot,
 gives SIGNOFF PASS at both of its levels, and release 2.1, the 2.0 grade with spare cells for changes
@@ -32,7 +39,8 @@ releases, the 2.1 levels byte for byte equal to run 48, and passed 68 of 69 step
 six of the seven configurations; `pol_tracker_1200` failed only its rebuilt check, by 0.1 ps in its
 views, because the ECO stage's new rounds moved 2.0's parasitics. After the fix (commit cd85440) 1.0,
 1.1 and 2.0 rebuild to their released databases byte for byte, and the whole sign-offs of the 2.0 tile and top pass
-again (run 52), but no whole `make signoff` was run at the final commit. Run 52 also ran
+again (run 52). `make signoff` from a clean checkout of e0316de (run 53) then passed all 69 steps with
+SIGNOFF PASS for all seven configurations, every figure equal to the table's, in 90 minutes. Run 52 also ran
 `signoff run --release` on both 2.1 levels. The 2.1 figures below are those of run 48 (commit c374176
 for the layout, 4118d5b for the record), reproduced by run 51. The figures are recorded in
 `runs/signoff.csv`. `tb/pending` is empty. Every figure
@@ -43,9 +51,8 @@ below names its run; the runs are listed in [runs/runs.rst](runs/runs.rst), the 
 
 ![lane_tile routed, 55.08 x 84.24 um, pins on the east edge](runs/pictures/lane_tile_routed.png)
 
-Every target of the specification is closed at all four releases. One whole `make signoff` with every
-step passing at the final commit is open (row below), and the known weaknesses below the table stay
-listed.
+Every target of the specification is closed at all five releases. `make signoff` from a clean checkout of 7dabb26 (run 57) rebuilt all five releases and gave SIGNOFF PASS for all eight configurations with every step passing. The known weaknesses
+below the table stay listed.
 
 | target (SS, 0.63 V, 100 C) | specification | measured | status | run | commit |
 |---|---|---|---|---|---|
@@ -68,7 +75,13 @@ listed.
 | 2.1: static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.88% / 0.94%, top 1.95% / 1.79%, sum 2.83% / 2.73% (VDD / VSS, estimates) | closed | runs 48, 51 | 4118d5b, 484eb13 |
 | 2.1: SLVT share, tile utilization | at most 25%; 58% within a point | tile 23.97%, top 11.63%; tile 58.2%, its south-west corner now filled | closed | runs 48, 51 | 4118d5b, 484eb13 |
 | 2.1: drop-in, function | outline, pins and pin order of 1.0; loop 15, 8 symbols | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 14 cycles, 8 symbols per clock; bench passes on both routed netlists in four-state logic; equivalence proved at both levels, spares included; 4 of 4 and 20 of 20 chains shift | closed | runs 48, 51 | 4118d5b, 484eb13 |
-| make signoff, all releases | every step passes from a clean checkout | run 51 at 484eb13: 68 of 69 steps, SIGNOFF PASS for six of seven configurations; `pol_tracker_1200` failed its rebuilt check by 0.1 ps in its views, fixed at cd85440 and passed alone in run 52; no whole run at the final commit | open | runs 51, 52 | 484eb13, cd85440 |
+| make signoff, releases 1.0 to 2.1 | every step passes from a clean checkout | run 53 at e0316de: 69 of 69 steps, SIGNOFF PASS for all seven configurations, every figure equal to runs 28, 38 and 48, 90 minutes with the levels signed off one after another | closed | run 53 | e0316de |
+| make signoff, all releases with 2.2 | every step passes from a clean checkout, about two hours | run 57 at 7dabb26: 84 of 84 steps, SIGNOFF PASS for all eight configurations, in 88 minutes with the releases in three lanes side by side; run 56 at a63b3c4 stopped at the 2.2 levels check (the 2.1 tile rebuilt behind its own run, fixed at 7dabb26) | closed | runs 56, 57 | a63b3c4, 7dabb26 |
+| sign-off, pol_tracker_1200_eco2 (2.2) | SIGNOFF PASS at 833.3 ps, and with --release | PASS, 31 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW (estimate); frozen passes with the one listed clock exception; `--release` PASS (run 58) | closed | runs 57, 58 | 7dabb26 |
+| 2.2: change in the metal layers | no cell added, removed or moved; nets routed again no more than the change needs; only spares | 0 added, 0 removed, 0 resized, 0 moved; 23 nets routed again: the 22 whose pins the change moves and one whose wire blocked a moved pin; 6 spares (a flop, two NOR2, a BUFx4, an OAI21, a NAND2); 384 left (1.13%), each held to the 2.1 rules; masks M1 to M7 and V1 to V6 | closed | runs 55, 57 | 7dabb26 |
+| 2.2: slack, flat timing, skew | at least +17.6 / +5.2 ps; met; at most 100 ps | +22.6 / +10.2 ps at sign-off (2.1: +22.6 / +10.2); flat setup +3.3 ps at SS, hold +7.7 ps at FF; spread 36.3 / 30.9 ps, as 2.1 | closed | runs 55, 57 | 7dabb26 |
+| 2.2: power, drop | at most 1% over 2.1 (153.3 mW); 2% a rail at the top | 151.8 mW (2.1: 151.8, estimates); drop 1.95% at the top, sum with the tile 2.83% / 2.73% (VDD / VSS, estimates), as 2.1 | closed | run 57 | 7dabb26 |
+| 2.2: function | bit-exact; loop 15, 8 symbols; 2.1 cases unchanged but for ID | 16 of 16 bench runs on the patched RTL (12 of the design description and 4 as an extra bench), 34 of 34 in four-state logic; 8 of 8 four-state runs on the routed 2.2 netlist; 14 cycles, 8 symbols per clock; the new cases fail on the 2.1 RTL; 38 of 38 mutants of the patch's lines caught; equivalence proved (3,937 of 3,937 compare points); chain 19 of 88 flops shifts with the other 19 | closed | runs 55, 57 | 7dabb26 |
 | ECO: cells added | at most the synthesized cones (539) | 319 added, 57 removed, 0 resized or moved, 1,348 nets routed again | closed | run 28 | 9a1d201 |
 | ECO: slack | within 5 ps of 1.0's +26.8 / +10.4 ps | +26.2 / +10.4 ps | closed | run 28 | 9a1d201 |
 | ECO: frozen | ports, pins, pin order, outline, 1.0 placement, clock tree, M8 and M9 | unchanged but for the 57 removed cells and the new flop, listed with their reason | closed | run 28 | 9a1d201 |
@@ -135,14 +148,21 @@ Release 2.1 keeps little in hand where 2.0 did: its flat setup slack is 3.3 ps o
 hold padding on shared control nets the ECO stage answers with later clocks at the captures, and its
 top's VDD drop is 1.95% of the 2% share (an estimate). Its tile's setup slack fell from 20.0 to 12.2 ps
 now that the tile is spread over its whole core. The top's hold buffer count varies with each run's
-placement (2,253 to 4,559 over runs 42 to 48). No metal-only change has been tried on the spares; the
-integration notes give the method only.
+placement (2,253 to 4,559 over runs 42 to 48). Release 2.2 is the first change made on the spares.
+
+Release 2.2 keeps the margins of 2.1, since its paths to the new logic are short and its timing
+at sign-off equals 2.1's. The change's nets that ran on M6 and M7 in 2.1 are routed again whole, so
+those masks change although the change needs no wire there (review R49), and the frozen start is the
+rebuilt 2.1 top, which only its views and spare map tie to the released base layers (review R52). The
+four 2.1 bench cases that the change does not reach run as an extra bench, which the sign-off command
+leaves out of a release run, and not in four-state logic.
 
 RTL freeze: the RTL is frozen at commit f1f3e3a. It was first frozen at 0e0d18f, and its one change since
 is the fix of review finding R15 in the AXI slave, found by the reset testbench. The change of release
 1.1 is a patch in `eco/` that make applies to a copy under `build/eco1/src`, and release 2.0 adds its own
 patch on top of it in a copy under `build/g1200/src`; `rtl/`, `tb/` and `model/` stay as released and
-are held by the lock. Release 2.1 uses the 2.0 sources unchanged.
+are held by the lock. Release 2.1 uses the 2.0 sources unchanged, and release 2.2 adds its own patch
+(`eco/limit_hold.patch`) on top of them in a copy under `build/eco2/src`.
 
 ## Release 1.0
 
@@ -210,6 +230,23 @@ The Liberty models, SDC, the tile's LEF and models and both spare maps are commi
 builds the GDS, netlists and parasitics into `build/g1200_spare/views/`. Figures that rest on the
 abstract register files are estimates.
 
+## Release 2.2
+
+Release 2.2 adds CTRL bit 3, `limit_hold`: while it and STATUS `tap_limit` are both 1, no accumulator
+takes an update, and adaptation resumes when `tap_limit` is cleared with no tap on a rail or when the
+bit is written 0. The cycles of the stop and the resumption are in the specification's Release 2.2
+section, and every case in which a limit event, a clear, a CTRL write and a tap write meet is in the
+interface document. The change is found from the patched synthesis by `scripts/eco_spares.py`, which
+simulates both netlists, cuts each changed register's cone where the fewest spares serve and takes the
+nearest unused spares from the 2.1 spare map, and is made on the routed 2.1 top by
+`flow/pol_tracker_eco2.tcl` (`make eco2-final`). The tiles are those of 2.1.
+
+![pol_tracker_eco2 centre, used spares highlighted](runs/pictures/pol_tracker_eco2_centre.png)
+
+The Liberty models, SDC, the spare map that remains, the change list and the list of masks are
+committed in `views/eco2/`; the LEF and pin order are those of 1.0. `make eco2-views` builds the GDS,
+netlist and parasitics into `build/eco2/views/`.
+
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run` after it installs pytest and NumPy). It runs the model and
@@ -237,7 +274,8 @@ M failed`.
 | `make equivalence-tile-final`, `equivalence-top-final`, `equivalence-eco1` | the routed netlists proved equal to their RTL |
 | `make grade-TARGET` | any target above for the 1200 MHz grade, under `build/g1200` with the grade's sources, constraints and settings (`make grade-top-final`, `make grade-views`, `make grade-pictures`, `make grade-path-table`) |
 | `make spare-TARGET` | any target above for release 2.1, under `build/g1200_spare` (`make spare-top-final`, `make spare-views`, `make spare-spare-check`, `make spare-pictures`) |
-| `make signoff` | both levels, the ECO, both grade levels and both 2.1 levels to GDS and the views, the equivalence proofs, the sign-off command on each (recorded), and every project check |
+| `make eco2-TARGET` | release 2.2 under `build/eco2`: `eco2-src`, `eco2-synth`, `eco2-change` (the change list), `eco2-final` (the change on the routed 2.1 top to GDS), `eco2-equivalence`, `eco2-views`, `eco2-views-check`, `eco2-views-update`, `eco2-flat-timing`, `eco2-spare-check`, `eco2-bench-four-state`, `eco2-picture` |
+| `make signoff` | all five releases to GDS and the views, the equivalence proofs, the sign-off command on each of the eight configurations (recorded), and every project check, in three lanes side by side (1.0 and 1.1, 2.0, 2.1 and 2.2) |
 | `make bench-four-state` | the bench in four-state logic and from random start states |
 | `make unit-counts` | each unit synthesized alone, for the cell counts above |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
@@ -256,13 +294,13 @@ content of their inputs changes.
 | `tb/` | the self-checking testbench and the register-file model with the LEF's pins |
 | `model/` | the NumPy reference model, its tests and the case generator |
 | `tests/` | generated bench cases and the inputs and tests of the project's own checks |
-| `eco/` | the release 1.1 patch of the RTL, model and testbench, and the 2.0 grade's patch on top of it |
+| `eco/` | the release 1.1 patch of the RTL, model and testbench, the 2.0 grade's patch on top of it, and the 2.2 limit-hold patch on top of both |
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
 | `flow/` | floorplan, pin, fence, power-grid, scan, slice, placement and routing scripts |
 | `scripts/` | the project's own checks (floorplan and scan, slices, spare cells, Vt share) and CI steps |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions of both levels for the sign-off command |
 | `runs/` | the run table, run records and layout pictures |
-| `views/` | the committed hand-off views, generated by `make views` (1.1 in `views/eco1`, 2.0 in `views/g1200`, 2.1 in `views/g1200_spare`) |
+| `views/` | the committed hand-off views, generated by `make views` (1.1 in `views/eco1`, 2.0 in `views/g1200`, 2.1 in `views/g1200_spare`, 2.2 in `views/eco2`) |
 | `doc/` | specification, interface, review table and integration notes |
 | `tools/` | everything that names a tool |

@@ -108,7 +108,8 @@ sign-off not run.
 
 Run 57 was ``make signoff`` from a clean checkout of 7dabb26 in the same three lanes. It passed all
 84 steps in 88 minutes, with SIGNOFF PASS for all eight configurations, and the 2.2 databases equal to
-run 55. Run 58 is ``signoff run --release`` of ``pol_tracker_1200_eco2`` on that build.
+run 55. Run 58, ``signoff run --release`` of ``pol_tracker_1200_eco2`` on that build, passed 32 checks
+with every figure within the record (``runs/reports/pol_tracker_1200_eco2_release.txt``).
 
 ::
 

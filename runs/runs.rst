@@ -520,6 +520,15 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 0 router, 0 deck rules
      - as runs 53 and 55
      - eco2.rst
+   * - 58
+     - 2.2 top, release run on run 57's build
+     - +22.6
+     - 0
+     - +10.2
+     - as run 55
+     - 0 router, 0 deck rules
+     - as run 53
+     - eco2.rst
 
 
 Overflow is the global router's count of congested gcells and the sum of their overflow in its last

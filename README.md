@@ -41,7 +41,7 @@ views, because the ECO stage's new rounds moved 2.0's parasitics. After the fix 
 1.1 and 2.0 rebuild to their released databases byte for byte, and the whole sign-offs of the 2.0 tile and top pass
 again (run 52). `make signoff` from a clean checkout of e0316de (run 53) then passed all 69 steps with
 SIGNOFF PASS for all seven configurations, every figure equal to the table's, in 90 minutes. Run 52 also ran
-`signoff run --release` on both 2.1 levels. The 2.1 figures below are those of run 48 (commit c374176
+`signoff run --release` on both 2.1 levels, and run 58 on the 2.2 top. The 2.1 figures below are those of run 48 (commit c374176
 for the layout, 4118d5b for the record), reproduced by run 51. The figures are recorded in
 `runs/signoff.csv`. `tb/pending` is empty. Every figure
 below names its run; the runs are listed in [runs/runs.rst](runs/runs.rst), the 1.0 closure in
@@ -59,7 +59,7 @@ below the table stay listed.
 | sign-off, lane_tile | SIGNOFF PASS | PASS, 28 checks; setup +21.4 ps, hold +10.5 ps, 12.38 mW | closed | run 28 | 9a1d201 |
 | sign-off, pol_tracker (1.0) | SIGNOFF PASS | PASS, 30 checks; setup +26.8 ps, hold +10.4 ps, 141.9 mW (estimate) | closed | run 28 | 9a1d201 |
 | sign-off, pol_tracker_eco1 (1.1) | SIGNOFF PASS | PASS, 31 checks; setup +26.2 ps, hold +10.4 ps, 142.0 mW (estimate) | closed | run 28 | 9a1d201 |
-| release bars | SIGNOFF PASS with --release | 1.0: PASS at both levels (run 27, 26080ee); 1.1: PASS, 32 checks, every figure within the record; 2.0: PASS, 29 checks (tile) and 31 (top), every figure within the record (run 40); 2.1: PASS, 29 checks (tile) and 31 (top), every figure within the record (run 52) | closed | runs 27, 29, 40, 52 | 26080ee, 9a1d201, 3e845d6, cd85440 |
+| release bars | SIGNOFF PASS with --release | 1.0: PASS at both levels (run 27, 26080ee); 1.1: PASS, 32 checks, every figure within the record; 2.0: PASS, 29 checks (tile) and 31 (top), every figure within the record (run 40); 2.1: PASS, 29 checks (tile) and 31 (top), every figure within the record (run 52); 2.2: PASS, 32 checks, every figure within the record (run 58) | closed | runs 27, 29, 40, 52, 58 | 26080ee, 9a1d201, 3e845d6, cd85440, 7dabb26 |
 | sign-off, lane_tile_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 28 checks; setup +20.0 ps, hold +5.6 ps, 13.51 mW | closed | runs 38, 39, 52 | 3e845d6, cd85440 |
 | sign-off, pol_tracker_1200 (2.0) | SIGNOFF PASS at 833.3 ps | PASS, 30 checks; setup +7.3 ps, hold +10.4 ps, 153.6 mW (estimate) | closed | runs 38, 39, 52 | 3e845d6, cd85440 |
 | 2.0: flat timing and skew | met; at most 100 ps | setup +4.3 ps at SS, hold +5.8 ps at FF; spread 59.5 / 29.7 ps (SS / FF) | closed | runs 38, 39 | 3e845d6 |
@@ -77,7 +77,7 @@ below the table stay listed.
 | 2.1: drop-in, function | outline, pins and pin order of 1.0; loop 15, 8 symbols | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 14 cycles, 8 symbols per clock; bench passes on both routed netlists in four-state logic; equivalence proved at both levels, spares included; 4 of 4 and 20 of 20 chains shift | closed | runs 48, 51 | 4118d5b, 484eb13 |
 | make signoff, releases 1.0 to 2.1 | every step passes from a clean checkout | run 53 at e0316de: 69 of 69 steps, SIGNOFF PASS for all seven configurations, every figure equal to runs 28, 38 and 48, 90 minutes with the levels signed off one after another | closed | run 53 | e0316de |
 | make signoff, all releases with 2.2 | every step passes from a clean checkout, about two hours | run 57 at 7dabb26: 84 of 84 steps, SIGNOFF PASS for all eight configurations, in 88 minutes with the releases in three lanes side by side; run 56 at a63b3c4 stopped at the 2.2 levels check (the 2.1 tile rebuilt behind its own run, fixed at 7dabb26) | closed | runs 56, 57 | a63b3c4, 7dabb26 |
-| sign-off, pol_tracker_1200_eco2 (2.2) | SIGNOFF PASS at 833.3 ps, and with --release | PASS, 31 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW (estimate); frozen passes with the one listed clock exception; `--release` PASS (run 58) | closed | runs 57, 58 | 7dabb26 |
+| sign-off, pol_tracker_1200_eco2 (2.2) | SIGNOFF PASS at 833.3 ps, and with --release | PASS, 31 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW (estimate); frozen passes with the one listed clock exception; `--release` PASS, 32 checks, every figure within the record (run 58) | closed | runs 57, 58 | 7dabb26 |
 | 2.2: change in the metal layers | no cell added, removed or moved; nets routed again no more than the change needs; only spares | 0 added, 0 removed, 0 resized, 0 moved; 23 nets routed again: the 22 whose pins the change moves and one whose wire blocked a moved pin; 6 spares (a flop, two NOR2, a BUFx4, an OAI21, a NAND2); 384 left (1.13%), each held to the 2.1 rules; masks M1 to M7 and V1 to V6 | closed | runs 55, 57 | 7dabb26 |
 | 2.2: slack, flat timing, skew | at least +17.6 / +5.2 ps; met; at most 100 ps | +22.6 / +10.2 ps at sign-off (2.1: +22.6 / +10.2); flat setup +3.3 ps at SS, hold +7.7 ps at FF; spread 36.3 / 30.9 ps, as 2.1 | closed | runs 55, 57 | 7dabb26 |
 | 2.2: power, drop | at most 1% over 2.1 (153.3 mW); 2% a rail at the top | 151.8 mW (2.1: 151.8, estimates); drop 1.95% at the top, sum with the tile 2.83% / 2.73% (VDD / VSS, estimates), as 2.1 | closed | run 57 | 7dabb26 |

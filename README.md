@@ -155,7 +155,9 @@ at sign-off equals 2.1's. The change's nets that ran on M6 and M7 in 2.1 are rou
 those masks change although the change needs no wire there (review R49), and the frozen start is the
 rebuilt 2.1 top, which only its views and spare map tie to the released base layers (review R52). The
 four 2.1 bench cases that the change does not reach run as an extra bench, which the sign-off command
-leaves out of a release run, and not in four-state logic.
+leaves out of a release run, and not in four-state logic. The goal of 23 nets routed again is the 22
+whose pins the change moves and one, `_07528_`, whose wire the router moved to reach a moved pin beside
+it; that extra net is explained in the record, not prevented.
 
 RTL freeze: the RTL is frozen at commit f1f3e3a. It was first frozen at 0e0d18f, and its one change since
 is the fix of review finding R15 in the AXI slave, found by the reset testbench. The change of release

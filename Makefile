@@ -21,7 +21,8 @@ TILE_RTL := $(addprefix $(RTL_DIR)/,pol_tracker_config.sv round_sat.sv clock_gat
 TOP_RTL := $(TILE_RTL) $(addprefix $(RTL_DIR)/,sync_2ff.sv reset_control.sv regfile_64x192.sv input_feeder.sv \
   delay_line.sv reduce_pair.sv reduce_quad.sv reduce_eight.sv tap_accumulators.sv gradient_reduce.sv axi_regfile.sv \
   pol_tracker.sv)
-TILE_SDC := constraints/lane_tile$(GRADE)_func.sdc
+TILE_SDC_GRADE = $(GRADE)
+TILE_SDC = constraints/lane_tile$(TILE_SDC_GRADE)_func.sdc
 TOP_SDC = constraints/pol_tracker$(TOP_SDC_GRADE)_func.sdc
 TOP_SHIFT_SDC = constraints/pol_tracker$(TOP_SDC_GRADE)_shift.sdc
 
@@ -38,7 +39,7 @@ VT_MARGIN := 10
 TILE_ROUTE_MARGIN := 0
 # hold margin in ps of the tile's repairs after the clock tree and at global route
 TILE_HOLD_MARGIN := 10
-ifneq ($(filter _1200 _1200_spare,$(GRADE)),)
+ifneq ($(filter _1200 _1200_spare _1200_lp,$(GRADE)),)
 # the reduction's sums cross up to 150 um of the strip after synthesis, which the estimate does not see
 TOP_SYNTH_MARGIN := 150
 # the grade tile's repairs take it over the SLVT share, and sign-off read 22 ps more setup slack than
@@ -60,7 +61,7 @@ TOP_ECO_ROUNDS := 2
 SPARE_SHARE :=
 TILE_SPARE_GRID :=
 HOLD_CELLS :=
-ifeq ($(GRADE),_1200_spare)
+ifneq ($(filter _1200_spare _1200_lp,$(GRADE)),)
 TOP_SDC_GRADE := _1200
 TILE_PLACE_DENSITY := 0.52
 REGFILE_ON_ROOT := 1
@@ -69,6 +70,10 @@ TOP_ECO_ROUNDS := 4
 SPARE_SHARE := 1.2
 TILE_SPARE_GRID := 2 8
 HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+endif
+# release 2.3 keeps the 2.1 tile's constraints and spare plan
+ifeq ($(GRADE),_1200_lp)
+TILE_SDC_GRADE := _1200_spare
 endif
 TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
@@ -463,6 +468,10 @@ ifeq ($(GRADE),_1200_spare)
 COMMITTED_VIEWS := views/g1200_spare
 UPDATED_VIEWS := $(filter-out pol_tracker.lef pol_tracker_pins.csv,$(TOP_VIEWS)) $(TILE_VIEWS) $(SPARE_VIEWS)
 endif
+ifeq ($(GRADE),_1200_lp)
+COMMITTED_VIEWS := views/g1200_lp
+UPDATED_VIEWS := $(filter-out pol_tracker.lef pol_tracker_pins.csv,$(TOP_VIEWS)) $(TILE_VIEWS) $(SPARE_VIEWS)
+endif
 views-update: views
 	mkdir -p $(COMMITTED_VIEWS)
 	cp $(foreach view,$(UPDATED_VIEWS),$(VIEWS)/$(view)) $(COMMITTED_VIEWS)/
@@ -745,6 +754,25 @@ eco2stage-spare-check: $(ECO2_VIEWS)/pol_tracker_spares.csv
 grade-%: $(GRADE_SRC)/patched
 	$(MAKE) BUILD=$(GRADE_BUILD) GRADE=_1200 RTL_DIR=$(GRADE_SRC)/rtl $*
 .PHONY: grade-src
+
+# release 2.3, a new base of the grade for power: the 2.2 sources with the release's own patch, both
+# levels built anew under build/g1200_lp
+LP_BUILD := build/g1200_lp
+LP_SRC := $(LP_BUILD)/src
+LP_PATCHES := $(ECO2_PATCHES) eco/low_power.patch
+$(LP_BUILD)/src.stamp: private STAMP_VARS = $(LP_PATCHES)
+$(LP_BUILD)/src.stamp: $(LP_PATCHES) $(filter-out tb/pending,$(wildcard rtl/* tb/* model/*)) FORCE
+	@$(STAMP)
+$(LP_SRC)/patched: $(LP_BUILD)/src.stamp
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r rtl tb model $(LP_SRC)/
+	for file in $(LP_PATCHES); do patch -p1 -s -d $(LP_SRC) < $$file || exit 1; done
+	touch $@
+lp-src: $(LP_SRC)/patched
+lp-%: $(LP_SRC)/patched
+	$(MAKE) BUILD=$(LP_BUILD) GRADE=_1200_lp RTL_DIR=$(LP_SRC)/rtl $*
+.PHONY: lp-src
 
 # pictures of a grade's routed levels, signal wires shown, supplies hidden
 # spares highlighted where a grade has them, which needs the viewer's window and hides the signal wires

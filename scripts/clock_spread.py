@@ -24,7 +24,14 @@ def read_latencies(path):
                 raise ValueError(f"{path}:{number}: arrival {row['arrival_ps']!r} is no number") from None
             if not math.isfinite(arrival):
                 raise ValueError(f"{path}:{number}: arrival {row['arrival_ps']!r} is no number")
-            rows.append((row["mode"], row["corner"], row["clock"], row["level"], row["instance"], row["pin"], arrival))
+            late = arrival
+            if row.get("late_ps") not in (None, ""):
+                try:
+                    late = float(row["late_ps"])
+                except ValueError:
+                    raise ValueError(f"{path}:{number}: late arrival {row['late_ps']!r} is no number") from None
+            rows.append((row["mode"], row["corner"], row["clock"], row["level"], row["instance"], row["pin"], arrival,
+                         late))
     if not rows:
         raise ValueError(f"{path} holds no register")
     return rows
@@ -45,9 +52,17 @@ def describe(registers):
     return f"{found[0]:.1f} ps ({len(registers)} registers)"
 
 
+def check_insertion(key, registers, limit):
+    mode, corner, clock = key
+    pin, late = max(((pin, late) for level, instance, pin, arrival, late in registers), key=lambda item: (item[1], item[0]))
+    passed = late <= limit
+    print(f"{mode} {corner} {clock}: insertion {late:.1f} ps at {pin}, limit {limit:.1f} ps: {'PASS' if passed else 'FAIL'}")
+    return passed
+
+
 def check_group(key, registers, limit):
     mode, corner, clock = key
-    everything = [(pin, arrival) for level, instance, pin, arrival in registers]
+    everything = [(pin, arrival) for level, instance, pin, arrival, late in registers]
     width, earliest, latest = spread(everything)
     passed = width <= limit
     print(f"{mode} {corner} {clock}: spread {width:.1f} ps over {len(everything)} registers, "
@@ -55,11 +70,11 @@ def check_group(key, registers, limit):
     print(f"  earliest {earliest[1]:.1f} ps {earliest[0]}")
     print(f"  latest {latest[1]:.1f} ps {latest[0]}")
 
-    top = [(pin, arrival) for level, instance, pin, arrival in registers if level == "top"]
-    tiles = [(pin, arrival) for level, instance, pin, arrival in registers if level == "tile"]
+    top = [(pin, arrival) for level, instance, pin, arrival, late in registers if level == "top"]
+    tiles = [(pin, arrival) for level, instance, pin, arrival, late in registers if level == "tile"]
     line = f"  within the top {describe(top)}, within the tiles {describe(tiles)}"
     by_tile = {}
-    for level, instance, pin, arrival in registers:
+    for level, instance, pin, arrival, late in registers:
         if level == "tile":
             by_tile.setdefault(instance, []).append((pin, arrival))
     if by_tile:
@@ -73,6 +88,9 @@ def main():
     parser = argparse.ArgumentParser(description="Spread of clock arrival over the registers of the hierarchy.")
     parser.add_argument("latencies", nargs="+", help="per-pin latency files of flow/flat_timing.tcl")
     parser.add_argument("--limit", type=float, default=LIMIT_PS, help="largest spread in ps")
+    parser.add_argument("--max-insertion", type=float, default=None,
+                        help="latest clock arrival in ps at the insertion corner, over every register")
+    parser.add_argument("--insertion-corner", default="SS", help="corner of the insertion limit")
     arguments = parser.parse_args()
 
     passed = 0
@@ -86,20 +104,31 @@ def main():
             print(f"unreadable: {error}")
             failed += 1
             continue
-        for mode, corner, clock, level, instance, pin, arrival in rows:
+        for mode, corner, clock, level, instance, pin, arrival, late in rows:
             key = (mode, corner, clock)
             if (key, pin) in seen:
                 print(f"unreadable: {path} gives {pin} of {' '.join(key)} a second time")
                 failed += 1
                 break
             seen.add((key, pin))
-            groups.setdefault(key, []).append((level, instance, pin, arrival))
+            groups.setdefault(key, []).append((level, instance, pin, arrival, late))
 
     for key in sorted(groups):
         if check_group(key, groups[key], arguments.limit):
             passed += 1
         else:
             failed += 1
+
+    if arguments.max_insertion is not None:
+        timed = [key for key in sorted(groups) if key[1] == arguments.insertion_corner]
+        if not timed:
+            print(f"unreadable: no register timed at {arguments.insertion_corner} for the insertion limit")
+            failed += 1
+        for key in timed:
+            if check_insertion(key, groups[key], arguments.max_insertion):
+                passed += 1
+            else:
+                failed += 1
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0

@@ -759,7 +759,7 @@ grade-%: $(GRADE_SRC)/patched
 # levels built anew under build/g1200_lp
 LP_BUILD := build/g1200_lp
 LP_SRC := $(LP_BUILD)/src
-LP_PATCHES := $(ECO2_PATCHES) eco/low_power.patch
+LP_PATCHES := $(ECO2_PATCHES) eco/low_power.patch eco/tap_gate.patch
 $(LP_BUILD)/src.stamp: private STAMP_VARS = $(LP_PATCHES)
 $(LP_BUILD)/src.stamp: $(LP_PATCHES) $(filter-out tb/pending,$(wildcard rtl/* tb/* model/*)) FORCE
 	@$(STAMP)

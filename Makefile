@@ -71,9 +71,11 @@ SPARE_SHARE := 1.2
 TILE_SPARE_GRID := 2 8
 HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 endif
-# release 2.3 keeps the 2.1 tile's constraints and spare plan
+# release 2.3 keeps the 2.1 tile's constraints and spare plan, and gives the top a designed clock trunk
+CLOCK_TRUNK := 0
 ifeq ($(GRADE),_1200_lp)
 TILE_SDC_GRADE := _1200_spare
+CLOCK_TRUNK := 1
 endif
 TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
@@ -87,7 +89,8 @@ all: place
 STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)") | sha256sum > $@.$$$$.new && \
   (cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@)
 STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS) VT=$(VT_TARGET),$(VT_MARGIN) ROUTE=$(TILE_ROUTE_MARGIN),$(TILE_HOLD_MARGIN) \
-  SPARES=$(SPARE_SHARE),$(TILE_SPARE_GRID) HOLD=$(HOLD_CELLS) DENSITY=$(TILE_PLACE_DENSITY) REGFILE=$(REGFILE_ON_ROOT) SCAN_BUFFERS=$(SCAN_OUTPUT_BUFFERS)
+  SPARES=$(SPARE_SHARE),$(TILE_SPARE_GRID) HOLD=$(HOLD_CELLS) DENSITY=$(TILE_PLACE_DENSITY) REGFILE=$(REGFILE_ON_ROOT) SCAN_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
+  TRUNK=$(CLOCK_TRUNK)
 
 # register-file timing model
 # the kit's view carries its own internal and leakage power, which sign-off would count on top of the
@@ -242,7 +245,7 @@ $(TOP)/cts.stamp: $(TOP)/5_place.def flow/pol_tracker_tree.tcl flow/pol_tracker_
 	@$(STAMP)
 $(TOP)/6_cts.def: $(TOP)/cts.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=$(TOP_SDC) \
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) REGFILE_ON_ROOT=$(REGFILE_ON_ROOT) \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) REGFILE_ON_ROOT=$(REGFILE_ON_ROOT) CLOCK_TRUNK=$(CLOCK_TRUNK) \
 	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/pol_tracker_tree.tcl,$(TOP)/6_cts.log)
 

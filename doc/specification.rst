@@ -1472,3 +1472,172 @@ The change has its own sign-off configuration, ``pol_tracker_1200_eco2``, which 
 clock tree to the routed 2.1 top, except the clock of the used spare flop, and the layers V7 to M9.
 Its own goals are no cell added, removed, moved or resized, setup and hold within 5 ps of the 2.1 top's
 sign-off margins (at least +17.6 ps and +5.2 ps) and power within 1% of 2.1's 151.8 mW (153.3 mW).
+
+Release 2.3, the low-power base of the grade
+--------------------------------------------
+
+Release 2.3 builds both levels of the 1.2 GHz grade anew (``lane_tile_1200_lp``,
+``pol_tracker_1200_lp``) with the function, register map, clocks, outline, pins, pin order and supply
+points of release 2.2, and takes back power and margin. ID reads 0x5054_0400 + ``TAPS``
+(0x5054_0403), so that software can tell it from 2.2. The outputs are bit-exact to 2.2, the loop is
+14 cycles and the throughput eight symbols a clock. The sources are those of 2.2 with two patches of
+their own: the new ID with its cases, and the clock gates of the tap registers below.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives the power of the 2.1 tile and of the 2.2 top's own cells on the workload, as the
+sign-off power check computes it (typical corner, extracted wires), by kind. Repair buffers are the
+buffers that timing and design repair add, port buffers those on the ports, and hold cells the hold
+delay cells. The top's register files are 2.0 mW each by the specification, and each tile counts with
+its own run. The full tables, by unit and by repaired net, are kept in the run record.
+
+.. list-table:: Power on the workload in mW, 2.1 tile and 2.2 top (estimates)
+   :header-rows: 1
+   :widths: 28 12 12 12 12
+
+   * - kind
+     - tile cells
+     - tile mW
+     - top cells
+     - top mW
+   * - clock tree
+     - 86
+     - 1.08
+     - 458
+     - 4.56
+   * - registers
+     - 1,705
+     - 3.88
+     - 3,761
+     - 7.96
+   * - logic
+     - 13,962
+     - 6.22
+     - 12,730
+     - 3.57
+   * - repair buffers
+     - 3,103
+     - 1.85
+     - 14,690
+     - 15.35
+   * - hold cells
+     - 158
+     - 0.02
+     - 2,365
+     - 0.33
+   * - port buffers
+     - 570
+     - 0.33
+     - 345
+     - 0.36
+   * - spares and ties
+     - 256
+     - 0.05
+     - 416
+     - 0.07
+   * - total of own cells
+     -
+     - 13.43
+     -
+     - 32.33
+   * - eight tiles and six register files
+     -
+     -
+     -
+     - 119.5
+
+Leakage is 0.04 mW of the tile and 0.08 mW of the top at the typical corner, so the threshold voltage
+counts only through speed and capacitance. At the top, repair buffers carry nearly half of the power:
+4,514 repaired nets hold 14,690 of them. The reduction's own nets (pair sums into the quad adders
+across 130 um, quad sums into the centre) hold 4,328 with 7.1 mW, and the nets from the delay line and
+the feeder to the tiles, up to 440 um long, hold 3,700 with 5.6 mW, about nine a net. Each of these
+nets crosses the tiles on M6, the only horizontal layer over them, yet the repairs priced them with the
+average signal wire (32 ohm/um) at placement and buffered them for it. The tap broadcast holds 2,459
+buffers but only 0.06 mW, because the taps seldom move. In the tile, the tap-input register (192
+flops) takes 0.28 mW, all of it clock power, for the same reason.
+
+Plan
+~~~~
+
+Each step and its expected saving, with the derivation:
+
+Tap registers on gated clocks
+   The tiles' tap-input register and the centre's tap broadcast register load only when their input
+   differs from what they hold, through a clock gate whose enable is that compare (and reset). The
+   compare's inputs move as seldom as the taps, so it costs little. Saving about 0.25 mW a tile and
+   0.25 mW at the top, 2.3 mW at the top with its tiles. The enable path into the tile starts at the
+   ``tap_in`` budget (450 ps) and adds about 130 ps of compare at SS, within the 833 ps period.
+
+Top clock trunk
+   The trunk runs from the west pin along the strip on M6, with M7 for its turns, at twice the
+   width and spacing, and its repeaters are BUFx12f. At SS, BUFx12f gives 20.7 ps plus 0.555 ps/fF,
+   with 2.2 fF at its input; M6 gives 11.9 ohm/um and 0.176 fF/um. A stage of length L then takes
+   about 21.9 + 0.098 L + 7.9e-4 L^2 ps, so the best reach is 166 um at 0.36 ps/um, and anything
+   from 120 to 200 um is within 2% of it. Repeaters can stand only in the channels and the centre, so
+   the stages are: a repeater beside the pin, one in ch12 (128 um), two side roots in the centre (155
+   um), one in ch12 and one in ch56 (155 um), and from these the local roots of ch01, ch12 and ch23, or
+   ch45, ch56 and ch67, 65 um away. Every pair root and every channel root is then at the same depth
+   and length from the pin. Estimated insertion at SS: 25 ps at the port, 47, 56, 56 and 44 ps for the
+   stages, 25 ps to the tile pins, 255 ps in all, and with the tile's own 166 ps about 420 ps to the
+   tiles' registers (2.1: 613 to 649 ps). The trunk is built before the tree builder, its repeaters are
+   held, its nets keep to M6 and M7, and the channel and centre groups are balanced to the tiles with
+   delay cells at their local roots as in 2.1. The 2.1 trunk carried 5 slew-repair buffers and up to
+   two delay cells on each pair root; the planned one carries none, which saves about 0.3 mW in delay
+   cells and in the AXI balance that follows the shorter core insertion.
+
+Long nets
+   The long nets between the centre, the pair channels and the tiles get repeaters by plan: BUFx6f
+   (1.16 ps/fF, 1.1 fF in) at the channel nearest to each 130 um of the way, on M6 and M7. Such a stage
+   takes about 47 ps plus 13 ps of wire, so the widest net (440 um) needs three repeaters and about 250
+   ps, and a pair sum into its quad adder one repeater in ch12 or ch56. The nets keep these layers in
+   the estimates of every repair, so that timing repair sees the wire that they will have. Expected:
+   the 14,690 repair buffers fall to about 7,000, which saves about half of their internal power (6.0
+   mW) and a tenth of their switching (9.3 mW), about 4 mW. The reduction's pair and quad adders stay
+   in their channels (the fences of 2.0), which is the data flow.
+
+Sizing and threshold voltage
+   With the slack that the trunk returns, cells with slack are made smaller after routing, and SLVT
+   cells go back to LVT until each level is at most 24% SLVT (limit 25%). Expected 0.1 to 0.2 mW a tile.
+
+Hold cells and spares
+   Hold cells stay at their cause as in 2.1 (HB1 to HB4, register files on the local roots), and both
+   levels keep the 2.1 spare plan: its composition, at least 1% of own cells, every register within 30
+   um of a group, with the spare check.
+
+.. list-table:: Power budget in mW (estimates)
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - step
+     - tile
+     - top, own cells
+     - top, total
+   * - 2.1 tile and 2.2 top
+     - 13.43
+     - 32.33
+     - 151.8
+   * - tap registers on gated clocks
+     - -0.25
+     - -0.25
+     - -2.25
+   * - top clock trunk and balance
+     -
+     - -0.3
+     - -0.3
+   * - long-net repeaters
+     -
+     - -4.0
+     - -4.0
+   * - sizing and threshold voltage
+     - -0.15
+     - -0.3
+     - -1.5
+   * - expected
+     - 13.03
+     - 27.5
+     - 143.8
+   * - goal
+     - 13.2
+     -
+     - 146.0

@@ -22,10 +22,20 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# trunk from the west pin to a root in the centre, with repeaters in ch01 and ch23
+# trunk from the west pin to a root in the centre. With CLOCK_TRUNK, a repeater stands beside the pin
+# and one in ch12, which keeps each stage within the reach of BUFx12f on M6; else repeaters stand in
+# ch01 and ch23 and the root in the centre
 set trunk [get_nets -of_objects [get_ports clk]]
-foreach stop {ch01 ch23 centre} {
-  set trunk [output_net [clock_buffer $trunk $stop clk_trunk_$stop]]
+if {$::env(CLOCK_TRUNK)} {
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set trunk [output_net [insert_buffer -net $trunk -buffer_cell BUFx12f_ASAP7_75t_R \
+    -location [list 2.0 [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]] \
+    -buffer_name clk_trunk_pin -net_name clk_trunk_pin]]
+  set trunk [output_net [clock_buffer $trunk ch12 clk_trunk_ch12]]
+} else {
+  foreach stop {ch01 ch23 centre} {
+    set trunk [output_net [clock_buffer $trunk $stop clk_trunk_$stop]]
+  }
 }
 
 # one local root for each group: the tiles' roots drive their clock pins directly, the others get trees
@@ -50,11 +60,36 @@ proc branch {net region name regions} {
   }
   return [output_net [clock_buffer $net $region $name $pins]]
 }
-set west [branch $trunk ch23 clk_west {ch01 ch12 ch23}]
+# with CLOCK_TRUNK the two halves start at the centre, each with a repeater of its own, and reach ch12
+# and ch56 in one stage, from where the pair channels on both sides are 65 um away
+set first_stops [expr {$::env(CLOCK_TRUNK) ? {centre centre} : {ch23 ch45}}]
+set west [branch $trunk [lindex $first_stops 0] clk_west {ch01 ch12 ch23}]
 branch $west ch12 clk_far_west {ch01 ch12 ch23}
-set east [branch $trunk ch45 clk_east {ch45 ch56 ch67}]
+set east [branch $trunk [lindex $first_stops 1] clk_east {ch45 ch56 ch67}]
 branch $east ch56 clk_far_east {ch45 ch56 ch67}
 detailed_placement
+
+# the trunk and its branches keep to M6 and M7 at twice the width and spacing, and their repeaters are
+# held, so that no later repair buffers or resizes them
+if {$::env(CLOCK_TRUNK)} {
+  set trunk_nets {}
+  set trunk_cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_(trunk|west|east|far_west|far_east)} [$inst getName]]} {
+      lappend trunk_cells [$inst getName]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend trunk_nets [[$iterm getNet] getName] }
+      }
+    }
+  }
+  create_ndr -name clock_trunk -spacing {M6:0.064 M7:0.064} -width {M6:0.064 M7:0.064}
+  foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+  }
+  set_net_routing -layers M6-M7 [get_nets $trunk_nets]
+  set_dont_touch [get_cells $trunk_cells]
+  puts "clock trunk: [llength $trunk_cells] repeaters, nets $trunk_nets"
+}
 
 # gated branches first, so that the trees above them count the delay behind each gate
 set gated {}

@@ -44,9 +44,13 @@ def read_netlist(path):
             raise BadInput(f"{path}: unparsed statement {statement[:80]!r}")
         cell, name, pins = found.groups()
         connections = {}
-        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", pins):
-            if net.strip():
-                connections[pin] = net.strip().lstrip("\\")
+        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)", pins):
+            nets = [net.lstrip("\\") for net in re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?", expression)]
+            if len(nets) == 1:
+                connections[pin] = nets[0]
+            else:
+                for index, net in enumerate(reversed(nets)):
+                    connections[f"{pin}[{index}]"] = net
         instances[name.lstrip("\\")] = (cell, connections)
     if not instances:
         raise BadInput(f"{path}: no instances")
@@ -114,7 +118,7 @@ class Design:
         for name, (cell, pins) in instances.items():
             macro = macro_outputs.get(cell)
             for pin, net in pins.items():
-                out = pin in macro if macro is not None else pin in OUTPUT_PINS
+                out = re.sub(r"\[\d+\]$", "", pin) in macro if macro is not None else pin in OUTPUT_PINS
                 if out:
                     self.driver[net] = (name, pin)
                 else:
@@ -281,7 +285,7 @@ def main():
               + f"{sum(row.values()) * 1e3:>10.3f}")
 
     # repaired nets: each chain of repair buffers with the net it buffers, its span and its power
-    chains = collections.defaultdict(lambda: [0, 0.0, []])
+    chains = collections.defaultdict(lambda: [0, 0.0, [], set()])
     for name, (cell, values) in power.items():
         if name not in instances or kind_of(design, name, cell) != "repair buffers":
             continue
@@ -297,15 +301,53 @@ def main():
         chain[0] += 1
         chain[1] += values[3]
         chain[2].append(places.get(name))
+        chain[3] = cones.get(source) or {"unloaded"}
     print()
     print(f"repaired nets{title}: {len(chains)} nets carry {sum(chain[0] for chain in chains.values())} repair buffers, "
           f"{sum(chain[1] for chain in chains.values()) * 1e3:.3f} mW")
+    routes = collections.defaultdict(lambda: [0, 0, 0.0, 0.0])
+    for net, (count, watts, spots, reached) in chains.items():
+        spots = [spot for spot in spots if spot]
+        span = (max(x for x, y in spots) - min(x for x, y in spots)) if spots else 0.0
+        route = routes[(source_of(design, net), " ".join(sorted({tile_unit(unit) for unit in reached})))]
+        route[0] += 1
+        route[1] += count
+        route[2] += watts
+        route[3] = max(route[3], span)
+    print(f"{'from':<22}{'to':<34}{'nets':>6}{'buffers':>8}{'mW':>8}{'widest um':>10}")
+    for (source, target), (nets, count, watts, span) in sorted(routes.items(), key=lambda item: -item[1][2]):
+        if watts * 1e3 < 0.05:
+            continue
+        print(f"{source[:21]:<22}{target[:33]:<34}{nets:>6}{count:>8}{watts * 1e3:>8.3f}{span:>10.1f}")
+    print()
     print(f"{'net':<48}{'buffers':>8}{'mW':>8}{'span um':>9}")
-    for net, (count, watts, spots) in sorted(chains.items(), key=lambda item: -item[1][1])[:arguments.nets]:
+    for net, (count, watts, spots, reached) in sorted(chains.items(), key=lambda item: -item[1][1])[:arguments.nets]:
         spots = [spot for spot in spots if spot]
         span = (max(x for x, y in spots) - min(x for x, y in spots)) if spots else 0.0
         print(f"{net[:47]:<48}{count:>8}{watts * 1e3:>8.3f}{span:>9.1f}")
     return 0
+
+
+def source_of(design, net):
+    # the unit of the register or macro that drives a net, directly or through one gate
+    driver = design.driver.get(net)
+    if driver is None:
+        return "input ports"
+    for level in range(2):
+        name = driver[0]
+        if name in design.macros:
+            return tile_unit(unit_of(name, None) or name)
+        if design.register(name):
+            return unit_of(name, None) or "registers"
+        if level == 0:
+            inputs = [pin_net for pin, pin_net in design.instances[name][1].items()
+                      if design.driver.get(pin_net) != (name, pin)]
+            drivers = [design.driver.get(pin_net) for pin_net in inputs]
+            drivers = [found for found in drivers if found]
+            if len(drivers) != 1:
+                return "logic"
+            driver = drivers[0]
+    return "logic"
 
 
 if __name__ == "__main__":

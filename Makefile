@@ -730,11 +730,14 @@ eco2stage-views-check: $(ECO2_VIEWS)/pol_tracker.lef $(ECO2_VIEWS)/pol_tracker_p
 	  --title "2.2 $(subst _, ,$(run))" --interfaces core_in core_out axi_in axi_out scan_in scan_out || status=1;) \
 	exit $$status
 
-# the centre of the 2.2 top with the spares that the change uses highlighted, signal wires hidden
-runs/pictures/pol_tracker_eco2_centre.png: $(ECO2)/final.def $(ECO2)/change.tsv flow/picture.tcl
+# the centre of the 2.2 top with the spares that the change uses highlighted, outlined and labelled with
+# their names, signal wires hidden
+runs/pictures/pol_tracker_eco2_centre.png: $(ECO2)/final.def $(ECO2)/change.tsv flow/picture.tcl scripts/outline_cells.py
+	spares="$$(awk -F'\t' '$$1 == "use" {printf "%s ", $$2}' $(ECO2)/change.tsv)"; \
 	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=0 RESOLUTION=0.08 \
-	HIGHLIGHT="$$(awk -F'\t' '$$1 == "use" {printf "%s ", $$2}' $(ECO2)/change.tsv)" AREA="255 15 305 75" \
-	OUT_PNG=$@ openroad -gui -no_splash -exit flow/picture.tcl > $(ECO2)/picture.log 2>&1
+	HIGHLIGHT="$$spares" OUTLINE="$$spares" OUTLINE_MARGIN=1.5 OUTLINE_BOXES=$(ECO2)/picture_boxes.txt AREA="255 15 305 75" \
+	OUT_PNG=$(ECO2)/picture_plain.png openroad -gui -no_splash -exit flow/picture.tcl > $(ECO2)/picture.log 2>&1
+	$(PYTHON) scripts/outline_cells.py $(ECO2)/picture_plain.png $(ECO2)/picture_boxes.txt $@
 eco2stage-picture: runs/pictures/pol_tracker_eco2_centre.png
 
 # the 2.2 bench in four-state logic, and the spare check on the changed layout with the spares it used

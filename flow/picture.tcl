@@ -27,3 +27,30 @@ if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
   lappend options -area $::env(AREA)
 }
 save_image -resolution $::env(RESOLUTION) {*}$options $::env(OUT_PNG)
+
+# optional: cells to outline afterwards, each box written in pixels of the picture and grown by a margin in
+# microns, so that a cell a few pixels wide is still found at a glance
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  if {![info exists ::env(AREA)] || $::env(AREA) eq ""} {
+    error "picture: outlines need AREA"
+  }
+  lassign $::env(AREA) area_left area_bottom area_right area_top
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin $::env(OUTLINE_MARGIN)
+  set scale [expr {1.0 / $::env(RESOLUTION)}]
+  set boxes [open $::env(OUTLINE_BOXES) w]
+  foreach name $::env(OUTLINE) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "picture: no instance $name"
+    }
+    set box [$inst getBBox]
+    set left [expr {([$box xMin] / double($dbu) - $margin - $area_left) * $scale}]
+    set right [expr {([$box xMax] / double($dbu) + $margin - $area_left) * $scale}]
+    set top [expr {($area_top - [$box yMax] / double($dbu) - $margin) * $scale}]
+    set bottom [expr {($area_top - [$box yMin] / double($dbu) + $margin) * $scale}]
+    puts $boxes [format "%s %.1f %.1f %.1f %.1f" $name $left $top $right $bottom]
+  }
+  close $boxes
+}

@@ -102,9 +102,9 @@ equivalence and spare checks. It ends with a line `ci: N passed, M failed`.
 
 The project needs the machine's sign-off command, `signoff`, whose configurations and locked limits
 are in `signoff/`. It also needs the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`, OpenROAD,
-Verilator, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools described
-in [tools/README.rst](tools/README.rst). `build/` may be a link to a cache folder, and stages rerun when
-the content of their inputs changes.
+Verilator, Python 3 with NumPy (and Pillow for the labels of the 2.2 picture), and the synthesis,
+layout, simulation and equivalence tools described in [tools/README.rst](tools/README.rst). `build/`
+may be a link to a cache folder, and stages rerun when the content of their inputs changes.
 
 ## Layout of the repository
 

@@ -73,9 +73,13 @@ HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp6
 endif
 # release 2.3 keeps the 2.1 tile's constraints and spare plan, and gives the top a designed clock trunk
 CLOCK_TRUNK := 0
+TOP_REPEATERS :=
+RECOVER_MARGIN :=
 ifeq ($(GRADE),_1200_lp)
 TILE_SDC_GRADE := _1200_spare
 CLOCK_TRUNK := 1
+TOP_REPEATERS := pol_tracker_repeaters.tcl
+RECOVER_MARGIN := 20
 endif
 TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
@@ -90,7 +94,7 @@ STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)")
   (cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@)
 STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS) VT=$(VT_TARGET),$(VT_MARGIN) ROUTE=$(TILE_ROUTE_MARGIN),$(TILE_HOLD_MARGIN) \
   SPARES=$(SPARE_SHARE),$(TILE_SPARE_GRID) HOLD=$(HOLD_CELLS) DENSITY=$(TILE_PLACE_DENSITY) REGFILE=$(REGFILE_ON_ROOT) SCAN_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
-  TRUNK=$(CLOCK_TRUNK)
+  TRUNK=$(CLOCK_TRUNK) REPEATERS=$(TOP_REPEATERS) RECOVER=$(RECOVER_MARGIN)
 
 # register-file timing model
 # the kit's view carries its own internal and leakage power, which sign-off would count on top of the
@@ -161,7 +165,7 @@ $(TILE)/cts.stamp: $(TILE)/5_place.def flow/cts.tcl flow/setup.tcl FORCE
 	@$(STAMP)
 $(TILE)/6_cts.def: $(TILE)/cts.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=0 HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" \
+	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= RECOVER_MARGIN=$(RECOVER_MARGIN) CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=0 HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" \
 	OUT_DB=$(TILE)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/cts.tcl,$(TILE)/6_cts.log)
 
@@ -223,12 +227,12 @@ $(TOP)/3_scan.def: $(TOP)/scan.stamp
 	$(call layout,flow/scan.tcl,$(TOP)/3_scan.log)
 
 $(TOP)/place.stamp: $(TOP)/3_scan.def flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/pol_tracker_scan_stitch.tcl flow/scan_procs.tcl \
-  flow/pol_tracker_fences.tcl flow/pol_tracker_spans.tcl flow/spares.tcl flow/spare_group.csv FORCE
+  flow/pol_tracker_fences.tcl flow/pol_tracker_spans.tcl flow/pol_tracker_repeaters.tcl flow/spares.tcl flow/spare_group.csv FORCE
 	@$(STAMP)
 $(TOP)/5_place.def: $(TOP)/place.stamp
 	LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=0.55 \
-	PRE_PLACE=pol_tracker_fences.tcl SCAN_STITCH=pol_tracker_scan_stitch.tcl SPARE_SHARE=$(SPARE_SHARE) SPARE_GRID= SPARE_STEP=3 SPARE_REACH=24 SCAN_OUTPUT_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
+	PRE_PLACE=pol_tracker_fences.tcl REPEATERS=$(TOP_REPEATERS) SCAN_STITCH=pol_tracker_scan_stitch.tcl SPARE_SHARE=$(SPARE_SHARE) SPARE_GRID= SPARE_STEP=3 SPARE_REACH=24 SCAN_OUTPUT_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
 	OUT_DB=$(TOP)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TOP)/5_place.v \
 	$(call layout,flow/place.tcl,$(TOP)/5_place.log)
 
@@ -245,7 +249,7 @@ $(TOP)/cts.stamp: $(TOP)/5_place.def flow/pol_tracker_tree.tcl flow/pol_tracker_
 	@$(STAMP)
 $(TOP)/6_cts.def: $(TOP)/cts.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=$(TOP_SDC) \
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) REGFILE_ON_ROOT=$(REGFILE_ON_ROOT) CLOCK_TRUNK=$(CLOCK_TRUNK) \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) REGFILE_ON_ROOT=$(REGFILE_ON_ROOT) CLOCK_TRUNK=$(CLOCK_TRUNK) RECOVER_MARGIN=$(RECOVER_MARGIN) \
 	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/pol_tracker_tree.tcl,$(TOP)/6_cts.log)
 

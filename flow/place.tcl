@@ -22,6 +22,11 @@ if {$::env(SPARE_SHARE) ne ""} {
   source $::env(FLOW_DIR)/spares.tcl
 }
 
+# long nets of the top by plan, where a level has one
+if {[info exists ::env(REPEATERS)] && $::env(REPEATERS) ne ""} {
+  source $::env(FLOW_DIR)/$::env(REPEATERS)
+}
+
 # repair on placement wires, ideal clocks; long late wires may take wider routes
 set_opt_config -wide_late_nets 1
 estimate_parasitics -placement

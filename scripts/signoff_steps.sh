@@ -174,7 +174,7 @@ lane_23() {
   step g1200_lp_spares make lp-spare-check lp-spare-check-final
   step g1200_lp_bench_four_state make lp-bench-four-state
   step g1200_lp_gates_four_state env GATES_BENCH=build/g1200_lp/src/tb/pol_tracker_tb.sv \
-    tools/gates_four_state.sh build/g1200_lp core_reset workload hold_reset_min hold_regs hold_adapt hold_write \
+    tools/gates_four_state.sh build/g1200_lp core_reset workload lp_reset_min lp_regs hold_adapt hold_write \
     hold_meet hold_resets
   step g1200_lp_mutants python3 scripts/lp_mutants.py
   step g1200_lp_slices python3 scripts/check_slices.py build/g1200_lp/lane_tile/final.def \

@@ -7,6 +7,14 @@ synth = "build/g1200_lp/pol_tracker/synth/synth.v"
 def = "build/g1200_lp/pol_tracker/final.def"
 gds = "build/g1200_lp/pol_tracker/final.gds"
 
+# the 2.2 runs beside the twelve of the design description: the feeder gaps and the reset cases of the
+# AXI slave
+[[extra_bench]]
+top = "pol_tracker_tb"
+files = ["build/g1200_lp/src/tb/fakeregfile_64x64.sv", "build/g1200_lp/src/tb/pol_tracker_tb.sv"]
+plusargs = ["+test=gaps_s1", "+test=gaps_s63", "+test=reset_write", "+test=reset_read"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pol_tracker_1200_func.sdc"]

@@ -85,4 +85,20 @@ step function_eco2 signoff run signoff/pol_tracker_1200_eco2.toml --only lock,de
   --out build/signoff/ci_function_eco2
 step eco2_bench_four_state make eco2-bench-four-state
 
+# release 2.3, the low-power base: its patched sources and bench, in four-state logic too, and both levels
+# through placement with the planned repeaters and the spare check
+step lp_sources make lp-src
+step function_lp signoff run signoff/pol_tracker_1200_lp.toml --only lock,design,bench -j 8 \
+  --out build/signoff/ci_function_lp
+step function_lp_tile signoff run signoff/lane_tile_1200_lp.toml --only lock,design -j 2 \
+  --out build/signoff/ci_design_lp_tile
+step lp_bench_four_state make lp-bench-four-state
+step lp_tile_placement make lp-tile
+step lp_tile_routed make lp-tile-final lp-tile-views
+step lp_top_placement make lp-top
+step lp_top_early signoff run signoff/pol_tracker_1200_lp.toml --early build/g1200_lp/pol_tracker/5_place.def \
+  -j 8 --out build/signoff/ci_early_pol_tracker_1200_lp
+step lp_spare_check make lp-spare-check
+step lp_vt_share python3 scripts/vt_share.py build/g1200_lp/pol_tracker/5_place.def
+
 summary ci

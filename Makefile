@@ -73,11 +73,13 @@ HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp6
 endif
 # release 2.3 keeps the 2.1 tile's constraints and spare plan, and gives the top a designed clock trunk
 CLOCK_TRUNK := 0
+CLOCK_INSERTION_LIMIT :=
 TOP_REPEATERS :=
 RECOVER_MARGIN :=
 ifeq ($(GRADE),_1200_lp)
 TILE_SDC_GRADE := _1200_spare
 CLOCK_TRUNK := 1
+CLOCK_INSERTION_LIMIT := 500
 TOP_REPEATERS := pol_tracker_repeaters.tcl
 RECOVER_MARGIN := 20
 endif
@@ -380,7 +382,7 @@ $(BUILD)/flat/%.summary: $(TOP)/final.def $(TILE)/final.def flow/flat_timing.tcl
 	$(call layout,flow/flat_timing.tcl,$(BUILD)/flat/$*.log)
 flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat/$(run).summary)
 	$(PYTHON) scripts/flat_slack.py $(BUILD)/flat/summary.txt
-	$(PYTHON) scripts/clock_spread.py $(BUILD)/flat/*.clock_latency.tsv
+	$(PYTHON) scripts/clock_spread.py $(BUILD)/flat/*.clock_latency.tsv $(if $(CLOCK_INSERTION_LIMIT),--max-insertion $(CLOCK_INSERTION_LIMIT))
 
 # hand-off views of the block for the DSP top, built in build/views from the routed layouts
 # views-update copies the small ones into views/, where they are committed

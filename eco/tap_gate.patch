@@ -1,40 +1,3 @@
-diff --git a/rtl/tap_accumulators.sv b/rtl/tap_accumulators.sv
---- a/rtl/tap_accumulators.sv
-+++ b/rtl/tap_accumulators.sv
-@@ -22,6 +22,7 @@ module tap_accumulators #(
-   localparam logic [17:0] UNITY = 18'd65536;
- 
-   logic accumulator_clk;
-+  logic [COUNT*8-1:0] rounded_all;
- 
-   clock_gate u_accumulator_gate (
-     .clk         (clk),
-@@ -79,9 +80,22 @@ module tap_accumulators #(
-       .result (rounded)
-     );
- 
--    always_ff @(posedge clk) begin
--      tap_q[8*i +: 8] <= rounded;
--    end
-+    assign rounded_all[8*i +: 8] = rounded;
-+  end
-+
-+  // the broadcast changes only when a rounded tap does, so its register runs on a clock gated by a
-+  // change; it also loads during reset so that it leaves reset known
-+  logic broadcast_clk;
-+
-+  clock_gate u_broadcast_gate (
-+    .clk         (clk),
-+    .enable      ((rounded_all != tap_q) | ~rst_n),
-+    .test_enable (scan_en),
-+    .gated_clk   (broadcast_clk)
-+  );
-+
-+  always_ff @(posedge broadcast_clk) begin
-+    tap_q <= rounded_all;
-   end
- 
- endmodule
 diff --git a/rtl/tap_filter.sv b/rtl/tap_filter.sv
 --- a/rtl/tap_filter.sv
 +++ b/rtl/tap_filter.sv
@@ -42,26 +5,26 @@ diff --git a/rtl/tap_filter.sv b/rtl/tap_filter.sv
    logic [TAPS-1:0][3:0][5:0] symbol_q;
    logic                      symbol_valid_q;
  
--  always_ff @(posedge clk) begin
-+  // taps move only when an accumulator crosses a step of its rounded value, so their register runs
-+  // on a clock gated by a change; it also loads during reset so that it leaves reset known
-+  logic tap_change;
-+  logic tap_clk;
++  // taps move only when an accumulator crosses a step of its rounded value, so each tap's register runs
++  // on a clock gated by a change of that tap. A gate for all 192 bits would not meet its enable setup
++  // behind the tap_in budget. The gates also open during reset, so that the taps leave reset known.
++  for (genvar t = 0; t < TAP_COUNT; t++) begin : g_tap_gate
++    logic tap_clk;
 +
-+  assign tap_change = (tap_in != tap_q) | ~rst_n;
++    clock_gate u_gate (
++      .clk         (clk),
++      .enable      ((tap_in[8*t +: 8] != tap_q[t]) | ~rst_n),
++      .test_enable (scan_en),
++      .gated_clk   (tap_clk)
++    );
 +
-+  clock_gate u_tap_gate (
-+    .clk         (clk),
-+    .enable      (tap_change),
-+    .test_enable (scan_en),
-+    .gated_clk   (tap_clk)
-+  );
-+
-+  always_ff @(posedge tap_clk) begin
-     tap_q <= tap_in;
++    always_ff @(posedge tap_clk) begin
++      tap_q[t] <= tap_in[8*t +: 8];
++    end
 +  end
 +
-+  always_ff @(posedge clk) begin
+   always_ff @(posedge clk) begin
+-    tap_q <= tap_in;
      symbol_q <= sym_in;
    end
  

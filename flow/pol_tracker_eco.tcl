@@ -68,7 +68,20 @@ global_route -start_incremental
 
 # clock groups balanced on the routed wires: the placement estimate prices the long trunk wires over
 # the tiles too high, so the far channels came early once routed
+# a designed trunk is held, but for the delay cells that balance adds at the local roots on its branches
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [regexp {^clk_(trunk|west|east|far_)} [$net getName]]} {
+    lappend held_nets [$net getName]
+  }
+}
+if {[llength $held_nets]} {
+  unset_dont_touch [get_nets $held_nets]
+}
 set local_roots [balance_groups [local_roots] {}]
+if {[llength $held_nets]} {
+  set_dont_touch [get_nets $held_nets]
+}
 set balance_update {}
 source $::env(FLOW_DIR)/pol_tracker_clock_balance.tcl
 extracted_timing

@@ -1,13 +1,14 @@
 # long nets along the strip get repeaters by plan: BUFx6f at the channel nearest to each 130 um of the
-# way, none within 140 um of the last one, on M6 and M7, which the repairs then price them with. Cells
-# can stand only in the channels and the centre, so those are the stops.
+# way while a load lies over 100 um on, on M6 and M7, which the repairs then price them with. Cells can
+# stand only in the channels and the centre, so those are the stops. The repeaters are held, so that
+# the repairs size their drivers and loads around them and do not rebuild the plan.
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/pol_tracker_spans.tcl
 dict set spans ch12 [list [tile_edge $block 1 east] [tile_edge $block 2 west]]
 dict set spans ch56 [list [tile_edge $block 5 east] [tile_edge $block 6 west]]
 set repeater_cell BUFx6f_ASAP7_75t_R
 set repeater_pitch 130.0
-set repeater_reach 140.0
+set repeater_reach 100.0
 set least_step 40.0
 set least_span 100.0
 
@@ -91,4 +92,7 @@ foreach net [$block getNets] {
   lappend planned {*}$touched
 }
 set_net_routing -layers M6-M7 [get_nets $planned]
+if {$repeaters} {
+  set_dont_touch [get_cells repeater_*]
+}
 puts "repeaters: $repeaters by plan on [llength $planned] nets of the strip"

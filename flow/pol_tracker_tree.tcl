@@ -88,6 +88,7 @@ if {$::env(CLOCK_TRUNK)} {
   }
   set_net_routing -layers M6-M7 [get_nets $trunk_nets]
   set_dont_touch [get_cells $trunk_cells]
+  set_dont_touch [get_nets $trunk_nets]
   puts "clock trunk: [llength $trunk_cells] repeaters, nets $trunk_nets"
 }
 
@@ -155,7 +156,14 @@ puts "clock tree: tile insertion delay [format %.1f $insertion] ps"
 
 # balance the groups on placement wires; the routed layout's own balance follows in the ECO stage
 estimate_parasitics -placement
+set held_nets [get_nets -quiet {clk_trunk_* clk_west* clk_east* clk_far_*}]
+if {$::env(CLOCK_TRUNK)} {
+  unset_dont_touch $held_nets
+}
 set local_roots [balance_groups $local_roots {estimate_parasitics -placement}]
+if {$::env(CLOCK_TRUNK)} {
+  set_dont_touch $held_nets
+}
 detailed_placement
 source $::env(FLOW_DIR)/pol_tracker_clock_balance.tcl
 

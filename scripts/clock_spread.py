@@ -24,14 +24,7 @@ def read_latencies(path):
                 raise ValueError(f"{path}:{number}: arrival {row['arrival_ps']!r} is no number") from None
             if not math.isfinite(arrival):
                 raise ValueError(f"{path}:{number}: arrival {row['arrival_ps']!r} is no number")
-            late = arrival
-            if row.get("late_ps") not in (None, ""):
-                try:
-                    late = float(row["late_ps"])
-                except ValueError:
-                    raise ValueError(f"{path}:{number}: late arrival {row['late_ps']!r} is no number") from None
-            rows.append((row["mode"], row["corner"], row["clock"], row["level"], row["instance"], row["pin"], arrival,
-                         late))
+            rows.append((row["mode"], row["corner"], row["clock"], row["level"], row["instance"], row["pin"], arrival))
     if not rows:
         raise ValueError(f"{path} holds no register")
     return rows
@@ -53,16 +46,18 @@ def describe(registers):
 
 
 def check_insertion(key, registers, limit):
+    # the insertion is the arrival midway between early and late, free of derates and of the axi_clk window
     mode, corner, clock = key
-    pin, late = max(((pin, late) for level, instance, pin, arrival, late in registers), key=lambda item: (item[1], item[0]))
-    passed = late <= limit
-    print(f"{mode} {corner} {clock}: insertion {late:.1f} ps at {pin}, limit {limit:.1f} ps: {'PASS' if passed else 'FAIL'}")
+    pin, arrival = max(((pin, arrival) for level, instance, pin, arrival in registers), key=lambda item: (item[1], item[0]))
+    passed = arrival <= limit
+    print(f"{mode} {corner} {clock}: insertion {arrival:.1f} ps at {pin}, limit {limit:.1f} ps: "
+          f"{'PASS' if passed else 'FAIL'}")
     return passed
 
 
 def check_group(key, registers, limit):
     mode, corner, clock = key
-    everything = [(pin, arrival) for level, instance, pin, arrival, late in registers]
+    everything = [(pin, arrival) for level, instance, pin, arrival in registers]
     width, earliest, latest = spread(everything)
     passed = width <= limit
     print(f"{mode} {corner} {clock}: spread {width:.1f} ps over {len(everything)} registers, "
@@ -70,11 +65,11 @@ def check_group(key, registers, limit):
     print(f"  earliest {earliest[1]:.1f} ps {earliest[0]}")
     print(f"  latest {latest[1]:.1f} ps {latest[0]}")
 
-    top = [(pin, arrival) for level, instance, pin, arrival, late in registers if level == "top"]
-    tiles = [(pin, arrival) for level, instance, pin, arrival, late in registers if level == "tile"]
+    top = [(pin, arrival) for level, instance, pin, arrival in registers if level == "top"]
+    tiles = [(pin, arrival) for level, instance, pin, arrival in registers if level == "tile"]
     line = f"  within the top {describe(top)}, within the tiles {describe(tiles)}"
     by_tile = {}
-    for level, instance, pin, arrival, late in registers:
+    for level, instance, pin, arrival in registers:
         if level == "tile":
             by_tile.setdefault(instance, []).append((pin, arrival))
     if by_tile:
@@ -104,14 +99,14 @@ def main():
             print(f"unreadable: {error}")
             failed += 1
             continue
-        for mode, corner, clock, level, instance, pin, arrival, late in rows:
+        for mode, corner, clock, level, instance, pin, arrival in rows:
             key = (mode, corner, clock)
             if (key, pin) in seen:
                 print(f"unreadable: {path} gives {pin} of {' '.join(key)} a second time")
                 failed += 1
                 break
             seen.add((key, pin))
-            groups.setdefault(key, []).append((level, instance, pin, arrival, late))
+            groups.setdefault(key, []).append((level, instance, pin, arrival))
 
     for key in sorted(groups):
         if check_group(key, groups[key], arguments.limit):

@@ -9,8 +9,7 @@ SOURCE_PREFIX = "build/g1200_lp/src/"
 JOBS = 4
 
 IDENTITY = "32'h5054_0400 + 32'(TAPS)"
-TAP_CHANGE = "assign tap_change = (tap_in != tap_q) | ~rst_n;"
-BROADCAST_CHANGE = ".enable      ((rounded_all != tap_q) | ~rst_n),"
+TAP_CHANGE = ".enable      ((tap_in[8*t +: 8] != tap_q[t]) | ~rst_n),"
 
 
 def release_bits():
@@ -32,18 +31,12 @@ GROUPS = {
         ("id_bit_16", IDENTITY, "32'h5055_0400 + 32'(TAPS)"),
     ]),
     "tap_gate": ("rtl/tap_filter.sv", [
-        ("tap_gate_never", TAP_CHANGE, "assign tap_change = 1'b0;"),
-        ("tap_gate_on_equal", TAP_CHANGE, "assign tap_change = (tap_in == tap_q) | ~rst_n;"),
-        ("tap_gate_first_tap_only", TAP_CHANGE, "assign tap_change = (tap_in[7:0] != tap_q[0]) | ~rst_n;"),
-        ("tap_gate_low_half_only", TAP_CHANGE, "assign tap_change = (tap_in[95:0] != 96'(tap_q)) | ~rst_n;"),
+        ("tap_gate_never", TAP_CHANGE, ".enable      (1'b0),"),
+        ("tap_gate_on_equal", TAP_CHANGE, ".enable      ((tap_in[8*t +: 8] == tap_q[t]) | ~rst_n),"),
+        ("tap_gate_high_nibble_only", TAP_CHANGE, ".enable      ((tap_in[8*t+4 +: 4] != tap_q[t][7:4]) | ~rst_n),"),
+        ("tap_gate_from_next_tap", TAP_CHANGE,
+         ".enable      ((tap_in[8*t +: 8] != tap_q[(t+1) % TAP_COUNT]) | ~rst_n),"),
         ("tap_register_on_falling_edge", "always_ff @(posedge tap_clk) begin", "always_ff @(negedge tap_clk) begin"),
-    ]),
-    "broadcast_gate": ("rtl/tap_accumulators.sv", [
-        ("broadcast_gate_never", BROADCAST_CHANGE, ".enable      (1'b0),"),
-        ("broadcast_gate_on_equal", BROADCAST_CHANGE, ".enable      ((rounded_all == tap_q) | ~rst_n),"),
-        ("broadcast_gate_first_tap_only", BROADCAST_CHANGE, ".enable      ((rounded_all[7:0] != tap_q[7:0]) | ~rst_n),"),
-        ("broadcast_on_falling_edge", "always_ff @(posedge broadcast_clk) begin",
-         "always_ff @(negedge broadcast_clk) begin"),
     ]),
 }
 

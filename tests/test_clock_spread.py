@@ -82,14 +82,14 @@ def test_same_corner_given_twice_fails():
 def test_insertion_within_limit_passes():
     result = check("--max-insertion", "700", CASES / "clock_spread_pass.tsv")
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "func SS clk: insertion 688.0 ps at u_gradient_reduce.u_eight.sum_q[0]$_DFF_P_/CLK, limit 700.0 ps: PASS" in result.stdout
+    assert "func SS clk: insertion 655.0 ps at u_gradient_reduce.u_eight.sum_q[0]$_DFF_P_/CLK, limit 700.0 ps: PASS" in result.stdout
     assert result.stdout.splitlines()[-1] == "4 passed, 0 failed"
 
 
 def test_late_insertion_fails():
     result = check("--max-insertion", "500", CASES / "clock_spread_pass.tsv")
     assert result.returncode == 1
-    assert "func SS clk: insertion 688.0 ps at u_gradient_reduce.u_eight.sum_q[0]$_DFF_P_/CLK, limit 500.0 ps: FAIL" in result.stdout
+    assert "func SS clk: insertion 655.0 ps at u_gradient_reduce.u_eight.sum_q[0]$_DFF_P_/CLK, limit 500.0 ps: FAIL" in result.stdout
 
 
 def test_insertion_without_its_corner_fails():

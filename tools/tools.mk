@@ -26,3 +26,8 @@ endef
 define bench_four_state
 	tools/bench_four_state.sh $(1) $(2)
 endef
+
+# the workload run dumped to a VCD, for the layout's power pricing: $(1) output, $(2) design file
+define workload_vcd
+	tools/workload_vcd.sh $(1) $(2)
+endef

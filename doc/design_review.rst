@@ -7,7 +7,9 @@ case. Its fix is part of the specification and the interface document, and the l
 the testbench run, the assertion or the layout result that covers it. A check marked still open has
 been run and does not meet its target yet. R47 to R54 come from a review of the release 2.2 change
 before its first layout, made apart from its plan, with each case worked on the routed 2.1 top and
-the change list applied.
+the change list applied. R55 to R68 come from a review of the release 2.3 plan before its first
+layout, made apart from the plan, with each case worked on the routed 2.1 levels, the libraries and
+the model.
 
 .. list-table::
    :header-rows: 1
@@ -495,3 +497,99 @@ tile.
      - low
      - The specification and the run record describe the change as the change list makes it.
      - ``views/eco2/pol_tracker_change.csv``
+   * - R55
+     - The tile's tap gate as planned takes one enable from a compare of all 192 tap bits. Behind the
+       ``tap_in`` budget (port buffer output at 662.5 ps at SS) the XOR and a five-level reduction
+       take 198 to 286 ps, and the gate's enable setup (55 to 71 ps) and its clock, about 80 ps ahead
+       of 192 leaves, leave about 155 ps: a miss of 85 to 185 ps.
+     - high
+     - A gate for each tap: 24 gates, each with an 8-bit compare of 135 to 165 ps, about +40 to +70
+       ps, for 0.03 mW of gate clock pins a tile.
+     - ``eco/tap_gate.patch``; setup at SS in the 2.3 tile's sign-off; mutants ``tap_gate_*``
+   * - R56
+     - The centre's broadcast gate compares the rounded accumulators with ``tap_q``. The rounding
+       path is 617 ps at SS, and the compare, the gate's setup and its earlier clock add about 415
+       ps: a miss of 180 to 290 ps. A late enable gives one cycle of wrong taps, which breaks the
+       bit-exact outputs.
+     - high
+     - No gate on the broadcast register; the budget loses 0.25 mW.
+     - the budget table of the specification
+   * - R57
+     - With the extracted M6 resistance (15.3 ohm/um, one width in the extraction rules), the tile
+       pins come at about 300 ps, and with the tile's 166 ps the registers at 460 to 500 ps. The late
+       arrival adds the 1.05 derate and, for ``axi_clk``, the 50 ps window, 505 to 560 ps.
+     - high
+     - The insertion is the arrival midway between early and late, free of derates and of the
+       ``axi_clk`` window, as the port budgets take it; the plan is derived with the extracted
+       resistance.
+     - ``clock_spread.py --max-insertion 500`` in ``make lp-flat-timing``
+   * - R58
+     - The route stage's slew repair (128 ps with its margin) put five buffers on the 2.1 trunk; the
+       planned stage from ch12 to the centre reaches about 135 ps at its far end, and each buffer
+       adds 35 to 45 ps of insertion.
+     - high
+     - The trunk's repeaters and nets are held, and only the balance's delay cells at the local
+       roots are let onto the branch nets, in the tree and ECO stages.
+     - the trunk's cells listed after routing in the run record
+   * - R59
+     - The centre and channel groups still need about 23 delay cells against the tiles, so the trunk
+       saves about 0.07 mW, not 0.3.
+     - low
+     - The budget takes 0.07 mW.
+     - delay cells and clock power in the 2.3 run record
+   * - R60
+     - Every long net needs a source buffer behind its SDFHx1 or inverter, and the script as first
+       written left the 130 um pair sums without a repeater. Repair would rebuild unprotected
+       repeaters.
+     - medium
+     - Repeaters from 100 um on, held; the budget takes 2.5 mW for the long nets.
+     - buffer counts by source in the 2.3 run record
+   * - R61
+     - Threshold-voltage recovery saves nothing at 0.04 mW of leakage a tile, and the expected total
+       is 145.5 to 147.5 mW against 146.0.
+     - medium
+     - The budget is derived again with the review's figures, and the sizing step gives slack to
+       smaller cells after the clock trees.
+     - power at sign-off of both 2.3 levels
+   * - R62
+     - Hold at FF on ``tap_in``, ``dly_in`` and ``sym_in`` was +43.6, +42.2 and +50.6 ps in 2.1, and a
+       branch with one buffer fewer to the nearest tiles costs 20 to 40 ps.
+     - low
+     - Hold cells at FF as in 2.1.
+     - flat hold at FF and the hold-cell count of the 2.3 top
+   * - R63
+     - The AXI ports and the crossings between the clocks carry derate in proportion to the
+       insertion, about 63 ps in 2.1.
+     - note
+     - None; the shorter insertion gains about 20 ps.
+     - flat timing of the AXI ports
+   * - R64
+     - The hand-off insertion falls by about 200 ps at SS and 100 ps at FF, so a DSP top clocked for
+       2.2 would leave the ``in_*`` budget at about 190 ps.
+     - medium
+     - The integration notes state that 2.3 is a drop-in once the DSP top balances its clock to the
+       2.3 constraint files.
+     - ``views/g1200_lp/pol_tracker_func.sdc``; integration notes
+   * - R65
+     - Forcing the long nets onto M6 needs 814 tracks at x = 100 um and 910 at x = 250 um, against
+       1,217 usable.
+     - note
+     - None.
+     - congestion report of the 2.3 top
+   * - R66
+     - The worst VDD point (1.95%) sits over tile 4 and follows the tiles' current.
+     - note
+     - None; lower tile power lowers it.
+     - ``ir`` of the 2.3 top
+   * - R67
+     - The spare share rises as the own cells fall; registers keep their reach.
+     - note
+     - None.
+     - spare check of both 2.3 levels
+   * - R68
+     - The gates are exact in two-state logic; an X at power-up clears two edges into reset. Glitches
+       of the compare are not seen by the zero-delay power estimate. A gate for each tap must not
+       deepen the tile's tree.
+     - note
+     - None; the tile's insertion is read in the run record.
+     - four-state bench; flat timing of the 2.3 hierarchy

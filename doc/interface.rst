@@ -472,6 +472,31 @@ event is in cycle n, and tap_limit is 0 in n unless the row says it is set.
 The updates column names the cycle of the last update that acts before the stop, or of the first
 that acts after it. An accumulator changed by an update in cycle c holds the new value from c+1.
 
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 is a new layout of the 1.2 GHz grade with the function, clocks, ports and register map of
+release 2.2. Only the ID register differs, so that software can tell the two releases apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 16 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x5054_0400 + ``TAPS``
+     - constant (0x5054_0403 for ``TAPS`` = 3)
+
+Every output, the 14-cycle loop, the stop and resumption cycles of 2.2 and the AXI timing below are
+unchanged. The ``lp_regs`` and ``lp_reset_min`` cases read the new ID where the 2.2 cases read the
+old one, and every other 2.2 case runs unchanged.
+
 AXI timing
 ----------
 

@@ -73,15 +73,21 @@ HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp6
 endif
 # release 2.3 keeps the 2.1 tile's constraints and spare plan, and gives the top a designed clock trunk
 CLOCK_TRUNK := 0
+TILE_SINK_SLEW := 0
+POWER_PRICING :=
 CLOCK_INSERTION_LIMIT :=
 TOP_REPEATERS :=
 RECOVER_MARGIN :=
 ifeq ($(GRADE),_1200_lp)
 TILE_SDC_GRADE := _1200_spare
 CLOCK_TRUNK := 1
+POWER_PRICING := 1
 CLOCK_INSERTION_LIMIT := 500
 TOP_REPEATERS := pol_tracker_repeaters.tcl
 RECOVER_MARGIN := 20
+# the tap gates' compares add about 1,300 cells to the tile's placement, and 1.1% of them keeps the 2.1
+# grid of 16 groups, 240 spares
+SPARE_SHARE := 1.1
 endif
 TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
@@ -96,7 +102,7 @@ STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)")
   (cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@)
 STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS) VT=$(VT_TARGET),$(VT_MARGIN) ROUTE=$(TILE_ROUTE_MARGIN),$(TILE_HOLD_MARGIN) \
   SPARES=$(SPARE_SHARE),$(TILE_SPARE_GRID) HOLD=$(HOLD_CELLS) DENSITY=$(TILE_PLACE_DENSITY) REGFILE=$(REGFILE_ON_ROOT) SCAN_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
-  TRUNK=$(CLOCK_TRUNK) REPEATERS=$(TOP_REPEATERS) RECOVER=$(RECOVER_MARGIN)
+  TRUNK=$(CLOCK_TRUNK) REPEATERS=$(TOP_REPEATERS) RECOVER=$(RECOVER_MARGIN) POWER=$(POWER_PRICING) SINK_SLEW=$(TILE_SINK_SLEW)
 
 # register-file timing model
 # the kit's view carries its own internal and leakage power, which sign-off would count on top of the
@@ -107,6 +113,12 @@ $(BUILD)/macros/$(MACRO).stamp: scripts/regfile_liberty.py $(MACRO_LEF) $(KIT_MA
 $(MACRO_LIB): $(BUILD)/macros/$(MACRO).stamp
 	$(PYTHON) scripts/regfile_liberty.py --lef $(MACRO_LEF) --lib $(KIT_MACRO_LIB) --out $@
 macro-model: $(MACRO_LIB)
+
+# the workload's activity, which placement and repairs price where a level asks for it
+WORKLOAD_VCD := $(BUILD)/activity/workload.vcd
+PRICED_VCD := $(if $(POWER_PRICING),$(WORKLOAD_VCD))
+$(WORKLOAD_VCD): $(TOP_RTL) designs/pol_tracker$(GRADE).json tools/workload_vcd.sh
+	$(call workload_vcd,$@,designs/pol_tracker$(GRADE).json)
 
 # lane tile
 TILE := $(BUILD)/lane_tile
@@ -136,12 +148,12 @@ $(TILE)/4_slices.def: $(TILE)/slices.stamp
 	IN_DEF=$(TILE)/3_scan.def OUT_DEF=$@ SITES=$(TILE)/slice_sites.csv \
 	openroad -python -no_splash -exit flow/register_slices.py > $(TILE)/4_slices.log 2>&1 || (tail -20 $(TILE)/4_slices.log; exit 1)
 
-$(TILE)/place.stamp: $(TILE)/4_slices.def flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/lane_tile_scan_stitch.tcl flow/scan_procs.tcl \
+$(TILE)/place.stamp: $(TILE)/4_slices.def $(PRICED_VCD) flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/lane_tile_scan_stitch.tcl flow/scan_procs.tcl \
   flow/spares.tcl flow/spare_group.csv FORCE
 	@$(STAMP)
 $(TILE)/5_place.def: $(TILE)/place.stamp
 	LEVEL=lane_tile IN_DEF=$(TILE)/4_slices.def FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PLACE_DENSITY=$(TILE_PLACE_DENSITY) PRE_PLACE= SCAN_STITCH=lane_tile_scan_stitch.tcl \
+	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut/u_tile_0 SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PLACE_DENSITY=$(TILE_PLACE_DENSITY) PRE_PLACE= SCAN_STITCH=lane_tile_scan_stitch.tcl \
 	SPARE_SHARE=$(SPARE_SHARE) SPARE_GRID="$(TILE_SPARE_GRID)" SCAN_OUTPUT_BUFFERS=$(SCAN_OUTPUT_BUFFERS) OUT_DB=$(TILE)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TILE)/5_place.v \
 	$(call layout,flow/place.tcl,$(TILE)/5_place.log)
 
@@ -163,20 +175,20 @@ $(TILE)/lane_tile_TT.lib: $(TILE)/views.stamp
 	$(call layout,flow/abstract.tcl,$(TILE)/views_TT.log)
 
 # clock tree and the repairs behind it, at the slow and fast corners together
-$(TILE)/cts.stamp: $(TILE)/5_place.def flow/cts.tcl flow/setup.tcl FORCE
+$(TILE)/cts.stamp: $(TILE)/5_place.def $(PRICED_VCD) flow/cts.tcl flow/setup.tcl FORCE
 	@$(STAMP)
 $(TILE)/6_cts.def: $(TILE)/cts.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= RECOVER_MARGIN=$(RECOVER_MARGIN) CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=0 HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" \
+	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut/u_tile_0 CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= RECOVER_MARGIN=$(RECOVER_MARGIN) CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=$(TILE_SINK_SLEW) HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" \
 	OUT_DB=$(TILE)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/cts.tcl,$(TILE)/6_cts.log)
 
 # routing, fill and extraction
-$(TILE)/route.stamp: $(TILE)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
+$(TILE)/route.stamp: $(TILE)/6_cts.def $(PRICED_VCD) flow/route.tcl flow/vt_recovery.tcl FORCE
 	@$(STAMP)
 $(TILE)/7_route.def: $(TILE)/route.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/6_cts.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) LAYER_ADJUSTMENTS= HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" SETUP_MARGIN=$(TILE_ROUTE_MARGIN) VT_TARGET=$(VT_TARGET) VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
+	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut/u_tile_0 CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) LAYER_ADJUSTMENTS= HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" SETUP_MARGIN=$(TILE_ROUTE_MARGIN) VT_TARGET=$(VT_TARGET) VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TILE)/7_congestion.rpt OUT_DRC=$(TILE)/7_route_drc.rpt OUT_DB=$(TILE)/7_route.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TILE)/7_route.v \
 	$(call layout,flow/route.tcl,$(TILE)/7_route.log)
@@ -228,11 +240,11 @@ $(TOP)/3_scan.def: $(TOP)/scan.stamp
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_DB=$(TOP)/3_scan.odb OUT_DEF=$@ \
 	$(call layout,flow/scan.tcl,$(TOP)/3_scan.log)
 
-$(TOP)/place.stamp: $(TOP)/3_scan.def flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/pol_tracker_scan_stitch.tcl flow/scan_procs.tcl \
+$(TOP)/place.stamp: $(TOP)/3_scan.def $(PRICED_VCD) flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/pol_tracker_scan_stitch.tcl flow/scan_procs.tcl \
   flow/pol_tracker_fences.tcl flow/pol_tracker_spans.tcl flow/pol_tracker_repeaters.tcl flow/spares.tcl flow/spare_group.csv FORCE
 	@$(STAMP)
 $(TOP)/5_place.def: $(TOP)/place.stamp
-	LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=$(TOP_SDC) \
+	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=0.55 \
 	PRE_PLACE=pol_tracker_fences.tcl REPEATERS=$(TOP_REPEATERS) SCAN_STITCH=pol_tracker_scan_stitch.tcl SPARE_SHARE=$(SPARE_SHARE) SPARE_GRID= SPARE_STEP=3 SPARE_REACH=24 SCAN_OUTPUT_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
 	OUT_DB=$(TOP)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TOP)/5_place.v \
@@ -246,19 +258,19 @@ $(TOP)/6_groute.odb: $(TOP)/groute.stamp
 	OUT_CONGESTION=$(TOP)/6_congestion.rpt OUT_DB=$@ \
 	$(call layout,flow/groute.tcl,$(TOP)/6_groute.log)
 
-$(TOP)/cts.stamp: $(TOP)/5_place.def flow/pol_tracker_tree.tcl flow/pol_tracker_clock_groups.tcl flow/setup.tcl \
+$(TOP)/cts.stamp: $(TOP)/5_place.def $(PRICED_VCD) flow/pol_tracker_tree.tcl flow/pol_tracker_clock_groups.tcl flow/setup.tcl \
   flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
 $(TOP)/6_cts.def: $(TOP)/cts.stamp
-	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=$(TOP_SDC) \
+	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) REGFILE_ON_ROOT=$(REGFILE_ON_ROOT) CLOCK_TRUNK=$(CLOCK_TRUNK) RECOVER_MARGIN=$(RECOVER_MARGIN) \
 	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/pol_tracker_tree.tcl,$(TOP)/6_cts.log)
 
-$(TOP)/route.stamp: $(TOP)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
+$(TOP)/route.stamp: $(TOP)/6_cts.def $(PRICED_VCD) flow/route.tcl flow/vt_recovery.tcl FORCE
 	@$(STAMP)
 $(TOP)/7_route.def: $(TOP)/route.stamp
-	LEVEL=pol_tracker IN_DB=$(TOP)/6_cts.odb FLOW_SDC=$(TOP_SDC) \
+	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut LEVEL=pol_tracker IN_DB=$(TOP)/6_cts.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
 	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" HOLD_MARGIN=10 HOLD_CELLS="$(HOLD_CELLS)" SETUP_MARGIN=0 VT_TARGET=$(VT_TARGET) VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TOP)/7_congestion.rpt OUT_DRC=$(TOP)/7_route_drc.rpt OUT_DB=$(TOP)/7_route.odb \
@@ -269,11 +281,11 @@ $(TOP)/7_route.def: $(TOP)/route.stamp
 # private, so that the tile and top stamps reached through this one keep their own content; inherited,
 # the rounds made them differ from the tile build and rebuilt the tile behind its sign-off run
 $(TOP)/eco.stamp: private STAMP_VARS += ROUNDS=$(TOP_ECO_ROUNDS)
-$(TOP)/eco.stamp: $(TOP)/7_route.def flow/pol_tracker_eco.tcl flow/pol_tracker_clock_groups.tcl \
+$(TOP)/eco.stamp: $(TOP)/7_route.def $(PRICED_VCD) flow/pol_tracker_eco.tcl flow/pol_tracker_clock_groups.tcl \
   flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
 $(TOP)/8_eco.def: $(TOP)/eco.stamp
-	LEVEL=pol_tracker IN_DB=$(TOP)/7_route.odb FLOW_SDC=$(TOP_SDC) \
+	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut LEVEL=pol_tracker IN_DB=$(TOP)/7_route.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
 	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=8 THREADS=$(THREADS) HOLD_CELLS="$(HOLD_CELLS)" ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 	OUT_CONGESTION=$(TOP)/8_congestion.rpt OUT_DRC=$(TOP)/8_eco_drc.rpt OUT_DB=$(TOP)/8_eco.odb \

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(IN_DB)
 read_constraints
+power_test
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
 # clock wires are routed on M5, whose resistance is about a third of the signal average
@@ -10,7 +11,7 @@ if {$::env(PRE_CTS) ne ""} {
 }
 
 # clock tree
-set slew_option [expr {$::env(CTS_MAX_SINK_SLEW) > 0 ? [list -max_sink_slew $::env(CTS_MAX_SINK_SLEW)] : {}}]
+set slew_option [expr {$::env(CTS_MAX_SINK_SLEW) > 0 ? [list -max_slew $::env(CTS_MAX_SINK_SLEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW)] : {}}]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew $::env(CTS_MAX_SKEW) {*}$slew_option

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/checks.tcl
 read_def $::env(IN_DEF)
 with_output_to_variable sdc_log { read_constraints }
 puts $sdc_log
+power_test
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
 # level-specific placement constraints
@@ -29,12 +30,19 @@ if {[info exists ::env(REPEATERS)] && $::env(REPEATERS) ne ""} {
 
 # repair on placement wires, ideal clocks; long late wires may take wider routes
 set_opt_config -wide_late_nets 1
+if {[info exists ::env(PLACE_WIRE_LAYER)] && $::env(PLACE_WIRE_LAYER) ne ""} {
+  set_wire_rc -signal -layer $::env(PLACE_WIRE_LAYER)
+}
 estimate_parasitics -placement
 
 # the scan enable is constant in functional mode, where repair leaves it alone, so its tree is built
 # with the constant lifted
 unset_case_analysis [get_ports scan_en]
-repair_design
+if {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne ""} {
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+} else {
+  repair_design
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 

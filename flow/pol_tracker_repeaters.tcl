@@ -52,8 +52,10 @@ foreach inst [$block getInsts] {
 
 set planned {}
 set repeaters 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [dict exists $skip [$net getName]]} continue
+# nets by name, since a repeater can take the place of a net that the block listed before
+foreach name [lmap net [$block getNets] { $net getName }] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [dict exists $skip $name]} continue
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
@@ -69,6 +71,10 @@ foreach net [$block getNets] {
   if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < $least_span} continue
 
   set touched [list [$net getName]]
+  if {[info exists ::env(REPEATER_MODE)] && $::env(REPEATER_MODE) eq "layers"} {
+    lappend planned {*}$touched
+    continue
+  }
   foreach direction {1 -1} {
     set side [lmap load $loads { expr {$direction * ([lindex $load 1] - $driver_x) > 1.0 ? $load : [continue]} }]
     set x $driver_x
@@ -80,19 +86,21 @@ foreach net [$block getNets] {
       set beyond [lmap load $side { expr {$direction * ([lindex $load 1] - $stop) > -30.0 ? $load : [continue]} }]
       if {![llength $beyond]} break
       set y [expr {[tcl::mathop::+ {*}[lmap load $beyond { lindex $load 2 }]] / [llength $beyond]}]
-      set name repeater_[incr repeaters]
+      set repeater_name repeater_[incr repeaters]
       set pins [lmap load $beyond { get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName] }]
-      insert_buffer -load_pins $pins -buffer_cell $repeater_cell -location [list $stop $y] \
-        -buffer_name $name -net_name $name
-      lappend touched [lindex [lmap iterm [[$block findInst $name] getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getNet] getName] : [continue]} }] 0]
+      set buffer [insert_buffer -load_pins $pins -buffer_cell $repeater_cell -location [list $stop $y] \
+        -buffer_name $repeater_name -net_name $repeater_name]
+      lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
       set side $beyond
       set x $stop
     }
   }
   lappend planned {*}$touched
 }
-set_net_routing -layers M6-M7 [get_nets $planned]
-if {$repeaters} {
+if {[info exists ::env(REPEATER_LAYERS)] && $::env(REPEATER_LAYERS) ne ""} {
+  set_net_routing -layers $::env(REPEATER_LAYERS) [get_nets $planned]
+}
+if {$repeaters && [info exists ::env(REPEATER_HOLD)] && $::env(REPEATER_HOLD)} {
   set_dont_touch [get_cells repeater_*]
 }
 puts "repeaters: $repeaters by plan on [llength $planned] nets of the strip"

@@ -4,6 +4,7 @@ read_constraints
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+power_test
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set_wire_rc -clock -layer M5
 

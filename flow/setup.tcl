@@ -64,3 +64,10 @@ proc repair_hold {margin} {
   unset_dont_use $buffers
   set_dont_use $::dont_use_cells
 }
+
+# placement and repairs price the power of the workload, where a level gives its ports' activity
+proc power_test {} {
+  if {[info exists ::env(POWER_VCD)] && $::env(POWER_VCD) ne ""} {
+    set_power_test -input_vcd $::env(POWER_VCD) -scope $::env(POWER_SCOPE)
+  }
+}

@@ -71,20 +71,19 @@ SPARE_SHARE := 1.2
 TILE_SPARE_GRID := 2 8
 HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 endif
-# release 2.3 keeps the 2.1 tile's constraints and spare plan, and gives the top a designed clock trunk
+# release 2.3 keeps the 2.1 tile's constraints and spare plan, gives the top a designed clock trunk, and
+# prices the tile's placement and repairs by the workload's activity. The tile's clock leaves aim at a
+# slew of 60 ps (limit 75 ps at the registers), which takes a fifth of its clock buffers away.
 CLOCK_TRUNK := 0
 TILE_SINK_SLEW := 0
-POWER_PRICING :=
+TILE_POWER_PRICING :=
 CLOCK_INSERTION_LIMIT :=
-TOP_REPEATERS :=
-RECOVER_MARGIN :=
 ifeq ($(GRADE),_1200_lp)
 TILE_SDC_GRADE := _1200_spare
 CLOCK_TRUNK := 1
-POWER_PRICING := 1
+TILE_POWER_PRICING := 1
+TILE_SINK_SLEW := 75
 CLOCK_INSERTION_LIMIT := 500
-TOP_REPEATERS := pol_tracker_repeaters.tcl
-RECOVER_MARGIN := 20
 # the tap gates' compares add about 1,300 cells to the tile's placement, and 1.1% of them keeps the 2.1
 # grid of 16 groups, 240 spares
 SPARE_SHARE := 1.1
@@ -102,7 +101,7 @@ STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)")
   (cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@)
 STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS) VT=$(VT_TARGET),$(VT_MARGIN) ROUTE=$(TILE_ROUTE_MARGIN),$(TILE_HOLD_MARGIN) \
   SPARES=$(SPARE_SHARE),$(TILE_SPARE_GRID) HOLD=$(HOLD_CELLS) DENSITY=$(TILE_PLACE_DENSITY) REGFILE=$(REGFILE_ON_ROOT) SCAN_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
-  TRUNK=$(CLOCK_TRUNK) REPEATERS=$(TOP_REPEATERS) RECOVER=$(RECOVER_MARGIN) POWER=$(POWER_PRICING) SINK_SLEW=$(TILE_SINK_SLEW)
+  TRUNK=$(CLOCK_TRUNK) POWER=$(TILE_POWER_PRICING) SINK_SLEW=$(TILE_SINK_SLEW)
 
 # register-file timing model
 # the kit's view carries its own internal and leakage power, which sign-off would count on top of the
@@ -114,9 +113,9 @@ $(MACRO_LIB): $(BUILD)/macros/$(MACRO).stamp
 	$(PYTHON) scripts/regfile_liberty.py --lef $(MACRO_LEF) --lib $(KIT_MACRO_LIB) --out $@
 macro-model: $(MACRO_LIB)
 
-# the workload's activity, which placement and repairs price where a level asks for it
+# the workload's activity, which the tile's placement and repairs price where a grade asks for it
 WORKLOAD_VCD := $(BUILD)/activity/workload.vcd
-PRICED_VCD := $(if $(POWER_PRICING),$(WORKLOAD_VCD))
+PRICED_VCD := $(if $(TILE_POWER_PRICING),$(WORKLOAD_VCD))
 $(WORKLOAD_VCD): $(TOP_RTL) designs/pol_tracker$(GRADE).json tools/workload_vcd.sh
 	$(call workload_vcd,$@,designs/pol_tracker$(GRADE).json)
 
@@ -179,7 +178,7 @@ $(TILE)/cts.stamp: $(TILE)/5_place.def $(PRICED_VCD) flow/cts.tcl flow/setup.tcl
 	@$(STAMP)
 $(TILE)/6_cts.def: $(TILE)/cts.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut/u_tile_0 CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= RECOVER_MARGIN=$(RECOVER_MARGIN) CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=$(TILE_SINK_SLEW) HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" \
+	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut/u_tile_0 CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=$(TILE_SINK_SLEW) HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" \
 	OUT_DB=$(TILE)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/cts.tcl,$(TILE)/6_cts.log)
 
@@ -240,13 +239,13 @@ $(TOP)/3_scan.def: $(TOP)/scan.stamp
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" OUT_DB=$(TOP)/3_scan.odb OUT_DEF=$@ \
 	$(call layout,flow/scan.tcl,$(TOP)/3_scan.log)
 
-$(TOP)/place.stamp: $(TOP)/3_scan.def $(PRICED_VCD) flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/pol_tracker_scan_stitch.tcl flow/scan_procs.tcl \
-  flow/pol_tracker_fences.tcl flow/pol_tracker_spans.tcl flow/pol_tracker_repeaters.tcl flow/spares.tcl flow/spare_group.csv FORCE
+$(TOP)/place.stamp: $(TOP)/3_scan.def flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/pol_tracker_scan_stitch.tcl flow/scan_procs.tcl \
+  flow/pol_tracker_fences.tcl flow/pol_tracker_spans.tcl flow/spares.tcl flow/spare_group.csv FORCE
 	@$(STAMP)
 $(TOP)/5_place.def: $(TOP)/place.stamp
-	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=$(TOP_SDC) \
+	LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=0.55 \
-	PRE_PLACE=pol_tracker_fences.tcl REPEATERS=$(TOP_REPEATERS) SCAN_STITCH=pol_tracker_scan_stitch.tcl SPARE_SHARE=$(SPARE_SHARE) SPARE_GRID= SPARE_STEP=3 SPARE_REACH=24 SCAN_OUTPUT_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
+	PRE_PLACE=pol_tracker_fences.tcl SCAN_STITCH=pol_tracker_scan_stitch.tcl SPARE_SHARE=$(SPARE_SHARE) SPARE_GRID= SPARE_STEP=3 SPARE_REACH=24 SCAN_OUTPUT_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
 	OUT_DB=$(TOP)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TOP)/5_place.v \
 	$(call layout,flow/place.tcl,$(TOP)/5_place.log)
 
@@ -258,19 +257,19 @@ $(TOP)/6_groute.odb: $(TOP)/groute.stamp
 	OUT_CONGESTION=$(TOP)/6_congestion.rpt OUT_DB=$@ \
 	$(call layout,flow/groute.tcl,$(TOP)/6_groute.log)
 
-$(TOP)/cts.stamp: $(TOP)/5_place.def $(PRICED_VCD) flow/pol_tracker_tree.tcl flow/pol_tracker_clock_groups.tcl flow/setup.tcl \
+$(TOP)/cts.stamp: $(TOP)/5_place.def flow/pol_tracker_tree.tcl flow/pol_tracker_clock_groups.tcl flow/setup.tcl \
   flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
 $(TOP)/6_cts.def: $(TOP)/cts.stamp
-	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=$(TOP_SDC) \
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) REGFILE_ON_ROOT=$(REGFILE_ON_ROOT) CLOCK_TRUNK=$(CLOCK_TRUNK) RECOVER_MARGIN=$(RECOVER_MARGIN) \
+	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=$(TOP_SDC) \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) REGFILE_ON_ROOT=$(REGFILE_ON_ROOT) CLOCK_TRUNK=$(CLOCK_TRUNK) \
 	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/pol_tracker_tree.tcl,$(TOP)/6_cts.log)
 
-$(TOP)/route.stamp: $(TOP)/6_cts.def $(PRICED_VCD) flow/route.tcl flow/vt_recovery.tcl FORCE
+$(TOP)/route.stamp: $(TOP)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
 	@$(STAMP)
 $(TOP)/7_route.def: $(TOP)/route.stamp
-	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut LEVEL=pol_tracker IN_DB=$(TOP)/6_cts.odb FLOW_SDC=$(TOP_SDC) \
+	LEVEL=pol_tracker IN_DB=$(TOP)/6_cts.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
 	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) LAYER_ADJUSTMENTS="M6 0.05 M7 0.05" HOLD_MARGIN=10 HOLD_CELLS="$(HOLD_CELLS)" SETUP_MARGIN=0 VT_TARGET=$(VT_TARGET) VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TOP)/7_congestion.rpt OUT_DRC=$(TOP)/7_route_drc.rpt OUT_DB=$(TOP)/7_route.odb \
@@ -281,11 +280,11 @@ $(TOP)/7_route.def: $(TOP)/route.stamp
 # private, so that the tile and top stamps reached through this one keep their own content; inherited,
 # the rounds made them differ from the tile build and rebuilt the tile behind its sign-off run
 $(TOP)/eco.stamp: private STAMP_VARS += ROUNDS=$(TOP_ECO_ROUNDS)
-$(TOP)/eco.stamp: $(TOP)/7_route.def $(PRICED_VCD) flow/pol_tracker_eco.tcl flow/pol_tracker_clock_groups.tcl \
+$(TOP)/eco.stamp: $(TOP)/7_route.def flow/pol_tracker_eco.tcl flow/pol_tracker_clock_groups.tcl \
   flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
 $(TOP)/8_eco.def: $(TOP)/eco.stamp
-	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut LEVEL=pol_tracker IN_DB=$(TOP)/7_route.odb FLOW_SDC=$(TOP_SDC) \
+	LEVEL=pol_tracker IN_DB=$(TOP)/7_route.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
 	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=8 THREADS=$(THREADS) HOLD_CELLS="$(HOLD_CELLS)" ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 	OUT_CONGESTION=$(TOP)/8_congestion.rpt OUT_DRC=$(TOP)/8_eco_drc.rpt OUT_DB=$(TOP)/8_eco.odb \

@@ -32,13 +32,6 @@ repair_timing -setup -setup_margin 0
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 
-# slack beyond the margin goes to power, where a level asks for it: cells get smaller or slower
-if {[info exists ::env(RECOVER_MARGIN)] && $::env(RECOVER_MARGIN) ne ""} {
-  estimate_parasitics -placement
-  repair_timing -recover_power 100 -setup_margin $::env(RECOVER_MARGIN)
-  repair_hold $::env(HOLD_MARGIN)
-  detailed_placement
-}
 check_placement -verbose
 
 estimate_parasitics -placement

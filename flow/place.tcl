@@ -23,26 +23,14 @@ if {$::env(SPARE_SHARE) ne ""} {
   source $::env(FLOW_DIR)/spares.tcl
 }
 
-# long nets of the top by plan, where a level has one
-if {[info exists ::env(REPEATERS)] && $::env(REPEATERS) ne ""} {
-  source $::env(FLOW_DIR)/$::env(REPEATERS)
-}
-
 # repair on placement wires, ideal clocks; long late wires may take wider routes
 set_opt_config -wide_late_nets 1
-if {[info exists ::env(PLACE_WIRE_LAYER)] && $::env(PLACE_WIRE_LAYER) ne ""} {
-  set_wire_rc -signal -layer $::env(PLACE_WIRE_LAYER)
-}
 estimate_parasitics -placement
 
 # the scan enable is constant in functional mode, where repair leaves it alone, so its tree is built
 # with the constant lifted
 unset_case_analysis [get_ports scan_en]
-if {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne ""} {
-  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-} else {
-  repair_design
-}
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 

@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(IN_DB)
 read_constraints
-power_test
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/pol_tracker_clock_groups.tcl

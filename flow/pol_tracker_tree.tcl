@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(IN_DB)
 read_constraints
-power_test
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/pol_tracker_clock_groups.tcl
@@ -175,12 +174,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
 
-# slack beyond the margin goes to power, where a level asks for it
-if {[info exists ::env(RECOVER_MARGIN)] && $::env(RECOVER_MARGIN) ne ""} {
-  estimate_parasitics -placement
-  repair_timing -recover_power 100 -setup_margin $::env(RECOVER_MARGIN)
-  detailed_placement
-}
 check_placement -verbose
 
 estimate_parasitics -placement

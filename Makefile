@@ -75,6 +75,8 @@ endif
 # prices the tile's placement and repairs by the workload's activity. The tile's clock leaves aim at a
 # slew of 60 ps (limit 75 ps at the registers), which takes a fifth of its clock buffers away.
 CLOCK_TRUNK := 0
+ECO_CHAIN_LENGTH :=
+TOP_SPARE_REACH := 24
 TILE_SINK_SLEW := 0
 TILE_POWER_PRICING :=
 CLOCK_INSERTION_LIMIT :=
@@ -87,6 +89,11 @@ CLOCK_INSERTION_LIMIT := 500
 # the tap gates' compares add about 1,300 cells to the tile's placement, and 1.1% of them keeps the 2.1
 # grid of 16 groups, 240 spares
 SPARE_SHARE := 1.1
+# global placement leaves an AXI address register over tile 1, beyond 24 um of every free spare site;
+# legalizing takes it into a channel, and the routed check still holds every register within 30 um
+TOP_SPARE_REACH := 28
+# the route stage strung 14 slew buffers of one output net along the one-row margin north of tile 7
+ECO_CHAIN_LENGTH := 8
 endif
 TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
@@ -101,7 +108,7 @@ STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)")
   (cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@)
 STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS) VT=$(VT_TARGET),$(VT_MARGIN) ROUTE=$(TILE_ROUTE_MARGIN),$(TILE_HOLD_MARGIN) \
   SPARES=$(SPARE_SHARE),$(TILE_SPARE_GRID) HOLD=$(HOLD_CELLS) DENSITY=$(TILE_PLACE_DENSITY) REGFILE=$(REGFILE_ON_ROOT) SCAN_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
-  TRUNK=$(CLOCK_TRUNK) POWER=$(TILE_POWER_PRICING) SINK_SLEW=$(TILE_SINK_SLEW)
+  TRUNK=$(CLOCK_TRUNK) POWER=$(TILE_POWER_PRICING) SINK_SLEW=$(TILE_SINK_SLEW) REACH=$(TOP_SPARE_REACH)
 
 # register-file timing model
 # the kit's view carries its own internal and leakage power, which sign-off would count on top of the
@@ -245,7 +252,7 @@ $(TOP)/place.stamp: $(TOP)/3_scan.def flow/place.tcl flow/vt_recovery.tcl flow/c
 $(TOP)/5_place.def: $(TOP)/place.stamp
 	LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=0.55 \
-	PRE_PLACE=pol_tracker_fences.tcl SCAN_STITCH=pol_tracker_scan_stitch.tcl SPARE_SHARE=$(SPARE_SHARE) SPARE_GRID= SPARE_STEP=3 SPARE_REACH=24 SCAN_OUTPUT_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
+	PRE_PLACE=pol_tracker_fences.tcl SCAN_STITCH=pol_tracker_scan_stitch.tcl SPARE_SHARE=$(SPARE_SHARE) SPARE_GRID= SPARE_STEP=3 SPARE_REACH=$(TOP_SPARE_REACH) SCAN_OUTPUT_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
 	OUT_DB=$(TOP)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TOP)/5_place.v \
 	$(call layout,flow/place.tcl,$(TOP)/5_place.log)
 
@@ -279,14 +286,14 @@ $(TOP)/7_route.def: $(TOP)/route.stamp
 # the last hold misses and the clock groups' balance, mended on the routed database
 # private, so that the tile and top stamps reached through this one keep their own content; inherited,
 # the rounds made them differ from the tile build and rebuilt the tile behind its sign-off run
-$(TOP)/eco.stamp: private STAMP_VARS += ROUNDS=$(TOP_ECO_ROUNDS)
+$(TOP)/eco.stamp: private STAMP_VARS += ROUNDS=$(TOP_ECO_ROUNDS) CHAINS=$(ECO_CHAIN_LENGTH)
 $(TOP)/eco.stamp: $(TOP)/7_route.def flow/pol_tracker_eco.tcl flow/pol_tracker_clock_groups.tcl \
   flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
 $(TOP)/8_eco.def: $(TOP)/eco.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/7_route.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=8 THREADS=$(THREADS) HOLD_CELLS="$(HOLD_CELLS)" ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=8 THREADS=$(THREADS) HOLD_CELLS="$(HOLD_CELLS)" ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_CHAIN_LENGTH=$(ECO_CHAIN_LENGTH) \
 	OUT_CONGESTION=$(TOP)/8_congestion.rpt OUT_DRC=$(TOP)/8_eco_drc.rpt OUT_DB=$(TOP)/8_eco.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TOP)/8_eco.v \
 	$(call layout,flow/pol_tracker_eco.tcl,$(TOP)/8_eco.log)
@@ -811,8 +818,15 @@ runs/pictures/lane_tile$(GRADE)_routed.png: $(TILE)/final.def flow/picture.tcl
 runs/pictures/pol_tracker$(GRADE)_routed.png: $(TOP)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=$(PICTURE_SIGNALS) RESOLUTION=0.57 HIGHLIGHT="$(PICTURE_HIGHLIGHT)" AREA="$(TOP_PICTURE_AREA)" \
 	OUT_PNG=$@ $(PICTURE_VIEWER) flow/picture.tcl > $(TOP)/picture.log 2>&1
+# the top's clock trunk, its repeaters and nets highlighted over the routed strip, other wires hidden
+runs/pictures/pol_tracker$(GRADE)_trunk.png: $(TOP)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=0 RESOLUTION=0.57 \
+	HIGHLIGHT="clk_trunk_* clk_west* clk_east* clk_far_* clk_local_*" \
+	HIGHLIGHT_NETS="clk_trunk_* clk_west* clk_east* clk_far_*" AREA="0 0 567.756 88.56" \
+	OUT_PNG=$@ openroad -gui -no_splash -exit flow/picture.tcl > $(TOP)/trunk_picture.log 2>&1
+trunk-picture: runs/pictures/pol_tracker$(GRADE)_trunk.png
 pictures: runs/pictures/lane_tile$(GRADE)_routed.png runs/pictures/pol_tracker$(GRADE)_routed.png
-.PHONY: pictures
+.PHONY: pictures trunk-picture
 
 # both levels to GDS, the sign-off command on each, and the project's own target checks
 signoff:

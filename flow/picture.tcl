@@ -23,6 +23,12 @@ if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
     select -type Inst -name $pattern -highlight 0
   }
 }
+# optional: nets to highlight by name pattern, such as a clock trunk
+if {[info exists ::env(HIGHLIGHT_NETS)] && $::env(HIGHLIGHT_NETS) ne ""} {
+  foreach pattern $::env(HIGHLIGHT_NETS) {
+    select -type Net -name $pattern -highlight 1
+  }
+}
 if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
   lappend options -area $::env(AREA)
 }

@@ -1641,3 +1641,86 @@ Hold cells and spares
      - 13.2
      -
      - 146.0
+
+Changes after the review
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review of the plan (review table, R55 to R68) changed four things before the first layout. The
+tile has a clock gate for each of its 24 taps, with an 8-bit compare each, since one gate behind a
+compare of all 192 bits misses its enable setup by 85 to 185 ps at SS. The centre's broadcast keeps
+its free clock, since the enable behind the rounding would miss by 180 to 290 ps and a late enable
+breaks the bit-exact outputs. The trunk's nets are held as well as its repeaters, and only the
+balance's delay cells at the local roots are let onto its branches. The insertion is the arrival
+midway between early and late, free of derates and of the ``axi_clk`` window, as the port budgets
+take it.
+
+As built
+~~~~~~~~
+
+The trials that decided the flow are in the run record. The long-net plan did not hold: with its nets
+kept to M6 and M7, global routing was over capacity on 28% of the die (147% near the centre) and the
+route stage added 28,634 slew buffers, and without the layers the repairs added more buffers around
+the repeaters than they took away. Pricing the placement wires on M5 cut the placement's buffers by a
+third, but the later stages put them back (14,470 repair buffers, 33.3 mW of own cells). Pricing
+placement and repairs by the workload's activity saved 0.22 mW in the tile and 0.23 mW at the top, but
+the top then missed setup. Power recovery after the clock tree made no change at a 20 ps margin. The
+flow that was kept is the plan's trunk, the tap gates, the tile priced by the workload with its clock
+leaves at a 60 ps slew aim (78 clock buffers in place of 98), and an ECO step that takes a long run of
+slew-repair buffers off a path that misses setup and buffers its net afresh.
+
+.. list-table:: Power on the workload in mW, before and after (estimates)
+   :header-rows: 1
+   :widths: 28 12 12 12 12
+
+   * - kind
+     - tile 2.1
+     - tile 2.3
+     - top 2.2, own cells
+     - top 2.3, own cells
+   * - clock tree
+     - 1.08
+     - 1.12
+     - 4.56
+     - 4.55
+   * - registers
+     - 3.88
+     - 3.57
+     - 7.96
+     - 8.08
+   * - logic
+     - 6.22
+     - 6.31
+     - 3.57
+     - 3.73
+   * - repair buffers
+     - 1.85
+     - 1.87
+     - 15.35
+     - 15.47
+   * - hold cells, port buffers and spares
+     - 0.40
+     - 0.41
+     - 0.76
+     - 0.76
+   * - pins of the tiles and register files
+     -
+     -
+     - 0.13
+     - 0.10
+   * - total
+     - 13.43
+     - 13.27
+     - 32.33
+     - 32.69
+   * - goal
+     -
+     - 13.2
+     -
+     -
+
+With its tiles and register files the 2.3 top comes to about 150.9 mW (2.2: 151.8 mW, goal 146.0 mW),
+and both power goals stay open. The gates take 0.31 mW of register power out of each tile, but the
+tile's new synthesis has 930 more logic cells and the gates add 0.04 mW of clock tree, so the tile
+gains 0.16 mW, and its route stage moves it by 0.15 mW from run to run. At the top, the repair buffers
+that timing closure needs carry 15 to 16 mW in every attempt. The tile's utilization is 61%, over the 58% within
+one point of the floorplan target, for the same synthesis.

@@ -562,3 +562,56 @@ of 2.1, and the 2.2 pattern set must be made from the 2.2 netlist.
 Six of the 390 spares of the 2.1 top are used, three in group 17 and three in group 1. The 384 that are
 left are listed in the 2.2 spare map and still meet every rule of 2.1 (specification, Release 2.1),
 1.13% of the top's logic cells. Groups 1 and 17 keep their other spares.
+
+Release 2.3, the low-power base
+-------------------------------
+
+Release 2.3 is a new layout of both levels with the function, clocks, pins, pin order, outline and
+supply points of 2.2. It goes into the slot of 2.2 with the LEF abstract and pin order of 1.0, and
+software tells it from 2.2 by ID 0x5054_0403 (interface document, Release 2.3). Every cell, net and
+place is new, so a 2.3 top takes the 2.3 tiles and its own masks, pattern set and spare map.
+
+.. list-table:: Views of release 2.3
+   :header-rows: 1
+   :widths: 40 60
+
+   * - view
+     - where
+   * - LEF abstract and pin order of the top
+     - ``views/pol_tracker.lef``, ``views/pol_tracker_pins.csv`` (those of 1.0)
+   * - Liberty at SS and FF, ``func`` and ``shift``, and SDC
+     - ``views/g1200_lp/``
+   * - tile LEF, Liberty and spare map
+     - ``views/g1200_lp/lane_tile*``
+   * - spare map of the top
+     - ``views/g1200_lp/pol_tracker_spares.csv``
+   * - GDS, netlist, parasitics and limits
+     - ``build/g1200_lp/views/`` (``make lp-views``)
+
+The top's clock now runs on a designed trunk, so its insertion is much shorter than in 2.2. The port
+budgets count from the block's mean insertion, which the 2.3 constraint files give:
+
+.. list-table:: Mean clock insertion at the registers in ps
+   :header-rows: 1
+   :widths: 30 17 17 17 17
+
+   * - release
+     - clk at SS
+     - axi_clk at SS
+     - clk at FF
+     - axi_clk at FF
+   * - 2.1 and 2.2
+     - 632.9
+     - 632.0
+     - 341.5
+     - 333.1
+   * - 2.3
+     - 478.1
+     - 488.4
+     - 283.6
+     - 261.2
+
+2.3 is therefore a drop-in for 2.2 only once the DSP top balances its clocks to the 2.3 constraint
+files: a DSP top still clocked for 2.2 would leave the 400 ps ``in_*`` budget at about 245 ps at SS.
+The top holds 360 spares in 24 groups (1.03% of its logic cells) and each tile 240 in 16 groups
+(1.14%), with every register within 30 um of a group, to the rules of 2.1.

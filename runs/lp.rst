@@ -96,3 +96,68 @@ less 12.13 mW of register files, since a run of the power check alone counts no 
      - +23.3 / +10.4
      - flat +11.3 ps setup at SS, +7.6 ps hold at FF, insertion 503.0 ps (clk) and 475.3 ps
        (axi_clk), spread 45.3 ps
+
+Run 60 kept the long nets on M6 and M7 in every estimate and route, and its 1,539 held repeaters
+stood where the channels had room. Its route stage read::
+
+   [WARNING GRT-9012] 28% of the die asks for more than detailed routing can fill, up to 147% near (261.1, 60.4) um.
+   [INFO RSZ-0034] Found 36520 slew violations.
+   [INFO RSZ-0038] Inserted 28634 buffers in 16759 nets.
+
+and it was stopped there. The repairs priced the constrained nets above the plain ones (run 61 buffered
+11,260 nets' worth at placement), so the layers, not the repeaters, are what a later try would change.
+Run 63 shows that the buffers that a cheaper estimate saves at placement come back once the wires are
+routed: 5,882 at placement against 8,162 in run 62, and 14,470 repair buffers in the routed top
+against 14,690 in 2.2.
+
+The kept layout
+---------------
+
+Run 70 is the layout of commit 25315d7 (``make lp-tile-final lp-tile-views lp-top-final``), on eight
+threads as every release is built. Its tile is run 67's settings on eight threads, and reads 13.27 mW
+where run 67 read 13.11 mW: the route stage alone moved it by 0.16 mW, in logic and repair buffers.
+Its top first missed setup on one output, ``out_data[233]``, behind 14 slew-repair buffers that the
+route stage had strung along the one-row margin north of tile 7 (-76 ps by the router). The ECO stage
+now takes such a run off a failing path, keeps the buffer at the port, and buffers the net again in
+its rounds, which took the router's figure to +7.3 ps. The sign-off command's figures of run 70, each
+from a run of some of its checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - tile
+     - top
+   * - setup / hold at sign-off
+     - +15.0 / +8.0 ps
+     - +8.6 / +10.0 ps
+   * - power on the workload (estimates)
+     - 13.27 mW
+     - 44.69 mW of own cells and register files, about 150.9 mW with the tiles
+   * - SLVT share
+     - 20.81%
+     - 15.46%
+   * - spares
+     - 240 in 16 groups, 1.14%, worst 18.1 um
+     - 360 in 24 groups, 1.03%, worst 28.7 um
+   * - utilization
+     - 60.6% (target 57% to 59%)
+     - 88%
+
+Flat timing of the hierarchy (``make lp-flat-timing``) gives +6.2 ps of setup at SS and +8.3 ps of
+hold at FF in ``func``, and +525.6 / +8.3 ps in ``shift``. The clock reaches every ``clk`` register by
+496.0 ps at SS, midway between early and late (2.2: 613 to 649 ps), with a spread of 35.5 ps at SS and
+32.2 ps at FF. Two AXI registers, ``s_axi_rdata[0]`` and ``[1]``, take their clock one BUFx2 later by
+the ECO stage's repair of their setup, and reach 526.1 ps, over the 500 ps of the target. The trunk
+carries its six repeaters and 34 delay cells of the balance and no other cell
+(``scripts/check_trunk.py``, which fails on the seven slew buffers of the 2.2 trunk), and the tiles' pins are
+reached at 342 to 362 ps at SS. The equivalence checker proved both routed netlists equal to the 2.3 RTL
+(tile 395 of 395 compare points, top 3,937 of 3,937), the bench passed in four-state logic on the
+routed top (8 runs), and all 4 and 20 chains shift.
+
+.. figure:: pictures/pol_tracker_1200_lp_trunk.png
+
+   The 2.3 top's clock trunk (highlighted) over the routed strip: from the west pin to a repeater in
+   ch12 and the centre, and from two repeaters in the centre back to ch12 and out to ch56, whose
+   repeaters feed the local roots of the pair channels.

@@ -529,6 +529,114 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 0 router, 0 deck rules
      - as run 53
      - eco2.rst
+   * - 59
+     - 2.3 tile, routed, a gate for each tap (22f92c0)
+     - +18.7
+     - 0
+     - +7.5
+     - not read
+     - not run
+     - 2,709
+     - lp.rst
+   * - 60
+     - 2.3 top, placed, repeaters by plan on M6 and M7 (22f92c0)
+     - -264.9
+     - -46,766
+     - -72.7
+     - 28% of the die at route
+     - not run
+     - 44,034
+     - lp.rst
+   * - 61
+     - 2.3 top, placed, long nets on M6 and M7 alone
+     - -418.0
+     - -61,501
+     - -71.7
+     - not run
+     - not run
+     - 43,918
+     - lp.rst
+   * - 62
+     - 2.3 top, placed, trunk alone
+     - -118.5
+     - -430
+     - -66.9
+     - not run
+     - not run
+     - 43,492
+     - lp.rst
+   * - 63
+     - 2.3 top, routed, placement wires on M5
+     - +7.5
+     - 0
+     - +10.2
+     - not read
+     - not run
+     - 43,171 placed
+     - lp.rst
+   * - 64
+     - 2.3 top, placed, repeaters by plan without layers
+     - -85.7
+     - -617
+     - -79.7
+     - not run
+     - not run
+     - 43,598
+     - lp.rst
+   * - 65
+     - 2.3 tile, routed, priced by the workload
+     - +14.2
+     - 0
+     - +8.8
+     - not read
+     - not run
+     - 2,707
+     - lp.rst
+   * - 66
+     - 2.3 top, routed, runs 60, 63 and 65 together
+     - -28.6
+     - not read
+     - -2.3
+     - not read
+     - not run
+     - not read
+     - lp.rst
+   * - 67
+     - 2.3 tile, routed, run 65 and clock leaves at 60 ps (4 threads)
+     - +24.8
+     - 0
+     - +7.2
+     - not read
+     - not run
+     - 2,707
+     - lp.rst
+   * - 68
+     - 2.3 top, routed, trunk priced by the workload
+     - -3.8
+     - not read
+     - +10.1
+     - not read
+     - not run
+     - not read
+     - lp.rst
+   * - 69
+     - 2.3 top, routed, trunk alone
+     - +23.3
+     - 0
+     - +10.4
+     - not read
+     - not run
+     - 43,492 placed
+     - lp.rst
+   * - 70
+     - 2.3 tile and top as kept (25315d7)
+     - +15.0 tile, +8.6 top
+     - 0
+     - +8.0 tile, +10.0 top
+     - 392 / 1,234 tile, 2 / 2 top
+     - 0 router
+     - 2,704 tile, 43,605 top
+     - lp.rst
 
 
 Overflow is the global router's count of congested gcells and the sum of their overflow in its last

@@ -31,3 +31,6 @@ endef
 define workload_vcd
 	tools/workload_vcd.sh $(1) $(2)
 endef
+
+# the router's own pricing of power by a VCD, sourced by flow/setup.tcl where a level sets POWER_VCD
+POWER_HOOK := tools/power_pricing.tcl

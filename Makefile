@@ -154,12 +154,12 @@ $(TILE)/4_slices.def: $(TILE)/slices.stamp
 	IN_DEF=$(TILE)/3_scan.def OUT_DEF=$@ SITES=$(TILE)/slice_sites.csv \
 	openroad -python -no_splash -exit flow/register_slices.py > $(TILE)/4_slices.log 2>&1 || (tail -20 $(TILE)/4_slices.log; exit 1)
 
-$(TILE)/place.stamp: $(TILE)/4_slices.def $(PRICED_VCD) flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/lane_tile_scan_stitch.tcl flow/scan_procs.tcl \
+$(TILE)/place.stamp: $(TILE)/4_slices.def $(PRICED_VCD) $(if $(PRICED_VCD),$(POWER_HOOK)) flow/place.tcl flow/vt_recovery.tcl flow/checks.tcl flow/lane_tile_scan_stitch.tcl flow/scan_procs.tcl \
   flow/spares.tcl flow/spare_group.csv FORCE
 	@$(STAMP)
 $(TILE)/5_place.def: $(TILE)/place.stamp
 	LEVEL=lane_tile IN_DEF=$(TILE)/4_slices.def FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut/u_tile_0 SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PLACE_DENSITY=$(TILE_PLACE_DENSITY) PRE_PLACE= SCAN_STITCH=lane_tile_scan_stitch.tcl \
+	POWER_HOOK=$(if $(PRICED_VCD),$(POWER_HOOK)) POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut/u_tile_0 SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PLACE_DENSITY=$(TILE_PLACE_DENSITY) PRE_PLACE= SCAN_STITCH=lane_tile_scan_stitch.tcl \
 	SPARE_SHARE=$(SPARE_SHARE) SPARE_GRID="$(TILE_SPARE_GRID)" SCAN_OUTPUT_BUFFERS=$(SCAN_OUTPUT_BUFFERS) OUT_DB=$(TILE)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TILE)/5_place.v \
 	$(call layout,flow/place.tcl,$(TILE)/5_place.log)
 
@@ -181,20 +181,20 @@ $(TILE)/lane_tile_TT.lib: $(TILE)/views.stamp
 	$(call layout,flow/abstract.tcl,$(TILE)/views_TT.log)
 
 # clock tree and the repairs behind it, at the slow and fast corners together
-$(TILE)/cts.stamp: $(TILE)/5_place.def $(PRICED_VCD) flow/cts.tcl flow/setup.tcl FORCE
+$(TILE)/cts.stamp: $(TILE)/5_place.def $(PRICED_VCD) $(if $(PRICED_VCD),$(POWER_HOOK)) flow/cts.tcl flow/setup.tcl FORCE
 	@$(STAMP)
 $(TILE)/6_cts.def: $(TILE)/cts.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/5_place.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut/u_tile_0 CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=$(TILE_SINK_SLEW) HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" \
+	POWER_HOOK=$(if $(PRICED_VCD),$(POWER_HOOK)) POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut/u_tile_0 CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) PRE_CTS= POST_CTS= CTS_MAX_SKEW=30 CTS_MAX_SINK_SLEW=$(TILE_SINK_SLEW) HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" \
 	OUT_DB=$(TILE)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/cts.tcl,$(TILE)/6_cts.log)
 
 # routing, fill and extraction
-$(TILE)/route.stamp: $(TILE)/6_cts.def $(PRICED_VCD) flow/route.tcl flow/vt_recovery.tcl FORCE
+$(TILE)/route.stamp: $(TILE)/6_cts.def $(PRICED_VCD) $(if $(PRICED_VCD),$(POWER_HOOK)) flow/route.tcl flow/vt_recovery.tcl FORCE
 	@$(STAMP)
 $(TILE)/7_route.def: $(TILE)/route.stamp
 	LEVEL=lane_tile IN_DB=$(TILE)/6_cts.odb FLOW_SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= \
-	POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut/u_tile_0 CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) LAYER_ADJUSTMENTS= HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" SETUP_MARGIN=$(TILE_ROUTE_MARGIN) VT_TARGET=$(VT_TARGET) VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
+	POWER_HOOK=$(if $(PRICED_VCD),$(POWER_HOOK)) POWER_VCD=$(PRICED_VCD) POWER_SCOPE=pol_tracker_tb/dut/u_tile_0 CORNERS="SS FF" SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) LAYER_ADJUSTMENTS= HOLD_MARGIN=$(TILE_HOLD_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" SETUP_MARGIN=$(TILE_ROUTE_MARGIN) VT_TARGET=$(VT_TARGET) VT_MARGIN=$(VT_MARGIN) THREADS=$(THREADS) \
 	OUT_CONGESTION=$(TILE)/7_congestion.rpt OUT_DRC=$(TILE)/7_route_drc.rpt OUT_DB=$(TILE)/7_route.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TILE)/7_route.v \
 	$(call layout,flow/route.tcl,$(TILE)/7_route.log)

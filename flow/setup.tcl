@@ -65,9 +65,9 @@ proc repair_hold {margin} {
   set_dont_use $::dont_use_cells
 }
 
-# placement and repairs price the power of the workload, where a level gives its ports' activity
-proc power_test {} {
-  if {[info exists ::env(POWER_VCD)] && $::env(POWER_VCD) ne ""} {
-    set_power_test -input_vcd $::env(POWER_VCD) -scope $::env(POWER_SCOPE)
-  }
+# placement and repairs price the power of the workload where a level gives its ports' activity; the
+# pricing is the router's own, so its hook defines the step
+proc power_test {} {}
+if {[info exists ::env(POWER_HOOK)] && $::env(POWER_HOOK) ne ""} {
+  source $::env(POWER_HOOK)
 }

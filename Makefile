@@ -90,8 +90,8 @@ CLOCK_INSERTION_LIMIT := 500
 # grid of 16 groups, 240 spares
 SPARE_SHARE := 1.1
 # global placement leaves an AXI address register over tile 1, beyond 24 um of every free spare site;
-# legalizing takes it into a channel, and the routed check still holds every register within 30 um
-TOP_SPARE_REACH := 28
+# 26 um covers it, and leaves 4 um for legalizing to the placed and routed checks of 30 um
+TOP_SPARE_REACH := 26
 # the route stage strung 14 slew buffers of one output net along the one-row margin north of tile 7
 ECO_CHAIN_LENGTH := 8
 endif

@@ -606,12 +606,12 @@ budgets count from the block's mean insertion, which the 2.3 constraint files gi
      - 341.5
      - 333.1
    * - 2.3
-     - 478.1
-     - 488.4
-     - 283.6
-     - 261.2
+     - 466.6
+     - 465.8
+     - 279.0
+     - 247.3
 
 2.3 is therefore a drop-in for 2.2 only once the DSP top balances its clocks to the 2.3 constraint
-files: a DSP top still clocked for 2.2 would leave the 400 ps ``in_*`` budget at about 245 ps at SS.
-The top holds 360 spares in 24 groups (1.03% of its logic cells) and each tile 240 in 16 groups
+files: a DSP top still clocked for 2.2 would leave the 400 ps ``in_*`` budget at about 234 ps at SS.
+The top holds 360 spares in 24 groups (1.06% of its logic cells) and each tile 240 in 16 groups
 (1.14%), with every register within 30 um of a group, to the rules of 2.1.

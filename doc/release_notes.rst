@@ -3,7 +3,7 @@ Release notes
 
 The polarization tracker is a top, ``pol_tracker``, with eight hardened lane tiles and six
 register-file macros in one outline of 567.756 x 88.56 um. Releases 1.0 and 1.1 run at 1.125 GHz.
-Releases 2.0 to 2.2 are a 1.2 GHz grade of the same block (833.3 ps), which keeps the outline, pins,
+Releases 2.0 to 2.3 are a 1.2 GHz grade of the same block (833.3 ps), which keeps the outline, pins,
 pin order and supply points of 1.0, so that either grade goes into the same slot.
 
 .. list-table:: Releases
@@ -46,8 +46,15 @@ pin order and supply points of 1.0, so that either grade goes into the same slot
      - 0x5054_0303
      - 833.3 ps
      - a change in the metal layers of the routed 2.1 top, on its spares
+   * - 2.3
+     - ``pol_tracker_1200_lp``
+     - ``lane_tile_1200_lp``
+     - 0x5054_0403
+     - 833.3 ps
+     - both levels built anew for power, with a designed top clock trunk
 
-Every target of the specification is closed at all five releases. Figures are at SS (0.63 V, 100 C)
+Every target of the specification is closed at releases 1.0 to 2.2; release 2.3 leaves the targets
+listed in its own section open. Figures are at SS (0.63 V, 100 C)
 unless a corner is named, every figure names its run (`Runs <../runs/runs.rst>`_) and the commit it
 comes from, and the sign-off figures of each level are recorded in ``runs/signoff.csv``. Figures that
 rest on the abstract register files are estimates.
@@ -630,6 +637,78 @@ bench cases that the change does not reach run as an extra bench, which the sign
 out of a release run, and not in four-state logic. The goal of 23 nets routed again is the 22 whose
 pins the change moves and one, ``_07528_``, whose wire the router moved to reach a moved pin beside
 it. That extra net is explained in the record, not prevented.
+
+Release 2.3
+-----------
+
+Release 2.3 is a new base of the 1.2 GHz grade for power. It has the function, register map, clocks,
+outline, pins, pin order and supply points of 2.2, and reads ID 0x5054_0403. Its tiles gate the clock
+of each of their 24 tap registers by a change of the tap, and its top has a clock trunk designed from
+the west pin on M6 and M7 (specification, Release 2.3). The plan, its review (R55 to R68), the trial
+runs and the kept layout are recorded in `runs/lp.rst <../runs/lp.rst>`_.
+
+.. figure:: ../runs/pictures/pol_tracker_1200_lp_trunk.png
+
+   The 2.3 top's clock trunk over the routed strip.
+
+.. list-table:: Targets of release 2.3 (the layout of 485d5bc, rebuilt byte for byte by run 71)
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - target
+     - limit
+     - measured
+   * - power, tile
+     - at most 13.2 mW
+     - 13.27 mW (open; best trial 13.11 mW, run 67)
+   * - power, top with tiles and register files
+     - at most 146.0 mW
+     - about 150.3 mW (open; 2.2: 151.8 mW)
+   * - setup / hold at sign-off, tile
+     - at least +10 / +5 ps
+     - +15.0 / +8.0 ps
+   * - setup / hold at sign-off, top
+     - at least +10 / +5 ps
+     - +25.6 / +10.2 ps
+   * - flat timing of the hierarchy
+     - at least +10 ps setup at SS, +5 ps hold at FF
+     - +6.2 ps (open, inside each tile) / +8.3 ps in ``func``, +524.2 / +8.3 ps in ``shift``
+   * - clock insertion at SS, spread
+     - at most 500 ps; at most 100 ps (aim 50)
+     - ``clk`` 484.1 ps, ``axi_clk`` 469.7 ps; spread 40.1 ps at SS, 39.0 ps at FF
+   * - SLVT share
+     - at most 25% at each level
+     - tile 20.81%, top 15.35%
+   * - spares
+     - at least 1% of own cells, every register within 30 um of a group
+     - tile 240 in 16 groups (1.14%), worst 18.1 um; top 360 in 24 groups (1.06%), worst 25.4 um
+   * - drop-in
+     - LEF and pin order of 1.0, tile outline of 1.0, requirement 11, tile utilization 58% within
+       a point, channels at most 12 um, every chain shifts
+     - LEF and pin order byte-equal; tile outline and requirement 11 hold; tile utilization 60.6%
+       (open); 4 of 4 and 20 of 20 chains shift
+   * - function
+     - 2.2 bench with the new ID on the RTL and both routed netlists, in four-state logic; 14
+       cycles, 8 symbols per clock; both routed netlists proved equal to the RTL
+     - 12 and 4 extra bench runs, 24 of 24 in four-state logic, 8 of 8 four-state runs of the routed
+       top; 14 cycles, 8 symbols per clock; 21 of 21 mutants of the patches caught; tile 395 of 395 and
+       top 3,937 of 3,937 compare points
+   * - views
+     - GDS, netlists, parasitics, Liberty at SS and FF for both modes within 10 ps of flat timing,
+       SDC, LEF, pin order, spare maps
+     - built by ``make lp-views``; every arc within 10 ps (14 of 14 groups); in ``views/g1200_lp``
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Both power goals stay open after three attempts each (``tb/pending``). The tap gates take 0.31 mW of
+register power out of each tile, but the tile's new synthesis brings 930 more logic cells, and its
+route stage moves its power by 0.15 mW from run to run. At the top, the repair buffers that timing
+closure needs carry 15 to 16 mW of its 32.1 mW in every attempt; neither repeaters by plan, nor cheaper
+placement estimates, nor pricing by the workload brought them down while meeting timing. Flat timing
+reads +6.2 ps of setup, under the +10 ps of the target, on the tiles' own multiplier paths, where the
+tile alone reads +15.0 ps. The tile's utilization is 60.6%, because of the same new synthesis. A ``signoff run --release`` cannot pass at
+either level while a goal is open.
 
 Rebuilds of every release
 -------------------------

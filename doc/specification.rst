@@ -1665,8 +1665,11 @@ third, but the later stages put them back (14,470 repair buffers, 33.3 mW of own
 placement and repairs by the workload's activity saved 0.22 mW in the tile and 0.23 mW at the top, but
 the top then missed setup. Power recovery after the clock tree made no change at a 20 ps margin. The
 flow that was kept is the plan's trunk, the tap gates, the tile priced by the workload with its clock
-leaves at a 60 ps slew aim (78 clock buffers in place of 98), and an ECO step that takes a long run of
-slew-repair buffers off a path that misses setup and buffers its net afresh.
+leaves at a 60 ps slew aim (78 clock buffers in place of 98), a spare reach of 26 um at the top's
+placement, and an ECO step that takes a long run of slew-repair buffers off a path that misses setup
+and buffers its net afresh. The trunk brings the clock to the tiles' pins at 334 to 346 ps and to every
+register by 484.1 ps at SS (2.2: 613 to 649 ps), with a spread of 40.1 ps, and it carries its six
+repeaters and the balance's delay cells alone.
 
 .. list-table:: Power on the workload in mW, before and after (estimates)
    :header-rows: 1
@@ -1681,44 +1684,44 @@ slew-repair buffers off a path that misses setup and buffers its net afresh.
      - 1.08
      - 1.12
      - 4.56
-     - 4.55
+     - 4.39
    * - registers
      - 3.88
      - 3.57
      - 7.96
-     - 8.08
+     - 8.00
    * - logic
      - 6.22
      - 6.31
      - 3.57
-     - 3.73
+     - 3.75
    * - repair buffers
      - 1.85
      - 1.87
      - 15.35
-     - 15.47
+     - 15.27
    * - hold cells, port buffers and spares
      - 0.40
      - 0.41
      - 0.76
-     - 0.76
+     - 0.62
    * - pins of the tiles and register files
      -
      -
      - 0.13
-     - 0.10
+     - 0.11
    * - total
      - 13.43
      - 13.27
      - 32.33
-     - 32.69
+     - 32.13
    * - goal
      -
      - 13.2
      -
      -
 
-With its tiles and register files the 2.3 top comes to about 150.9 mW (2.2: 151.8 mW, goal 146.0 mW),
+With its tiles and register files the 2.3 top comes to about 150.3 mW (2.2: 151.8 mW, goal 146.0 mW),
 and both power goals stay open. The gates take 0.31 mW of register power out of each tile, but the
 tile's new synthesis has 930 more logic cells and the gates add 0.04 mW of clock tree, so the tile
 gains 0.16 mW, and its route stage moves it by 0.15 mW from run to run. At the top, the repair buffers

@@ -113,14 +113,21 @@ against 14,690 in 2.2.
 The kept layout
 ---------------
 
-Run 70 is the layout of commit 25315d7 (``make lp-tile-final lp-tile-views lp-top-final``), on eight
-threads as every release is built. Its tile is run 67's settings on eight threads, and reads 13.27 mW
-where run 67 read 13.11 mW: the route stage alone moved it by 0.16 mW, in logic and repair buffers.
-Its top first missed setup on one output, ``out_data[233]``, behind 14 slew-repair buffers that the
-route stage had strung along the one-row margin north of tile 7 (-76 ps by the router). The ECO stage
-now takes such a run off a failing path, keeps the buffer at the port, and buffers the net again in
-its rounds, which took the router's figure to +7.3 ps. The sign-off command's figures of run 70, each
-from a run of some of its checks:
+Run 70 is the layout of commit 25315d7, on eight threads as every release is built. Its tile is run
+67's settings on eight threads, and reads 13.27 mW where run 67 read 13.11 mW: the route stage alone
+moved it by 0.16 mW, in logic and repair buffers. Its top first missed setup on one output,
+``out_data[233]``, behind 14 slew-repair buffers that the route stage had strung along the one-row
+margin north of tile 7 (-76 ps by the router). The ECO stage now takes such a run off a failing path,
+keeps the buffer at the port, and buffers the net again in its rounds, which gave +8.6 ps at sign-off.
+Its placement had been made with a spare reach of 28 um, since at 24 um global placement left an AXI
+address register over tile 1 out of reach of every free site, and the placed spare check then read
+30.23 um at ``u_reset_control.tile_rst_n[7]``, over the 30 um rule.
+
+The kept layout is that of commit 485d5bc, with a spare reach of 26 um, which covers the register and
+leaves 4 um for legalizing (placed 25.9 um, routed 25.4 um). Its tile is that of run 70, byte for byte
+(final DEF cefe1f9e). Its top needed neither the ECO's removal of buffer runs nor a capture clocked
+later. ``make signoff`` rebuilt it byte for byte in run 71. The sign-off command's figures, each from a
+run of some of its checks on the layout in the working build:
 
 .. list-table::
    :header-rows: 1
@@ -131,30 +138,30 @@ from a run of some of its checks:
      - top
    * - setup / hold at sign-off
      - +15.0 / +8.0 ps
-     - +8.6 / +10.0 ps
+     - +25.6 / +10.2 ps
    * - power on the workload (estimates)
      - 13.27 mW
-     - 44.69 mW of own cells and register files, about 150.9 mW with the tiles
+     - 44.13 mW of own cells (32.13) and register files, about 150.3 mW with the tiles
    * - SLVT share
      - 20.81%
-     - 15.46%
+     - 15.35%
    * - spares
      - 240 in 16 groups, 1.14%, worst 18.1 um
-     - 360 in 24 groups, 1.03%, worst 28.7 um
+     - 360 in 24 groups, 1.06%, worst 25.4 um
    * - utilization
      - 60.6% (target 57% to 59%)
      - 88%
 
 Flat timing of the hierarchy (``make lp-flat-timing``) gives +6.2 ps of setup at SS and +8.3 ps of
-hold at FF in ``func``, and +525.6 / +8.3 ps in ``shift``. The clock reaches every ``clk`` register by
-496.0 ps at SS, midway between early and late (2.2: 613 to 649 ps), with a spread of 35.5 ps at SS and
-32.2 ps at FF. Two AXI registers, ``s_axi_rdata[0]`` and ``[1]``, take their clock one BUFx2 later by
-the ECO stage's repair of their setup, and reach 526.1 ps, over the 500 ps of the target. The trunk
-carries its six repeaters and 34 delay cells of the balance and no other cell
-(``scripts/check_trunk.py``, which fails on the seven slew buffers of the 2.2 trunk), and the tiles' pins are
-reached at 342 to 362 ps at SS. The equivalence checker proved both routed netlists equal to the 2.3 RTL
-(tile 395 of 395 compare points, top 3,937 of 3,937), the bench passed in four-state logic on the
-routed top (8 runs), and all 4 and 20 chains shift.
+hold at FF in ``func``, and +524.2 / +8.3 ps in ``shift``. The worst setup path lies inside each tile,
+from ``u_filter.symbol_q[51]`` to ``u_filter.product_q[268]``, where the tile alone reads +15.0 ps. The
+clock reaches every ``clk`` register by 484.1 ps and every ``axi_clk`` register by 469.7 ps at SS,
+midway between early and late (2.2: 613 to 649 ps), with a spread of 40.1 ps at SS and 39.0 ps at FF.
+The trunk carries its six repeaters and 28 delay cells of the balance and no other cell
+(``scripts/check_trunk.py``, which fails on the seven slew buffers of the 2.2 trunk), and the tiles'
+pins are reached at 334 to 346 ps at SS. The equivalence checker proved both routed netlists equal to
+the 2.3 RTL (tile 395 of 395 compare points, top 3,937 of 3,937), the bench passed in four-state logic
+on the routed top (8 runs), and all 4 and 20 chains shift (run 70; run 71 repeats each).
 
 .. figure:: pictures/pol_tracker_1200_lp_trunk.png
 

@@ -629,7 +629,7 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 43,492 placed
      - lp.rst
    * - 70
-     - 2.3 tile and top as kept (25315d7)
+     - 2.3 tile and top, spare reach 28 um (25315d7)
      - +15.0 tile, +8.6 top
      - 0
      - +8.0 tile, +10.0 top

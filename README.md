@@ -19,40 +19,46 @@ its figures, pictures and weaknesses, is described in [doc/release_notes.rst](do
 
 ## Status
 
-The current release is 2.2 (`pol_tracker_1200_eco2`, CTRL bit 3, ID 0x5054_0303), a change in the
-metal layers of the routed 2.1 top with no cell added, removed, moved or resized and new masks for M1
-to M7 and V1 to V6 only. Every target of the specification is closed at all five releases. `make
-signoff` from a clean checkout of 7dabb26 (run 57) rebuilt all five releases and gave SIGNOFF PASS for
-all eight configurations, 84 of 84 steps, and run 58 gave SIGNOFF PASS with `--release` on the 2.2
-top. `tb/pending` is empty. What stays open are the known weaknesses listed under Open items, none of
-which fails a target.
+The current release is 2.3 (`lane_tile_1200_lp`, `pol_tracker_1200_lp`, ID 0x5054_0403), a new layout
+of both levels of the 1.2 GHz grade for power, with the function, pins and outline of 2.2, clock gates
+on the tiles' tap registers and a designed top clock trunk. It meets its timing, hold, SLVT, spare,
+drop-in, function, equivalence and view targets but for the ones marked open in the table. Its power
+goals stay open after three attempts each, and they are listed in `tb/pending`, so its sign-off runs
+end SIGNOFF OPEN rather than PASS and a release run cannot pass. Releases 1.0 to 2.2 are signed off
+and rebuild byte for byte. `make signoff` from a clean checkout (run 71, below) rebuilds all six
+releases.
 
 The table gives the targets of the current release at SS (0.63 V, 100 C) unless a corner is named.
-The 2.2 top uses the tiles of 2.1, so the tile's rows are those of 2.1. Each row names the run and
-commit its figure comes from. The runs are listed in [runs/runs.rst](runs/runs.rst), the sign-off
-figures of every level are recorded in `runs/signoff.csv`, and the targets of older releases are in the
-release notes. The top's power and every drop figure rest on the abstract register files and are
-estimates.
+Each row names the run and commit its figure comes from. The runs are listed in
+[runs/runs.rst](runs/runs.rst), the 2.3 power work in [runs/lp.rst](runs/lp.rst), the sign-off figures
+of every level are recorded in `runs/signoff.csv`, and the targets of older releases are in the release
+notes. Power and every drop figure rest on the abstract register files and are estimates.
 
 | release, level | target | limit | measured | run | commit |
 |---|---|---|---|---|---|
-| 2.2 top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | PASS, 31 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW; `--release` PASS, 32 checks, every figure within the record | runs 57, 58 | 7dabb26 |
-| 2.2 top | slack, flat timing, skew | at least +17.6 / +5.2 ps; met; at most 100 ps | +22.6 / +10.2 ps at sign-off; flat setup +3.3 ps at SS, hold +7.7 ps at FF; spread 36.3 / 30.9 ps (SS / FF) | runs 55, 57 | 7dabb26 |
-| 2.2 top | power, static IR drop | at most 1% over 2.1 (153.3 mW); 2% a rail at the top | 151.8 mW (2.1: 151.8); 1.95% at the top, sum with the tile 2.83% / 2.73% (VDD / VSS) | run 57 | 7dabb26 |
-| 2.2 top | change in the metal layers | no cell added, removed or moved; only spares; no more nets routed again than the change needs | 0 added, 0 removed, 0 resized, 0 moved; 6 spares used, 384 left (1.13%); 23 nets routed again; masks M1 to M7 and V1 to V6 | runs 55, 57 | 7dabb26 |
-| 2.2 top | loop, throughput, function | at most 15 cycles; 8 symbols per clock; bit-exact | 14 cycles, 8 symbols per clock; 16 of 16 bench runs on the patched RTL, 34 of 34 in four-state logic, 8 of 8 four-state runs on the routed netlist; 38 of 38 mutants of the patch's lines caught | runs 55, 57 | 7dabb26 |
-| 2.2 top | equivalence, scan | routed netlist equals the patched RTL; every chain shifts | proved, 3,937 of 3,937 compare points; chain 19 of 88 flops shifts with the other 19 | runs 55, 57 | 7dabb26 |
-| 2.1 tile | sign-off | SIGNOFF PASS at 833.3 ps | PASS, 28 checks; setup +12.2 ps, hold +7.5 ps, 13.43 mW | runs 48, 51 | 4118d5b, 484eb13 |
-| 2.1 tile, top | release run | SIGNOFF PASS with `--release` | PASS, 29 checks (tile) and 31 (top), every figure within the record | run 52 | cd85440 |
-| 2.1 tile, top | static IR drop | 3% a rail (tile 1%, top 2%) | tile 0.88% / 0.94%, top 1.95% / 1.79%, sum 2.83% / 2.73% (VDD / VSS) | runs 48, 51 | 4118d5b, 484eb13 |
-| 2.1 tile, top | SLVT share, tile utilization | at most 25%; 58% within a point | tile 23.97%, top 11.63%; tile 58.2% | runs 48, 51 | 4118d5b, 484eb13 |
-| 2.1 tile, top | spares | at least 1% of own cells; every register within 30 um of a group | tile 240 in 16 groups (1.23% of 19,579), worst 18.1 um; top 390 in 26 groups (1.15% of 33,958), worst 23.5 um | runs 48, 51 | 4118d5b, 484eb13 |
-| 2.1 tile, top | drop-in, scan | outline, pins and pin order of 1.0; every chain shifts | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 4 of 4 and 20 of 20 chains shift | runs 48, 51 | 4118d5b, 484eb13 |
-| all releases | make signoff | every step passes from a clean checkout, about two hours | 84 of 84 steps, SIGNOFF PASS for all eight configurations, 88 minutes | run 57 | 7dabb26 |
+| 2.3 tile, top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | see run 71 below | run 71 | 485d5bc |
+| 2.3 tile | power on the workload | at most 13.2 mW | 13.27 mW, open (best trial 13.11 mW, run 67) | run 71 | 485d5bc |
+| 2.3 top | power on the workload | at most 146.0 mW | about 150.3 mW, open (2.2: 151.8 mW) | run 71 | 485d5bc |
+| 2.3 tile, top | setup, hold at sign-off | at least +10 / +5 ps | tile +15.0 / +8.0 ps, top +25.6 / +10.2 ps | run 71 | 485d5bc |
+| 2.3 hierarchy | flat timing | at least +10 ps setup at SS, +5 ps hold at FF, both modes | +6.2 ps setup (open, inside each tile), +8.3 ps hold in `func`; +524.2 / +8.3 ps in `shift` | run 71 | 485d5bc |
+| 2.3 hierarchy | clock insertion at SS, spread | at most 500 ps; at most 100 ps (aim 50) | `clk` 484.1 ps, `axi_clk` 469.7 ps (2.2: 613 to 649); spread 40.1 / 39.0 ps (SS / FF) | run 71 | 485d5bc |
+| 2.3 top | static IR drop | 2% a rail at the top, 3% with the tile | see run 71 | run 71 | 485d5bc |
+| 2.3 tile, top | SLVT share, tile utilization | at most 25%; 58% within a point | tile 20.81%, top 15.35%; tile 60.6% (open) | run 71 | 485d5bc |
+| 2.3 tile, top | spares | at least 1% of own cells; every register within 30 um of a group | tile 240 in 16 groups (1.14%), worst 18.1 um; top 360 in 24 groups (1.06%), worst 25.4 um | run 71 | 485d5bc |
+| 2.3 tile, top | drop-in, scan | LEF and pin order of 1.0; tile outline of 1.0; every chain shifts | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 4 of 4 and 20 of 20 chains shift | run 71 | 485d5bc |
+| 2.3 top | loop, throughput, function, equivalence | at most 15 cycles; 8 symbols per clock; bit-exact; routed netlists equal to the RTL | 14 cycles, 8 symbols per clock; 12 bench runs and 4 extra, 24 of 24 four-state; 21 of 21 mutants of the patches; see run 71 for the proofs | run 71 | 485d5bc |
+| 2.2 top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | PASS, 31 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW; `--release` PASS, 32 checks | runs 57, 58 | 7dabb26 |
+| all releases | make signoff | every step passes from a clean checkout, about two hours | see run 71 | run 71 | 485d5bc |
 
 ## Open items
 
 These are described in the release notes, under each release's known weaknesses.
+
+- Both power goals of 2.3 stay open after three attempts each: the tile reads 13.27 mW (13.2), the top about 150.3 mW (146.0); they stand in `tb/pending` (2.3).
+- The long nets of the 2.3 top have no repeater plan: repeaters by plan, held on M6 and M7, overfilled global routing and needed more buffers, so timing repair still buffers them (2.3).
+- Flat setup of the 2.3 hierarchy is +6.2 ps, on the tiles' multiplier paths, under the +10 ps target (2.3).
+- The 2.3 tile's utilization is 60.6%, over the 58% within one point, after the tap gates' new synthesis (2.3).
+- The 2.3 tile's power moves by about 0.15 mW with the route stage's thread count (2.3).
 
 - One mutant survives in the gradient's rounding, whose lower saturation no input reaches (1.0).
 - The scan chains have no lock-up latches, and their hold between the trees of `clk` is closed by timing in shift mode (1.0).

@@ -663,7 +663,10 @@ runs and the kept layout are recorded in `runs/lp.rst <../runs/lp.rst>`_.
      - 13.27 mW (open; best trial 13.11 mW, run 67)
    * - power, top with tiles and register files
      - at most 146.0 mW
-     - about 150.3 mW (open; 2.2: 151.8 mW)
+     - 150.3 mW (open; 2.2: 151.8 mW)
+   * - static IR drop
+     - 2% at the top, 3% with the tile
+     - top 1.93%, tile 0.92%, sum 2.85%
    * - setup / hold at sign-off, tile
      - at least +10 / +5 ps
      - +15.0 / +8.0 ps
@@ -708,7 +711,8 @@ closure needs carry 15 to 16 mW of its 32.1 mW in every attempt; neither repeate
 placement estimates, nor pricing by the workload brought them down while meeting timing. Flat timing
 reads +6.2 ps of setup, under the +10 ps of the target, on the tiles' own multiplier paths, where the
 tile alone reads +15.0 ps. The tile's utilization is 60.6%, because of the same new synthesis. A ``signoff run --release`` cannot pass at
-either level while a goal is open.
+either level while a goal is open, so it was not run. Run 71 gave SIGNOFF OPEN at both levels, with
+every other check passing, and did not finish the 1.1 and 2.2 sign-off runs before hand-in.
 
 Rebuilds of every release
 -------------------------

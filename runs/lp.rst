@@ -126,8 +126,8 @@ address register over tile 1 out of reach of every free site, and the placed spa
 The kept layout is that of commit 485d5bc, with a spare reach of 26 um, which covers the register and
 leaves 4 um for legalizing (placed 25.9 um, routed 25.4 um). Its tile is that of run 70, byte for byte
 (final DEF cefe1f9e). Its top needed neither the ECO's removal of buffer runs nor a capture clocked
-later. ``make signoff`` rebuilt it byte for byte in run 71. The sign-off command's figures, each from a
-run of some of its checks on the layout in the working build:
+later. ``make signoff`` rebuilt it byte for byte in run 71 (final DEFs of both levels equal). The
+sign-off command's figures, from run 71's whole runs of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -139,9 +139,15 @@ run of some of its checks on the layout in the working build:
    * - setup / hold at sign-off
      - +15.0 / +8.0 ps
      - +25.6 / +10.2 ps
+   * - verdict
+     - SIGNOFF OPEN: 27 checks pass, the power goal is open
+     - SIGNOFF OPEN: 28 checks pass, the power goal and the tile's level are open
    * - power on the workload (estimates)
      - 13.27 mW
-     - 44.13 mW of own cells (32.13) and register files, about 150.3 mW with the tiles
+     - 150.3 mW with the tiles (own cells 32.13 mW)
+   * - static IR drop (estimates)
+     - 0.92%
+     - 1.93%, with the tile 2.85%
    * - SLVT share
      - 20.81%
      - 15.35%
@@ -161,7 +167,21 @@ The trunk carries its six repeaters and 28 delay cells of the balance and no oth
 (``scripts/check_trunk.py``, which fails on the seven slew buffers of the 2.2 trunk), and the tiles'
 pins are reached at 334 to 346 ps at SS. The equivalence checker proved both routed netlists equal to
 the 2.3 RTL (tile 395 of 395 compare points, top 3,937 of 3,937), the bench passed in four-state logic
-on the routed top (8 runs), and all 4 and 20 chains shift (run 70; run 71 repeats each).
+on the routed top (8 runs), and all 4 and 20 chains shift (run 71).
+
+Run 71
+------
+
+``make signoff`` from a clean checkout of 485d5bc, with an empty build folder, ran the four lanes side
+by side with three sign-off threads each (15 cores). It rebuilt every release, the 2.1 and 2.3 levels
+byte for byte equal to the working builds, and every step it finished passed. The ten sign-off runs
+took 30 to 34 minutes for a tile and about 80 minutes for a top, so the whole run took well over the
+two hours of the target: the lanes of 1.0 and 1.1 and of 2.1 and 2.2 were still running the sign-off
+of the 1.1 and 2.2 tops when the work had to be handed in, and those two runs and the checks behind
+them are not recorded here. Three sign-off threads a run were too few for ten runs; the earlier make
+signoff in three lanes with 8 and 12 threads took 88 minutes. Excerpts of both 2.3 sign-off runs are in
+``reports/lane_tile_1200_lp_signoff.txt`` and ``reports/pol_tracker_1200_lp_signoff.txt``, and the lane
+summaries in ``reports/make_signoff_run71.txt``.
 
 .. figure:: pictures/pol_tracker_1200_lp_trunk.png
 

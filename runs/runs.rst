@@ -637,6 +637,15 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 0 router
      - 2,704 tile, 43,605 top
      - lp.rst
+   * - 71
+     - all levels with 2.3, make signoff at 485d5bc in four lanes (see lp.rst for the steps not finished)
+     - +15.0 tile, +25.6 top (2.3)
+     - 0
+     - +8.0 tile, +10.2 top (2.3)
+     - 6 / 6 top (2.3)
+     - 0 router, 0 deck rules
+     - 2,677 tile, 4,838 top own (2.3)
+     - lp.rst
 
 
 Overflow is the global router's count of congested gcells and the sum of their overflow in its last

@@ -25,8 +25,9 @@ on the tiles' tap registers and a designed top clock trunk. It meets its timing,
 drop-in, function, equivalence and view targets but for the ones marked open in the table. Its power
 goals stay open after three attempts each, and they are listed in `tb/pending`, so its sign-off runs
 end SIGNOFF OPEN rather than PASS and a release run cannot pass. Releases 1.0 to 2.2 are signed off
-and rebuild byte for byte. `make signoff` from a clean checkout (run 71, below) rebuilds all six
-releases.
+and rebuild byte for byte. `make signoff` from a clean checkout of 485d5bc (run 71) rebuilt all six
+releases and passed every step that it finished, but it had not finished the 1.1 and 2.2 sign-off runs
+at hand-in.
 
 The table gives the targets of the current release at SS (0.63 V, 100 C) unless a corner is named.
 Each row names the run and commit its figure comes from. The runs are listed in
@@ -36,19 +37,19 @@ notes. Power and every drop figure rest on the abstract register files and are e
 
 | release, level | target | limit | measured | run | commit |
 |---|---|---|---|---|---|
-| 2.3 tile, top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | see run 71 below | run 71 | 485d5bc |
+| 2.3 tile, top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | SIGNOFF OPEN at both: every check passes but the power goals (and at the top the tile's open level); `--release` not run, since it cannot pass while a goal is open | run 71 | 485d5bc |
 | 2.3 tile | power on the workload | at most 13.2 mW | 13.27 mW, open (best trial 13.11 mW, run 67) | run 71 | 485d5bc |
-| 2.3 top | power on the workload | at most 146.0 mW | about 150.3 mW, open (2.2: 151.8 mW) | run 71 | 485d5bc |
+| 2.3 top | power on the workload | at most 146.0 mW | 150.3 mW, open (2.2: 151.8 mW) | run 71 | 485d5bc |
 | 2.3 tile, top | setup, hold at sign-off | at least +10 / +5 ps | tile +15.0 / +8.0 ps, top +25.6 / +10.2 ps | run 71 | 485d5bc |
 | 2.3 hierarchy | flat timing | at least +10 ps setup at SS, +5 ps hold at FF, both modes | +6.2 ps setup (open, inside each tile), +8.3 ps hold in `func`; +524.2 / +8.3 ps in `shift` | run 71 | 485d5bc |
 | 2.3 hierarchy | clock insertion at SS, spread | at most 500 ps; at most 100 ps (aim 50) | `clk` 484.1 ps, `axi_clk` 469.7 ps (2.2: 613 to 649); spread 40.1 / 39.0 ps (SS / FF) | run 71 | 485d5bc |
-| 2.3 top | static IR drop | 2% a rail at the top, 3% with the tile | see run 71 | run 71 | 485d5bc |
+| 2.3 top | static IR drop | 2% at the top, 3% with the tile | top 1.93%, tile 0.92%, sum 2.85% | run 71 | 485d5bc |
 | 2.3 tile, top | SLVT share, tile utilization | at most 25%; 58% within a point | tile 20.81%, top 15.35%; tile 60.6% (open) | run 71 | 485d5bc |
 | 2.3 tile, top | spares | at least 1% of own cells; every register within 30 um of a group | tile 240 in 16 groups (1.14%), worst 18.1 um; top 360 in 24 groups (1.06%), worst 25.4 um | run 71 | 485d5bc |
 | 2.3 tile, top | drop-in, scan | LEF and pin order of 1.0; tile outline of 1.0; every chain shifts | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 4 of 4 and 20 of 20 chains shift | run 71 | 485d5bc |
-| 2.3 top | loop, throughput, function, equivalence | at most 15 cycles; 8 symbols per clock; bit-exact; routed netlists equal to the RTL | 14 cycles, 8 symbols per clock; 12 bench runs and 4 extra, 24 of 24 four-state; 21 of 21 mutants of the patches; see run 71 for the proofs | run 71 | 485d5bc |
+| 2.3 top | loop, throughput, function, equivalence | at most 15 cycles; 8 symbols per clock; bit-exact; routed netlists equal to the RTL | 14 cycles, 8 symbols per clock; 12 bench runs and 4 extra, 24 of 24 four-state; 21 of 21 mutants of the patches; both routed netlists proved equal to the RTL | run 71 | 485d5bc |
 | 2.2 top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | PASS, 31 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW; `--release` PASS, 32 checks | runs 57, 58 | 7dabb26 |
-| all releases | make signoff | every step passes from a clean checkout, about two hours | see run 71 | run 71 | 485d5bc |
+| all releases | make signoff | every step passes from a clean checkout, about two hours | every step it finished passed, but it ran well over two hours with three sign-off threads a run, and the 1.1 and 2.2 sign-off runs had not finished at hand-in (open) | run 71 | 485d5bc |
 
 ## Open items
 
@@ -59,6 +60,7 @@ These are described in the release notes, under each release's known weaknesses.
 - Flat setup of the 2.3 hierarchy is +6.2 ps, on the tiles' multiplier paths, under the +10 ps target (2.3).
 - The 2.3 tile's utilization is 60.6%, over the 58% within one point, after the tap gates' new synthesis (2.3).
 - The 2.3 tile's power moves by about 0.15 mW with the route stage's thread count (2.3).
+- `make signoff` with three sign-off threads a run took well over two hours, and run 71 did not finish the 1.1 and 2.2 sign-off runs before hand-in; their last whole run is run 57 (all releases).
 
 - One mutant survives in the gradient's rounding, whose lower saturation no input reaches (1.0).
 - The scan chains have no lock-up latches, and their hold between the trees of `clk` is closed by timing in shift mode (1.0).

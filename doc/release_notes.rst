@@ -712,7 +712,7 @@ placement estimates, nor pricing by the workload brought them down while meeting
 reads +6.2 ps of setup, under the +10 ps of the target, on the tiles' own multiplier paths, where the
 tile alone reads +15.0 ps. The tile's utilization is 60.6%, because of the same new synthesis. A ``signoff run --release`` cannot pass at
 either level while a goal is open, so it was not run. Run 71 gave SIGNOFF OPEN at both levels, with
-every other check passing, and did not finish the 1.1 and 2.2 sign-off runs before hand-in.
+every other check passing, failed the tile's floorplan check on its utilization alone, and did not finish the 1.1 and 2.2 sign-off runs before hand-in.
 
 Rebuilds of every release
 -------------------------

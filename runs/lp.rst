@@ -174,7 +174,8 @@ Run 71
 
 ``make signoff`` from a clean checkout of 485d5bc, with an empty build folder, ran the four lanes side
 by side with three sign-off threads each (15 cores). It rebuilt every release, the 2.1 and 2.3 levels
-byte for byte equal to the working builds, and every step it finished passed. The ten sign-off runs
+byte for byte equal to the working builds, and every step it finished passed but one: the 2.3 tile's
+floorplan check, on its utilization of 60.6% against 57% to 59%, which is listed open. The ten sign-off runs
 took 30 to 34 minutes for a tile and about 80 minutes for a top, so the whole run took well over the
 two hours of the target: the lanes of 1.0 and 1.1 and of 2.1 and 2.2 were still running the sign-off
 of the 1.1 and 2.2 tops when the work had to be handed in, and those two runs and the checks behind

@@ -26,8 +26,8 @@ drop-in, function, equivalence and view targets but for the ones marked open in 
 goals stay open after three attempts each, and they are listed in `tb/pending`, so its sign-off runs
 end SIGNOFF OPEN rather than PASS and a release run cannot pass. Releases 1.0 to 2.2 are signed off
 and rebuild byte for byte. `make signoff` from a clean checkout of 485d5bc (run 71) rebuilt all six
-releases and passed every step that it finished, but it had not finished the 1.1 and 2.2 sign-off runs
-at hand-in.
+releases; of the steps it finished, all passed but one, the 2.3 tile's utilization (60.6% against 57% to
+59%), a listed miss, and it had not finished the 1.1 and 2.2 sign-off runs at hand-in.
 
 The table gives the targets of the current release at SS (0.63 V, 100 C) unless a corner is named.
 Each row names the run and commit its figure comes from. The runs are listed in
@@ -49,7 +49,7 @@ notes. Power and every drop figure rest on the abstract register files and are e
 | 2.3 tile, top | drop-in, scan | LEF and pin order of 1.0; tile outline of 1.0; every chain shifts | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 4 of 4 and 20 of 20 chains shift | run 71 | 485d5bc |
 | 2.3 top | loop, throughput, function, equivalence | at most 15 cycles; 8 symbols per clock; bit-exact; routed netlists equal to the RTL | 14 cycles, 8 symbols per clock; 12 bench runs and 4 extra, 24 of 24 four-state; 21 of 21 mutants of the patches; both routed netlists proved equal to the RTL | run 71 | 485d5bc |
 | 2.2 top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | PASS, 31 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW; `--release` PASS, 32 checks | runs 57, 58 | 7dabb26 |
-| all releases | make signoff | every step passes from a clean checkout, about two hours | every step it finished passed, but it ran well over two hours with three sign-off threads a run, and the 1.1 and 2.2 sign-off runs had not finished at hand-in (open) | run 71 | 485d5bc |
+| all releases | make signoff | every step passes from a clean checkout, about two hours | every step it finished passed but the 2.3 tile's utilization (a listed miss); it ran well over two hours with three sign-off threads a run, and the 1.1 and 2.2 sign-off runs had not finished at hand-in (open) | run 71 | 485d5bc |
 
 ## Open items
 

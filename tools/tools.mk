@@ -34,3 +34,6 @@ endef
 
 # the router's own pricing of power by a VCD, sourced by flow/setup.tcl where a level sets POWER_VCD
 POWER_HOOK := tools/power_pricing.tcl
+
+# the router's own layer range for given nets, sourced by flow/setup.tcl for the top's clock trunk
+LAYER_HOOK := tools/net_layers.tcl

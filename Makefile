@@ -264,12 +264,12 @@ $(TOP)/6_groute.odb: $(TOP)/groute.stamp
 	OUT_CONGESTION=$(TOP)/6_congestion.rpt OUT_DB=$@ \
 	$(call layout,flow/groute.tcl,$(TOP)/6_groute.log)
 
-$(TOP)/cts.stamp: $(TOP)/5_place.def flow/pol_tracker_tree.tcl flow/pol_tracker_clock_groups.tcl flow/setup.tcl \
+$(TOP)/cts.stamp: $(TOP)/5_place.def $(LAYER_HOOK) flow/pol_tracker_tree.tcl flow/pol_tracker_clock_groups.tcl flow/setup.tcl \
   flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
 $(TOP)/6_cts.def: $(TOP)/cts.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=$(TOP_SDC) \
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) REGFILE_ON_ROOT=$(REGFILE_ON_ROOT) CLOCK_TRUNK=$(CLOCK_TRUNK) \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) REGFILE_ON_ROOT=$(REGFILE_ON_ROOT) CLOCK_TRUNK=$(CLOCK_TRUNK) LAYER_HOOK=$(LAYER_HOOK) \
 	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/pol_tracker_tree.tcl,$(TOP)/6_cts.log)
 

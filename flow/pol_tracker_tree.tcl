@@ -86,7 +86,7 @@ if {$::env(CLOCK_TRUNK)} {
   foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
   }
-  set_net_routing -layers M6-M7 [get_nets $trunk_nets]
+  net_layers M6-M7 $trunk_nets
   set_dont_touch [get_cells $trunk_cells]
   set_dont_touch [get_nets $trunk_nets]
   puts "clock trunk: [llength $trunk_cells] repeaters, nets $trunk_nets"

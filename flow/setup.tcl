@@ -71,3 +71,11 @@ proc power_test {} {}
 if {[info exists ::env(POWER_HOOK)] && $::env(POWER_HOOK) ne ""} {
   source $::env(POWER_HOOK)
 }
+
+# a layer range for given nets is the router's own as well; without its hook a call stops the stage
+proc net_layers {layers nets} {
+  error "net_layers: no layer hook is loaded"
+}
+if {[info exists ::env(LAYER_HOOK)] && $::env(LAYER_HOOK) ne ""} {
+  source $::env(LAYER_HOOK)
+}

@@ -15,9 +15,9 @@ Where the power went
 sorts every cell by kind (clock tree, registers, logic, repair buffers, hold cells, port buffers,
 spares) and by the unit whose registers its output reaches. The full tables of a clean rebuild of 2.1
 and 2.2 are kept in ``reports/power_breakdown_lane_tile_21.txt`` and
-``reports/power_breakdown_pol_tracker_22.txt``. They confirm the figures of the issue for the tile
-(13.43 mW: logic and repair buffers 8.1, registers 3.9, clock tree 1.08) and for the top's own cells
-(32.3 mW beside 12.1 mW of register files and the tiles' own 107.5 mW). At the top, 14,690 repair
+``reports/power_breakdown_pol_tracker_22.txt``. They give the tile 13.43 mW (logic and repair buffers
+8.1, registers 3.9, clock tree 1.08) and the top's own cells 32.3 mW, beside 12.1 mW of register files
+and the tiles' own 107.5 mW. At the top, 14,690 repair
 buffers carry 15.4 mW of the 32.3: the reduction's own nets hold 4,328 with 7.1 mW, and the nets from
 the delay line and the feeder to the tiles, up to 440 um long, hold about 3,700 with 5.6 mW. Leakage
 is 0.04 mW a tile and 0.08 mW at the top, so the threshold voltage counts only through speed.

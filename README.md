@@ -27,7 +27,9 @@ goals stay open after three attempts each, and they are listed in `tb/pending`, 
 end SIGNOFF OPEN rather than PASS and a release run cannot pass. Releases 1.0 to 2.2 are signed off
 and rebuild byte for byte. `make signoff` from a clean checkout of 485d5bc (run 71) rebuilt all six
 releases; of the steps it finished, all passed but one, the 2.3 tile's utilization (60.6% against 57% to
-59%), a listed miss, and it had not finished the 1.1 and 2.2 sign-off runs at hand-in.
+59%), a listed miss, and it had not finished the 1.1 and 2.2 sign-off runs at hand-in. The commits after
+485d5bc move two of the router's own commands into hooks in `tools/` and add records; both 2.3 levels
+rebuild from the head byte for byte as in run 71.
 
 The table gives the targets of the current release at SS (0.63 V, 100 C) unless a corner is named.
 Each row names the run and commit its figure comes from. The runs are listed in

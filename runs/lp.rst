@@ -178,8 +178,9 @@ byte for byte equal to the working builds, and every step it finished passed but
 floorplan check, on its utilization of 60.6% against 57% to 59%, which is listed open. The ten sign-off runs
 took 30 to 34 minutes for a tile and about 80 minutes for a top, so the whole run took well over the
 two hours of the target: the lanes of 1.0 and 1.1 and of 2.1 and 2.2 were still running the sign-off
-of the 1.1 and 2.2 tops when the work had to be handed in, and those two runs and the checks behind
-them are not recorded here. Three sign-off threads a run were too few for ten runs; the earlier make
+of the 1.1 and 2.2 tops when the work had to be handed in, and the run was stopped there: 71 of its
+104 steps ran (70 passed), and the 1.1 sign-off with the 21 checks of 1.0 and 1.1 behind it and the 2.2
+sign-off with its 10 checks did not run. Three sign-off threads a run were too few for ten runs; the earlier make
 signoff in three lanes with 8 and 12 threads took 88 minutes. Excerpts of both 2.3 sign-off runs are in
 ``reports/lane_tile_1200_lp_signoff.txt`` and ``reports/pol_tracker_1200_lp_signoff.txt``, and the lane
 summaries in ``reports/make_signoff_run71.txt``.

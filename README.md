@@ -31,27 +31,27 @@ releases; of the steps it finished, all passed but one, the 2.3 tile's utilizati
 485d5bc move two of the router's own commands into hooks in `tools/` and add records; both 2.3 levels
 rebuild from the head byte for byte as in run 71.
 
-The table gives the targets of the current release at SS (0.63 V, 100 C) unless a corner is named.
+The table gives the targets of the current release at SS (0.63 V, 100 C) unless a corner is named, each marked closed or open.
 Each row names the run and commit its figure comes from. The runs are listed in
 [runs/runs.rst](runs/runs.rst), the 2.3 power work in [runs/lp.rst](runs/lp.rst), the sign-off figures
 of every level are recorded in `runs/signoff.csv`, and the targets of older releases are in the release
 notes. Power and every drop figure rest on the abstract register files and are estimates.
 
-| release, level | target | limit | measured | run | commit |
-|---|---|---|---|---|---|
-| 2.3 tile, top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | SIGNOFF OPEN at both: every check passes but the power goals (and at the top the tile's open level); `--release` not run, since it cannot pass while a goal is open | run 71 | 485d5bc |
-| 2.3 tile | power on the workload | at most 13.2 mW | 13.27 mW, open (best trial 13.11 mW, run 67) | run 71 | 485d5bc |
-| 2.3 top | power on the workload | at most 146.0 mW | 150.3 mW, open (2.2: 151.8 mW) | run 71 | 485d5bc |
-| 2.3 tile, top | setup, hold at sign-off | at least +10 / +5 ps | tile +15.0 / +8.0 ps, top +25.6 / +10.2 ps | run 71 | 485d5bc |
-| 2.3 hierarchy | flat timing | at least +10 ps setup at SS, +5 ps hold at FF, both modes | +6.2 ps setup (open, inside each tile), +8.3 ps hold in `func`; +524.2 / +8.3 ps in `shift` | run 71 | 485d5bc |
-| 2.3 hierarchy | clock insertion at SS, spread | at most 500 ps; at most 100 ps (aim 50) | `clk` 484.1 ps, `axi_clk` 469.7 ps (2.2: 613 to 649); spread 40.1 / 39.0 ps (SS / FF) | run 71 | 485d5bc |
-| 2.3 top | static IR drop | 2% at the top, 3% with the tile | top 1.93%, tile 0.92%, sum 2.85% | run 71 | 485d5bc |
-| 2.3 tile, top | SLVT share, tile utilization | at most 25%; 58% within a point | tile 20.81%, top 15.35%; tile 60.6% (open) | run 71 | 485d5bc |
-| 2.3 tile, top | spares | at least 1% of own cells; every register within 30 um of a group | tile 240 in 16 groups (1.14%), worst 18.1 um; top 360 in 24 groups (1.06%), worst 25.4 um | run 71 | 485d5bc |
-| 2.3 tile, top | drop-in, scan | LEF and pin order of 1.0; tile outline of 1.0; every chain shifts | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 4 of 4 and 20 of 20 chains shift | run 71 | 485d5bc |
-| 2.3 top | loop, throughput, function, equivalence | at most 15 cycles; 8 symbols per clock; bit-exact; routed netlists equal to the RTL | 14 cycles, 8 symbols per clock; 12 bench runs and 4 extra, 24 of 24 four-state; 21 of 21 mutants of the patches; both routed netlists proved equal to the RTL | run 71 | 485d5bc |
-| 2.2 top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | PASS, 31 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW; `--release` PASS, 32 checks | runs 57, 58 | 7dabb26 |
-| all releases | make signoff | every step passes from a clean checkout, about two hours | every step it finished passed but the 2.3 tile's utilization (a listed miss); it ran well over two hours with three sign-off threads a run, and the 1.1 and 2.2 sign-off runs had not finished at hand-in (open) | run 71 | 485d5bc |
+| release, level | target | limit | status | measured | run | commit |
+|---|---|---|---|---|---|---|
+| 2.3 tile, top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | open | SIGNOFF OPEN at both: every check passes but the power goals (and at the top the tile's open level); `--release` not run, since it cannot pass while a goal is open | run 71 | 485d5bc |
+| 2.3 tile | power on the workload | at most 13.2 mW | open | 13.27 mW, open (best trial 13.11 mW, run 67) | run 71 | 485d5bc |
+| 2.3 top | power on the workload | at most 146.0 mW | open | 150.3 mW, open (2.2: 151.8 mW) | run 71 | 485d5bc |
+| 2.3 tile, top | setup, hold at sign-off | at least +10 / +5 ps | closed | tile +15.0 / +8.0 ps, top +25.6 / +10.2 ps | run 71 | 485d5bc |
+| 2.3 hierarchy | flat timing | at least +10 ps setup at SS, +5 ps hold at FF, both modes | open | +6.2 ps setup (open, inside each tile), +8.3 ps hold in `func`; +524.2 / +8.3 ps in `shift` | run 71 | 485d5bc |
+| 2.3 hierarchy | clock insertion at SS, spread | at most 500 ps; at most 100 ps (aim 50) | closed | `clk` 484.1 ps, `axi_clk` 469.7 ps (2.2: 613 to 649); spread 40.1 / 39.0 ps (SS / FF) | run 71 | 485d5bc |
+| 2.3 top | static IR drop | 2% at the top, 3% with the tile | closed | top 1.93%, tile 0.92%, sum 2.85% | run 71 | 485d5bc |
+| 2.3 tile, top | SLVT share, tile utilization | at most 25%; 58% within a point | open | tile 20.81%, top 15.35%; tile 60.6% (open) | run 71 | 485d5bc |
+| 2.3 tile, top | spares | at least 1% of own cells; every register within 30 um of a group | closed | tile 240 in 16 groups (1.14%), worst 18.1 um; top 360 in 24 groups (1.06%), worst 25.4 um | run 71 | 485d5bc |
+| 2.3 tile, top | drop-in, scan | LEF and pin order of 1.0; tile outline of 1.0; every chain shifts | closed | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 4 of 4 and 20 of 20 chains shift | run 71 | 485d5bc |
+| 2.3 top | loop, throughput, function, equivalence | at most 15 cycles; 8 symbols per clock; bit-exact; routed netlists equal to the RTL | closed | 14 cycles, 8 symbols per clock; 12 bench runs and 4 extra, 24 of 24 four-state; 21 of 21 mutants of the patches; both routed netlists proved equal to the RTL | run 71 | 485d5bc |
+| 2.2 top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | closed | PASS, 31 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW; `--release` PASS, 32 checks | runs 57, 58 | 7dabb26 |
+| all releases | make signoff | every step passes from a clean checkout, about two hours | open | every step it finished passed but the 2.3 tile's utilization (a listed miss); it ran well over two hours with three sign-off threads a run, and the 1.1 and 2.2 sign-off runs had not finished at hand-in (open) | run 71 | 485d5bc |
 
 ## Open items
 

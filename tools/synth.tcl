@@ -47,7 +47,12 @@ if {[info exists ::env(SYNTH_MARGIN)] && $::env(SYNTH_MARGIN) ne "" && $::env(SY
   set_clock_uncertainty -setup [expr {27 + $::env(SYNTH_MARGIN)}] [all_clocks]
 }
 
-synthesize -effort medium -stages $out/stages
+# a level may ask for more effort (SYNTH_EFFORT), which the 2.3 tile does
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_estimate > $out/estimate.txt

@@ -3,11 +3,11 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 
 # synthesis: $(1) level, $(2) output folder, $(3) rtl files, $(4) constraints, $(5) black boxes,
-# $(6) extra liberty, $(7) extra lef, $(8) extra setup margin in ps
+# $(6) extra liberty, $(7) extra lef, $(8) extra setup margin in ps, $(9) effort (medium by default)
 define synthesize
 	mkdir -p $(2)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_BLACKBOXES="$(5)" \
-	SYNTH_EXTRA_LIBS="$(6)" SYNTH_EXTRA_LEFS="$(7)" SYNTH_MARGIN="$(8)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_EXTRA_LIBS="$(6)" SYNTH_EXTRA_LEFS="$(7)" SYNTH_MARGIN="$(8)" SYNTH_EFFORT="$(9)" SYNTH_THREADS=$(THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
 endef
 

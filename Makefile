@@ -825,8 +825,11 @@ runs/pictures/pol_tracker$(GRADE)_trunk.png: $(TOP)/final.def flow/picture.tcl
 	HIGHLIGHT_NETS="clk_trunk_* clk_west* clk_east* clk_far_*" AREA="0 0 567.756 88.56" \
 	OUT_PNG=$@ openroad -gui -no_splash -exit flow/picture.tcl > $(TOP)/trunk_picture.log 2>&1
 trunk-picture: runs/pictures/pol_tracker$(GRADE)_trunk.png
+# only planned repeaters, delay cells and local roots between the clock port and the trees
+trunk-check: $(TOP)/final.def
+	$(PYTHON) scripts/check_trunk.py $(TOP)/final.v
 pictures: runs/pictures/lane_tile$(GRADE)_routed.png runs/pictures/pol_tracker$(GRADE)_routed.png
-.PHONY: pictures trunk-picture
+.PHONY: pictures trunk-picture trunk-check
 
 # both levels to GDS, the sign-off command on each, and the project's own target checks
 signoff:

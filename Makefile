@@ -80,14 +80,27 @@ TOP_SPARE_REACH := 24
 TILE_SINK_SLEW := 0
 TILE_POWER_PRICING :=
 CLOCK_INSERTION_LIMIT :=
+TILE_SYNTH_EFFORT :=
+# the top's placement and tree stages may price signal wires on one layer, and global placement may
+# leave the netlist alone (runs 75 to 77 of 2.3; no release sets them)
+TOP_PLACE_WIRE_LAYER :=
+TOP_PLACE_KEEP_NETLIST :=
+FLAT_SETUP_MIN := 0
+FLAT_HOLD_MIN := 0
 ifeq ($(GRADE),_1200_lp)
+# release 2.3 asks the flat hierarchy for 10 ps of setup at SS and 5 ps of hold at FF, in both modes,
+# on the router's extraction, which carries about 9% more wire capacitance than the sign-off's
+FLAT_SETUP_MIN := 10
+FLAT_HOLD_MIN := 5
+# at the default effort the tile with the tap gates came out 80 um2 larger than the 2.1 tile, 43 of them
+# the gates and the rest spread over all three units; at high effort it is the 2.1 tile's size
+TILE_SYNTH_EFFORT := high
 TILE_SDC_GRADE := _1200_spare
 CLOCK_TRUNK := 1
 TILE_POWER_PRICING := 1
 TILE_SINK_SLEW := 75
 CLOCK_INSERTION_LIMIT := 500
-# the tap gates' compares add about 1,300 cells to the tile's placement, and 1.1% of them keeps the 2.1
-# grid of 16 groups, 240 spares
+# 1.1% of the tile's placed cells keeps the 2.1 grid of 16 groups, 240 spares
 SPARE_SHARE := 1.1
 # global placement leaves an AXI address register over tile 1, beyond 24 um of every free spare site;
 # 26 um covers it, and leaves 4 um for legalizing to the placed and routed checks of 30 um
@@ -108,7 +121,7 @@ STAMP = mkdir -p $(dir $@) && (cat $(filter-out FORCE,$^); echo "$(STAMP_VARS)")
   (cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@)
 STAMP_VARS = TILE=$(TILE_WIDTH)x$(TILE_HEIGHT) MARGIN=$(TOP_SYNTH_MARGIN) LAYERS=$(TILE_SIGNAL_LAYERS),$(TOP_SIGNAL_LAYERS) VT=$(VT_TARGET),$(VT_MARGIN) ROUTE=$(TILE_ROUTE_MARGIN),$(TILE_HOLD_MARGIN) \
   SPARES=$(SPARE_SHARE),$(TILE_SPARE_GRID) HOLD=$(HOLD_CELLS) DENSITY=$(TILE_PLACE_DENSITY) REGFILE=$(REGFILE_ON_ROOT) SCAN_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
-  TRUNK=$(CLOCK_TRUNK) POWER=$(TILE_POWER_PRICING) SINK_SLEW=$(TILE_SINK_SLEW) REACH=$(TOP_SPARE_REACH)
+  TRUNK=$(CLOCK_TRUNK) POWER=$(TILE_POWER_PRICING) SINK_SLEW=$(TILE_SINK_SLEW) REACH=$(TOP_SPARE_REACH) EFFORT=$(TILE_SYNTH_EFFORT) PLACE_WIRES=$(TOP_PLACE_WIRE_LAYER),$(TOP_PLACE_KEEP_NETLIST)
 
 # register-file timing model
 # the kit's view carries its own internal and leakage power, which sign-off would count on top of the
@@ -131,7 +144,7 @@ TILE := $(BUILD)/lane_tile
 $(TILE)/rtl.stamp: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl FORCE
 	@$(STAMP)
 $(TILE)/synth/synth.v: $(TILE)/rtl.stamp
-	$(call synthesize,lane_tile,$(TILE)/synth,$(TILE_RTL),$(TILE_SDC),,,)
+	$(call synthesize,lane_tile,$(TILE)/synth,$(TILE_RTL),$(TILE_SDC),,,,,$(TILE_SYNTH_EFFORT))
 
 $(TILE)/floorplan.stamp: $(TILE)/synth/synth.v flow/setup.tcl flow/lane_tile_floorplan.tcl flow/lane_tile_pins.tcl flow/scan_swap.tcl FORCE
 	@$(STAMP)
@@ -253,6 +266,7 @@ $(TOP)/5_place.def: $(TOP)/place.stamp
 	LEVEL=pol_tracker IN_DEF=$(TOP)/3_scan.def FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=0.55 \
 	PRE_PLACE=pol_tracker_fences.tcl SCAN_STITCH=pol_tracker_scan_stitch.tcl SPARE_SHARE=$(SPARE_SHARE) SPARE_GRID= SPARE_STEP=3 SPARE_REACH=$(TOP_SPARE_REACH) SCAN_OUTPUT_BUFFERS=$(SCAN_OUTPUT_BUFFERS) \
+	PLACE_WIRE_LAYER=$(TOP_PLACE_WIRE_LAYER) PLACE_KEEP_NETLIST=$(TOP_PLACE_KEEP_NETLIST) \
 	OUT_DB=$(TOP)/5_place.odb OUT_DEF=$@ OUT_NETLIST=$(TOP)/5_place.v \
 	$(call layout,flow/place.tcl,$(TOP)/5_place.log)
 
@@ -270,7 +284,7 @@ $(TOP)/cts.stamp: $(TOP)/5_place.def $(LAYER_HOOK) flow/pol_tracker_tree.tcl flo
 $(TOP)/6_cts.def: $(TOP)/cts.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/5_place.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS=SS SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) REGFILE_ON_ROOT=$(REGFILE_ON_ROOT) CLOCK_TRUNK=$(CLOCK_TRUNK) LAYER_HOOK=$(LAYER_HOOK) \
-	OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
+	PLACE_WIRE_LAYER=$(TOP_PLACE_WIRE_LAYER) OUT_DB=$(TOP)/6_cts.odb OUT_DEF=$@ \
 	$(call layout,flow/pol_tracker_tree.tcl,$(TOP)/6_cts.log)
 
 $(TOP)/route.stamp: $(TOP)/6_cts.def flow/route.tcl flow/vt_recovery.tcl FORCE
@@ -399,7 +413,7 @@ $(BUILD)/flat/%.summary: $(TOP)/final.def $(TILE)/final.def flow/flat_timing.tcl
 	TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef \
 	$(call layout,flow/flat_timing.tcl,$(BUILD)/flat/$*.log)
 flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat/$(run).summary)
-	$(PYTHON) scripts/flat_slack.py $(BUILD)/flat/summary.txt
+	$(PYTHON) scripts/flat_slack.py $(BUILD)/flat/summary.txt --setup-min $(FLAT_SETUP_MIN) --hold-min $(FLAT_HOLD_MIN)
 	$(PYTHON) scripts/clock_spread.py $(BUILD)/flat/*.clock_latency.tsv $(if $(CLOCK_INSERTION_LIMIT),--max-insertion $(CLOCK_INSERTION_LIMIT))
 
 # hand-off views of the block for the DSP top, built in build/views from the routed layouts
@@ -825,6 +839,18 @@ runs/pictures/pol_tracker$(GRADE)_trunk.png: $(TOP)/final.def flow/picture.tcl
 	HIGHLIGHT_NETS="clk_trunk_* clk_west* clk_east* clk_far_*" AREA="0 0 567.756 88.56" \
 	OUT_PNG=$@ openroad -gui -no_splash -exit flow/picture.tcl > $(TOP)/trunk_picture.log 2>&1
 trunk-picture: runs/pictures/pol_tracker$(GRADE)_trunk.png
+# the routed strip in two halves, one above the other, at a scale where the channels' cells, the
+# register files, the centre and the trunk (highlighted) can be told apart
+STRIP_HALVES := west:0 east:277.756
+runs/pictures/pol_tracker$(GRADE)_halves.png: $(TOP)/final.def flow/picture.tcl
+	for half in $(STRIP_HALVES); do \
+	  left=$${half#*:}; right=$$(echo "$$left + 290" | bc); \
+	  QT_QPA_PLATFORM=offscreen IN_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" SHOW_POWER=0 SHOW_SIGNALS=0 RESOLUTION=0.25 \
+	  HIGHLIGHT="clk_trunk_* clk_west* clk_east* clk_far_* clk_local_*" HIGHLIGHT_NETS="clk_trunk_* clk_west* clk_east* clk_far_*" \
+	  AREA="$$left 0 $$right 88.56" OUT_PNG=$(TOP)/picture_$${half%%:*}.png \
+	  openroad -gui -no_splash -exit flow/picture.tcl > $(TOP)/picture_$${half%%:*}.log 2>&1 || exit 1; \
+	done
+	convert $(foreach half,$(STRIP_HALVES),$(TOP)/picture_$(firstword $(subst :, ,$(half))).png) -background white -splice 0x8 -append $@
 # only planned repeaters, delay cells and local roots between the clock port and the trees
 trunk-check: $(TOP)/final.def
 	$(PYTHON) scripts/check_trunk.py $(TOP)/final.v

@@ -14,8 +14,19 @@ if {$::env(PRE_PLACE) ne ""} {
 # every port that switches gets its own buffer
 buffer_ports -inputs -outputs
 
+# a level may price the placement stage's wires on the layer that its long nets take, and keep global
+# placement from buffering, since the platform's average wire is nearly three times as resistive as M6
+set placement_wires [expr {[info exists ::env(PLACE_WIRE_LAYER)] ? $::env(PLACE_WIRE_LAYER) : ""}]
+if {$placement_wires ne ""} {
+  set_wire_rc -signal -layer $placement_wires
+}
+set placement_options {}
+if {[info exists ::env(PLACE_KEEP_NETLIST)] && $::env(PLACE_KEEP_NETLIST) ne ""} {
+  lappend placement_options -keep_resize_below_overflow 0
+}
+
 # global placement, then the chains by location
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$placement_options
 source $::env(FLOW_DIR)/$::env(SCAN_STITCH)
 
 # spare groups for metal-only changes
@@ -38,6 +49,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
+if {$placement_wires ne ""} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 stage_gates $sdc_log
 
 # the specification's SLVT share, with room for the repairs after the clock tree

@@ -169,10 +169,17 @@ source $::env(FLOW_DIR)/pol_tracker_clock_balance.tcl
 
 # setup repair that leaves the tree alone: its last steps would delay the channels' clocks for the
 # tiles' paths into the pair adders, which then need hold buffers in the fullest channels; hold is
-# repaired after global route, with both corners
+# repaired after global route, with both corners. The signal wires keep the placement stage's price.
+set placement_wires [expr {[info exists ::env(PLACE_WIRE_LAYER)] ? $::env(PLACE_WIRE_LAYER) : ""}]
+if {$placement_wires ne ""} {
+  set_wire_rc -signal -layer $placement_wires
+}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
+if {$placement_wires ne ""} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 check_placement -verbose
 

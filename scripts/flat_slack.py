@@ -8,8 +8,10 @@ RUNS = ("func SS", "func FF", "shift SS", "shift FF")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="setup and hold slack of the flat timing runs, none below 0")
+    parser = argparse.ArgumentParser(description="setup and hold slack of the flat timing runs")
     parser.add_argument("summary")
+    parser.add_argument("--setup-min", type=float, default=0.0, help="least setup slack at SS, in ps")
+    parser.add_argument("--hold-min", type=float, default=0.0, help="least hold slack at FF, in ps")
     arguments = parser.parse_args()
     try:
         lines = [line.strip() for line in open(arguments.summary) if line.strip()]
@@ -33,7 +35,9 @@ def main():
             failed += 1
             continue
         setup, hold = found[run]
-        good = setup >= 0 and hold >= 0
+        corner = run.split()[1]
+        good = setup >= (arguments.setup_min if corner == "SS" else 0) and \
+            hold >= (arguments.hold_min if corner == "FF" else 0)
         failed += not good
         print(f"{'PASS' if good else 'FAIL'} {run}: setup {setup:.1f} ps, hold {hold:.1f} ps")
     print(f"{len(RUNS) - failed} passed, {failed} failed")

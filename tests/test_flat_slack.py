@@ -11,10 +11,10 @@ shift SS  setup   524.1 ps  hold    21.2 ps  setup tns       0.0 ps
 """
 
 
-def check(tmp_path, text):
+def check(tmp_path, text, *options):
     path = tmp_path / "summary.txt"
     path.write_text(text)
-    return subprocess.run([sys.executable, str(ROOT / "scripts" / "flat_slack.py"), str(path)],
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "flat_slack.py"), str(path), *options],
                           capture_output=True, text=True)
 
 
@@ -52,3 +52,14 @@ def test_missing_file_fails(tmp_path):
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / "flat_slack.py"), str(tmp_path / "none.txt")],
                             capture_output=True, text=True)
     assert result.returncode == 1
+
+
+def test_targets_bind_setup_at_ss_and_hold_at_ff(tmp_path):
+    result = check(tmp_path, GOOD, "--setup-min", "10", "--hold-min", "5")
+    assert result.returncode == 1
+    assert "FAIL func SS: setup 4.3 ps" in result.stdout
+    assert "PASS func FF" in result.stdout and "PASS shift SS" in result.stdout
+    assert check(tmp_path, GOOD.replace("setup     4.3 ps", "setup    10.0 ps"), "--setup-min", "10",
+                 "--hold-min", "5").returncode == 0
+    assert check(tmp_path, GOOD.replace("setup     4.3 ps", "setup    10.0 ps"), "--setup-min", "10",
+                 "--hold-min", "6").returncode == 1

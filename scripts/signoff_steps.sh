@@ -5,11 +5,11 @@
 cd "$(dirname "$0")/.." || exit 2
 mkdir -p build/signoff_steps
 
-# sign-off runs take half the machine each, so two run at once; the layouts keep the Makefile's pinned
-# thread count, since the released databases must rebuild byte for byte, but use about a quarter of it
-# on average, so a build counts four threads
+# sign-off runs take a third of the machine each, so three run at once and one run's serial checks
+# leave room for the others. The layouts keep the Makefile's pinned thread count, since the released
+# databases must rebuild byte for byte, but use about two threads on average, so a build counts two
 cores=$(nproc)
-signoff_threads=$(( cores / 2 ))
+signoff_threads=$(( cores / 3 ))
 signoff_threads=$(( signoff_threads < 2 ? 2 : signoff_threads ))
 signoff() {
   echo "signoff run signoff/$1.toml -j $signoff_threads --record --out build/signoff/$1"
@@ -25,20 +25,20 @@ python3 scripts/schedule.py - --threads "$cores" --logs build/signoff_steps --na
 sources | 1 | - | make grade-src eco2-src lp-src
 
 # builds, the longest chains first
-build_lane_tile | 4 | sources | make tile-final tile-views
-build_g1200_lp_tile | 4 | sources | make lp-tile-final lp-tile-views
-build_g1200_spare_tile | 4 | sources | make spare-tile-final spare-tile-views
-build_g1200_tile | 4 | sources | make grade-tile-final grade-tile-views
-build_pol_tracker | 4 | build_lane_tile | make top-final
-build_g1200_lp_top | 4 | build_g1200_lp_tile | make lp-top-final
-build_g1200_spare_top | 4 | build_g1200_spare_tile | make spare-top-final
-build_g1200_top | 4 | build_g1200_tile | make grade-top-final
+build_lane_tile | 2 | sources | make tile-final tile-views
+build_g1200_lp_tile | 2 | sources | make lp-tile-final lp-tile-views
+build_g1200_spare_tile | 2 | sources | make spare-tile-final spare-tile-views
+build_g1200_tile | 2 | sources | make grade-tile-final grade-tile-views
+build_pol_tracker | 2 | build_lane_tile | make top-final
+build_g1200_lp_top | 2 | build_g1200_lp_tile | make lp-top-final
+build_g1200_spare_top | 2 | build_g1200_spare_tile | make spare-top-final
+build_g1200_top | 2 | build_g1200_tile | make grade-top-final
 views | 2 | build_pol_tracker | make views
 views_g1200_lp | 2 | build_g1200_lp_top | make lp-views
 views_g1200_spare | 2 | build_g1200_spare_top | make spare-views
 views_g1200 | 2 | build_g1200_top | make grade-views
-build_eco2 | 4 | views_g1200_spare | make eco2-final
-build_eco1 | 4 | views | make eco-final
+build_eco2 | 2 | views_g1200_spare | make eco2-final
+build_eco1 | 2 | views | make eco-final
 views_eco2 | 2 | build_eco2 | make eco2-views
 views_eco1 | 2 | build_eco1 | make eco-views
 

@@ -851,11 +851,12 @@ runs/pictures/pol_tracker$(GRADE)_halves.png: $(TOP)/final.def flow/picture.tcl
 	  openroad -gui -no_splash -exit flow/picture.tcl > $(TOP)/picture_$${half%%:*}.log 2>&1 || exit 1; \
 	done
 	convert $(foreach half,$(STRIP_HALVES),$(TOP)/picture_$(firstword $(subst :, ,$(half))).png) -background white -splice 0x8 -append $@
+halves-picture: runs/pictures/pol_tracker$(GRADE)_halves.png
 # only planned repeaters, delay cells and local roots between the clock port and the trees
 trunk-check: $(TOP)/final.def
 	$(PYTHON) scripts/check_trunk.py $(TOP)/final.v
 pictures: runs/pictures/lane_tile$(GRADE)_routed.png runs/pictures/pol_tracker$(GRADE)_routed.png
-.PHONY: pictures trunk-picture trunk-check
+.PHONY: pictures trunk-picture trunk-check halves-picture
 
 # both levels to GDS, the sign-off command on each, and the project's own target checks
 signoff:

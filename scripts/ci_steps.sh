@@ -22,6 +22,7 @@ step eco1_bench_four_state make eco-bench-four-state
 step tile_placement make tile
 step tile_routed make tile-final
 step model_and_checks python3 -m pytest -q model tests
+step signoff_plan scripts/signoff_steps.sh --list
 step tile_scan_shift tools/scan_shift.sh lane_tile build
 step tile_equivalence make tile-equivalence
 step tile_early signoff run signoff/lane_tile.toml --early build/lane_tile/5_place.def -j 8 \

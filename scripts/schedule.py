@@ -59,8 +59,10 @@ def run(steps, budget, logs, poll=2.0, out=sys.stdout):
             if any(item not in ended for item in step["after"]):
                 continue
             need = min(step["threads"], budget)
+            # a ready step that does not fit holds back every step listed after it, so that small steps
+            # cannot keep a sign-off run from ever finding its threads
             if used + need > budget:
-                continue
+                break
             log = open(os.path.join(logs, step["name"] + ".log"), "w")
             process = subprocess.Popen(["bash", "-c", step["command"]], stdout=log, stderr=subprocess.STDOUT,
                                        env=dict(os.environ, STEP_THREADS=str(step["threads"])))

@@ -39,3 +39,14 @@ def test_order_budget_and_failures(tmp_path):
     assert ended["check"][0] is False and ended["last"][0] is True
     assert "  start other (4 threads, 4 of 4 in use)" in out.getvalue()
     assert "4 of 4" in out.getvalue() and "8 of 4" not in out.getvalue()
+
+
+def test_ready_step_that_does_not_fit_holds_back_later_steps(tmp_path):
+    trace = tmp_path / "trace"
+    plan = schedule.read_plan([
+        f"first | 2 | - | sleep 0.4; echo first >> {trace}",
+        f"big | 3 | - | echo big >> {trace}",
+        f"small | 1 | - | echo small >> {trace}",
+    ])
+    schedule.run(plan, 3, str(tmp_path / "logs"), poll=0.05, out=io.StringIO())
+    assert trace.read_text().split() == ["first", "big", "small"]

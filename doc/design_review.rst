@@ -9,7 +9,7 @@ been run and does not meet its target yet. R47 to R54 come from a review of the 
 before its first layout, made apart from its plan, with each case worked on the routed 2.1 top and
 the change list applied. R55 to R68 come from a review of the release 2.3 plan before its first
 layout, made apart from the plan, with each case worked on the routed 2.1 levels, the libraries and
-the model.
+the model. R69 to R73 were found on the built 2.3 levels, each with the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -593,3 +593,42 @@ tile.
      - note
      - None; the tile's insertion is read in the run record.
      - four-state bench; flat timing of the 2.3 hierarchy
+   * - R69
+     - At the default synthesis effort the 2.3 tile maps to 2,219 um2 against 2,139 um2 in 2.1: the tap
+       gates take 43 um2, and 37 um2 more spread over filter, gradient and error logic that the gates
+       do not touch; with 474 more repair buffers the tile reads 60.6% utilization (target 57% to 59%).
+     - major
+     - The 2.3 tile is synthesized at high effort: 2,139 um2, 58.8%. The gates stay, since without them
+       the tile reads 57.4% and 13.22 mW, over its 13.2 mW goal (runs 72, 73).
+     - tile floorplan check of run 78
+   * - R70
+     - Flat setup of the hierarchy reads +6.2 ps where the tile's own sign-off reads +15.0 ps on the
+       same path. The hierarchy costs nothing: flat timing with the sign-off command's parasitics reads
+       +15.0 ps (run 74), and the router's parasitics carry 8% more wire capacitance.
+     - minor
+     - Flat timing stays on the router's parasitics, the stricter, and fails below +10 ps of setup at SS
+       and +5 ps of hold at FF; the run 72 tile reads +13.8 ps by the router.
+     - ``make lp-flat-timing`` in run 78
+   * - R71
+     - The top's reduction nets (95 to 133 um, 75% on M6) carry 3.1 repair buffers each, 86% of them
+       placed at the placement stage, where global placement and the slew repair price every wire at
+       the platform's mean 32.3 ohm/um; setup leaves +225 ps of median slack on them.
+     - major
+     - None kept. Pricing placement and tree-stage wires on M6 saves 2.1 mW of the top's own cells but
+       reaches 146.9 mW, over the goal, and 505.8 ps of insertion (run 77); without global placement's
+       buffering the spare reach fails (run 75). The goal stays in the pending list.
+     - ``scripts/repair_causes.py``; power check of the 2.3 top
+   * - R72
+     - ``make signoff`` in four fixed lanes of three sign-off threads did not finish its ten sign-off
+       runs in the time given (run 71).
+     - major
+     - One schedule of every step against the machine's thread budget, sign-off runs at a third of
+       the cores, three at once, each tile ahead of its tops. All 108 steps finish, in 2 h 44 min on
+       15 cores; the two hours stay open.
+     - run 78
+   * - R73
+     - The latest ``clk`` register of the 2.3 hierarchy, in tile 3's filter, is reached at 499.97 ps at
+       SS, 0.03 ps inside the 500 ps insertion limit.
+     - note
+     - None; a layout that moves the tile's tree must read the limit again.
+     - ``scripts/clock_spread.py`` in run 78

@@ -606,12 +606,13 @@ budgets count from the block's mean insertion, which the 2.3 constraint files gi
      - 341.5
      - 333.1
    * - 2.3
-     - 466.6
-     - 465.8
-     - 279.0
-     - 247.3
+     - 488.0
+     - 472.9
+     - 290.9
+     - 253.6
 
 2.3 is therefore a drop-in for 2.2 only once the DSP top balances its clocks to the 2.3 constraint
-files: a DSP top still clocked for 2.2 would leave the 400 ps ``in_*`` budget at about 234 ps at SS.
-The top holds 360 spares in 24 groups (1.06% of its logic cells) and each tile 240 in 16 groups
-(1.14%), with every register within 30 um of a group, to the rules of 2.1.
+files: a DSP top still clocked for 2.2 would leave the 400 ps ``in_*`` budget at about 255 ps at SS.
+The top holds 360 spares in 24 groups (1.14% of its logic cells) and each tile 240 in 16 groups
+(1.23%), with every register within 30 um of a group, to the rules of 2.1. The latest ``clk`` register
+is reached at 500.0 ps at SS, within the release's limit of 500 ps by 0.03 ps.

@@ -643,59 +643,63 @@ Release 2.3
 
 Release 2.3 is a new base of the 1.2 GHz grade for power. It has the function, register map, clocks,
 outline, pins, pin order and supply points of 2.2, and reads ID 0x5054_0403. Its tiles gate the clock
-of each of their 24 tap registers by a change of the tap, and its top has a clock trunk designed from
-the west pin on M6 and M7 (specification, Release 2.3). The plan, its review (R55 to R68), the trial
-runs and the kept layout are recorded in `runs/lp.rst <../runs/lp.rst>`_.
+of each of their 24 tap registers by a change of the tap and are synthesized at high effort, and its
+top has a clock trunk designed from the west pin on M6 and M7 (specification, Release 2.3). The plan,
+its review (R55 to R73), the trial runs and the layout are recorded in
+`runs/lp.rst <../runs/lp.rst>`_. The layout is that of commit 8837bdf, built and signed off by
+``make signoff`` in run 78.
 
-.. figure:: ../runs/pictures/pol_tracker_1200_lp_trunk.png
+.. figure:: ../runs/pictures/pol_tracker_1200_lp_halves.png
 
-   The 2.3 top's clock trunk over the routed strip.
+   The routed 2.3 top, west half above east half: tiles 0 to 7, the six register files at the centre,
+   the channels' cells, and the clock trunk (highlighted).
 
-.. list-table:: Targets of release 2.3 (the layout of 485d5bc, rebuilt byte for byte by run 71)
+.. list-table:: Targets of release 2.3 (run 78, commit 8837bdf)
    :header-rows: 1
    :widths: 34 30 36
 
    * - target
      - limit
      - measured
+   * - sign-off
+     - SIGNOFF PASS at both levels, and with ``--release``
+     - tile SIGNOFF PASS, 28 checks (run 78), and with ``--release`` SIGNOFF PASS, 29 checks (run 79); top SIGNOFF OPEN, 29 checks pass and the power goal is open (run 78), ``--release`` not run since it cannot pass while a goal is open
    * - power, tile
      - at most 13.2 mW
-     - 13.27 mW (open; best trial 13.11 mW, run 67)
+     - 13.05 mW
    * - power, top with tiles and register files
      - at most 146.0 mW
-     - 150.3 mW (open; 2.2: 151.8 mW)
+     - 149.0 mW (open, in ``tb/pending``; 2.2: 151.8 mW)
    * - static IR drop
      - 2% at the top, 3% with the tile
-     - top 1.93%, tile 0.92%, sum 2.85%
+     - top 1.91%, tile 0.88%, sum 2.79%
    * - setup / hold at sign-off, tile
      - at least +10 / +5 ps
-     - +15.0 / +8.0 ps
+     - +21.2 / +7.8 ps
    * - setup / hold at sign-off, top
      - at least +10 / +5 ps
-     - +25.6 / +10.2 ps
+     - +26.9 / +7.6 ps
    * - flat timing of the hierarchy
      - at least +10 ps setup at SS, +5 ps hold at FF
-     - +6.2 ps (open, inside each tile) / +8.3 ps in ``func``, +524.2 / +8.3 ps in ``shift``
+     - +16.6 / +7.8 ps in ``func``, +523.3 / +7.8 ps in ``shift``
    * - clock insertion at SS, spread
      - at most 500 ps; at most 100 ps (aim 50)
-     - ``clk`` 484.1 ps, ``axi_clk`` 469.7 ps; spread 40.1 ps at SS, 39.0 ps at FF
+     - ``clk`` 500.0 ps (499.97), ``axi_clk`` 478.1 ps; spread 39.4 ps at SS, 38.9 ps at FF
    * - SLVT share
      - at most 25% at each level
-     - tile 20.81%, top 15.35%
+     - tile 23.97%, top 14.50%
    * - spares
      - at least 1% of own cells, every register within 30 um of a group
-     - tile 240 in 16 groups (1.14%), worst 18.1 um; top 360 in 24 groups (1.06%), worst 25.4 um
+     - tile 240 in 16 groups (1.23%), worst 18.0 um; top 360 in 24 groups (1.14%), worst 28.3 um
    * - drop-in
      - LEF and pin order of 1.0, tile outline of 1.0, requirement 11, tile utilization 58% within
        a point, channels at most 12 um, every chain shifts
-     - LEF and pin order byte-equal; tile outline and requirement 11 hold; tile utilization 60.6%
-       (open); 4 of 4 and 20 of 20 chains shift
+     - LEF and pin order byte-equal; tile outline and requirement 11 hold; tile utilization 58.8%;
+       4 of 4 and 20 of 20 chains shift
    * - function
      - 2.2 bench with the new ID on the RTL and both routed netlists, in four-state logic; 14
        cycles, 8 symbols per clock; both routed netlists proved equal to the RTL
-     - 12 and 4 extra bench runs, 24 of 24 in four-state logic, 8 of 8 four-state runs of the routed
-       top; 14 cycles, 8 symbols per clock; 21 of 21 mutants of the patches caught; tile 395 of 395 and
-       top 3,937 of 3,937 compare points
+     - 14 cycles, 8 symbols per clock; 16 of 16 bench items at sign-off, 24 of 24 runs in four-state logic, 8 of 8 four-state runs of the routed top; 21 of 21 mutants of the patches caught; tile 395 of 395 and top 3,937 of 3,937 compare points proved
    * - views
      - GDS, netlists, parasitics, Liberty at SS and FF for both modes within 10 ps of flat timing,
        SDC, LEF, pin order, spare maps
@@ -704,15 +708,16 @@ runs and the kept layout are recorded in `runs/lp.rst <../runs/lp.rst>`_.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-Both power goals stay open after three attempts each (``tb/pending``). The tap gates take 0.31 mW of
-register power out of each tile, but the tile's new synthesis brings 930 more logic cells, and its
-route stage moves its power by 0.15 mW from run to run. At the top, the repair buffers that timing
-closure needs carry 15 to 16 mW of its 32.1 mW in every attempt; neither repeaters by plan, nor cheaper
-placement estimates, nor pricing by the workload brought them down while meeting timing. Flat timing
-reads +6.2 ps of setup, under the +10 ps of the target, on the tiles' own multiplier paths, where the
-tile alone reads +15.0 ps. The tile's utilization is 60.6%, because of the same new synthesis. A ``signoff run --release`` cannot pass at
-either level while a goal is open, so it was not run. Run 71 gave SIGNOFF OPEN at both levels, with
-every other check passing, failed the tile's floorplan check on its utilization alone, and did not finish the 1.1 and 2.2 sign-off runs before hand-in.
+The top's power goal stays open after four attempts (``tb/pending``). The reduction's 1,443 sum nets
+carry 4,472 repair buffers, most of them placed at the placement stage on the platform's mean wire,
+nearly three times as resistive as the M6 that the nets take, and kept on paths with +225 ps of slack.
+Priced on M6 through the tree stage the top's own cells fall by 2.1 mW, but the top still reads
+146.9 mW and its clock insertion 505.8 ps, so that layout was not kept (run 77). While the goal is open
+``signoff run --release`` cannot pass on the top. The latest ``clk`` register is reached 0.03 ps inside
+the 500 ps insertion limit. The tile's synthesis now runs at high effort, so its netlist is not
+comparable cell for cell with the tiles of 2.0 and 2.1. Flat timing reads the router's parasitics,
+which carry 8% more wire capacitance than the sign-off command's, so the hierarchy's flat setup is
+about 9 ps under what the sign-off extraction would give.
 
 Rebuilds of every release
 -------------------------
@@ -751,6 +756,14 @@ top pass again (run 52). Run 52 also ran ``signoff run --release`` on both 2.1 l
      - closed
      - runs 56, 57
      - a63b3c4, 7dabb26
+   * - make signoff, all releases with 2.3
+     - every step passes from a clean checkout, about two hours
+     - run 78 at 8837bdf: 108 of 108 steps, SIGNOFF PASS for all nine configurations of 1.0 to 2.2 and
+       the 2.3 tile, SIGNOFF OPEN for the 2.3 top on its power goal alone, in 2 h 44 min as one
+       schedule on 15 cores; run 71 at 485d5bc in four lanes was stopped after 71 of 104 steps
+     - open (time)
+     - runs 71, 78
+     - 485d5bc, 8837bdf
 
 Run 58 then ran ``signoff run --release`` on the 2.2 top of run 57's build.
 

@@ -1727,3 +1727,48 @@ tile's new synthesis has 930 more logic cells and the gates add 0.04 mW of clock
 gains 0.16 mW, and its route stage moves it by 0.15 mW from run to run. At the top, the repair buffers
 that timing closure needs carry 15 to 16 mW in every attempt. The tile's utilization is 61%, over the 58% within
 one point of the floorplan target, for the same synthesis.
+
+The release was finished on that flow with three changes (review table, R69 to R73). The tile is
+synthesized at high effort, which maps the same RTL to the 2.1 tile's 2,139 um2 where the default
+effort gave 2,219 um2, and it reads 58.8% utilization with the tap gates kept, since without them it
+would read 13.22 mW. Flat timing of the hierarchy is held to +10 ps of setup at SS and +5 ps of hold at
+FF on the router's parasitics, which carry 8% more wire capacitance than the sign-off command's. The
+top's placement and tree stages can price signal wires on one layer; on M6 that saved 2.1 mW of the
+top's own cells but took the clock insertion over 500 ps, so no release sets it.
+
+.. list-table:: Power on the workload in mW of the finished 2.3 levels (run 78, estimates)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - kind
+     - tile
+     - top, own cells
+   * - clock tree
+     - 0.95
+     - 4.29
+   * - registers
+     - 3.58
+     - 8.02
+   * - logic
+     - 6.01
+     - 3.84
+   * - repair buffers
+     - 2.11
+     - 15.70
+   * - hold cells, port buffers and spares
+     - 0.40
+     - 0.65
+   * - pins of the tiles and register files
+     -
+     - 0.11
+   * - total
+     - 13.05
+     - 32.60
+   * - goal
+     - 13.2
+     -
+
+With its tiles and register files the finished top comes to 149.0 mW against its goal of 146.0 mW,
+which stays open. The tile meets its goal. The hierarchy's flat setup is +16.6 ps at SS and its hold
++7.8 ps at FF, the clock reaches the latest ``clk`` register at 500.0 ps at SS, and the tile's own
+sign-off reads +21.2 ps of setup and +7.8 ps of hold.

@@ -190,3 +190,265 @@ summaries in ``reports/make_signoff_run71.txt``.
    The 2.3 top's clock trunk (highlighted) over the routed strip: from the west pin to a repeater in
    ch12 and the centre, and from two repeaters in the centre back to ch12 and out to ch56, whose
    repeaters feed the local roots of the pair channels.
+
+Release 2.3 finished
+--------------------
+
+The kept layout of run 71 missed three targets that had not had three attempts: the tile's
+utilization, the flat setup of the hierarchy, and a ``make signoff`` that finishes. Runs 72 to 78 close
+them, write down the cause of the top's repair buffers, and make one more attempt at the top's power.
+The layout of 2.3 is now that of commit 8837bdf, built and signed off by run 78.
+
+Tile utilization
+~~~~~~~~~~~~~~~~
+
+The 2.3 tile's synthesis gave 16,602 cells and 2,219 um2 against 15,789 cells and 2,139 um2 for the
+2.1 tile. Synthesized unit by unit (``make unit-counts``), only the filter changes, by the 255 cells
+(34 um2) of the tap gates; the error and gradient units are identical. The flat synthesis of the tile
+is where the rest comes from. Each cell of the flat netlists was given to the unit whose registers its
+output reaches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - area (um2)
+     - 2.1, default effort
+     - 2.3, default effort
+     - 2.3, high effort (run 72)
+   * - filter logic
+     - 697.2
+     - 720.6
+     - 692.0
+   * - gradient logic
+     - 708.3
+     - 716.9
+     - 685.0
+   * - error logic
+     - 221.4
+     - 227.1
+     - 207.3
+   * - registers
+     - 498.7
+     - 498.6
+     - 498.7
+   * - tap compares, clock gates, output logic
+     - 13.3
+     - 56.0
+     - 56.2
+   * - total
+     - 2,139.0
+     - 2,219.2
+     - 2,139.3
+
+So the gates cost 43 um2 of their own, and the synthesis at the default effort spent another 37 um2
+across all three units that the gates do not touch. The placed tile then carried 3,577 repair buffers
+against 3,103 in 2.1, and read 60.6%. At high effort (``TILE_SYNTH_EFFORT``, run 72) the same RTL maps to
+the 2.1 tile's area with 15,458 cells, and the tile reads 58.8% with 3,697 repair buffers, 87 hold
+cells and 67 clock buffers. The gates were weighed on the same flow without them (run 73):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - high effort
+     - with the tap gates (run 72)
+     - without them (run 73)
+   * - synthesized area
+     - 2,139.3 um2
+     - 2,085.7 um2
+   * - utilization
+     - 58.8%
+     - 57.4%
+   * - power on the workload
+     - 13.06 mW
+     - 13.22 mW
+   * - setup by the router's extraction
+     - +13.8 ps
+     - +10.7 ps
+
+The gates save 0.17 mW net for 1.4 points of utilization, and only with them does the tile meet its
+13.2 mW goal, so they stay as built. The spare plan is unchanged: 240 spares in 16 groups, 1.23% of the
+placed logic, worst register 18.0 um from a group.
+
+Flat setup
+~~~~~~~~~~
+
+The worst flat path, ``u_filter.symbol_q[51]`` to ``u_filter.product_q[268]``, read +6.2 ps in flat
+timing and +15.0 ps in the tile's own sign-off. The tile's own route stage read +6.2 ps too, and so
+did the 2.1 tile (+3.3 ps by the router, +3.3 ps flat, +12.2 ps at sign-off). The gap is therefore not
+between the tile and its place in the strip but between two extractions: flat timing reads the
+router's parasitics, the sign-off command its own. Run 74 timed the kept 485d5bc hierarchy flat with
+the sign-off command's SS parasitics of both levels and read +15.0 ps, the tile's own figure to the
+tenth. The router's parasitics hold 8% more wire capacitance over the tile's 23,649 nets (11% on the
+median net). The clock arrival at the tile's pin, derate and CRPR cost nothing: both levels' constraints
+carry the same uncertainty (27 ps setup, 8 ps hold) and derate (5%), and CRPR takes out the common
+trunk. The tile's constraints are thus no kinder than the hierarchy, and its layout is closed on the
+router's heavier extraction, so flat timing stays on the router's parasitics, the stricter of the two,
+and ``make lp-flat-timing`` now fails below +10 ps of setup at SS and +5 ps of hold at FF. The tile of
+run 72 reads +13.8 ps by the router, and the hierarchy +16.6 ps at SS and +7.8 ps at FF in ``func``
+(+523.3 / +7.8 ps in ``shift``).
+
+The top's repair buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/repair_causes.py`` follows every repair buffer of the kept top's reduction nets to the repair
+that named it and the first stage DEF that holds it; an excerpt is in
+``reports/repair_causes_pol_tracker_23.txt``. The 1,443 nets are not short: the 136 um of the breakdown
+is the spread of their buffers, and the nets themselves run 95 to 133 um (quartiles), 75% of their wire
+on M6, from a pair or quad sum register (SDFHx1 in 1,363 of them) across a tile to the adder in the
+next channel, with a fanout of two or three. Of their 4,472 buffers, 3,845 are placed at the placement
+stage, 447 after the tree and 180 at routing. Global placement's timing-driven pass leaves 4,504 of
+them (2,787 of the final ones, 4.55 mW), and the slew repair 2,271 more, of which setup repair removes
+some; both price every wire at the platform's mean 32.3 ohm/um, where M6 has 11.9. Nothing later
+removes a buffer on these paths, whose slack through the driver is +225 ps at the median, and 729 of
+the buffers stand back to back with another of the same net.
+
+Pricing the placement wires on M6, or keeping global placement from buffering, was tried at the
+placement stage (runs 75 to 77):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 27 27
+
+   * - run
+     - top
+     - repair buffers, own cells
+     - outcome
+   * - 75
+     - placement wires on M6, global placement without buffering
+     - 9,508 at the end of placement, in the stage-by-stage rerun with a spare reach of 40 um
+     - stopped in the flow: five registers beyond the spare reach of 26 um, two beyond 29 um
+   * - 76
+     - placement wires on M6
+     - 14,273 routed, 32.94 mW
+     - 2,600 buffers return after the tree; insertion 518.9 ps (limit 500)
+   * - 77
+     - placement and tree-stage wires on M6
+     - 13,357 routed, 30.32 mW
+     - estimated 146.9 mW with the tiles (goal 146.0); insertion 505.8 ps, hold cells 2,521 against 1,967
+
+Run 77 is the fourth attempt on the top's power and the closest: its own cells fall by 2.1 mW, but it
+still misses the goal and trades the clock insertion, a closed target, so it was not kept. The other
+lever, a placement without global placement's buffering, trades the spare plan. The goal therefore
+stays in ``tb/pending`` with this cause.
+
+The finished layout
+~~~~~~~~~~~~~~~~~~~
+
+The 2.3 levels of commit 8837bdf, built and signed off in run 78, are the kept layout; run 71's
+485d5bc layout is superseded. The sign-off command's figures, from run 78's whole runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - tile
+     - top
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF OPEN: 29 checks pass, the power goal is open
+   * - setup / hold at sign-off
+     - +21.2 / +7.8 ps
+     - +26.9 / +7.6 ps
+   * - power on the workload (estimates)
+     - 13.05 mW (goal 13.2)
+     - 149.0 mW with the tiles (goal 146.0; own cells 32.60 mW)
+   * - static IR drop (estimates)
+     - 0.88%
+     - 1.91%, with the tile 2.79%
+   * - SLVT share
+     - 23.97%
+     - 14.50%
+   * - spares
+     - 240 in 16 groups, 1.23%, worst 18.0 um
+     - 360 in 24 groups, 1.14%, worst 28.3 um
+   * - utilization
+     - 58.8% (target 57% to 59%)
+     - 88%
+   * - mutants, lines
+     - 100%, 100%
+     - 93.3%, 99.4%
+
+The breakdowns by kind, unit and repaired net are in ``reports/power_breakdown_lane_tile_23_run72.txt``
+(the run 72 tile, the same DEF) and ``reports/power_breakdown_pol_tracker_23_run78.txt``. Flat timing
+gives +16.6 ps of setup at SS and +7.8 ps of hold at FF in ``func`` and +523.3 / +7.8 ps in ``shift``;
+the clock reaches the latest ``clk`` register at 500.0 ps (499.97) and the latest ``axi_clk`` register
+at 478.1 ps at SS, with a spread of 39.4 ps at SS and 38.9 ps at FF, and the block's mean insertion is
+488.0 / 472.9 ps at SS and 290.9 / 253.6 ps at FF (``clk`` / ``axi_clk``). The trunk holds its six
+repeaters and 32 delay cells of the balance alone. Excerpts of both sign-off runs are in
+``reports/lane_tile_1200_lp_signoff.txt`` and ``reports/pol_tracker_1200_lp_signoff.txt``.
+
+Run 78
+~~~~~~
+
+``make signoff`` from a clean checkout of 8837bdf, with an empty build folder, ran its 108 steps as one
+schedule against the 15 cores (``scripts/schedule.py``): the sign-off runs at five threads, three at
+once, each tile ahead of its tops, the builds and checks beside them, and a ready step that does not
+fit holding back the steps listed after it. All 108 steps passed in 163.6 minutes, at a mean load of
+16.3 (the highest minute 24.1, peak memory 23.6 GB). It gave SIGNOFF PASS for the eight configurations
+of releases 1.0 to 2.2 and for ``lane_tile_1200_lp``, and SIGNOFF OPEN for ``pol_tracker_1200_lp``, whose
+power goal alone is open. The final DEFs of releases 1.0 to 2.2 are byte for byte those of run 71, and
+every figure that their runs recorded in ``signoff.csv`` is unchanged.
+
+.. list-table:: Sign-off runs of run 78, five threads each
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - configuration
+     - start (min)
+     - duration (s)
+     - verdict
+   * - ``lane_tile_1200_spare``
+     - 6.5
+     - 1,198
+     - PASS
+   * - ``lane_tile_1200_lp``
+     - 11.3
+     - 1,176
+     - PASS
+   * - ``lane_tile``
+     - 20.8
+     - 1,174
+     - PASS
+   * - ``lane_tile_1200``
+     - 26.5
+     - 1,278
+     - PASS
+   * - ``pol_tracker_1200_lp``
+     - 30.9
+     - 3,359
+     - OPEN (power goal)
+   * - ``pol_tracker_1200_spare``
+     - 40.4
+     - 3,347
+     - PASS
+   * - ``pol_tracker_1200_eco2``
+     - 47.8
+     - 3,383
+     - PASS
+   * - ``pol_tracker``
+     - 86.9
+     - 3,541
+     - PASS
+   * - ``pol_tracker_eco1``
+     - 96.2
+     - 3,693
+     - PASS
+   * - ``pol_tracker_1200``
+     - 104.2
+     - 3,561
+     - PASS
+
+The run took 2 h 44 min, not the two hours of the target, which stays open: the machine was busy
+throughout, and six top sign-off runs of about an hour each at five threads cannot be packed into two
+hours on 15 cores. An earlier start of the same schedule, without the hold-back, let the small checks
+take the threads that a waiting sign-off run needed, so that the second sign-off started 13 minutes
+after its tile was ready; it was stopped after 30 minutes and the hold-back added. A top's sign-off at
+seven threads on a loaded machine took 41 minutes, against 79 at three threads in run 71. The
+schedule's lines are in ``reports/make_signoff_run78.txt``.
+
+Run 79 ran ``signoff run --release`` on the 2.3 tile of run 78's build: SIGNOFF PASS, 29 checks, with
+every figure within the record, in 801 seconds at seven threads (``reports/lane_tile_1200_lp_release.txt``).
+The top's release run was not made, since it cannot pass while its power goal is open.

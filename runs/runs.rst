@@ -646,6 +646,78 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 0 router, 0 deck rules
      - 2,677 tile, 4,838 top own (2.3)
      - lp.rst
+   * - 72
+     - 2.3 tile, routed, synthesis at high effort (router)
+     - +13.8
+     - 0
+     - +7.8
+     - not read
+     - 0 router
+     - 2,625
+     - lp.rst
+   * - 73
+     - 2.3 tile, routed, high effort without the tap gates (router)
+     - +10.7
+     - 0
+     - +7.6
+     - not read
+     - 0 router
+     - 2,560
+     - lp.rst
+   * - 74
+     - 2.3 hierarchy of 485d5bc, flat timing on the sign-off command's parasitics
+     - +15.0 flat
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+     - lp.rst
+   * - 75
+     - 2.3 top, placement wires on M6, global placement without buffering; stopped at the spare groups
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - lp.rst
+   * - 76
+     - 2.3 top, routed, placement wires on M6 (router)
+     - +19.5
+     - 0
+     - +10.3
+     - not read
+     - 0 router
+     - not read
+     - lp.rst
+   * - 77
+     - 2.3 top, routed, placement and tree-stage wires on M6 (router)
+     - +20.2
+     - 0
+     - +10.4
+     - not read
+     - 0 router
+     - not read
+     - lp.rst
+   * - 78
+     - all levels with 2.3, make signoff at 8837bdf in one schedule
+     - +21.2 tile, +26.9 top (2.3)
+     - 0
+     - +7.8 tile, +7.6 top (2.3)
+     - not read
+     - 0 router, 0 deck rules
+     - 2,625 tile (2.3)
+     - lp.rst
+   * - 79
+     - 2.3 tile, ``signoff run --release`` on the build of run 78
+     - +21.2
+     - 0
+     - +7.8
+     - not read
+     - 0 router, 0 deck rules
+     - 2,625
+     - lp.rst
 
 
 Overflow is the global router's count of congested gcells and the sum of their overflow in its last

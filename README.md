@@ -6,11 +6,11 @@ compensator, filters them with four adaptive complex 3-tap filters and hands eig
 per polarization to carrier-phase recovery. The taps adapt in a 14-cycle loop, per rail against fixed
 radii for uniform 64-QAM or against nine ring radii for shaped 64-QAM. It is built in ASAP7 as a top,
 `pol_tracker`, with eight hardened lane tiles, `lane_tile`, and six register-file macros, at 1.125 GHz
-(releases 1.0 and 1.1) and as a 1.2 GHz grade in the same slot (releases 2.0 to 2.2). Release 2.2 adds
+(releases 1.0 and 1.1) and as a 1.2 GHz grade in the same slot (releases 2.0 to 2.3). Release 2.2 adds
 a limit-hold bit that stops adaptation by itself when a tap reaches a rail, made in the metal layers of
-the routed 2.1 top with six of its spare cells.
+the routed 2.1 top with six of its spare cells. Release 2.3 lays out both levels of 2.2 anew for power.
 
-![pol_tracker routed strip, 568 x 89 um, tiles 0 to 7 west to east](runs/pictures/pol_tracker_routed.png)
+![pol_tracker 2.3, routed strip of 568 x 89 um in two halves, west above east: tiles 0 to 7, the six register files at the centre, the channels' cells and the clock trunk](runs/pictures/pol_tracker_1200_lp_halves.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst) and its ports and registers
 in [doc/interface.rst](doc/interface.rst). The review table is [doc/design_review.rst](doc/design_review.rst),
@@ -19,51 +19,54 @@ its figures, pictures and weaknesses, is described in [doc/release_notes.rst](do
 
 ## Status
 
-The current release is 2.3 (`lane_tile_1200_lp`, `pol_tracker_1200_lp`, ID 0x5054_0403), a new layout
-of both levels of the 1.2 GHz grade for power, with the function, pins and outline of 2.2, clock gates
-on the tiles' tap registers and a designed top clock trunk. It meets its timing, hold, SLVT, spare,
-drop-in, function, equivalence and view targets but for the ones marked open in the table. Its power
-goals stay open after three attempts each, and they are listed in `tb/pending`, so its sign-off runs
-end SIGNOFF OPEN rather than PASS and a release run cannot pass. Releases 1.0 to 2.2 are signed off
-and rebuild byte for byte. `make signoff` from a clean checkout of 485d5bc (run 71) rebuilt all six
-releases; of the steps it finished, all passed but one, the 2.3 tile's utilization (60.6% against 57% to
-59%), a listed miss, and it had not finished the 1.1 and 2.2 sign-off runs at hand-in. The commits after
-485d5bc move two of the router's own commands into hooks in `tools/` and add records; both 2.3 levels
-rebuild from the head byte for byte as in run 71.
+**Signed off: release 2.2** (`pol_tracker_1200_eco2` on the 2.1 tile `lane_tile_1200_spare`, views in
+`views/eco2` and `views/g1200_spare`), and releases 1.0, 1.1, 2.0 and 2.1 before it. A DSP top that
+needs a signed-off block takes the 2.2 views.
 
-The table gives the targets of the current release at SS (0.63 V, 100 C) unless a corner is named, each marked closed or open.
-Each row names the run and commit its figure comes from. The runs are listed in
-[runs/runs.rst](runs/runs.rst), the 2.3 power work in [runs/lp.rst](runs/lp.rst), the sign-off figures
-of every level are recorded in `runs/signoff.csv`, and the targets of older releases are in the release
+**Current release: 2.3** (`lane_tile_1200_lp`, `pol_tracker_1200_lp`, ID 0x5054_0403, views in
+`views/g1200_lp`), a new layout of both levels of the grade for power with the function, pins and
+outline of 2.2. Its tile is signed off (SIGNOFF PASS, and with `--release`, run 79). Its top is not: every check
+passes but the power goal, 146.0 mW, which reads 149.0 mW after four attempts and stands in
+`tb/pending` with its cause, so the top's run ends SIGNOFF OPEN and `signoff run --release` cannot pass
+on it. A 2.3 top also needs the DSP top to balance its clocks to the 2.3 insertion (integration notes,
+Release 2.3).
+
+`make signoff` from a clean checkout of 8837bdf with an empty build folder (run 78) rebuilt all six
+releases and finished all of its 108 steps in 2 h 44 min (163.6 min) at a mean load of 16.3 on 15 cores: 108 passed, 0 failed, with SIGNOFF PASS for `lane_tile`, `pol_tracker`, `pol_tracker_eco1`, `lane_tile_1200`, `pol_tracker_1200`, `lane_tile_1200_spare`, `pol_tracker_1200_spare`, `pol_tracker_1200_eco2` and `lane_tile_1200_lp`, and SIGNOFF OPEN for `pol_tracker_1200_lp` on its power goal alone. Releases 1.0 to 2.2 rebuilt byte for byte (final DEFs equal to run 71's) with every recorded figure unchanged. Later commits change only
+records and documents.
+
+The table gives the targets of the current release at SS (0.63 V, 100 C) unless a corner is named,
+each marked closed or open, with the run and commit its figure comes from. The runs are listed in
+[runs/runs.rst](runs/runs.rst), the 2.3 work in [runs/lp.rst](runs/lp.rst), the sign-off figures of
+every level are recorded in `runs/signoff.csv`, and the targets of older releases are in the release
 notes. Power and every drop figure rest on the abstract register files and are estimates.
 
 | release, level | target | limit | status | measured | run | commit |
 |---|---|---|---|---|---|---|
-| 2.3 tile, top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | open | SIGNOFF OPEN at both: every check passes but the power goals (and at the top the tile's open level); `--release` not run, since it cannot pass while a goal is open | run 71 | 485d5bc |
-| 2.3 tile | power on the workload | at most 13.2 mW | open | 13.27 mW, open (best trial 13.11 mW, run 67) | run 71 | 485d5bc |
-| 2.3 top | power on the workload | at most 146.0 mW | open | 150.3 mW, open (2.2: 151.8 mW) | run 71 | 485d5bc |
-| 2.3 tile, top | setup, hold at sign-off | at least +10 / +5 ps | closed | tile +15.0 / +8.0 ps, top +25.6 / +10.2 ps | run 71 | 485d5bc |
-| 2.3 hierarchy | flat timing | at least +10 ps setup at SS, +5 ps hold at FF, both modes | open | +6.2 ps setup (open, inside each tile), +8.3 ps hold in `func`; +524.2 / +8.3 ps in `shift` | run 71 | 485d5bc |
-| 2.3 hierarchy | clock insertion at SS, spread | at most 500 ps; at most 100 ps (aim 50) | closed | `clk` 484.1 ps, `axi_clk` 469.7 ps (2.2: 613 to 649); spread 40.1 / 39.0 ps (SS / FF) | run 71 | 485d5bc |
-| 2.3 top | static IR drop | 2% at the top, 3% with the tile | closed | top 1.93%, tile 0.92%, sum 2.85% | run 71 | 485d5bc |
-| 2.3 tile, top | SLVT share, tile utilization | at most 25%; 58% within a point | open | tile 20.81%, top 15.35%; tile 60.6% (open) | run 71 | 485d5bc |
-| 2.3 tile, top | spares | at least 1% of own cells; every register within 30 um of a group | closed | tile 240 in 16 groups (1.14%), worst 18.1 um; top 360 in 24 groups (1.06%), worst 25.4 um | run 71 | 485d5bc |
-| 2.3 tile, top | drop-in, scan | LEF and pin order of 1.0; tile outline of 1.0; every chain shifts | closed | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 4 of 4 and 20 of 20 chains shift | run 71 | 485d5bc |
-| 2.3 top | loop, throughput, function, equivalence | at most 15 cycles; 8 symbols per clock; bit-exact; routed netlists equal to the RTL | closed | 14 cycles, 8 symbols per clock; 12 bench runs and 4 extra, 24 of 24 four-state; 21 of 21 mutants of the patches; both routed netlists proved equal to the RTL | run 71 | 485d5bc |
-| 2.2 top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | closed | PASS, 31 checks; setup +22.6 ps, hold +10.2 ps, 151.8 mW; `--release` PASS, 32 checks | runs 57, 58 | 7dabb26 |
-| all releases | make signoff | every step passes from a clean checkout, about two hours | open | every step it finished passed but the 2.3 tile's utilization (a listed miss); it ran well over two hours with three sign-off threads a run, and the 1.1 and 2.2 sign-off runs had not finished at hand-in (open) | run 71 | 485d5bc |
+| 2.3 tile | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | closed | SIGNOFF PASS, 28 checks (run 78); with `--release` SIGNOFF PASS, 29 checks, every figure within the record (run 79) | runs 78, 79 | 8837bdf |
+| 2.3 top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | open | SIGNOFF OPEN: 29 checks pass, the power goal is open; `--release` not run, since it cannot pass while a goal is open | run 78 | 8837bdf |
+| 2.3 tile | power on the workload | at most 13.2 mW | closed | 13.05 mW (2.1: 13.43 mW) | run 78 | 8837bdf |
+| 2.3 top | power on the workload | at most 146.0 mW | open | 149.0 mW with tiles and register files (2.2: 151.8 mW); 146.9 mW in the fourth attempt, not kept (run 77) | run 78 | 8837bdf |
+| 2.3 tile, top | setup, hold at sign-off | at least +10 / +5 ps | closed | tile +21.2 / +7.8 ps, top +26.9 / +7.6 ps | run 78 | 8837bdf |
+| 2.3 hierarchy | flat timing | at least +10 ps setup at SS, +5 ps hold at FF, both modes | closed | +16.6 / +7.8 ps in `func`, +523.3 / +7.8 ps in `shift` | run 78 | 8837bdf |
+| 2.3 hierarchy | clock insertion at SS, spread | at most 500 ps; at most 100 ps (aim 50) | closed | `clk` 500.0 ps (499.97), `axi_clk` 478.1 ps (2.2: 613 to 649); spread 39.4 / 38.9 ps (SS / FF) | run 78 | 8837bdf |
+| 2.3 top | static IR drop | 2% at the top, 3% with the tile | closed | top 1.91%, tile 0.88%, sum 2.79% | run 78 | 8837bdf |
+| 2.3 tile, top | SLVT share, tile utilization | at most 25%; 58% within a point | closed | tile 23.97%, top 14.50%; tile 58.8% | run 78 | 8837bdf |
+| 2.3 tile, top | spares | at least 1% of own cells; every register within 30 um of a group | closed | tile 240 in 16 groups (1.23%), worst 18.0 um; top 360 in 24 groups (1.14%), worst 28.3 um | run 78 | 8837bdf |
+| 2.3 tile, top | drop-in, scan | LEF and pin order of 1.0; tile outline of 1.0; every chain shifts | closed | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 4 of 4 and 20 of 20 chains shift | run 78 | 8837bdf |
+| 2.3 top | loop, throughput, function, equivalence | at most 15 cycles; 8 symbols per clock; bit-exact; routed netlists equal to the RTL | closed | 14 cycles, 8 symbols per clock; 16 of 16 bench items at sign-off, 24 of 24 runs in four-state logic, 8 of 8 four-state runs of the routed top; 21 of 21 mutants of the patches caught; tile 395 of 395 and top 3,937 of 3,937 compare points proved | run 78 | 8837bdf |
+| 2.2 top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | closed | PASS, 31 checks; `--release` PASS, 32 checks (run 58, 7dabb26) | run 78 | 8837bdf |
+| all releases | make signoff | every step passes from a clean checkout, about two hours | open | 108 of 108 steps pass, every release signed off as above, in 2 h 44 min at a mean load of 16.3 on 15 cores (open on time: the ten sign-off runs are 20 min a tile and 56 to 62 min a top at five threads, three at once) | run 78 | 8837bdf |
 
 ## Open items
 
 These are described in the release notes, under each release's known weaknesses.
 
-- Both power goals of 2.3 stay open after three attempts each: the tile reads 13.27 mW (13.2), the top about 150.3 mW (146.0); they stand in `tb/pending` (2.3).
-- The long nets of the 2.3 top have no repeater plan: repeaters by plan, held on M6 and M7, overfilled global routing and needed more buffers, so timing repair still buffers them (2.3).
-- Flat setup of the 2.3 hierarchy is +6.2 ps, on the tiles' multiplier paths, under the +10 ps target (2.3).
-- The 2.3 tile's utilization is 60.6%, over the 58% within one point, after the tap gates' new synthesis (2.3).
-- The 2.3 tile's power moves by about 0.15 mW with the route stage's thread count (2.3).
-- `make signoff` with three sign-off threads a run took well over two hours, and run 71 did not finish the 1.1 and 2.2 sign-off runs before hand-in; their last whole run is run 57 (all releases).
-
+- The 2.3 top's power goal stays open after four attempts: 149.0 mW against 146.0 mW. The reduction's sum nets carry repair buffers placed on the platform's mean wire at the placement stage; pricing them on M6 reached 146.9 mW and broke the clock insertion limit (2.3).
+- The long nets of the 2.3 top have no repeater plan: repeaters by plan, held on M6 and M7, overfilled global routing (2.3).
+- The 2.3 hierarchy's latest `clk` register is reached 0.03 ps inside the 500 ps insertion limit (2.3).
+- Flat timing reads the router's parasitics, 8% heavier in wire capacitance than the sign-off command's; the hierarchy costs no slack against the tile's own sign-off on like parasitics (2.3).
+- `make signoff` finishes every step in 2 h 44 min, not about two hours: at a mean load of 16.3 it does about 44 core-hours of work, most of it in the ten sign-off runs, which 15 cores cannot fit into two hours (all releases).
 - One mutant survives in the gradient's rounding, whose lower saturation no input reaches (1.0).
 - The scan chains have no lock-up latches, and their hold between the trees of `clk` is closed by timing in shift mode (1.0).
 - The sign-off command's DRC runs on a sample of windows, 103 of the top's 513 (1.0).
@@ -105,15 +108,16 @@ equivalence and spare checks. It ends with a line `ci: N passed, M failed`.
 | `make grade-TARGET` | any target above for release 2.0, under `build/g1200` with the grade's sources, constraints and settings (`grade-top-final`, `grade-views`, `grade-pictures`, `grade-path-table`) |
 | `make spare-TARGET` | any target above for release 2.1, under `build/g1200_spare` (`spare-top-final`, `spare-views`, `spare-spare-check`, `spare-pictures`) |
 | `make eco2-TARGET` | release 2.2 under `build/eco2` (`eco2-src`, `eco2-synth`, `eco2-change` for the change list, `eco2-final` for the change on the routed 2.1 top to GDS, `eco2-equivalence`, `eco2-views`, `eco2-views-check`, `eco2-views-update`, `eco2-flat-timing`, `eco2-spare-check`, `eco2-bench-four-state`, `eco2-picture`) |
-| `make lp-TARGET` | any target above for release 2.3, under `build/g1200_lp` (`lp-tile-final`, `lp-top-final`, `lp-views`, `lp-views-update`, `lp-views-check`, `lp-flat-timing`, `lp-spare-check`, `lp-pictures`, `lp-trunk-picture`) |
-| `make signoff` | all six releases to GDS and the views, the equivalence proofs, the sign-off command on each of the ten configurations (recorded), and every project check, in four lanes side by side (1.0 and 1.1, 2.0, 2.1 and 2.2, 2.3), each sign-off run on a quarter of the cores |
+| `make lp-TARGET` | any target above for release 2.3, under `build/g1200_lp` (`lp-tile-final`, `lp-top-final`, `lp-views`, `lp-views-update`, `lp-views-check`, `lp-flat-timing`, `lp-spare-check`, `lp-pictures`, `lp-trunk-picture`, `lp-trunk-check`, `lp-halves-picture`) |
+| `make signoff` | all six releases to GDS and the views, the equivalence proofs, the sign-off command on each of the ten configurations (recorded), and every project check, as one schedule against the machine's cores (`scripts/schedule.py`): sign-off runs at a third of the cores, three at once, each tile ahead of its tops; `scripts/signoff_steps.sh --list` prints the plan |
 | `make bench-four-state` | the bench in four-state logic and from random start states |
 | `make unit-counts` | each unit synthesized alone, for the cell counts in the release notes |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
 
 The project needs the machine's sign-off command, `signoff`, whose configurations and locked limits
 are in `signoff/`. It also needs the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`, OpenROAD,
-Verilator, Python 3 with NumPy (and Pillow for the labels of the 2.2 picture), and the synthesis,
+Verilator, Python 3 with NumPy (and Pillow for the labels of the 2.2 picture, ImageMagick's `convert`
+for the 2.3 picture), and the synthesis,
 layout, simulation and equivalence tools described in [tools/README.rst](tools/README.rst). `build/`
 may be a link to a cache folder, and stages rerun when the content of their inputs changes.
 

@@ -46,7 +46,7 @@ notes. Power and every drop figure rest on the abstract register files and are e
 | 2.3 tile | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | closed | SIGNOFF PASS, 28 checks (run 78); with `--release` SIGNOFF PASS, 29 checks, every figure within the record (run 79) | runs 78, 79 | 8837bdf |
 | 2.3 top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | open | SIGNOFF OPEN: 29 checks pass, the power goal is open; `--release` not run, since it cannot pass while a goal is open | run 78 | 8837bdf |
 | 2.3 tile | power on the workload | at most 13.2 mW | closed | 13.05 mW (2.1: 13.43 mW) | run 78 | 8837bdf |
-| 2.3 top | power on the workload | at most 146.0 mW | open | 149.0 mW with tiles and register files (2.2: 151.8 mW); 146.9 mW in the fourth attempt, not kept (run 77) | run 78 | 8837bdf |
+| 2.3 top | power on the workload | at most 146.0 mW | open | 149.0 mW with tiles and register files (2.2: 151.8 mW); 146.9 mW in the fourth attempt, not kept (run 77, the flow of 869d2a6 with `TOP_PLACE_WIRE_LAYER=M6`) | run 78 | 8837bdf |
 | 2.3 tile, top | setup, hold at sign-off | at least +10 / +5 ps | closed | tile +21.2 / +7.8 ps, top +26.9 / +7.6 ps | run 78 | 8837bdf |
 | 2.3 hierarchy | flat timing | at least +10 ps setup at SS, +5 ps hold at FF, both modes | closed | +16.6 / +7.8 ps in `func`, +523.3 / +7.8 ps in `shift` | run 78 | 8837bdf |
 | 2.3 hierarchy | clock insertion at SS, spread | at most 500 ps; at most 100 ps (aim 50) | closed | `clk` 500.0 ps (499.97), `axi_clk` 478.1 ps (2.2: 613 to 649); spread 39.4 / 38.9 ps (SS / FF) | run 78 | 8837bdf |

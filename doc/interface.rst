@@ -192,7 +192,8 @@ holds a word and hold is 0. When the buffer runs empty after reading has started
 flagged and reading waits until the fill is back at S. The gap reaches the output as cycles with
 ``out_valid`` low. Words leave in the order in which they arrived. Until a core reset, every word
 written into the buffer appears once on ``out_data`` with ``out_valid`` high, and a dropped word
-never appears. The feeder sustains one word per cycle.
+never appears. A word that arrives while reading waits for S leaves once the fill reaches S. The
+feeder sustains one word per cycle.
 
 ``out_valid`` is high for one cycle per word, and between words ``out_data`` keeps the last word.
 All eight lanes of a word are filtered with the same taps. The word on ``out_data`` in cycle t is
@@ -733,6 +734,8 @@ An AXI reset returns the AXI domain to its reset state while the core keeps runn
 * A write acts only if ``awvalid`` and ``wvalid`` are both still high at the edge where its readies
   are high. A master reset at the pin drops its valids before the slave's own reset arrives, and a
   write whose valids fall between the readies and that edge changes nothing and gets no response.
+  A read whose ``arvalid`` falls before its handshake edge changes nothing. Its ``rvalid`` rises at
+  a+1 and is withdrawn at a+2.
 * The core uses the reset settings (adapt 1, mode 0, hold 0, step 8, S 32) from core cycle
   2(a+2)+1, and the tiles' error units use mode 0 from the cycle after. Taps, flags, the feeder and
   the pipeline are not reset.

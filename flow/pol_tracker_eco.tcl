@@ -62,38 +62,10 @@ extracted_timing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# a long run of slew-repair buffers that the route stage strung along a narrow margin and that misses
-# setup is taken out, so that the rounds below buffer its net afresh; a level sets the shortest run
-set chain_buffers {}
-if {[info exists ::env(ECO_CHAIN_LENGTH)] && $::env(ECO_CHAIN_LENGTH) ne ""} {
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
-    set run {}
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      set name [get_full_name [get_cells -quiet -of_objects $pin]]
-      if {[regexp {^(load_slew|max_length|rebuffer|split)\d+$} $name] && [get_property $pin direction] eq "output"} {
-        lappend run $name
-      } elseif {[llength [get_ports -quiet [get_full_name $pin]]]} {
-        # a port keeps the buffer next to it
-        set run [lrange $run 1 end-1]
-        if {[llength $run] >= $::env(ECO_CHAIN_LENGTH) - 2} { lappend chain_buffers {*}$run }
-        set run {}
-      } elseif {[get_property $pin direction] eq "output"} {
-        if {[llength $run] >= $::env(ECO_CHAIN_LENGTH)} { lappend chain_buffers {*}$run }
-        set run {}
-      }
-    }
-  }
-  set chain_buffers [lsort -unique $chain_buffers]
-}
 set pins [net_pins]
 set places [cell_places]
 remove_fillers
 global_route -start_incremental
-if {[llength $chain_buffers]} {
-  puts "eco: [llength $chain_buffers] buffers of long runs on failing paths taken out: $chain_buffers"
-  remove_buffers {*}$chain_buffers
-}
 
 # clock groups balanced on the routed wires: the placement estimate prices the long trunk wires over
 # the tiles too high, so the far channels came early once routed
@@ -176,12 +148,43 @@ proc delay_late_captures {} {
 extracted_timing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# a long run of slew-repair buffers that the route stage strung along a narrow margin and that misses
+# setup is taken out, so that the rounds below buffer its net afresh; a level sets the shortest run.
+# Runs are judged once the balance's clock nets are routed, since its delay cells can make a met path
+# from a far tile miss
+set chain_buffers {}
+if {[info exists ::env(ECO_CHAIN_LENGTH)] && $::env(ECO_CHAIN_LENGTH) ne ""} {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    set run {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set name [get_full_name [get_cells -quiet -of_objects $pin]]
+      if {[regexp {^(load_slew|max_length|wire|rebuffer|split)\d+$} $name] && [get_property $pin direction] eq "output"} {
+        lappend run $name
+      } elseif {[llength [get_ports -quiet [get_full_name $pin]]]} {
+        # a port keeps the buffer next to it
+        set run [lrange $run 1 end-1]
+        if {[llength $run] >= $::env(ECO_CHAIN_LENGTH) - 2} { lappend chain_buffers {*}$run }
+        set run {}
+      } elseif {[get_property $pin direction] eq "output"} {
+        if {[llength $run] >= $::env(ECO_CHAIN_LENGTH)} { lappend chain_buffers {*}$run }
+        set run {}
+      }
+    }
+  }
+  set chain_buffers [lsort -unique $chain_buffers]
+}
 if {[sta::worst_slack_cmd max] < 0} {
   delay_late_captures
 }
 set pins [net_pins]
 set places [cell_places]
 global_route -start_incremental
+if {[llength $chain_buffers]} {
+  puts "eco: [llength $chain_buffers] buffers of long runs on failing paths taken out: $chain_buffers"
+  remove_buffers {*}$chain_buffers
+}
 repair_round $pins $places
 
 # more rounds, up to ECO_ROUNDS, while setup still misses: the hold repair of a round can pad a shared

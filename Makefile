@@ -135,9 +135,10 @@ macro-model: $(MACRO_LIB)
 
 # the workload's activity, which the tile's placement and repairs price where a grade asks for it
 WORKLOAD_VCD := $(BUILD)/activity/workload.vcd
+WORKLOAD_DESIGN ?= designs/pol_tracker$(GRADE).json
 PRICED_VCD := $(if $(TILE_POWER_PRICING),$(WORKLOAD_VCD))
-$(WORKLOAD_VCD): $(TOP_RTL) designs/pol_tracker$(GRADE).json tools/workload_vcd.sh
-	$(call workload_vcd,$@,designs/pol_tracker$(GRADE).json)
+$(WORKLOAD_VCD): $(TOP_RTL) $(WORKLOAD_DESIGN) tools/workload_vcd.sh
+	$(call workload_vcd,$@,$(WORKLOAD_DESIGN))
 
 # lane tile
 TILE := $(BUILD)/lane_tile
@@ -803,7 +804,7 @@ grade-%: $(GRADE_SRC)/patched
 # levels built anew under build/g1200_lp
 LP_BUILD := build/g1200_lp
 LP_SRC := $(LP_BUILD)/src
-LP_PATCHES := $(ECO2_PATCHES) eco/low_power.patch eco/tap_gate.patch
+LP_PATCHES := $(ECO2_PATCHES) eco/low_power.patch eco/tap_gate.patch eco/step_rounding.patch
 $(LP_BUILD)/src.stamp: private STAMP_VARS = $(LP_PATCHES)
 $(LP_BUILD)/src.stamp: $(LP_PATCHES) $(filter-out tb/pending,$(wildcard rtl/* tb/* model/*)) FORCE
 	@$(STAMP)
@@ -814,8 +815,22 @@ $(LP_SRC)/patched: $(LP_BUILD)/src.stamp
 	for file in $(LP_PATCHES); do patch -p1 -s -d $(LP_SRC) < $$file || exit 1; done
 	touch $@
 lp-src: $(LP_SRC)/patched
-lp-%: $(LP_SRC)/patched
-	$(MAKE) BUILD=$(LP_BUILD) GRADE=_1200_lp RTL_DIR=$(LP_SRC)/rtl $*
+
+# the tile is priced on the workload of the sources before the step rounding, which changes only the top,
+# so that the tile stays as signed off
+LP_TILE_SRC := $(LP_BUILD)/tile_src
+LP_TILE_PATCHES := $(filter-out eco/step_rounding.patch,$(LP_PATCHES))
+$(LP_TILE_SRC)/patched: $(LP_BUILD)/src.stamp
+	rm -rf $(LP_TILE_SRC)
+	mkdir -p $(LP_TILE_SRC)
+	cp -r rtl tb model $(LP_TILE_SRC)/
+	for file in $(LP_TILE_PATCHES); do patch -p1 -s -d $(LP_TILE_SRC) < $$file || exit 1; done
+	touch $@
+$(LP_BUILD)/activity/design.json: designs/pol_tracker_1200_lp.json $(LP_TILE_SRC)/patched
+	mkdir -p $(dir $@)
+	sed 's#$(LP_SRC)/#$(LP_TILE_SRC)/#g' $< > $@
+lp-%: $(LP_SRC)/patched $(LP_BUILD)/activity/design.json
+	$(MAKE) BUILD=$(LP_BUILD) GRADE=_1200_lp RTL_DIR=$(LP_SRC)/rtl WORKLOAD_DESIGN=$(LP_BUILD)/activity/design.json $*
 .PHONY: lp-src
 
 # pictures of a grade's routed levels, signal wires shown, supplies hidden

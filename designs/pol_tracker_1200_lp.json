@@ -69,7 +69,9 @@
       "+test=hold_adapt",
       "+test=hold_write",
       "+test=hold_meet",
-      "+test=hold_resets"
+      "+test=hold_resets",
+      "+test=converged_qam",
+      "+test=core_reset_min"
     ],
     "timescale": "1ns/1ps"
   },

@@ -260,13 +260,15 @@ write. Addresses are byte addresses. Bits [1:0] of the address and ``s_axi_wstrb
    * - field
      - meaning
    * - adapt
-     - 1 lets every accumulator take ``acc - (sum8 >>> s)``, saturated to 18 bits, each cycle
+     - 1 lets every accumulator take ``acc - rs(sum8, s, 15)``, saturated to 18 bits, each cycle
+       (``acc - (sum8 >>> s)`` in releases 1.0 to 2.2, see Release 2.3)
    * - mode
      - 0 selects the per-rail error, 1 the multi-radius error
    * - hold
      - 1 stops the feeder reading. No underflow is flagged and words collect in the buffer.
    * - s
-     - the update is the eight-way gradient sum shifted right by s (0 is the largest step)
+     - the update is the eight-way gradient sum shifted right by s and rounded half to even (0 is
+       the largest step)
    * - S
      - the fill at which the feeder starts reading, and starts again after an underflow
    * - overflow

@@ -81,8 +81,9 @@ bits). A result is rounded half to even first and saturated after, and the funct
    if r > 2**(F-1) or (r == 2**(F-1) and q is odd): q = q + 1
    rs = min(max(q, -2**(W-1)), 2**(W-1) - 1)
 
-An arithmetic shift right (rounding towards minus infinity) is written ``v >>> s``. The step
-shift of the accumulator update is such a shift and is not rounded.
+The step shift of the accumulator update is narrowed in the same way, as ``rs(sum8, s, 15)``, so
+that the accumulators gather no bias over many updates. Releases 1.0 to 2.2 floor it instead
+(Release 2.3).
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +284,7 @@ The arithmetic of each stage, for a word at stage s in the cycle named, is::
    stage 12  quad[h][i] = pair[2h][i] + pair[2h+1][i]
    stage 13  sum8[i]    = quad[0][i] + quad[1][i]
    stage 14  acc_i(n+1) = wdata[17:0]                              tap write acting in cycle n
-                        = sat18(acc_i(n) - (sum8_i(n) >>> step(n)))  else if adapt(n)
+                        = sat18(acc_i(n) - rs(sum8_i(n), step(n), 15))  else if adapt(n)
                         = acc_i(n)                                  otherwise
 
 ``sat18`` clamps to -131072 to 131071. The filter pairs are xx = (X, X), xy = (X, Y), yx = (Y, X)
@@ -1479,9 +1480,18 @@ Release 2.3, the low-power base of the grade
 Release 2.3 builds both levels of the 1.2 GHz grade anew (``lane_tile_1200_lp``,
 ``pol_tracker_1200_lp``) with the function, register map, clocks, outline, pins, pin order and supply
 points of release 2.2, and takes back power and margin. ID reads 0x5054_0400 + ``TAPS``
-(0x5054_0403), so that software can tell it from 2.2. The outputs are bit-exact to 2.2, the loop is
-14 cycles and the throughput eight symbols a clock. The sources are those of 2.2 with two patches of
-their own: the new ID with its cases, and the clock gates of the tap registers below.
+(0x5054_0403), so that software can tell it from 2.2. The loop is 14 cycles and the throughput eight
+symbols a clock. The sources are those of 2.2 with three patches of their own: the new ID with its
+cases, the clock gates of the tap registers below, and the rounded step shift.
+
+Releases 1.0 to 2.2 take ``acc - (sum8 >>> s)`` at stage 14, a shift that rounds towards minus
+infinity. On average it subtracts half an LSB too little in every update whose shifted-out bits are
+not all zero, and the gradient that pulls an accumulator back is scaled by 2^-s, so an accumulator
+comes to rest only where the mean gradient sum is about 2^(s-1). At the reset step of 8 that is
+several tap steps from the solution, and a converged, clean 64-QAM signal loses its quality within a
+few thousand cycles. Release 2.3 rounds the shift half to
+even, and the round-up enters the existing subtraction as its carry, so the stage keeps its timing.
+Its outputs equal those of 2.2 until the first update whose rounding differs.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~

@@ -10,6 +10,10 @@ JOBS = 4
 
 IDENTITY = "32'h5054_0400 + 32'(TAPS)"
 TAP_CHANGE = ".enable      ((tap_in[8*t +: 8] != tap_q[t]) | ~rst_n),"
+ROUND_UP = "assign round_up = adapt[COPY] & (shift != 4'd0) & sum_value[shift - 4'd1]"
+TIE = "| decrement[0]);"
+CARRY = "+ 19'(!round_up);"
+WINDOW_CHECK = "($past(word_valid, 6) && $past(core_rst_n, 6))"
 
 
 def release_bits():
@@ -37,6 +41,22 @@ GROUPS = {
         ("tap_gate_from_next_tap", TAP_CHANGE,
          ".enable      ((tap_in[8*t +: 8] != tap_q[(t+1) % TAP_COUNT]) | ~rst_n),"),
         ("tap_register_on_falling_edge", "always_ff @(posedge tap_clk) begin", "always_ff @(negedge tap_clk) begin"),
+    ]),
+    "step_rounding": ("rtl/tap_accumulators.sv", [
+        ("step_floored", ROUND_UP, "assign round_up = 1'b0 & (shift != 4'd0) & sum_value[shift - 4'd1]"),
+        ("step_round_without_adapt", ROUND_UP, "assign round_up = (shift != 4'd0) & sum_value[shift - 4'd1]"),
+        ("step_round_guard_too_low", ROUND_UP,
+         "assign round_up = adapt[COPY] & (shift > 4'd1) & sum_value[shift - 4'd2]"),
+        ("step_ties_up", TIE, "| 1'b1);"),
+        ("step_ties_down", TIE, "| 1'b0);"),
+        ("step_ties_to_odd", TIE, "| !decrement[0]);"),
+        ("step_sticky_with_guard", "(|(below & ~(15'h7fff << (shift - 4'd1))))", "(|below)"),
+        ("step_carry_inverted", CARRY, "+ 19'(round_up);"),
+        ("step_round_added", "assign difference = 19'(accumulator) + ~19'(decrement)",
+         "assign difference = 19'(accumulator) - ~19'(decrement)"),
+    ]),
+    "window_check": ("rtl/pol_tracker.sv", [
+        ("window_check_across_reset", WINDOW_CHECK, "$past(word_valid, 6)"),
     ]),
 }
 

@@ -80,7 +80,7 @@ g1200_spare_gates_four_state | 1 | build_g1200_spare_top | env GATES_BENCH=build
 eco2_bench_four_state | 1 | build_eco2 | make eco2-bench-four-state
 eco2_gates_four_state | 1 | build_eco2 | env GATES_TOP=build/eco2 GATES_BENCH=build/eco2/src/tb/pol_tracker_tb.sv tools/gates_four_state.sh build/g1200_spare core_reset workload hold_reset_min hold_regs hold_adapt hold_write hold_meet hold_resets
 g1200_lp_bench_four_state | 1 | build_g1200_lp_top | make lp-bench-four-state
-g1200_lp_gates_four_state | 1 | build_g1200_lp_top | env GATES_BENCH=build/g1200_lp/src/tb/pol_tracker_tb.sv tools/gates_four_state.sh build/g1200_lp core_reset workload lp_reset_min lp_regs hold_adapt hold_write hold_meet hold_resets
+g1200_lp_gates_four_state | 1 | build_g1200_lp_top | env GATES_BENCH=build/g1200_lp/src/tb/pol_tracker_tb.sv tools/gates_four_state.sh build/g1200_lp core_reset workload lp_reset_min lp_regs hold_adapt hold_write hold_meet hold_resets converged_qam core_reset_min
 
 # release 1.0 and its 1.1 ECO
 slices | 1 | build_lane_tile | python3 scripts/check_slices.py build/lane_tile/final.def build/lane_tile/slice_sites.csv

@@ -1,10 +1,11 @@
 #!/bin/bash
 # the testbench in Poppy: every run in four-state logic, and the reset runs again from random start
 # states of the design; prints a line a run and the count
-# usage: tools/bench_four_state.sh [output folder, default build/four_state] [design file, default designs/pol_tracker.json]
+# usage: tools/bench_four_state.sh [output folder, default build/four_state] [design file, default designs/pol_tracker.json] [more runs]
 cd "$(dirname "$0")/.." || exit 2
 out=${1:-build/four_state}
 design=${2:-designs/pol_tracker.json}
+more_runs=("${@:3}")
 mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 passed=0
@@ -24,6 +25,7 @@ open(f"{sys.argv[2]}/top.txt", "w").write(bench["top"] + "\n")
 open(f"{sys.argv[2]}/period.txt", "w").write(f"{design['clocks'][0]['period_ns']}\n")
 PYTHON
 read -r -a runs < "$out/runs.txt"
+runs+=("${more_runs[@]}")
 top=$(cat "$out/top.txt")
 period=$(cat "$out/period.txt")
 

@@ -22,9 +22,10 @@ define equivalence
 	tools/equivalence.sh $(1) $(2) "$(3)" "$(4)" "$(5)" "$(6)"
 endef
 
-# the testbench in four-state simulation and from random start states: $(1) output folder, $(2) design file
+# the testbench in four-state simulation and from random start states: $(1) output folder, $(2) design file,
+# $(3) runs beyond the design file's
 define bench_four_state
-	tools/bench_four_state.sh $(1) $(2)
+	tools/bench_four_state.sh $(1) $(2) $(3)
 endef
 
 # the workload run dumped to a VCD, for the layout's power pricing: $(1) output, $(2) design file

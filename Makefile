@@ -87,6 +87,7 @@ TOP_PLACE_WIRE_LAYER :=
 TOP_PLACE_KEEP_NETLIST :=
 FLAT_SETUP_MIN := 0
 FLAT_HOLD_MIN := 0
+EXTRA_BENCH_RUNS :=
 ifeq ($(GRADE),_1200_lp)
 # release 2.3 asks the flat hierarchy for 10 ps of setup at SS and 5 ps of hold at FF, in both modes,
 # on the router's extraction, which carries about 9% more wire capacitance than the sign-off's
@@ -107,6 +108,8 @@ SPARE_SHARE := 1.1
 TOP_SPARE_REACH := 26
 # the route stage strung 14 slew buffers of one output net along the one-row margin north of tile 7
 ECO_CHAIN_LENGTH := 8
+# bench runs of the sign-off configuration beyond the twelve of the design description
+EXTRA_BENCH_RUNS := converged_qam core_reset_min
 endif
 TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
@@ -402,7 +405,7 @@ unit-counts: $(foreach unit,$(TILE_UNITS),$(BUILD)/units/lane_tile/$(unit)/synth
 	$(PYTHON) scripts/unit_counts.py $(BUILD)/units $(TILE_UNITS) -- $(TOP_UNITS)
 
 bench-four-state:
-	$(call bench_four_state,$(BUILD)/four_state,designs/pol_tracker$(GRADE).json)
+	$(call bench_four_state,$(BUILD)/four_state,designs/pol_tracker$(GRADE).json,$(EXTRA_BENCH_RUNS))
 eco-bench-four-state: $(ECO)/src/patched
 	$(call bench_four_state,$(ECO)/four_state,designs/pol_tracker_eco1.json)
 

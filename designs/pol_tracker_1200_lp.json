@@ -69,9 +69,7 @@
       "+test=hold_adapt",
       "+test=hold_write",
       "+test=hold_meet",
-      "+test=hold_resets",
-      "+test=converged_qam",
-      "+test=core_reset_min"
+      "+test=hold_resets"
     ],
     "timescale": "1ns/1ps"
   },

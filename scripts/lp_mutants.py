@@ -2,6 +2,7 @@
 import argparse
 import pathlib
 import sys
+import tomllib
 
 from mutant_bench import ROOT, bench_plan, fail, kit_cells, run_all
 
@@ -13,7 +14,7 @@ TAP_CHANGE = ".enable      ((tap_in[8*t +: 8] != tap_q[t]) | ~rst_n),"
 ROUND_UP = "assign round_up = adapt[COPY] & (shift != 4'd0) & sum_value[shift - 4'd1]"
 TIE = "| decrement[0]);"
 CARRY = "+ 19'(!round_up);"
-WINDOW_CHECK = "($past(word_valid, 6) && $past(core_rst_n, 6))"
+WINDOW_CHECK = "($past(word_valid, 6) && $past(core_rst_n, 6) && core_rst_n)"
 
 
 def release_bits():
@@ -65,6 +66,8 @@ def main():
     parser = argparse.ArgumentParser(description="mutants of the release 2.3 changes against the release 2.3 "
                                                  "testbench")
     parser.add_argument("--design", type=pathlib.Path, default=ROOT / "designs" / "pol_tracker_1200_lp.json")
+    parser.add_argument("--config", type=pathlib.Path, default=ROOT / "signoff" / "pol_tracker_1200_lp.toml",
+                        help="sign-off configuration whose extra bench runs of the same bench are run too")
     parser.add_argument("--source", type=pathlib.Path, default=ROOT / SOURCE_PREFIX,
                         help="the release 2.3 copy of rtl/ and tb/")
     parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build" / "lp_mutants")
@@ -111,6 +114,12 @@ def main():
     if missing:
         fail(f"the release 2.3 lines of {missing[:3]} are not found exactly once")
     files, top, runs, _ = bench_plan(arguments.design, SOURCE_PREFIX)
+    if not arguments.config.is_file():
+        fail(f"{arguments.config} not found")
+    for extra in tomllib.loads(arguments.config.read_text()).get("extra_bench", []):
+        if extra["top"] != top or not all(plusarg.startswith("+test=") for plusarg in extra["plusargs"]):
+            fail(f"{arguments.config}: an extra bench other than {top} with +test=NAME runs")
+        runs += [plusarg.split("=", 1)[1] for plusarg in extra["plusargs"]]
     if arguments.runs:
         runs = arguments.runs
     work = arguments.work.resolve()

@@ -15,6 +15,14 @@ files = ["build/g1200_lp/src/tb/fakeregfile_64x64.sv", "build/g1200_lp/src/tb/po
 plusargs = ["+test=gaps_s1", "+test=gaps_s63", "+test=reset_write", "+test=reset_read"]
 timescale = "1ns/1ps"
 
+# the 2.3 cases of the rounded step shift and of the shortest core reset, beyond the twelve runs that a
+# design description may hold
+[[extra_bench]]
+top = "pol_tracker_tb"
+files = ["build/g1200_lp/src/tb/fakeregfile_64x64.sv", "build/g1200_lp/src/tb/pol_tracker_tb.sv"]
+plusargs = ["+test=converged_qam", "+test=core_reset_min"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pol_tracker_1200_func.sdc"]

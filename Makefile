@@ -88,6 +88,7 @@ TOP_PLACE_KEEP_NETLIST :=
 FLAT_SETUP_MIN := 0
 FLAT_HOLD_MIN := 0
 EXTRA_BENCH_RUNS :=
+ECO_SLEW_REPAIR :=
 ifeq ($(GRADE),_1200_lp)
 # release 2.3 asks the flat hierarchy for 10 ps of setup at SS and 5 ps of hold at FF, in both modes,
 # on the router's extraction, which carries about 9% more wire capacitance than the sign-off's
@@ -110,6 +111,8 @@ TOP_SPARE_REACH := 26
 ECO_CHAIN_LENGTH := 8
 # bench runs of the sign-off configuration beyond the twelve of the design description
 EXTRA_BENCH_RUNS := converged_qam core_reset_min
+# a hold cell of the ECO stage was left driving 67 um of a tap broadcast net at 260 ps of slew
+ECO_SLEW_REPAIR := 1
 endif
 TILE_WIDTH ?= 55.08
 TILE_HEIGHT ?= 84.24
@@ -304,14 +307,14 @@ $(TOP)/7_route.def: $(TOP)/route.stamp
 # the last hold misses and the clock groups' balance, mended on the routed database
 # private, so that the tile and top stamps reached through this one keep their own content; inherited,
 # the rounds made them differ from the tile build and rebuilt the tile behind its sign-off run
-$(TOP)/eco.stamp: private STAMP_VARS += ROUNDS=$(TOP_ECO_ROUNDS) CHAINS=$(ECO_CHAIN_LENGTH)
+$(TOP)/eco.stamp: private STAMP_VARS += ROUNDS=$(TOP_ECO_ROUNDS) CHAINS=$(ECO_CHAIN_LENGTH) SLEW=$(ECO_SLEW_REPAIR)
 $(TOP)/eco.stamp: $(TOP)/7_route.def flow/pol_tracker_eco.tcl flow/pol_tracker_clock_groups.tcl \
   flow/pol_tracker_clock_balance.tcl FORCE
 	@$(STAMP)
 $(TOP)/8_eco.def: $(TOP)/eco.stamp
 	LEVEL=pol_tracker IN_DB=$(TOP)/7_route.odb FLOW_SDC=$(TOP_SDC) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" CORNERS="SS FF" \
-	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=8 THREADS=$(THREADS) HOLD_CELLS="$(HOLD_CELLS)" ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_CHAIN_LENGTH=$(ECO_CHAIN_LENGTH) \
+	SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) HOLD_MARGIN=8 THREADS=$(THREADS) HOLD_CELLS="$(HOLD_CELLS)" ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_CHAIN_LENGTH=$(ECO_CHAIN_LENGTH) ECO_SLEW_REPAIR=$(ECO_SLEW_REPAIR) \
 	OUT_CONGESTION=$(TOP)/8_congestion.rpt OUT_DRC=$(TOP)/8_eco_drc.rpt OUT_DB=$(TOP)/8_eco.odb \
 	OUT_DEF=$@ OUT_NETLIST=$(TOP)/8_eco.v \
 	$(call layout,flow/pol_tracker_eco.tcl,$(TOP)/8_eco.log)

@@ -97,6 +97,10 @@ proc repair_round {pins places} {
   set_output_delay {*}[at_mean_arrival axi_clk] -min -100 $axi_outputs
   repair_timing -setup -setup_margin 20 -skip_last_gasp
   repair_hold $::env(HOLD_MARGIN)
+  # hold cells are weak and can land far from their loads, so a level may repair slew after them
+  if {[info exists ::env(ECO_SLEW_REPAIR)] && $::env(ECO_SLEW_REPAIR) ne ""} {
+    repair_design
+  }
   detailed_placement
   check_placement
 

@@ -36,7 +36,7 @@ lane_tile_1200_lp,excepted_endpoints,0
 lane_tile_1200_lp,exceptions,2
 lane_tile_1200_lp,hold_slack_ns,0.007833
 lane_tile_1200_lp,period_ns,0.8333
-lane_tile_1200_lp,power_mw,13.0549
+lane_tile_1200_lp,power_mw,12.6824
 lane_tile_1200_lp,setup_slack_ns,0.021172
 lane_tile_1200_lp,synth_cells,15458
 lane_tile_1200_lp,timed_endpoints,7510
@@ -102,19 +102,19 @@ pol_tracker_1200_eco2,timed_endpoints,22086
 pol_tracker_1200_eco2,wire_length_um,531480
 pol_tracker_1200_lp,bench_symbols_per_clock,8
 pol_tracker_1200_lp,bench_tap_loop_cycles,14
-pol_tracker_1200_lp,cell_area_um2,4869.52
+pol_tracker_1200_lp,cell_area_um2,4930.1
 pol_tracker_1200_lp,core_area_um2,49478.3
 pol_tracker_1200_lp,die_area_um2,50280.5
 pol_tracker_1200_lp,excepted_endpoints,28
 pol_tracker_1200_lp,exceptions,7
-pol_tracker_1200_lp,hold_slack_ns,0.007632
+pol_tracker_1200_lp,hold_slack_ns,0.01034
 pol_tracker_1200_lp,max_delays_ns,0.6
 pol_tracker_1200_lp,period_ns,0.8333
-pol_tracker_1200_lp,power_mw,149.037
-pol_tracker_1200_lp,setup_slack_ns,0.026942
-pol_tracker_1200_lp,synth_cells,16150
+pol_tracker_1200_lp,power_mw,145.951
+pol_tracker_1200_lp,setup_slack_ns,0.025226
+pol_tracker_1200_lp,synth_cells,17179
 pol_tracker_1200_lp,timed_endpoints,22086
-pol_tracker_1200_lp,wire_length_um,534790
+pol_tracker_1200_lp,wire_length_um,535886
 pol_tracker_1200_spare,bench_symbols_per_clock,8
 pol_tracker_1200_spare,bench_tap_loop_cycles,14
 pol_tracker_1200_spare,cell_area_um2,4792.91

@@ -2,7 +2,7 @@
 # times in ps, at the block's pins
 # every port budget counts from the clock edge at the pin, so it holds the block's mean clock insertion
 # at the corner that pol_tracker_corner names (FF or SS), which must be set before this file is read
-set insertion [dict get {FF {axi_clk 253.6 clk 290.9} SS {axi_clk 472.9 clk 488.0}} $pol_tracker_corner]
+set insertion [dict get {FF {axi_clk 253.7 clk 285.5} SS {axi_clk 474.7 clk 477.7}} $pol_tracker_corner]
 
 set core_period 833.3
 # the axi period is held at exactly twice the core period, so that the timer finds the common edge

@@ -349,6 +349,13 @@ top-final: $(TOP)/final.def $(TOP)/final.gds
 top: tile-views $(TOP)/5_place.def
 top-groute: $(TOP)/6_groute.odb
 
+# the placed top netlist against the rtl, tiles and register files as boxes
+$(TOP)/equivalence.ok: $(TOP)/5_place.def $(TILE)/lane_tile_SS.lib $(MACRO_LIB) tools/equivalence.sh
+	$(call equivalence,pol_tracker,$(TOP)/5_place.v,$(TOP)/synth/stages,$(TOP_RTL),$(MACRO_LIB) $(TILE)/lane_tile_SS.lib)
+	touch $@
+top-equivalence: $(TOP)/equivalence.ok
+.PHONY: top-equivalence
+
 # release 1.1: the tap-limit flag as a functional ECO on the routed 1.0 top. The released rtl, tb and
 # model stay as they are; the patch is applied to a copy, and the tiles are reused unchanged.
 ECO := $(BUILD)/eco1

@@ -87,7 +87,7 @@ step function_eco2 signoff run signoff/pol_tracker_1200_eco2.toml --only lock,de
 step eco2_bench_four_state make eco2-bench-four-state
 
 # release 2.3, the low-power base: its patched sources and bench, in four-state logic too, and both levels
-# through placement with the planned repeaters and the spare check
+# through placement with their early sign-off, floorplan, Vt share, equivalence and spare checks
 step lp_sources make lp-src
 step function_lp signoff run signoff/pol_tracker_1200_lp.toml --only lock,design,bench -j 8 \
   --out build/signoff/ci_function_lp
@@ -95,11 +95,23 @@ step function_lp_tile signoff run signoff/lane_tile_1200_lp.toml --only lock,des
   --out build/signoff/ci_design_lp_tile
 step lp_bench_four_state make lp-bench-four-state
 step lp_tile_placement make lp-tile
+step lp_tile_early signoff run signoff/lane_tile_1200_lp.toml --early build/g1200_lp/lane_tile/5_place.def \
+  -j 8 --out build/signoff/ci_early_lane_tile_1200_lp
+step lp_tile_floorplan python3 scripts/check_floorplan.py --level lane_tile build/g1200_lp/lane_tile/5_place.def \
+  --signal-layers "$(make -s print-TILE_SIGNAL_LAYERS)" --limits signoff/lane_tile_1200_lp.limits.toml
+step lp_tile_vt_share python3 scripts/vt_share.py build/g1200_lp/lane_tile/5_place.def
+step lp_tile_equivalence make lp-tile-equivalence
 step lp_tile_routed make lp-tile-final lp-tile-views
+step lp_tile_floorplan_routed python3 scripts/check_floorplan.py --level lane_tile build/g1200_lp/lane_tile/final.def \
+  --signal-layers "$(make -s print-TILE_SIGNAL_LAYERS)" --limits signoff/lane_tile_1200_lp.limits.toml --final
 step lp_top_placement make lp-top
 step lp_top_early signoff run signoff/pol_tracker_1200_lp.toml --early build/g1200_lp/pol_tracker/5_place.def \
   -j 8 --out build/signoff/ci_early_pol_tracker_1200_lp
+step lp_top_floorplan python3 scripts/check_floorplan.py --level pol_tracker build/g1200_lp/pol_tracker/5_place.def \
+  --lef build/g1200_lp/lane_tile/lane_tile.lef "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef" \
+  --signal-layers "$(make -s print-TOP_SIGNAL_LAYERS)" --limits signoff/pol_tracker_1200_lp.limits.toml
+step lp_top_equivalence make lp-top-equivalence
 step lp_spare_check make lp-spare-check
-step lp_vt_share python3 scripts/vt_share.py build/g1200_lp/pol_tracker/5_place.def
+step lp_top_vt_share python3 scripts/vt_share.py build/g1200_lp/pol_tracker/5_place.def
 
 summary ci

@@ -104,4 +104,5 @@ eco2_bench_four_state | 1 | g1200_sources,eco2_sources | make eco2-bench-four-st
 function_lp | 4 | lp_sources | signoff run signoff/pol_tracker_1200_lp.toml --only lock,design,bench -j 4 --out build/signoff/ci_function_lp
 function_lp_tile | 2 | lp_sources | signoff run signoff/lane_tile_1200_lp.toml --only lock,design -j 2 --out build/signoff/ci_design_lp_tile
 lp_bench_four_state | 1 | lp_sources | make lp-bench-four-state
+lp_model_tests | 1 | lp_sources | python3 -m pytest -q build/g1200_lp/src/model
 PLAN

@@ -9,7 +9,9 @@ been run and does not meet its target yet. R47 to R54 come from a review of the 
 before its first layout, made apart from its plan, with each case worked on the routed 2.1 top and
 the change list applied. R55 to R68 come from a review of the release 2.3 plan before its first
 layout, made apart from the plan, with each case worked on the routed 2.1 levels, the libraries and
-the model. R69 to R73 were found on the built 2.3 levels, each with the run that shows it.
+the model. R69 to R73 were found on the built 2.3 levels, each with the run that shows it. R74 and
+R75 are faults of the specified function and of an assertion, found on the 2.3 sources with the case
+named, and R76 and R77 were found on the top laid out again for them.
 
 .. list-table::
    :header-rows: 1
@@ -632,3 +634,35 @@ tile.
      - note
      - None; a layout that moves the tile's tree must read the limit again.
      - ``scripts/clock_spread.py`` in run 78
+   * - R74
+     - Clean 64-QAM at the reset settings (adapt 1, step 8), no rotation, so the reset taps are the
+       solution. Stage 14 took ``acc - (sum8 >>> s)``, which subtracts on average half an LSB too
+       little in every update whose shifted-out bits are not all zero, and the gradient that pulls an
+       accumulator back is scaled by 2^-s. The output quality (mean squared distance to the nearest
+       level) goes from 1.589 to 16.470 within 1,800 cycles in the model (11.396 at ``TAPS`` = 2).
+     - high
+     - Release 2.3 takes ``acc - rs(sum8, s, 15)``, the round-up entering the subtraction as its
+       carry, and holds 1.570. Releases 1.0 to 2.2 keep the floored shift (release notes).
+     - ``converged_qam``; ten mutants of the rounding
+   * - R75
+     - ``rst_n`` low for six cycles (r = e+6) while a word enters in every cycle. The assertion
+       ``delayed_window_aligned`` looked back six cycles across the core reset, to a word that the
+       delay line never stored, and fired in cycle r+4. Every port gave the specified values.
+     - minor
+     - The antecedent needs the core out of reset six cycles earlier and at the sampled edge (2.3).
+     - ``core_reset_min``, also from random start states in four-state logic
+   * - R76
+     - The 2.3 top laid out with R74's fix met setup after routing, but the ECO stage's clock balance
+       delayed the tile 7 group by 24 ps, and ``out_data[233]`` ended at -17.1 ps behind eight top
+       buffers along the margin north of tile 7, which the stage's run check had judged before the
+       balance and broken at a wire-length buffer (run 80).
+     - major
+     - Runs of repair buffers are judged once the balance's clock nets are routed, and wire buffers
+       count: +20.0 ps at the ECO stage, +16.6 ps flat (run 81).
+     - flat timing of runs 81 and 82
+   * - R77
+     - A hold cell (HB1xp67) of the ECO stage's hold repair drove 67 um of a tap broadcast net at
+       260 ps of slew against the 160 ps limit (sign-off of run 81).
+     - major
+     - The 2.3 ECO rounds repair design rules after hold (run 82).
+     - electrical check of run 82

@@ -606,13 +606,18 @@ budgets count from the block's mean insertion, which the 2.3 constraint files gi
      - 341.5
      - 333.1
    * - 2.3
-     - 488.0
-     - 472.9
-     - 290.9
-     - 253.6
+     - 477.6
+     - 474.7
+     - 285.4
+     - 253.7
 
 2.3 is therefore a drop-in for 2.2 only once the DSP top balances its clocks to the 2.3 constraint
-files: a DSP top still clocked for 2.2 would leave the 400 ps ``in_*`` budget at about 255 ps at SS.
-The top holds 360 spares in 24 groups (1.14% of its logic cells) and each tile 240 in 16 groups
+files: a DSP top still clocked for 2.2 would leave the 400 ps ``in_*`` budget at about 245 ps at SS.
+The top holds 375 spares in 25 groups (1.16% of its logic cells) and each tile 240 in 16 groups
 (1.23%), with every register within 30 um of a group, to the rules of 2.1. The latest ``clk`` register
-is reached at 500.0 ps at SS, within the release's limit of 500 ps by 0.03 ps.
+is reached at 489.9 ps at SS, within the release's limit of 500 ps.
+
+The 2.3 top rounds the step shift of the tap update half to even, where 2.2 and every earlier release
+floor it (interface document, Release 2.3), so only 2.3 holds a converged solution at the reset step.
+With an earlier release the output quality of a clean signal falls within a few thousand cycles, and
+a DSP that keeps such a release can stop adaptation (CTRL adapt 0) once the taps have converged.

@@ -8,7 +8,7 @@ pin order and supply points of 1.0, so that either grade goes into the same slot
 
 .. list-table:: Releases
    :header-rows: 1
-   :widths: 8 24 24 12 10 22
+   :widths: 8 22 22 12 10 18 8
 
    * - release
      - top
@@ -16,45 +16,59 @@ pin order and supply points of 1.0, so that either grade goes into the same slot
      - ID
      - core clock
      - made as
+     - step shift
    * - 1.0
      - ``pol_tracker``
      - ``lane_tile``
      - 0x5054_0103
      - 1.125 GHz
      - the first layout of both levels
+     - floored
    * - 1.1
      - ``pol_tracker_eco1``
      - ``lane_tile`` of 1.0
      - 0x5054_0203
      - 1.125 GHz
      - a functional ECO on the routed 1.0 top
+     - floored
    * - 2.0
      - ``pol_tracker_1200``
      - ``lane_tile_1200``
      - 0x5054_0203
      - 833.3 ps
      - both levels built anew with the function of 1.1
+     - floored
    * - 2.1
      - ``pol_tracker_1200_spare``
      - ``lane_tile_1200_spare``
      - 0x5054_0203
      - 833.3 ps
      - both levels built anew with spare cells
+     - floored
    * - 2.2
      - ``pol_tracker_1200_eco2``
      - ``lane_tile_1200_spare`` of 2.1
      - 0x5054_0303
      - 833.3 ps
      - a change in the metal layers of the routed 2.1 top, on its spares
+     - floored
    * - 2.3
      - ``pol_tracker_1200_lp``
      - ``lane_tile_1200_lp``
      - 0x5054_0403
      - 833.3 ps
      - both levels built anew for power, with a designed top clock trunk
+     - rounded
 
 Every target of the specification is closed at releases 1.0 to 2.2; release 2.3 leaves the targets
-listed in its own section open. Figures are at SS (0.63 V, 100 C)
+listed in its own section open.
+
+Every released build, 1.0 to 2.2, floors the step shift of the tap update (``acc - (sum8 >>> s)``).
+At the reset settings their taps walk away from a converged solution, and the output quality of a
+clean 64-QAM stream falls within a few thousand cycles (review R74). Release 2.3 rounds the shift half
+to even. The same releases carry an assertion, ``delayed_window_aligned``, that fires in simulation
+after a core reset of the minimum length while words flow, although every output is as specified
+(review R75); 2.3 mends it. Figures are at SS (0.63 V, 100 C)
 unless a corner is named, every figure names its run (`Runs <../runs/runs.rst>`_) and the commit it
 comes from, and the sign-off figures of each level are recorded in ``runs/signoff.csv``. Figures that
 rest on the abstract register files are estimates.
@@ -641,20 +655,23 @@ it. That extra net is explained in the record, not prevented.
 Release 2.3
 -----------
 
-Release 2.3 is a new base of the 1.2 GHz grade for power. It has the function, register map, clocks,
-outline, pins, pin order and supply points of 2.2, and reads ID 0x5054_0403. Its tiles gate the clock
-of each of their 24 tap registers by a change of the tap and are synthesized at high effort, and its
-top has a clock trunk designed from the west pin on M6 and M7 (specification, Release 2.3). The plan,
-its review (R55 to R73), the trial runs and the layout are recorded in
-`runs/lp.rst <../runs/lp.rst>`_. The layout is that of commit 8837bdf, built and signed off by
-``make signoff`` in run 78.
+Release 2.3 is a new base of the 1.2 GHz grade for power. It has the register map, clocks, outline,
+pins, pin order and supply points of 2.2, and reads ID 0x5054_0403. Its tiles gate the clock of each of
+their 24 tap registers by a change of the tap and are synthesized at high effort, and its top has a
+clock trunk designed from the west pin on M6 and M7 (specification, Release 2.3). Its tap update rounds
+the step shift half to even, where 1.0 to 2.2 floor it, so that the taps hold a converged solution
+(review R74), and its delay-line assertion no longer looks back across a core reset (R75). The plan,
+its review (R55 to R77), the trial runs and the layout are recorded in
+`runs/lp.rst <../runs/lp.rst>`_. The tile is that of commit 8837bdf (run 78), unchanged byte for byte,
+and the top was laid out again for the rounding at commit b1c9f67; both were signed off in run 82 at
+commit 1da7df9, and with ``--release`` in run 83.
 
 .. figure:: ../runs/pictures/pol_tracker_1200_lp_halves.png
 
    The routed 2.3 top, west half above east half: tiles 0 to 7, the six register files at the centre,
    the channels' cells, and the clock trunk (highlighted).
 
-.. list-table:: Targets of release 2.3 (run 78, commit 8837bdf)
+.. list-table:: Targets of release 2.3 (run 82, commit 1da7df9)
    :header-rows: 1
    :widths: 34 30 36
 
@@ -663,43 +680,45 @@ its review (R55 to R73), the trial runs and the layout are recorded in
      - measured
    * - sign-off
      - SIGNOFF PASS at both levels, and with ``--release``
-     - tile SIGNOFF PASS, 28 checks (run 78), and with ``--release`` SIGNOFF PASS, 29 checks (run 79); top SIGNOFF OPEN, 29 checks pass and the power goal is open (run 78), ``--release`` not run since it cannot pass while a goal is open
+     - tile SIGNOFF PASS, 28 checks, top SIGNOFF PASS, 30 checks (run 82); with ``--release`` tile SIGNOFF PASS, 29 checks, and top SIGNOFF PASS, 31 checks, every figure within the record (run 83)
    * - power, tile
      - at most 13.2 mW
-     - 13.05 mW
+     - 12.68 mW
    * - power, top with tiles and register files
      - at most 146.0 mW
-     - 149.0 mW (open, in ``tb/pending``; 2.2: 151.8 mW)
+     - 145.95 mW (2.2: 151.8 mW), 0.05 mW inside the goal
    * - static IR drop
      - 2% at the top, 3% with the tile
-     - top 1.91%, tile 0.88%, sum 2.79%
+     - top 1.86%, tile 0.83%, sum 2.69%
    * - setup / hold at sign-off, tile
      - at least +10 / +5 ps
      - +21.2 / +7.8 ps
    * - setup / hold at sign-off, top
      - at least +10 / +5 ps
-     - +26.9 / +7.6 ps
+     - +25.2 / +10.3 ps
    * - flat timing of the hierarchy
      - at least +10 ps setup at SS, +5 ps hold at FF
-     - +16.6 / +7.8 ps in ``func``, +523.3 / +7.8 ps in ``shift``
+     - +16.6 / +7.8 ps in ``func``, +529.7 / +7.8 ps in ``shift``
    * - clock insertion at SS, spread
      - at most 500 ps; at most 100 ps (aim 50)
-     - ``clk`` 500.0 ps (499.97), ``axi_clk`` 478.1 ps; spread 39.4 ps at SS, 38.9 ps at FF
+     - ``clk`` 489.9 ps, ``axi_clk`` 479.2 ps; spread 31.7 ps at SS, 39.3 ps at FF
    * - SLVT share
      - at most 25% at each level
-     - tile 23.97%, top 14.50%
+     - tile 23.97%, top 14.11%
    * - spares
      - at least 1% of own cells, every register within 30 um of a group
-     - tile 240 in 16 groups (1.23%), worst 18.0 um; top 360 in 24 groups (1.14%), worst 28.3 um
+     - tile 240 in 16 groups (1.23%), worst 18.0 um; top 375 in 25 groups (1.16%), worst 27.6 um
    * - drop-in
      - LEF and pin order of 1.0, tile outline of 1.0, requirement 11, tile utilization 58% within
        a point, channels at most 12 um, every chain shifts
      - LEF and pin order byte-equal; tile outline and requirement 11 hold; tile utilization 58.8%;
        4 of 4 and 20 of 20 chains shift
    * - function
-     - 2.2 bench with the new ID on the RTL and both routed netlists, in four-state logic; 14
+     - bit-exact to the 2.3 model on the RTL and both routed netlists, in four-state logic; 14
        cycles, 8 symbols per clock; both routed netlists proved equal to the RTL
-     - 14 cycles, 8 symbols per clock; 16 of 16 bench items at sign-off, 24 of 24 runs in four-state logic, 8 of 8 four-state runs of the routed top; 21 of 21 mutants of the patches caught; tile 395 of 395 and top 3,937 of 3,937 compare points proved
+     - 14 cycles, 8 symbols per clock; 16 of 16 bench items at sign-off, 29 of 29 runs in four-state
+       logic, 10 of 10 four-state runs of the routed top; 31 of 31 mutants of the patches caught;
+       tile 395 of 395 and top 3,937 of 3,937 compare points proved
    * - views
      - GDS, netlists, parasitics, Liberty at SS and FF for both modes within 10 ps of flat timing,
        SDC, LEF, pin order, spare maps
@@ -708,16 +727,15 @@ its review (R55 to R73), the trial runs and the layout are recorded in
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The top's power goal stays open after four attempts (``tb/pending``). The reduction's 1,443 sum nets
-carry 4,472 repair buffers, most of them placed at the placement stage on the platform's mean wire,
-nearly three times as resistive as the M6 that the nets take, and kept on paths with +225 ps of slack.
-Priced on M6 through the tree stage the top's own cells fall by 2.1 mW, but the top still reads
-146.9 mW and its clock insertion 505.8 ps, so that layout was not kept (run 77). While the goal is open
-``signoff run --release`` cannot pass on the top. The latest ``clk`` register is reached 0.03 ps inside
-the 500 ps insertion limit. The tile's synthesis now runs at high effort, so its netlist is not
-comparable cell for cell with the tiles of 2.0 and 2.1. Flat timing reads the router's parasitics,
-which carry 8% more wire capacitance than the sign-off command's, so the hierarchy's flat setup is
-about 9 ps under what the sign-off extraction would give.
+The top meets its power goal by 0.05 mW, on the abstract register files, so the figure is an estimate
+and its margin is smaller than the tile's run-to-run spread. The reduction's 1,443 sum nets still carry
+about 4,500 repair buffers placed at the placement stage on the platform's mean wire, nearly three times
+as resistive as the M6 that the nets take (review R71). The two new cases run as an extra bench, which
+``signoff run --release`` leaves out, and the RTL has not been run at ``TAPS`` = 2 with the rounded shift
+(the model holds its quality there). The tile's synthesis runs at high effort, so its netlist is not
+comparable cell for cell with the tiles of 2.0 and 2.1. Flat timing reads the router's parasitics, which
+carry 8% more wire capacitance than the sign-off command's, so the hierarchy's flat setup is about 9 ps
+under what the sign-off extraction would give.
 
 Rebuilds of every release
 -------------------------
@@ -794,3 +812,9 @@ to a copy of the sources.
    * - 2.2
      - ``eco/limit_hold.patch`` on top of the 2.0 sources
      - ``build/eco2/src``
+   * - 2.3
+     - ``eco/low_power.patch`` (ID and its cases), ``eco/tap_gate.patch`` and
+       ``eco/step_rounding.patch`` (rounded step shift, delay-line assertion, cases in
+       ``tests/cases/step_rounding``) on top of the 2.2 sources
+     - ``build/g1200_lp/src``; the tile's workload activity is taken from
+       ``build/g1200_lp/tile_src``, the same sources without the step rounding

@@ -1732,7 +1732,7 @@ repeaters and the balance's delay cells alone.
      -
 
 With its tiles and register files the 2.3 top comes to about 150.3 mW (2.2: 151.8 mW, goal 146.0 mW),
-and both power goals stay open. The gates take 0.31 mW of register power out of each tile, but the
+and both power goals were open on that layout. The gates take 0.31 mW of register power out of each tile, but the
 tile's new synthesis has 930 more logic cells and the gates add 0.04 mW of clock tree, so the tile
 gains 0.16 mW, and its route stage moves it by 0.15 mW from run to run. At the top, the repair buffers
 that timing closure needs carry 15 to 16 mW in every attempt. The tile's utilization is 61%, over the 58% within
@@ -1746,7 +1746,10 @@ FF on the router's parasitics, which carry 8% more wire capacitance than the sig
 top's placement and tree stages can price signal wires on one layer; on M6 that saved 2.1 mW of the
 top's own cells but took the clock insertion over 500 ps, so no release sets it.
 
-.. list-table:: Power on the workload in mW of the finished 2.3 levels (run 78, estimates)
+With the step shift rounded (Release 2.3 above) the taps hold still on a converged signal, so the
+tile's tap gates and filter switch less, and the top was laid out again for the rounding logic.
+
+.. list-table:: Power on the workload in mW of the finished 2.3 levels (run 82, estimates)
    :header-rows: 1
    :widths: 40 20 20
 
@@ -1755,30 +1758,30 @@ top's own cells but took the clock insertion over 500 ps, so no release sets it.
      - top, own cells
    * - clock tree
      - 0.95
-     - 4.29
+     - 4.09
    * - registers
-     - 3.58
-     - 8.02
+     - 3.44
+     - 7.99
    * - logic
-     - 6.01
-     - 3.84
+     - 5.82
+     - 4.08
    * - repair buffers
-     - 2.11
-     - 15.70
+     - 2.07
+     - 15.62
    * - hold cells, port buffers and spares
      - 0.40
-     - 0.65
+     - 0.58
    * - pins of the tiles and register files
      -
-     - 0.11
+     - 0.13
    * - total
-     - 13.05
-     - 32.60
+     - 12.68
+     - 32.49
    * - goal
      - 13.2
      -
 
-With its tiles and register files the finished top comes to 149.0 mW against its goal of 146.0 mW,
-which stays open. The tile meets its goal. The hierarchy's flat setup is +16.6 ps at SS and its hold
-+7.8 ps at FF, the clock reaches the latest ``clk`` register at 500.0 ps at SS, and the tile's own
-sign-off reads +21.2 ps of setup and +7.8 ps of hold.
+With its tiles and register files the finished top comes to 145.95 mW against its goal of 146.0 mW,
+and both goals are met. The hierarchy's flat setup is +16.6 ps at SS and its hold +7.8 ps at FF, the
+clock reaches the latest ``clk`` register at 489.9 ps at SS, and the sign-off reads +21.2 ps of setup
+and +7.8 ps of hold at the tile and +25.2 ps and +10.3 ps at the top.

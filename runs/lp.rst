@@ -452,3 +452,170 @@ schedule's lines are in ``reports/make_signoff_run78.txt``.
 Run 79 ran ``signoff run --release`` on the 2.3 tile of run 78's build: SIGNOFF PASS, 29 checks, with
 every figure within the record, in 801 seconds at seven threads (``reports/lane_tile_1200_lp_release.txt``).
 The top's release run was not made, since it cannot pass while its power goal is open.
+
+Rounded step shift
+------------------
+
+The tap accumulators of every release took ``acc - (sum8 >>> s)``, a shift that rounds towards minus
+infinity. It subtracts on average half an LSB too little in every update whose shifted-out bits are not
+all zero, and the gradient that pulls an accumulator back is scaled by 2^-s, so at the reset step of 8
+a converged solution drifts by several tap steps (review R74). ``eco/step_rounding.patch``, the third
+2.3 patch, takes ``acc - rs(sum8, s, 15)``: the round-up (guard bit, sticky bits below it, odd
+quotient) enters the existing subtraction as its carry. The same patch mends the delay-line assertion,
+which looked back across a core reset of the legal minimum (R75). The case generator writes every 2.3
+case anew into ``tests/cases/step_rounding`` from the 2.3 model, with two new cases:
+
+.. list-table:: The new cases, in the model and on the RTL
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - case
+     - before the mend
+     - after
+   * - ``converged_qam``, output quality at the start and in cycles 1,300 to 1,799
+     - 1.589 and 16.470 (11.396 at ``TAPS`` = 2, model only); the generator stops, and the RTL
+       mismatches from cycle 749
+     - 1.589 and 1.570 at both ``TAPS``; RTL bit-exact, four-state too
+   * - ``core_reset_min``, five resets of r = e+6 with a word in every cycle
+     - ``delayed_window_aligned`` fires at r+5 in the first simulator, at r+4 and r+5 in four-state
+       logic
+     - passes, also from three random start states in four-state logic
+
+A first form of the mend, which asked only that the core was out of reset six cycles earlier, still
+fired at r+4 in four-state logic, where the disable sees the reset's release at its own edge; the
+antecedent now also needs the sampled reset high. Ten mutants of the rounding and one of the assertion
+are caught (31 of 31 with the 2.3 mutants before), ``step_round_without_adapt`` only by the settings
+and hold cases and ``window_check_across_reset`` only by ``core_reset_min``. A design description
+holds at most twelve bench runs, so the two cases run as an extra bench of the top's configuration,
+which ``signoff run --release`` leaves out; the mutant run and the four-state bench take them from
+there.
+
+The change lies in the top. The tile's RTL is untouched, and its placement stays priced on the workload
+of the sources before the patch, so it rebuilds byte for byte (its final DEF equal to the rebuild of
+de0eb67 on the same machine). The tile's own sign-off runs the top's bench, so it was run again.
+
+Runs 80 to 82
+~~~~~~~~~~~~~
+
+Run 80 laid the top out on the patched sources with the flow of 2b66b04. Synthesis gave 17,179 cells
+against 16,150, and routing met setup by 4.9 ps, but the ECO stage ended at -17.1 ps on
+``out_data[233]``, and flat timing read -10.8 ps at SS. The stage's clock balance had delayed the tile 7
+group by 24 ps, and the output net from tile 7 ran through eight top buffers along the one-row margin
+north of the tile. The stage takes such runs out on a failing path, but it judged them before the
+balance, when the path still met, and a wire-length buffer in the middle broke the run:
+
+::
+
+   u_tile_7/output659/Y (BUFx2_ASAP7_75t_L)       775.3
+   load_slew32052/Y (BUFx6f_ASAP7_75t_SL)          805.8
+   wire32048/Y (BUFx6f_ASAP7_75t_SL)               822.0
+   rebuffer27070/Y (BUFx6f_ASAP7_75t_SL)           837.6
+   load_slew31975 ... load_slew31982                916.9
+   out_data[233] (out)                             920.8   slack -10.8 (flat, func SS)
+
+Run 81 judged the runs once the balance's clock nets were routed and counted wire buffers (9a5783d).
+The stage took out six buffers and ended at +20.0 ps setup and +10.4 ps hold; flat timing read
++16.6 ps at SS and +7.8 ps at FF. Its sign-off then failed on slew alone: a hold cell (HB1xp67) that
+the stage's hold repair had placed drove 67 um of a tap broadcast net to tiles 2 and 3 at 260 ps against
+160 ps (R77). Run 82 repairs design rules after the hold cells of each round (b1c9f67, release 2.3
+only): one slew and six long-wire nets, three cells resized and one buffer added.
+
+.. list-table:: The 2.3 top before and after (sign-off figures where named, else the router's)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - run 78
+     - run 80
+     - run 82
+   * - synthesized cells, own cell area
+     - 16,150, 4,870 um2
+     - 17,179
+     - 17,179, 4,930 um2
+   * - setup / hold, ECO stage
+     - +20.7 / +10.0 ps
+     - -17.1 / +10.3 ps
+     - +20.0 / +10.4 ps
+   * - setup / hold at sign-off
+     - +26.9 / +7.6 ps
+     - not run
+     - +25.2 / +10.3 ps
+   * - flat setup at SS / hold at FF, ``func``
+     - +16.6 / +7.8 ps
+     - -10.8 / +7.8 ps
+     - +16.6 / +7.8 ps
+   * - latest ``clk`` / ``axi_clk`` register at SS
+     - 500.0 / 478.1 ps
+     - not read
+     - 489.9 / 479.2 ps
+   * - spread at SS / FF
+     - 39.4 / 38.9 ps
+     - not read
+     - 31.7 / 39.3 ps
+   * - spares, placed
+     - 360 in 24 groups, 1.14%, 28.3 um
+     - 375 in 25 groups
+     - 375 in 25 groups, 1.16%, 27.6 um
+   * - SLVT share
+     - 14.50%
+     - not read
+     - 14.11%
+
+The run 78 ECO figures are those of the same flow rebuilt from de0eb67 on this machine, whose tile DEF
+equals the one above byte for byte.
+
+Sign-off
+~~~~~~~~
+
+Both levels of run 82 give SIGNOFF PASS: the tile with 28 checks, the top with 30. The top's first run
+failed its levels check, because it had started while the tile's run was still going and found no
+finished run of the tile, and with it its goals check: without the tiles its power read 44.49 mW, so
+the pending power row had nothing to hold. The second run, after the tile's, passed both. The power goal
+is met because the taps no longer walk: each tile reads 12.68 mW where it read 13.05 mW, so the top
+with its tiles and register files reads 145.95 mW against the 146.0 mW goal, 0.05 mW inside it.
+Power rests on the abstract register files, so this is an estimate, and the margin is smaller than the
+figure's run-to-run spread seen at the tile (0.15 mW in its route stage).
+
+.. list-table:: Power on the workload in mW, run 82 (estimates)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - kind
+     - tile
+     - top, own cells
+   * - clock tree
+     - 0.95
+     - 4.09
+   * - registers
+     - 3.44
+     - 7.99
+   * - logic
+     - 5.82
+     - 4.08
+   * - repair buffers
+     - 2.07
+     - 15.62
+   * - hold cells, port buffers and spares
+     - 0.40
+     - 0.58
+   * - pins of the tiles and register files
+     -
+     - 0.13
+   * - total
+     - 12.68
+     - 32.49
+
+Static IR drop reads 0.83% at the tile and 1.86% at the top, 2.69% together. The top's checks outside
+the command pass on run 82's build: the routed netlists proved equal to the patched RTL (tile 395 of
+395, top 3,937 of 3,937 compare points), the bench in four-state logic (29 of 29 runs) and the routed top
+in four-state logic (10 of 10), the chains (4 of 4 and 20 of 20), the views within 10 ps of flat timing
+(14 of 14 groups), the floorplan checks, the slices, the trunk (6 repeaters, 32 delay cells) and the
+spares. The breakdowns are in ``reports/power_breakdown_lane_tile_23_run82.txt`` and
+``reports/power_breakdown_pol_tracker_23_run82.txt``, and the excerpts of both runs in
+``reports/lane_tile_1200_lp_signoff.txt`` and ``reports/pol_tracker_1200_lp_signoff.txt``.
+
+Run 83 ran ``signoff run --release`` on both levels of run 82's build: SIGNOFF PASS for the tile with
+29 checks in 541 s at six threads, and for the top with 31 checks in 1,103 s at eight threads, every
+figure within the record (``reports/lane_tile_1200_lp_release.txt``, ``reports/pol_tracker_1200_lp_release.txt``).
+
+Not run: the RTL at ``TAPS`` = 2 (the model only). The two new cases are left out of the release runs.

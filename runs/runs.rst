@@ -718,6 +718,42 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 0 router, 0 deck rules
      - 2,625
      - lp.rst
+   * - 80
+     - 2.3 top on the rounded step shift, flow of 2b66b04 (router, and flat)
+     - -17.1 top, -10.8 flat
+     - -17.1
+     - +10.3 top, +7.8 flat
+     - 6 / 6
+     - 0 router
+     - 43,663 top
+     - lp.rst
+   * - 81
+     - 2.3 top on the rounded step shift, runs of repair buffers judged after the balance (9a5783d)
+     - +20.0 top, +16.6 flat
+     - 0
+     - +10.4 top, +7.8 flat
+     - 6 / 6
+     - 0 router; sign-off slew failed on 2 pins
+     - 43,663 top
+     - lp.rst
+   * - 82
+     - 2.3 tile and top, slew repaired after the ECO stage's hold cells (b1c9f67), signed off
+     - +21.2 tile, +25.2 top, +16.6 flat
+     - 0
+     - +7.8 tile, +10.3 top, +7.8 flat
+     - 6 / 6 top
+     - 0 router, 0 deck rules
+     - 2,625 tile, 4,930 top own
+     - lp.rst
+   * - 83
+     - 2.3 tile and top, ``signoff run --release`` on the build of run 82
+     - +21.2 tile, +25.2 top
+     - 0
+     - +7.8 tile, +10.3 top
+     - not read
+     - 0 router, 0 deck rules
+     - 2,625 tile, 4,930 top own
+     - lp.rst
 
 
 Overflow is the global router's count of congested gcells and the sum of their overflow in its last

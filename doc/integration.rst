@@ -566,8 +566,8 @@ left are listed in the 2.2 spare map and still meet every rule of 2.1 (specifica
 Release 2.3, the low-power base
 -------------------------------
 
-Release 2.3 is a new layout of both levels with the function, clocks, pins, pin order, outline and
-supply points of 2.2. It goes into the slot of 2.2 with the LEF abstract and pin order of 1.0, and
+Release 2.3 is a new layout of both levels with the clocks, pins, pin order, outline and supply points
+of 2.2, and with the step shift of the tap update rounded (below). It goes into the slot of 2.2 with the LEF abstract and pin order of 1.0, and
 software tells it from 2.2 by ID 0x5054_0403 (interface document, Release 2.3). Every cell, net and
 place is new, so a 2.3 top takes the 2.3 tiles and its own masks, pattern set and spare map.
 

@@ -1478,8 +1478,8 @@ Release 2.3, the low-power base of the grade
 --------------------------------------------
 
 Release 2.3 builds both levels of the 1.2 GHz grade anew (``lane_tile_1200_lp``,
-``pol_tracker_1200_lp``) with the function, register map, clocks, outline, pins, pin order and supply
-points of release 2.2, and takes back power and margin. ID reads 0x5054_0400 + ``TAPS``
+``pol_tracker_1200_lp``) with the register map, clocks, outline, pins, pin order and supply points of
+release 2.2, and takes back power and margin. ID reads 0x5054_0400 + ``TAPS``
 (0x5054_0403), so that software can tell it from 2.2. The loop is 14 cycles and the throughput eight
 symbols a clock. The sources are those of 2.2 with three patches of their own: the new ID with its
 cases, the clock gates of the tap registers below, and the rounded step shift.
@@ -1489,9 +1489,9 @@ infinity. On average it subtracts half an LSB too little in every update whose s
 not all zero, and the gradient that pulls an accumulator back is scaled by 2^-s, so an accumulator
 comes to rest only where the mean gradient sum is about 2^(s-1). At the reset step of 8 that is
 several tap steps from the solution, and a converged, clean 64-QAM signal loses its quality within a
-few thousand cycles. Release 2.3 rounds the shift half to
-even, and the round-up enters the existing subtraction as its carry, so the stage keeps its timing.
-Its outputs equal those of 2.2 until the first update whose rounding differs.
+few thousand cycles. Release 2.3 rounds the shift half to even, and the round-up enters the existing
+subtraction as its carry, so the stage keeps its timing. Its outputs equal those of 2.2 until the
+first update whose rounding differs.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~

@@ -626,8 +626,8 @@ tile.
      - major
      - One schedule of every step against the machine's thread budget, sign-off runs at a third of
        the cores, three at once, each tile ahead of its tops. All 108 steps finish, in 2 h 44 min on
-       15 cores; the two hours stay open.
-     - run 78
+       15 cores in run 78 and in 89.3 min in run 84.
+     - runs 78, 84
    * - R73
      - The latest ``clk`` register of the 2.3 hierarchy, in tile 3's filter, is reached at 499.97 ps at
        SS, 0.03 ps inside the 500 ps insertion limit.

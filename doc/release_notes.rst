@@ -782,6 +782,14 @@ top pass again (run 52). Run 52 also ran ``signoff run --release`` on both 2.1 l
      - open (time)
      - runs 71, 78
      - 485d5bc, 8837bdf
+   * - make signoff, all releases with 2.3 and its rounded step shift
+     - every step passes from a clean checkout, about two hours
+     - run 84 at 730d96c: 108 of 108 steps, SIGNOFF PASS for all ten configurations, every recorded
+       figure equal to the committed one and the 2.3 levels byte for byte those of run 82, in
+       89.3 min as one schedule on 15 cores
+     - closed
+     - run 84
+     - 730d96c
 
 Run 58 then ran ``signoff run --release`` on the 2.2 top of run 57's build.
 

@@ -618,4 +618,10 @@ Run 83 ran ``signoff run --release`` on both levels of run 82's build: SIGNOFF P
 29 checks in 541 s at six threads, and for the top with 31 checks in 1,103 s at eight threads, every
 figure within the record (``reports/lane_tile_1200_lp_release.txt``, ``reports/pol_tracker_1200_lp_release.txt``).
 
+Run 84 is ``make signoff`` from a clean checkout of 730d96c with an empty build folder, with CI's new
+steps and the third patch in place. All 108 steps passed in 89.3 minutes, with SIGNOFF PASS for all ten
+configurations (tiles 648 to 842 s, tops 1,676 to 1,784 s at five threads). Every figure that the
+sign-off runs record in ``signoff.csv`` equals the committed one, and the final DEFs of both 2.3 levels
+are byte for byte those of run 82. The schedule's lines are in ``reports/make_signoff_run84.txt``.
+
 Not run: the RTL at ``TAPS`` = 2 (the model only). The two new cases are left out of the release runs.

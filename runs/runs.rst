@@ -754,6 +754,15 @@ sign-off command's figures or, for runs 15 and 16, the router's own. Area is the
      - 0 router, 0 deck rules
      - 2,625 tile, 4,930 top own
      - lp.rst
+   * - 84
+     - all levels with 2.3 and its rounded step shift, make signoff at 730d96c in one schedule
+     - +21.2 tile, +25.2 top (2.3)
+     - 0
+     - +7.8 tile, +10.3 top (2.3)
+     - not read
+     - 0 router, 0 deck rules
+     - 2,625 tile, 4,930 top own (2.3)
+     - lp.rst
 
 
 Overflow is the global router's count of congested gcells and the sum of their overflow in its last

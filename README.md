@@ -8,7 +8,8 @@ radii for uniform 64-QAM or against nine ring radii for shaped 64-QAM. It is bui
 `pol_tracker`, with eight hardened lane tiles, `lane_tile`, and six register-file macros, at 1.125 GHz
 (releases 1.0 and 1.1) and as a 1.2 GHz grade in the same slot (releases 2.0 to 2.3). Release 2.2 adds
 a limit-hold bit that stops adaptation by itself when a tap reaches a rail, made in the metal layers of
-the routed 2.1 top with six of its spare cells. Release 2.3 lays out both levels of 2.2 anew for power.
+the routed 2.1 top with six of its spare cells. Release 2.3 lays out both levels of 2.2 anew for power
+and rounds the step shift of the tap update half to even, which every earlier release floors.
 
 ![pol_tracker 2.3, routed strip of 568 x 89 um in two halves, west above east: tiles 0 to 7, the six register files at the centre, the channels' cells and the clock trunk](runs/pictures/pol_tracker_1200_lp_halves.png)
 
@@ -19,21 +20,24 @@ its figures, pictures and weaknesses, is described in [doc/release_notes.rst](do
 
 ## Status
 
-**Signed off: release 2.2** (`pol_tracker_1200_eco2` on the 2.1 tile `lane_tile_1200_spare`, views in
-`views/eco2` and `views/g1200_spare`), and releases 1.0, 1.1, 2.0 and 2.1 before it. A DSP top that
-needs a signed-off block takes the 2.2 views.
+**Signed off: release 2.3** (`lane_tile_1200_lp`, `pol_tracker_1200_lp`, ID 0x5054_0403, views in
+`views/g1200_lp`), and releases 1.0, 1.1, 2.0, 2.1 and 2.2 before it (2.2: `pol_tracker_1200_eco2` on
+the 2.1 tile `lane_tile_1200_spare`, views in `views/eco2` and `views/g1200_spare`). Release 2.3 is a
+new layout of both levels for power with the pins and outline of 2.2, and its tap update rounds the step
+shift half to even. Both levels give SIGNOFF PASS (run 82), and SIGNOFF PASS with `--release` (run 83). The tile
+is that of run 78, unchanged byte for byte; the top was laid out again for the rounding. A 2.3 top
+needs the DSP top to balance its clocks to the 2.3 insertion (integration notes, Release 2.3).
 
-**Current release: 2.3** (`lane_tile_1200_lp`, `pol_tracker_1200_lp`, ID 0x5054_0403, views in
-`views/g1200_lp`), a new layout of both levels of the grade for power with the function, pins and
-outline of 2.2. Its tile is signed off (SIGNOFF PASS, and with `--release`, run 79). Its top is not: every check
-passes but the power goal, 146.0 mW, which reads 149.0 mW after four attempts and stands in
-`tb/pending` with its cause, so the top's run ends SIGNOFF OPEN and `signoff run --release` cannot pass
-on it. A 2.3 top also needs the DSP top to balance its clocks to the 2.3 insertion (integration notes,
-Release 2.3).
+Releases 1.0 to 2.2 floor the step shift, so at the reset settings their taps walk away from a
+converged solution and the output quality of a clean signal falls within a few thousand cycles (review
+R74). They also carry a delay-line assertion that fires in simulation after a core reset of the minimum
+length, with every output as specified (R75). Both stay as released.
 
-`make signoff` from a clean checkout of 8837bdf with an empty build folder (run 78) rebuilt all six
-releases and finished all of its 108 steps in 2 h 44 min (163.6 min) at a mean load of 16.3 on 15 cores: 108 passed, 0 failed, with SIGNOFF PASS for `lane_tile`, `pol_tracker`, `pol_tracker_eco1`, `lane_tile_1200`, `pol_tracker_1200`, `lane_tile_1200_spare`, `pol_tracker_1200_spare`, `pol_tracker_1200_eco2` and `lane_tile_1200_lp`, and SIGNOFF OPEN for `pol_tracker_1200_lp` on its power goal alone. Releases 1.0 to 2.2 rebuilt byte for byte (final DEFs equal to run 71's) with every recorded figure unchanged. Later commits change only
-records and documents.
+`make signoff` from a clean checkout of 730d96c with an empty build folder (run 84) rebuilt all six
+releases and finished all of its 108 steps in 89.3 min on 15 cores: 108 passed, 0 failed, with SIGNOFF
+PASS for all ten configurations, and every figure that the sign-off runs record in `runs/signoff.csv`
+equal to the committed one. The 2.3 levels rebuilt byte for byte equal to those of run 82. Later
+commits change only records and documents.
 
 The table gives the targets of the current release at SS (0.63 V, 100 C) unless a corner is named,
 each marked closed or open, with the run and commit its figure comes from. The runs are listed in
@@ -43,30 +47,29 @@ notes. Power and every drop figure rest on the abstract register files and are e
 
 | release, level | target | limit | status | measured | run | commit |
 |---|---|---|---|---|---|---|
-| 2.3 tile | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | closed | SIGNOFF PASS, 28 checks (run 78); with `--release` SIGNOFF PASS, 29 checks, every figure within the record (run 79) | runs 78, 79 | 8837bdf |
-| 2.3 top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | open | SIGNOFF OPEN: 29 checks pass, the power goal is open; `--release` not run, since it cannot pass while a goal is open | run 78 | 8837bdf |
-| 2.3 tile | power on the workload | at most 13.2 mW | closed | 13.05 mW (2.1: 13.43 mW) | run 78 | 8837bdf |
-| 2.3 top | power on the workload | at most 146.0 mW | open | 149.0 mW with tiles and register files (2.2: 151.8 mW); 146.9 mW in the fourth attempt, not kept (run 77, the flow of 869d2a6 with `TOP_PLACE_WIRE_LAYER=M6`) | run 78 | 8837bdf |
-| 2.3 tile, top | setup, hold at sign-off | at least +10 / +5 ps | closed | tile +21.2 / +7.8 ps, top +26.9 / +7.6 ps | run 78 | 8837bdf |
-| 2.3 hierarchy | flat timing | at least +10 ps setup at SS, +5 ps hold at FF, both modes | closed | +16.6 / +7.8 ps in `func`, +523.3 / +7.8 ps in `shift` | run 78 | 8837bdf |
-| 2.3 hierarchy | clock insertion at SS, spread | at most 500 ps; at most 100 ps (aim 50) | closed | `clk` 500.0 ps (499.97), `axi_clk` 478.1 ps (2.2: 613 to 649); spread 39.4 / 38.9 ps (SS / FF) | run 78 | 8837bdf |
-| 2.3 top | static IR drop | 2% at the top, 3% with the tile | closed | top 1.91%, tile 0.88%, sum 2.79% | run 78 | 8837bdf |
-| 2.3 tile, top | SLVT share, tile utilization | at most 25%; 58% within a point | closed | tile 23.97%, top 14.50%; tile 58.8% | run 78 | 8837bdf |
-| 2.3 tile, top | spares | at least 1% of own cells; every register within 30 um of a group | closed | tile 240 in 16 groups (1.23%), worst 18.0 um; top 360 in 24 groups (1.14%), worst 28.3 um | run 78 | 8837bdf |
-| 2.3 tile, top | drop-in, scan | LEF and pin order of 1.0; tile outline of 1.0; every chain shifts | closed | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 4 of 4 and 20 of 20 chains shift | run 78 | 8837bdf |
-| 2.3 top | loop, throughput, function, equivalence | at most 15 cycles; 8 symbols per clock; bit-exact; routed netlists equal to the RTL | closed | 14 cycles, 8 symbols per clock; 16 of 16 bench items at sign-off, 24 of 24 runs in four-state logic, 8 of 8 four-state runs of the routed top; 21 of 21 mutants of the patches caught; tile 395 of 395 and top 3,937 of 3,937 compare points proved | run 78 | 8837bdf |
-| 2.2 top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | closed | PASS, 31 checks; `--release` PASS, 32 checks (run 58, 7dabb26) | run 78 | 8837bdf |
-| all releases | make signoff | every step passes from a clean checkout, about two hours | open | 108 of 108 steps pass, every release signed off as above, in 2 h 44 min at a mean load of 16.3 on 15 cores (open on time: the ten sign-off runs are 20 min a tile and 56 to 62 min a top at five threads, three at once) | run 78 | 8837bdf |
+| 2.3 tile, top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | closed | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks (run 82); with `--release` tile SIGNOFF PASS, 29 checks, top SIGNOFF PASS, 31 checks, every figure within the record (run 83) | runs 82, 83 | 1da7df9 |
+| 2.3 tile | power on the workload | at most 13.2 mW | closed | 12.68 mW (2.1: 13.43 mW) | run 82 | 1da7df9 |
+| 2.3 top | power on the workload | at most 146.0 mW | closed | 145.95 mW with tiles and register files, 0.05 mW inside the goal (2.2: 151.8 mW) | run 82 | 1da7df9 |
+| 2.3 tile, top | setup, hold at sign-off | at least +10 / +5 ps | closed | tile +21.2 / +7.8 ps, top +25.2 / +10.3 ps | run 82 | 1da7df9 |
+| 2.3 hierarchy | flat timing | at least +10 ps setup at SS, +5 ps hold at FF, both modes | closed | +16.6 / +7.8 ps in `func`, +529.7 / +7.8 ps in `shift` | run 82 | 1da7df9 |
+| 2.3 hierarchy | clock insertion at SS, spread | at most 500 ps; at most 100 ps (aim 50) | closed | `clk` 489.9 ps, `axi_clk` 479.2 ps (2.2: 613 to 649); spread 31.7 / 39.3 ps (SS / FF) | run 82 | 1da7df9 |
+| 2.3 top | static IR drop | 2% at the top, 3% with the tile | closed | top 1.86%, tile 0.83%, sum 2.69% | run 82 | 1da7df9 |
+| 2.3 tile, top | SLVT share, tile utilization | at most 25%; 58% within a point | closed | tile 23.97%, top 14.11%; tile 58.8% | run 82 | 1da7df9 |
+| 2.3 tile, top | spares | at least 1% of own cells; every register within 30 um of a group | closed | tile 240 in 16 groups (1.23%), worst 18.0 um; top 375 in 25 groups (1.16%), worst 27.6 um | run 82 | 1da7df9 |
+| 2.3 tile, top | drop-in, scan | LEF and pin order of 1.0; tile outline of 1.0; every chain shifts | closed | LEF and pin order byte-equal to 1.0's; requirement 11 holds; 4 of 4 and 20 of 20 chains shift | run 82 | 1da7df9 |
+| 2.3 top | loop, throughput, function, equivalence | at most 15 cycles; 8 symbols per clock; bit-exact; routed netlists equal to the RTL | closed | 14 cycles, 8 symbols per clock; 16 of 16 bench items at sign-off, 29 of 29 runs in four-state logic, 10 of 10 four-state runs of the routed top; 31 of 31 mutants of the patches caught; tile 395 of 395 and top 3,937 of 3,937 compare points proved | run 82 | 1da7df9 |
+| 2.3 top | adaptation holds a converged solution | output quality of a clean 64-QAM stream at the reset settings within 0.5 of its start | closed | `converged_qam`: 1.589 at the start, 1.570 after 1,300 cycles (1.0 to 2.2: 16.470 in the model) | run 82 | 1da7df9 |
+| all releases | make signoff | every step passes from a clean checkout, about two hours | closed | 108 of 108 steps pass, SIGNOFF PASS for all ten configurations, in 89.3 min on 15 cores (sign-off runs at five threads, three at once: 11 to 14 min a tile, 28 to 30 min a top) | run 84 | 730d96c |
 
 ## Open items
 
 These are described in the release notes, under each release's known weaknesses.
 
-- The 2.3 top's power goal stays open after four attempts: 149.0 mW against 146.0 mW. The reduction's sum nets carry repair buffers placed on the platform's mean wire at the placement stage; pricing them on M6 reached 146.9 mW and broke the clock insertion limit (2.3).
+- Releases 1.0 to 2.2 floor the step shift of the tap update, so their taps drift from a converged solution at the reset settings, and their delay-line assertion fires after a core reset of the minimum length (R74, R75; 2.3 mends both).
+- The 2.3 top meets its power goal by 0.05 mW, an estimate on the abstract register files. The reduction's sum nets still carry repair buffers placed on the platform's mean wire at the placement stage (2.3).
 - The long nets of the 2.3 top have no repeater plan: repeaters by plan, held on M6 and M7, overfilled global routing (2.3).
-- The 2.3 hierarchy's latest `clk` register is reached 0.03 ps inside the 500 ps insertion limit (2.3).
+- The two new 2.3 cases run as an extra bench, which a release run leaves out, and the RTL with the rounded shift has not run at `TAPS` = 2 (2.3).
 - Flat timing reads the router's parasitics, 8% heavier in wire capacitance than the sign-off command's; the hierarchy costs no slack against the tile's own sign-off on like parasitics (2.3).
-- `make signoff` finishes every step in 2 h 44 min, not about two hours: at a mean load of 16.3 it does about 44 core-hours of work, most of it in the ten sign-off runs, which 15 cores cannot fit into two hours (all releases).
 - One mutant survives in the gradient's rounding, whose lower saturation no input reaches (1.0).
 - The scan chains have no lock-up latches, and their hold between the trees of `clk` is closed by timing in shift mode (1.0).
 - The sign-off command's DRC runs on a sample of windows, 103 of the top's 513 (1.0).
@@ -86,10 +89,26 @@ These are described in the release notes, under each release's known weaknesses.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` runs after it installs the Python packages that the tests
-import. It runs the model and check-script tests, the bench of every release on its own sources (with
-coverage and mutants for 1.0, and in four-state logic), and the levels of 1.0, 2.0, 2.1 and 2.3 through
-placement with their early constraint runs and the project's floorplan, threshold-voltage, slice,
-equivalence and spare checks. It ends with a line `ci: N passed, M failed`.
+import. It runs the model and check-script tests (and those of the 2.3 model on its patched sources),
+the bench of every release on its own sources (with coverage and mutants for 1.0, and in four-state
+logic), and the levels of 1.0, 2.0, 2.1 and 2.3 through placement. Every placed level gets the early
+constraint run of the sign-off command and the project's floorplan and scan check, and every tile's
+placement checks its register slices. The other checks run on the levels that the table names.
+
+| check | 1.0 | 2.0 | 2.1 | 2.3 |
+|---|---|---|---|---|
+| early constraint run, floorplan and scan | tile, top | tile, top | tile, top | tile, top |
+| final utilization of the routed tile | | | | tile |
+| SLVT share | tile, top | top | top | tile, top |
+| placed netlist proved equal to the RTL | tile | | | tile, top |
+| spare cells | | | tile, top | tile, top |
+| scan shift of the routed tile | tile | | | |
+
+The steps run as one schedule against the machine's cores (`scripts/schedule.py`), and
+`scripts/ci_steps.sh --list` prints the plan. Each step prints its time, a failing step prints the end
+of its log, and the run ends with a line `ci: N passed, M failed`. From a clean clone of 730d96c with an empty build folder and an empty HOME, `.ci/run` passed all 63 steps in 745 s (12.4 min) beside a whole `make signoff` on the same 15 cores. The placed netlists
+of the 1.0 top and of the 2.0 and 2.1 levels, and the SLVT share of the 2.0 and 2.1 tiles, are not
+checked in CI; `make signoff` checks them on the routed levels.
 
 | command | what it builds |
 |---|---|
@@ -100,7 +119,7 @@ equivalence and spare checks. It ends with a line `ci: N passed, M failed`.
 | `make top` | top synthesis on the tile's views, floorplan, scan swap, fences, placement (`build/pol_tracker`) |
 | `make top-groute` | the top's first global route and the M6 use over each tile |
 | `make tile-final`, `make top-final` | each level through clock tree, routing, fill, extraction and (top) the ECO stage to GDS |
-| `make tile-equivalence` | the placed tile netlist proved equal to the RTL |
+| `make tile-equivalence`, `make top-equivalence` | the placed netlists proved equal to the RTL |
 | `make flat-timing` | both routed levels timed flat in each mode and corner, and the clock spread |
 | `make eco-final` | release 1.1: the patch applied to a copy, patched synthesis, the ECO on the routed 1.0 top to GDS (`build/eco1`) |
 | `make eco-views` | the 1.1 hand-off views in `build/eco1/views`; `make eco-views-check` checks them, `make eco-views-update` copies the small ones to `views/eco1/` |
@@ -113,6 +132,7 @@ equivalence and spare checks. It ends with a line `ci: N passed, M failed`.
 | `make bench-four-state` | the bench in four-state logic and from random start states |
 | `make unit-counts` | each unit synthesized alone, for the cell counts in the release notes |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
+| `make lp-src`, then `python3 build/g1200_lp/src/model/gen_cases.py --out tests/cases/step_rounding` | regenerates the 2.3 cases from the 2.3 model |
 
 The project needs the machine's sign-off command, `signoff`, whose configurations and locked limits
 are in `signoff/`. It also needs the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`, OpenROAD,
@@ -129,7 +149,7 @@ may be a link to a cache folder, and stages rerun when the content of their inpu
 | `tb/` | the self-checking testbench and the register-file model with the LEF's pins |
 | `model/` | the NumPy reference model, its tests and the case generator |
 | `tests/` | generated bench cases and the inputs and tests of the project's own checks |
-| `eco/` | the release 1.1 patch of the RTL, model and testbench, the 2.0 grade's patch on top of it, the 2.2 limit-hold patch on top of both, and the two 2.3 patches (ID, tap clock gates) on top of those |
+| `eco/` | the release 1.1 patch of the RTL, model and testbench, the 2.0 grade's patch on top of it, the 2.2 limit-hold patch on top of both, and the three 2.3 patches (ID, tap clock gates, rounded step shift) on top of those |
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
 | `flow/` | floorplan, pin, fence, power-grid, scan, slice, placement and routing scripts |
 | `scripts/` | the project's own checks (floorplan and scan, slices, spare cells, Vt share) and CI steps |

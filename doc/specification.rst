@@ -25,8 +25,10 @@ every output bit.
 
 The RTL is frozen at commit f1f3e3a. It was first frozen at commit 0e0d18f, and its one change
 since is the fix of review finding R15 in the AXI slave, which the reset testbench found. The routed
-layouts of both levels called for no RTL change. A change of function after the freeze is made as an ECO on the frozen design's database,
-with any RTL or test change kept as a patch that make applies to a copy.
+layouts of both levels called for no RTL change. A change of function after the freeze keeps its RTL
+and test changes as a patch that make applies to a copy. A released layout takes the change as an ECO
+on its database (releases 1.1 and 2.2), and a layout not yet released is built again from the patched
+copy (the 2.3 top and its rounded step shift).
 
 Units
 -----

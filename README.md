@@ -106,7 +106,7 @@ placement checks its register slices. The other checks run on the levels that th
 
 The steps run as one schedule against the machine's cores (`scripts/schedule.py`), and
 `scripts/ci_steps.sh --list` prints the plan. Each step prints its time, a failing step prints the end
-of its log, and the run ends with a line `ci: N passed, M failed`. From a clean clone of 730d96c with an empty build folder and an empty HOME, `.ci/run` passed all 63 steps in 745 s (12.4 min) beside a whole `make signoff` on the same 15 cores. The placed netlists
+of its log, and the run ends with a line `ci: N passed, M failed`. From a clean clone of 730d96c with an empty build folder and an empty HOME, `.ci/run` passed all 63 steps in 745 s (12.4 min) beside a whole `make signoff` on the same 15 cores, and at 50752ba in 465 s (7.7 min) on an otherwise idle machine. The placed netlists
 of the 1.0 top and of the 2.0 and 2.1 levels, and the SLVT share of the 2.0 and 2.1 tiles, are not
 checked in CI; `make signoff` checks them on the routed levels.
 

@@ -643,7 +643,7 @@ tile.
      - high
      - Release 2.3 takes ``acc - rs(sum8, s, 15)``, the round-up entering the subtraction as its
        carry, and holds 1.570. Releases 1.0 to 2.2 keep the floored shift (release notes).
-     - ``converged_qam``; ten mutants of the rounding
+     - ``converged_qam``; nine mutants of the rounding
    * - R75
      - ``rst_n`` low for six cycles (r = e+6) while a word enters in every cycle. The assertion
        ``delayed_window_aligned`` looked back six cycles across the core reset, to a word that the

@@ -483,7 +483,7 @@ case anew into ``tests/cases/step_rounding`` from the 2.3 model, with two new ca
 
 A first form of the mend, which asked only that the core was out of reset six cycles earlier, still
 fired at r+4 in four-state logic, where the disable sees the reset's release at its own edge; the
-antecedent now also needs the sampled reset high. Ten mutants of the rounding and one of the assertion
+antecedent now also needs the sampled reset high. Nine mutants of the rounding and one of the assertion
 are caught (31 of 31 with the 2.3 mutants before), ``step_round_without_adapt`` only by the settings
 and hold cases and ``window_check_across_reset`` only by ``core_reset_min``. A design description
 holds at most twelve bench runs, so the two cases run as an extra bench of the top's configuration,

@@ -48,11 +48,11 @@ notes. Power and every drop figure rest on the abstract register files and are e
 | release, level | target | limit | status | measured | run | commit |
 |---|---|---|---|---|---|---|
 | 2.3 tile, top | sign-off | SIGNOFF PASS at 833.3 ps, and with `--release` | closed | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks (run 82); with `--release` tile SIGNOFF PASS, 29 checks, top SIGNOFF PASS, 31 checks, every figure within the record (run 83) | runs 82, 83 | 1da7df9 |
-| 2.3 tile | power on the workload | at most 13.2 mW | closed | 12.68 mW (2.1: 13.43 mW) | run 82 | 1da7df9 |
-| 2.3 top | power on the workload | at most 146.0 mW | closed | 145.95 mW with tiles and register files, 0.05 mW inside the goal (2.2: 151.8 mW) | run 82 | 1da7df9 |
+| 2.3 tile | power on the workload | at most 13.2 mW | closed | 12.68 mW (2.1 tile: 13.43 mW, runs 48 and 51) | run 82 | 1da7df9 |
+| 2.3 top | power on the workload | at most 146.0 mW | closed | 145.95 mW with tiles and register files, 0.05 mW inside the goal (2.2: 151.8 mW, run 57) | run 82 | 1da7df9 |
 | 2.3 tile, top | setup, hold at sign-off | at least +10 / +5 ps | closed | tile +21.2 / +7.8 ps, top +25.2 / +10.3 ps | run 82 | 1da7df9 |
 | 2.3 hierarchy | flat timing | at least +10 ps setup at SS, +5 ps hold at FF, both modes | closed | +16.6 / +7.8 ps in `func`, +529.7 / +7.8 ps in `shift` | run 82 | 1da7df9 |
-| 2.3 hierarchy | clock insertion at SS, spread | at most 500 ps; at most 100 ps (aim 50) | closed | `clk` 489.9 ps, `axi_clk` 479.2 ps (2.2: 613 to 649); spread 31.7 / 39.3 ps (SS / FF) | run 82 | 1da7df9 |
+| 2.3 hierarchy | clock insertion at SS, spread | at most 500 ps; at most 100 ps (aim 50) | closed | `clk` 489.9 ps, `axi_clk` 479.2 ps; spread 31.7 / 39.3 ps (SS / FF) | run 82 | 1da7df9 |
 | 2.3 top | static IR drop | 2% at the top, 3% with the tile | closed | top 1.86%, tile 0.83%, sum 2.69% | run 82 | 1da7df9 |
 | 2.3 tile, top | SLVT share, tile utilization | at most 25%; 58% within a point | closed | tile 23.97%, top 14.11%; tile 58.8% | run 82 | 1da7df9 |
 | 2.3 tile, top | spares | at least 1% of own cells; every register within 30 um of a group | closed | tile 240 in 16 groups (1.23%), worst 18.0 um; top 375 in 25 groups (1.16%), worst 27.6 um | run 82 | 1da7df9 |
